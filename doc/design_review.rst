@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had not written it and who
+worked concrete cases through it. A second review of the plan followed. Each row gives the failing case, its severity,
+the fix that the plan and the specification took, and the testbench run (``+test=NAME``) or layout run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - TRT with a table load and a nonzero function byte in the first beat of operand 1. The beat was taken during the
+       512-cycle load, and the result left about 520 cycles later.
+     - serious
+     - ``ls_op1_ready`` stays low until the last table entry is written.
+     - ``tload``, under the latency assertion
+   * - DR-2
+     - SRST at byte offset 5 with the terminator in the first raw beat, and the second beat 20 cycles late. The aligned
+       beat waited for it, and the result left 28 cycles after its deciding beat.
+     - serious
+     - An aligned beat goes on with a lane-valid mask when the next raw beat is missing. A match among its valid lanes
+       decides, otherwise the beat is formed again from the ring.
+     - ``stop`` and ``random`` (unaligned operands, random gaps), under the latency assertion
+   * - DR-3
+     - A stop without a tag, raised after the operation's stream had already ended, cut the next operation's stream.
+       A zero-length stream had no beat to mark.
+     - serious
+     - ``ls_op_stop_tag`` names the operation. The load/store unit ignores the stop on ended or empty streams, and the
+       unit drops beats only up to that operation's ``last``.
+     - ``stop``
+   * - DR-4
+     - CUSE run count outside the checkpoint. A failed check on beat 5 replayed with the run count of beat 6 and
+       reported a wrong substring start with a good condition code.
+     - serious
+     - The checkpoint holds every state carried between beats.
+     - ``inject`` (CUSE whose run spans beats)
+   * - DR-5
+     - TR result left while store lines were still queued, and a following SRST read untranslated bytes.
+     - serious
+     - ``ls_st_last`` closes a TR's stores, and ``iss_ready`` stays low until that beat has been taken.
+     - ``store``
+   * - DR-6
+     - An AHB read during a core reset waited for an acknowledge that never came. An AHB reset alone left a stale
+       request on the core side.
+     - serious
+     - Each reset is synchronized into the other domain, the crossing stays idle while either is asserted, and the
+       slave answers ERROR during a core reset or while a request from before an AHB reset is open.
+     - ``reset_core``, ``reset_ahb``
+   * - DR-7
+     - A carry fault in the length update was checkpointed at the same edge, so the retry restored the bad value.
+     - serious
+     - The update and its predicted parity are registered and compared at the next edge, and the beat commits only
+       there.
+     - ``inject`` (check 6); placed timing of the check path
+   * - DR-8
+     - The length loop takes about 700 ps at the slow corner in SLVT, against a budget of 420 ps.
+     - serious
+     - SLVT cells, a lane mask from the length's low bits and a registered under-32 flag, and a 700 ps budget.
+     - placed timing at the slow corner, recorded in runs/
+   * - DR-9
+     - Ready driven from ring room let 30 beats queue during a table load, and every later result took 14 cycles or
+       more.
+     - serious
+     - ``ls_opN_ready`` keeps at most two beats taken and not launched.
+     - latency assertion in every run
+   * - DR-10
+     - Seven retries cannot fit in the 10-cycle bound.
+     - serious
+     - The bound holds for error-free beats, and a replay restarts the count from its ring read.
+     - ``inject`` (retry latency figure)
+   * - DR-11
+     - A lookahead adder whose own carries fed the parity prediction hid a stuck borrow.
+     - serious
+     - The prediction uses a second, independent carry network.
+     - ``inject`` (check 6); no unit testbench forces a fault inside the adder yet
+   * - DR-12
+     - At 3 W/mm2, single-point feeds 40 um apart gave 3.6 to 7% of static drop.
+     - serious
+     - Bumps on a 40 um pitch feeding the M9 straps over their 16 um pads, wide M8 and M9 straps, a grid designed to
+       2.5%.
+     - sign-off ``ir`` check with those feed points (not yet run)
+   * - DR-13
+     - The first cell-area guess left a core that the strips did not fit.
+     - minor
+     - Estimate from the flop count, replaced by the first synthesis.
+     - first synthesis and the floorplan check
+   * - DR-14
+     - A parity check on the store path to the pins took 490 ps against 485 ps.
+     - minor
+     - The queue head is checked into an output register that drives the pins.
+     - placed timing of the ``ls_st_*`` outputs
+   * - DR-15
+     - An upset found at the store queue exit could not be replayed after the result had left.
+     - minor
+     - The check sits at the queue head, and a failure there raises a machine check.
+     - ``inject`` (check 8)
+   * - DR-16
+     - A flipped broadcast bit during a table load made every later lookup of that entry fail.
+     - minor
+     - The broadcast entry is checked and written again from the ring on a failure.
+     - ``inject`` (check 9)
+   * - DR-17
+     - Entries freed only on commit let four early-ending SRSTs fill the ring.
+     - minor
+     - Entries are freed on commit or on drop.
+     - ``stop`` (forty early-ending SRSTs)
+   * - DR-18
+     - Store queue room counted per beat, while an unaligned beat can complete two lines.
+     - minor
+     - Superseded by SR-4.
+     - ``store``, ``workload``
+   * - DR-19
+     - Stale bytes past the end of a TR had bad parity and failed every replay.
+     - minor
+     - Checks look only at lanes inside the operand.
+     - ``ops`` (TR ending at every offset)
+   * - DR-20
+     - Counting a 5,000-byte operation's cycles inclusively gave 31.85 bytes a cycle at full rate.
+     - minor
+     - The figure counts full beats only, both end cycles included.
+     - ``workload`` (``FIGURE bytes_per_cycle``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Synthesis can merge the two comparator copies, or the second carry network with the adder's carries. The
+       cross-check then compares a signal with itself, and equivalence and error injection still pass.
+     - serious
+     - Each comparator copy with its register, and the second carry network, are modules that synthesis keeps
+       (keep-hierarchy in the synthesis script). A netlist check counts both copies.
+     - synthesis script; netlist check not written yet
+   * - SR-2
+     - After a BIST run every lane word is zero, which is bad parity. A load of context 0 read contexts 1 and 2, failed
+       their parity and retried forever.
+     - serious
+     - Only the new entry's parity is checked during a load, the other contexts are written back as read, and a table
+       entry has the seven-retry limit.
+     - ``tload`` (load after a BIST run)
+   * - SR-3
+     - A store line failing at the queue head either shifted later lines to wrong addresses or left the load/store
+       unit without a ``last``.
+     - serious
+     - The bad line and all later lines of the operation are discarded, a closing beat with ``ls_st_last`` and no byte
+       enables follows, and a machine-check result leaves once it has been taken.
+     - ``inject`` (check 8)
+   * - SR-4
+     - Reserving two store lines for every beat allows only four beats in flight, so an unaligned TR runs at 25.6
+       bytes a cycle.
+     - serious
+     - One line is reserved for each beat in flight and one for the last beat, which fits the 8 entries.
+     - ``workload`` (unaligned TR throughput)
+   * - SR-5
+     - A TR result that waits for its last store beat exceeds 10 cycles whenever the store port stalls.
+     - serious
+     - The TR result leaves at commit, and ``iss_ready`` stays low until ``ls_st_last`` has been taken. A later
+       queue-head error is a separate machine-check result with the operation's tag.
+     - ``store`` (latency assertion under backpressure)

@@ -1,0 +1,253 @@
+SEU specification
+=================
+
+The SEU is the string and translate execution unit of the mainframe core. The issue unit sends it four operations:
+compare until substring equal (CUSE), translate (TR), translate and test (TRT) and search string (SRST). The unit
+streams one or two operands from the load/store unit at 32 bytes a cycle, returns a result to the issue unit and, for
+TR, sends the translated lines back to the load/store unit. It is one flat block in ASAP7 at 1.175 GHz with 48 SRAM
+macros, and the processor chip holds eight copies, one in each core.
+
+What the unit does at its pins, the result of each operation, the error rules and the register map are given in
+*Interface of the SEU*. This document covers how the unit is built, its timing plan and its floorplan.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``seu``, configured by the sign-off configuration ``seu``
+   * - Core clock
+     - ``core_clk``, 851 ps
+   * - Fabric clock
+     - ``ahb_hclk``, 2.5 ns, asynchronous to ``core_clk``
+   * - Resets
+     - ``core_rst_n`` and ``ahb_hresetn``, active low, synchronous
+   * - Modes
+     - ``func``, ``bist`` (memory BIST at 851 ps), ``shift`` (both clocks at 10 ns)
+   * - Sizing parameter
+     - ``LANES``, bytes a cycle, 32
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Intake
+     - ``seu_intake``, ``seu_stage``, ``seu_align``
+     - Input registers for both streams. A 32-entry ring per operand in eight staging macros (fakeregfile_32x46), macro
+       m holding bytes 4m to 4m+3 of each beat with their parity in 36 of its 46 bits. Write, read and commit
+       pointers. A two-beat window and byte rotator per operand puts the operand's first byte in lane 0.
+   * - Translate lanes
+     - ``seu_lane`` (32)
+     - Aligned-byte registers, BIST collar, one fakeram7_256x32 and the context select. Word bits [8:0], [17:9] and
+       [26:18] hold contexts 0, 1 and 2 as parity and byte.
+   * - Comparator array
+     - ``seu_lane_cmp`` (two a lane), ``seu_scan``
+     - Per lane, operand 1 byte equal to operand 2 byte, operand 2 byte equal to the terminator, and function byte
+       nonzero, each from two copies that are compared. Centrally, the run-length scan for CUSE, with the run carried
+       between beats and saturating at 255.
+   * - Progress unit
+     - ``seu_progress``, ``seu_carry_net``
+     - First-match find over the match vector masked by the remaining length, pointer and length updates with
+       predicted parity, the update check, result formation, checkpoint and retry.
+   * - Store path
+     - ``seu_store``
+     - Rotates translated bytes back to memory alignment, builds byte enables and holds an 8-entry queue of committed
+       lines. The queue head is checked as it moves into the output register.
+   * - Control
+     - ``seu_ctrl``
+     - Issue port, operation sequencing, table load sequencing and the stream stop.
+   * - AHB and registers
+     - ``seu_ahb``, ``seu_regs``
+     - AHB-Lite slave on ``ahb_hclk`` and a request and acknowledge crossing into the register file on ``core_clk``.
+   * - BIST
+     - ``seu_bist_top``, ``seu_bist_ctrl`` (two), ``seu_collar_sp`` (32), ``seu_collar_tp`` (16)
+     - March C- controllers for the lane group and the staging group, which run at once. Each collar registers the
+       broadcast command, compares read data and keeps its macro's fail record.
+   * - Pass-through
+     - ``seu_l2r_station`` (two)
+     - 300 flops each, with no reset, enable or clock gate.
+   * - Wrappers
+     - ``seu_sram_sp256x32``, ``seu_sram_tp32x46``, ``seu_clock_gate``, ``seu_sync``
+     - SRAMs, clock gates with a test enable, and two-flop synchronizers.
+
+Every flop resets synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset.
+
+Pipeline
+--------
+
+Edge 0 takes an operand beat into the input register at the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Input register
+   * - 1
+     - Window and rotate into the aligned-byte registers of each lane, straight from the input register. The ring is
+       written at the same edge.
+   * - 2
+     - Lane macro read, with the aligned operand 1 byte as address
+   * - 3
+     - Lane compare and parity check registers
+   * - 4
+     - Scan and cross-check registers (the registered match vector)
+   * - 5
+     - First-match find, length and pointer update with predicted parity
+   * - 6
+     - Update check, commit and checkpoint, result register driving ``res_*``
+   * - 7
+     - Store queue head checked into the output register driving ``ls_st_*``
+
+The loop from the edge-4 match vector through first-match find to the edge-5 length update closes in one cycle. An
+error-free result leaves 6 cycles after the operand beat that decides it. A TR result leaves when its last beat
+commits, and ``iss_ready`` stays low until its closing store beat has been taken.
+
+The window needs the next raw beat to fill the upper lanes of an unaligned operand. If that beat has not arrived, the
+aligned beat goes on with a lane-valid mask, and a match among its valid lanes decides the operation. Otherwise the
+beat is not committed, and it is formed again from the ring once the next raw beat is in. The window reads the ring
+whenever it holds an older beat than the input register, which happens after a replay, a table load or a full store
+queue. ``ls_opN_ready`` keeps the beats taken but not yet launched to at most two, so a beat waits at most two cycles in
+the intake.
+
+The store queue has 8 entries. A beat completes at most one memory line, except the operation's last beat, which can
+complete two. The intake therefore launches a beat only while the queue has room for one line for every beat in flight
+plus one for the last beat. Six beats are in flight between edges 1 and 6, so 7 entries are reserved in the worst case
+and the unit still launches one beat a cycle when ``ls_st_ready`` is high. ``ls_st_ready`` never stalls the pipeline
+directly.
+
+Table load
+~~~~~~~~~~
+
+A table entry is written by read-modify-write into every lane in step, in two cycles: read the word at the entry's
+address, then write it back with the new context. The load takes 512 cycles for 256 entries. Only the new entry's
+parity is checked, and the two other contexts are written back with their stored parity, so a context with bad parity
+(from power-up or a BIST run) never blocks the load of another. Its errors are found on lookup instead. A failing entry
+is written again from the ring, at most seven times.
+
+Checking and retry
+------------------
+
+Parity travels with every byte from the west pins to the store and result ports. The aligned byte's parity is checked
+before it addresses a lane macro, a looked-up byte keeps its stored parity, and the duplicated comparators are
+cross-checked. Checks look only at lanes inside the operand.
+
+Pointer and length updates predict their byte parity from the operands and from the carries of a second carry
+network, independent of the adder's own carries, as in the ALU section of *Design Considerations for a VLSI
+Microprocessor*. A carry fault in the adder then shows as a parity mismatch instead of being folded into the
+prediction. The update and its predicted parity are registered at edge 5 and compared at edge 6, and a beat commits at
+edge 6 only when none of its checks failed. The comparator copies and the second carry network are separate modules
+that synthesis keeps apart, so that neither is merged with its twin.
+
+The checkpoint holds every state that carries from beat to beat: pointers, lengths, the CUSE run count and candidate
+start, the ring read position and the store line being assembled. A failed check drops the beat and every younger
+beat, restores the checkpoint and replays from the ring. The eighth failure of the same beat ends the operation with a
+machine check. An error found at the store queue head, after commit, cannot be replayed and is reported as a separate
+machine-check result once the closing store beat has been taken.
+
+The 10-cycle bound holds for every error-free beat. A replay restarts the count from its read of the ring, because
+seven replays cannot fit in 10 cycles.
+
+Resets
+------
+
+Each reset acts on its own domain only. A core reset abandons the operation, streams, store queue, register file and
+any BIST run, and holds every ready and valid output of the core domain low. An AHB reset resets only the AHB-Lite
+slave. Each reset is synchronized into the other domain, and the crossing stays idle while either is asserted. While
+the core is in reset, or while a request from before an AHB reset is still open, the slave answers ERROR instead of
+waiting, so an AHB master is never left hanging. The SRAM contents and the pass-through bus are never touched by a
+reset. *Interface of the SEU*, section Clocks and resets, gives what is seen at the pins.
+
+Test logic
+----------
+
+``bist_mode`` selects every collar and changes only while ``core_rst_n`` is asserted. March C- is 10 operations a
+word, so the lane group takes about 2,560 cycles and the staging group 320, and both run at once, well inside the
+5,000 allowed. Every flop is on one of 32 scan chains of at most 600 flops, stitched by location after global
+placement, with the ``ahb_hclk`` flops on chain 31. ``test_mode`` forces every clock gate on and ``scan_en`` selects
+shift.
+
+Floorplan
+---------
+
+The outline is 1.25 times as tall as it is wide, with the core sized from 63% starting utilization of cells and
+macros. The macros take 32 x 351.1 + 16 x 102.1 = 12,870 um2. The first synthesis gives the cell area, and the
+floorplan script derives the core from it.
+
+- West strip: input and output registers against the pins, then the staging macros in two columns (operand 1 and
+  operand 2), one macro per four-lane band and level with its lanes, mirrored so that their pins face the rotators.
+- Lane array: pairs of lane macros, the left one mirrored, with the pins of both facing a channel that holds the two
+  lanes' logic. Four pairs make a row, and row r holds lanes 8r to 8r+7, level with their west pins.
+- Spine: a horizontal channel at mid-height for the scan and progress unit, within two macro heights of every lane.
+- East strip: issue and result registers, control, AHB and register file, BIST controllers.
+- Pass-through: the ``l2r`` pins span the lane array's width. Station 1 is a strip along the south edge and station 2
+  along the north edge. The bus runs on M5 and M7 over the macros, which block only M1 to M4.
+- Taps: every row lies within 30 um of a tap, including short rows between macros.
+
+The west pins run in byte-lane order from south to north. Lane k holds operand 1 byte k, operand 2 byte k and store
+byte k, each with its parity, and the store byte enable. The handshake, stop and last pins sit between lanes 15 and 16,
+914 west pins in all.
+
+Clocks, power and budgets
+-------------------------
+
+One tree from ``core_clk`` on the east edge clocks the registers and the macros, the macro clock pins being placed on
+the register tree next to their lane registers. The port registers lie within 5% of the period (42 ps) of the mean
+arrival. ``ahb_hclk`` clocks the AHB slave and its synchronizers in the east strip.
+
+The grid uses M1 and M2 rails, M5 and M6 straps including straps over every macro, and M8 and M9 top straps. Signals
+stay on M1 to M7. The macros are taken at 1.2 mW each (256x32) and 0.9 mW each (32x46), 52.8 mW in all. These are
+estimates, because the macro models carry no power. With the logic at about 50 mW, the block draws about 100 mW at
+0.7 V, or 3 W/mm2. The grid is fed as the core feeds it, by VDD and VSS bumps each on a 40 um pitch, each bump's 16 um
+pad footprint feeding the M9 strap under it. The M8 and M9 straps are wide (about 1.6 um), and the grid is designed
+to 2.5% so that 3% (21 mV) holds on each rail.
+
+Path budgets at the slow corner, against 825 ps (the period less the setup uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Slack
+   * - Input register, rotate across 200 um, aligned-byte register
+     - 400 ps
+     - 425 ps
+   * - Staging macro read (240 ps with the 10% typical-view derate), window, rotate, aligned-byte register
+     - 620 ps
+     - 205 ps
+   * - Aligned-byte register, collar mux, lane macro address
+     - 150 ps
+     - 675 ps
+   * - Lane macro read, context select, compare register
+     - 400 ps
+     - 425 ps
+   * - Match vector, length mask, first-match find, 64-bit length update with parity prediction, in SLVT
+     - 700 ps
+     - 125 ps
+   * - Pass-through pin to station
+     - 400 ps available
+     -
+
+The length loop is the tightest path. Its cells are SLVT, and the lane mask comes from the low five bits of the length
+and a registered flag that the length is under 32, so the wide compare stays out of the loop. Every functional path
+into and out of a macro must keep 43 ps of setup slack with its collar in place.
+
+Verification figures
+--------------------
+
+The testbench's workload run prints ``FIGURE bytes_per_cycle``: 32 times the full aligned beats retired by its longest
+operation (at least 4 KB, streams never empty, store port always ready), divided by the cycles from the first of those
+beats to the last, both counted. It also prints ``FIGURE result_latency_cycles``, the most cycles from a deciding beat
+to its result over error-free results. The BIST run prints ``FIGURE bist_cycles`` for one March C- pass over all 48
+macros. The limits hold these to at least 32, at most 10 and at most 5,000.
