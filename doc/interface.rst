@@ -44,7 +44,8 @@ Both resets are synchronous. Neither clears the SRAM contents.
 While ``core_rst_n`` is low, every ready output of the core domain (``iss_ready``, ``ls_op1_ready``,
 ``ls_op2_ready``) and every valid output (``res_valid``, ``ls_st_valid``, ``ls_op_stop``, ``bist_done``) is 0, and the
 operation in progress, its streams, its queued store lines, the register file and any BIST run are abandoned. An AHB
-transfer during a core reset gets an ERROR response. The first cycle after ``core_rst_n`` rises may already carry a
+transfer during a core reset gets an ERROR response. The core reset reaches the AHB side through a synchronizer, so a
+transfer up to 4 ``ahb_hclk`` cycles after ``core_rst_n`` rises may still get ERROR; later ones get OKAY. The first cycle after ``core_rst_n`` rises may already carry a
 transfer: the ready outputs can be high from the first edge that samples ``core_rst_n`` high, and ``iss_ready`` is
 high at the next edge at the latest.
 
