@@ -1,0 +1,68 @@
+# OpenROAD-flow-scripts configuration of the SEU
+
+SEU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_HOOKS := $(SEU_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = seu
+export DESIGN_NICKNAME = seu
+export NUM_CORES ?= 8
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/seu.v
+export SDC_FILE = $(WORK_HOME)/synth/seu.sdc
+export SEU_SDC ?= $(SEU_ROOT)/constraints/seu_func.sdc
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The fake macros have no layout of their own.
+export GDS_ALLOW_EMPTY = fake(ram7_256x32|regfile_32x46)
+
+# Floorplan
+# The outline comes from flow/floorplan.tcl, which sizes it from the synthesized netlist. Once frozen, the
+# same two lines stand in flow/outline.mk and win over the computed ones.
+ifneq ($(wildcard $(FLOW_HOOKS)/outline.mk),)
+include $(FLOW_HOOKS)/outline.mk
+else
+-include $(WORK_HOME)/outline.mk
+endif
+export FOOTPRINT_TCL = $(FLOW_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_HOOKS)/taps.tcl
+export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_HOOKS)/scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/place_repair.tcl
+export SCAN_CHAINS = 32
+export SCAN_CHAIN_LIMIT = 600
+export SCAN_SYNC_FIRST_STAGE = *.stage1*
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_HOOKS)/final_pre.tcl
+export SKIP_REPORT_METRICS = 1
