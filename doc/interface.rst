@@ -186,13 +186,15 @@ where stated, ``res_fbyte``. Fields not named are returned as issued.
      - Compares the operands position by position over L = min(L1, L2) and looks for S = ``iss_char`` equal positions
        in a row. First run of S equal positions starting at p: cc 0, both addresses + p, both lengths - p. None, but
        the last r > 0 compared positions are equal: cc 1, p = L - r. None, and position L - 1 differs or L = 0: cc 2,
-       p = L. S = 0 gives cc 0 with p = 0. ``res_fbyte`` = 0.
+       p = L. S = 0 gives cc 0 with p = 0, whatever L is. ``res_fbyte`` = 0.
 
 Addresses and lengths wrap modulo 2^64. Every result carries ``res_par`` with odd parity over its fields, predicted
 through the pointer and length updates.
 
 An operation whose result needs no operand byte (SRST with L2 = 0, TRT or TR with L1 = 0, CUSE with L = 0 or S = 0) is
-decided at its issue. TR with L1 = 0 still sends one store beat with ``ls_st_last`` and no byte enables.
+decided at its issue. TR with L1 = 0 still sends one store beat with ``ls_st_last`` and no byte enables. With
+``iss_tload`` the table is loaded first in every case, and a TR or TRT with L1 = 0 is decided when the last entry has
+been written, its latency counting from there.
 
 Table load
 ~~~~~~~~~~
@@ -290,7 +292,9 @@ failure of a result field check counts as a failure of the deciding beat.
 A store line that fails its check at the queue head cannot be replayed. The line and every later line of the same
 operation are discarded, the next store beat is the operation's closing beat with ``ls_st_last`` and no byte enables,
 and once that beat has been taken a second result with the operation's tag, ``res_mchk`` = 1, cc 0 and all fields 0
-leaves. Every failure is recorded in ``ERR_LOG``, and every machine check in ``MCHK_LOG``.
+leaves. The closing beat always follows the operation's last committed line, so when the failing line is found
+while a TR is still running, the TR's own result leaves first and the machine-check result after the closing beat.
+Every failure is recorded in ``ERR_LOG``, and every machine check in ``MCHK_LOG``.
 
 When the operation ends on a machine check, the unit stops its streams as for a decided operation, and a TR sends its
 closing store beat with ``ls_st_last`` and no byte enables after its committed lines.
@@ -344,6 +348,8 @@ every transfer during a core reset. Addresses with no register read 0 and ignore
 
 Registers
 ~~~~~~~~~
+
+Every register field is 0 after a core reset, except ``ID``.
 
 .. list-table::
    :header-rows: 1
