@@ -1,0 +1,142 @@
+# The project's own checks of the targets that the sign-off command does not measure
+
+SEU_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(SEU_ROOT)/build/flow
+FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/seu/base
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+CHECK_WORK ?= $(SEU_ROOT)/build/checks
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 1800
+CHECK_TCL = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
+CHECKS := $(SEU_ROOT)/scripts
+CASES := $(SEU_ROOT)/tests/cases
+
+# Kit views at the slow corner
+CHECK_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+CHECK_LIBS ?= $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+CHECK_CELL_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CHECK_KIT = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
+
+# Inputs from the flow and the sources
+CHECK_SETTINGS ?= $(SEU_ROOT)/flow/config.mk
+CHECK_OUTLINE ?= $(firstword $(wildcard $(SEU_ROOT)/flow/outline.mk) $(FLOW_WORK)/outline.mk)
+CHECK_SYNTH_NETLIST ?= $(FLOW_WORK)/synth/seu.v
+CHECK_PLACED_DEF ?= $(FLOW_WORK)/placed.def
+CHECK_FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+CHECK_FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_SDC ?= $(SEU_ROOT)/constraints/seu_func.sdc
+CHECK_RTL ?= $(SEU_ROOT)/rtl/seu_pkg.sv $(filter-out %/seu_pkg.sv,$(wildcard $(SEU_ROOT)/rtl/*.sv))
+CHECK_MODELS ?= $(wildcard $(SEU_ROOT)/tb/models/*.sv)
+
+# Runs a check into its log and shows its verdict lines. It passes only when the command exits 0 and prints
+# the check's closing PASS line, so a crash, a time-out or a missing input fails.
+check_run = mkdir -p $(CHECK_WORK); \
+  timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_WORK)/$(1).log 2>&1; status=$$?; \
+  grep -E '(^|: )(PASS|FAIL) ' $(CHECK_WORK)/$(1).log; \
+  if [ $$status -ne 0 ] || ! grep -q '^PASS $(1):' $(CHECK_WORK)/$(1).log; then \
+    echo "FAIL $(1): exit $$status, log in $(CHECK_WORK)/$(1).log"; exit 1; \
+  fi
+
+# Runs a check on its bad input from tests/cases. The check must exit non-zero and name every item given as
+# failed, so that a crash does not count as the failure expected.
+check_case = mkdir -p $(CHECK_WORK)/cases; \
+  timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_WORK)/cases/$(1).log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then echo "FAIL case $(1): the check passed its bad input"; exit 1; fi; \
+  items=0; \
+  for item in $(3); do \
+    grep -q "FAIL $$item:" $(CHECK_WORK)/cases/$(1).log || \
+      { echo "FAIL case $(1): no failure of $$item, log in $(CHECK_WORK)/cases/$(1).log"; exit 1; }; \
+    items=$$((items + 1)); \
+  done; \
+  echo "PASS case $(1): failed as expected (exit $$status, named failures found: $$items)"
+
+# The simulator's command lines come from tools/flow.mk.
+check_simulator = test -n '$(value $(1))' || { echo "FAIL $(2): tools/flow.mk defines no $(1)"; exit 1; }
+
+# Layout checks
+check-floorplan: $(CHECK_PLACED_DEF)
+	@$(call check_run,check_floorplan,env $(CHECK_KIT) CHECK_DEF=$(CHECK_PLACED_DEF) \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) \
+	  $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl)
+
+check-outline:
+	@$(call check_run,outline_util,env $(CHECK_KIT) CHECK_DEF=$(CHECK_FINAL_DEF) \
+	  CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) \
+	  $(CHECK_TCL) $(CHECKS)/outline_util.tcl)
+
+check-chains:
+	@mkdir -p $(CHECK_WORK)/scan
+	@$(call check_run,chain_lengths,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
+	  CHECK_CHAIN_FILE=$(CHECK_WORK)/scan/chains.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl)
+
+check-slvt:
+	@$(call check_run,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CHECK_FINAL_NETLIST))
+
+check-macro-slack:
+	@$(call check_run,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
+	  CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF=$(CHECK_SPEF) $(CHECK_TCL) $(CHECKS)/macro_slack.tcl)
+
+# Simulations
+# The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells have the same functions,
+# so their models are the RVT ones renamed.
+CHECK_CELLS := $(foreach vt,R L SL,$(CHECK_WORK)/cells/cells_$(vt).v)
+
+$(CHECK_WORK)/cells/cells_%.v: $(CHECK_CELL_MODELS)
+	@test -n "$(CHECK_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(dir $@)
+	cat $(CHECK_CELL_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.tmp
+	mv $@.tmp $@
+
+check-scan-shift: check-chains $(CHECK_CELLS)
+	@$(call check_simulator,simulate_gates,scan_shift_sim)
+	@printf '%s\n' $(CHECK_CELLS) $(CHECKS)/scan_macro_stubs.sv $(CHECK_FINAL_NETLIST) $(CHECKS)/scan_shift_tb.sv \
+	  > $(CHECK_WORK)/scan/files.f
+	@$(call check_run,scan_shift_sim,$(call simulate_gates,$(CHECK_WORK)/scan/files.f,scan_shift_tb) \
+	  +chains=$(CHECK_WORK)/scan/chains.txt)
+
+check-reset-x:
+	@$(call check_simulator,simulate,reset_x_sim)
+	@mkdir -p $(CHECK_WORK)/reset
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/reset/files.f
+	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
+
+checks: check-floorplan check-outline check-chains check-slvt check-macro-slack check-scan-shift check-reset-x
+
+# Each check on its bad input
+checks-cases: $(CHECK_CELLS)
+	@$(call check_case,check_floorplan,env $(CHECK_KIT) CHECK_DEF=$(CASES)/floorplan_bad.def \
+	  CHECK_SETTINGS=$(CASES)/floorplan_bad.mk CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v \
+	  $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl,\
+	  'outline aspect' 'start utilization' 'macro keep-out' 'pin sides' 'west pin order' 'pin layers' \
+	  'macro orientation' 'scan settings' 'scan chains' 'scan chain 31' 'routing layers' check_floorplan)
+	@$(call check_case,outline_util,env $(CHECK_KIT) CHECK_DEF=$(CASES)/floorplan_bad.def \
+	  CHECK_OUTLINE=$(CASES)/floorplan_bad_outline.mk CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v \
+	  $(CHECK_TCL) $(CHECKS)/outline_util.tcl,outline utilization outline_util)
+	@$(call check_case,chain_lengths,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/chain_lengths_bad.v \
+	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/chain_lengths_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl,\
+	  'scan chains' 'scan coverage' 'scan chain 31' chain_lengths)
+	@$(call check_case,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CASES)/slvt_bad.v,slvt_share)
+	@$(call check_case,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/macro_slack_bad.v \
+	  CHECK_SDC=$(CASES)/macro_slack_bad.sdc CHECK_SPEF=$(CASES)/macro_slack_bad.spef \
+	  $(CHECK_TCL) $(CHECKS)/macro_slack.tcl,macros 'slack into macros' 'slack out of macros' macro_slack)
+	@$(call check_simulator,simulate_gates,scan_shift_sim)
+	@env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/scan_shift_bad.v \
+	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/scan_shift_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl \
+	  > $(CHECK_WORK)/cases/scan_shift_bad_chains.log 2>&1 || \
+	  { echo "FAIL case scan_shift_sim: the chains of its netlist do not trace"; exit 1; }
+	@printf '%s\n' $(CHECK_CELLS) $(CASES)/scan_shift_bad.v $(CHECKS)/scan_shift_tb.sv \
+	  > $(CHECK_WORK)/cases/scan_shift_bad.f
+	@$(call check_case,scan_shift_sim,$(call simulate_gates,$(CHECK_WORK)/cases/scan_shift_bad.f,scan_shift_tb) \
+	  +chains=$(CHECK_WORK)/cases/scan_shift_bad.txt,scan_shift_sim)
+	@$(call check_simulator,simulate,reset_x_sim)
+	@printf '%s\n' $(CHECK_MODELS) $(CASES)/reset_x_bad.sv $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/cases/reset_x_bad.f
+	@$(call check_case,reset_x_sim,$(call simulate,$(CHECK_WORK)/cases/reset_x_bad.f,reset_x_tb),reset_x_sim)
+
+.PHONY: check-floorplan check-outline check-chains check-slvt check-macro-slack check-scan-shift check-reset-x \
+  checks checks-cases
