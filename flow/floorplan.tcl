@@ -46,12 +46,11 @@ set margin_y [expr {8 * $row_height}]
 set margin_x 2.0
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Rows are counted so that the die is close to the area with the margins added; the width then follows
-# from the aspect ratio, and the core width is cut down to whole sites.
-set die_width [expr {sqrt($core_area / $aspect)}]
-for {set i 0} {$i < 20} {incr i} {
-  set die_width [expr {$core_area / ($aspect * $die_width - 2 * $margin_y) + 2 * $margin_x}]
-}
+# The die width w solves (w - 2 margin_x) (aspect w - 2 margin_y) = core area. Rows are then rounded up and
+# the width follows from the aspect ratio, with the core width cut down to whole sites.
+set b [expr {2 * $margin_y + $aspect * 2 * $margin_x}]
+set c [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
 set rows [expr {int(ceil(($aspect * $die_width - 2 * $margin_y) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 set die_width [expr {$die_height / $aspect}]
