@@ -166,7 +166,7 @@ Second review
      - Reserving two store lines for every beat allows only four beats in flight, so an unaligned TR runs at 25.6
        bytes a cycle.
      - serious
-     - One line is reserved for each beat in flight and one for the last beat, which fits the 8 entries.
+     - One line is reserved for each beat in flight and one for the last beat. SR-6 later made the queue 9 entries.
      - ``workload`` (unaligned TR throughput)
    * - SR-5
      - A TR result that waits for its last store beat exceeds 10 cycles whenever the store port stalls.
@@ -174,3 +174,26 @@ Second review
      - The TR result leaves at commit, and ``iss_ready`` stays low until ``ls_st_last`` has been taken. A later
        queue-head error is a separate machine-check result with the operation's tag.
      - ``store`` (latency assertion under backpressure)
+
+Implementation findings
+-----------------------
+
+These came up while the RTL was built, and changed the plan in the same way as a review finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-6
+     - TR with ``ls_st_ready`` held low. The intake took operand 1 beats that could not launch until the store queue
+       drained, so the result left up to 239 cycles after its last beat. Holding ``ls_op1_ready`` back by queue room
+       fixes that, but with 8 entries an unaligned TR then runs below 32 bytes a cycle.
+     - serious
+     - ``ls_op1_ready`` counts every raw beat taken and not yet stored against the queue, and the queue has 9 entries:
+       one beat in the input register, one in the window, six in flight and one line queued.
+     - ``store`` (latency assertion under backpressure), ``workload`` (unaligned TR at 32 bytes a cycle)

@@ -60,7 +60,7 @@ Units
        predicted parity, the update check, result formation, checkpoint and retry.
    * - Store path
      - ``seu_store``
-     - Rotates translated bytes back to memory alignment, builds byte enables and holds an 8-entry queue of committed
+     - Rotates translated bytes back to memory alignment, builds byte enables and holds a 9-entry queue of committed
        lines. The queue head is checked as it moves into the output register.
    * - Control
      - ``seu_ctrl``
@@ -120,11 +120,14 @@ whenever it holds an older beat than the input register, which happens after a r
 queue. ``ls_opN_ready`` keeps the beats taken but not yet launched to at most two, so a beat waits at most two cycles in
 the intake.
 
-The store queue has 8 entries. A beat completes at most one memory line, except the operation's last beat, which can
-complete two. The intake therefore launches a beat only while the queue has room for one line for every beat in flight
-plus one for the last beat. Six beats are in flight between edges 1 and 6, so 7 entries are reserved in the worst case
-and the unit still launches one beat a cycle when ``ls_st_ready`` is high. ``ls_st_ready`` never stalls the pipeline
-directly.
+The store queue has 9 entries. A beat completes at most one memory line, except the operation's last beat, which can
+complete two. The intake launches a beat only while the queue has room for one line for every beat in flight, plus a
+second line for a last beat that spans two lines. For TR, ``ls_op1_ready`` also counts every raw beat taken and not
+yet stored against the queue, so that a beat is never taken that cannot launch at once. Without that, a stalled store
+port held taken beats in the intake and a TR result left far more than 10 cycles after its last beat. In steady state
+an unaligned TR holds one beat in the input register, one in the window, six in flight and one line in the queue, so
+the queue needs 9 entries to take one beat a cycle when ``ls_st_ready`` is high. ``ls_st_ready`` never stalls the
+pipeline directly.
 
 Table load
 ~~~~~~~~~~
