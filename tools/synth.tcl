@@ -31,7 +31,9 @@ set_port_buffer -none
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+# The inner stages guide the equivalence check of the final netlist and leave the netlist as it is.
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 # Results
 file mkdir $::env(SYNTH_REPORTS)
