@@ -56,6 +56,8 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
+# Macro clock arrival against the mean of the registers that each macro talks to, in ps
+export MACRO_CLOCK_OFFSET ?= 0
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -30,3 +30,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+
+# Registers that each macro talks to
+# They feed its inputs or take its outputs, and after the tree is built their leaf buffers tell where on the
+# tree the macro belongs.
+foreach entry $::macro_clock_pins {
+  set macro [[[lindex $entry 0] getInst] getName]
+  if {[info exists ::macro_registers($macro)]} {
+    continue
+  }
+  set cell [get_cells $macro]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set ::macro_registers($macro) {}
+  foreach register [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                      [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $register]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+      lappend ::macro_registers($macro) [$inst getName]
+    }
+  }
+  set ::macro_registers($macro) [lsort -unique $::macro_registers($macro)]
+}

@@ -10,10 +10,14 @@ include $(SEU_ROOT)/tools/flow.mk
 
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/seu/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/seu/base
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/seu/eco
+# The ECO's result is the layout that sign-off, the views and the equivalence check take.
+FINAL_RESULTS ?= $(ECO_RESULTS)
 FLOW_SDC ?= $(SEU_ROOT)/constraints/seu_func.sdc
 
 RTL_SOURCES ?= $(SEU_ROOT)/rtl/seu_pkg.sv $(filter-out %/seu_pkg.sv,$(wildcard $(SEU_ROOT)/rtl/*.sv))
 SYNTH_NETLIST := $(FLOW_WORK)/synth/seu.v
+SYNTH_STAGES := $(FLOW_WORK)/synth/stages
 
 # Synthesis at the slow corner, every threshold voltage, macros last
 SLOW_CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -28,6 +32,7 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(FLOW_SDC) $(wildcard $(SEU_ROOT)/constraints/
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
 	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(FLOW_WORK)/synth \
+	SYNTH_STAGES=$(SYNTH_STAGES) \
 	$(SYNTH) > $(FLOW_WORK)/synth/synth.log 2>&1
 	mv $@.tmp $@
 
@@ -43,15 +48,25 @@ $(FLOW_WORK)/outline.mk: $(SYNTH_NETLIST) $(SEU_ROOT)/flow/floorplan.tcl
 	$(LAYOUT_TCL) $(SEU_ROOT)/flow/floorplan.tcl > $(FLOW_WORK)/outline.log 2>&1
 
 # The stock flow's stages, from the netlist on
+# Layout bars the weak xp cells as synthesis does, except the HB delay cells, which pad hold paths with
+# about a third fewer cells than buffers.
+LAYOUT_DONT_USE := *x1p*_ASAP7* $(foreach initial,A F I M N O X,$(initial)*xp*_ASAP7*) HAxp*_ASAP7* \
+  SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SEU_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
-  SEU_SDC=$(FLOW_SDC) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  SEU_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-flow-netlist: $(SYNTH_NETLIST) $(FLOW_WORK)/synth/seu.sdc $(FLOW_WORK)/outline.mk
+# The flow is told that both synthesis results are old, so a new netlist has to remove the first stage's
+# database to start the stages again.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_WORK)/synth/seu.sdc $(FLOW_WORK)/outline.mk
 	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.odb
 	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp -p $(FLOW_WORK)/synth/seu.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	touch $@
+
+flow-netlist: $(FLOW_RESULTS)/1_2_yosys.v
 
 synth: $(SYNTH_NETLIST)
 
@@ -72,6 +87,15 @@ flow-routed-report: finish
 	  grep -E "^==|worst slack|tns" $(FLOW_REPORTS)/routed_timing_$$corner.txt; \
 	done
 
+# Macro clock arrival against the registers that each macro talks to, and the repair buffers, at both corners
+flow-clock-report: $(FINAL_RESULTS)/6_final.odb
+	for corner in SS FF; do \
+	  FLOW_CORNER=$$corner FLOW_ODB=$< FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TCL) $(SEU_ROOT)/flow/report_clock.tcl \
+	  > $(FLOW_WORK)/clock_$$corner.txt 2>&1 || exit 1; \
+	  grep -E "^==|^macro clock|^core_clk|^hold|worst slack" $(FLOW_WORK)/clock_$$corner.txt; \
+	done
+
 # Static IR drop of the placed layout, from the bumps
 flow-ir: place
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORTS=$(FLOW_REPORTS) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -85,4 +109,76 @@ flow-picture: $(FLOW_WORK)/placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$(FLOW_WORK)/placed.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(VIEWER_EXE) -exit -no_init $(SEU_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
 
-.PHONY: synth flow-netlist floorplan place cts route finish flow-placed-report flow-routed-report flow-ir flow-picture
+# Equivalence of the last netlist of the flow and the RTL
+# The scan chains drive scan_out, which the RTL ties low, so the port is left out of both designs and the
+# check holds scan_en and test_mode at 0. The synthesis stages guide the proof. The RTL is taken as it
+# stands, so a change made after synthesis shows up here as a difference.
+EQUIV_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+EQUIV_WORK := $(FLOW_WORK)/equivalence
+
+equivalence: $(FINAL_RESULTS)/6_final.odb
+	rm -rf $(EQUIV_WORK)
+	mkdir -p $(EQUIV_WORK)/in
+	cp -r $(SYNTH_STAGES) $(EQUIV_WORK)/in/stages
+	python3 $(SEU_ROOT)/flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_WORK)/in/netlist.v --top seu --port scan_out
+	EQUIV_DIR=$(EQUIV_WORK) EQUIV_TOP=seu EQUIV_SOURCES="$(RTL_SOURCES)" EQUIV_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	EQUIV_CLOCKS="core_clk ahb_hclk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" EQUIV_REMOVED_PORTS=scan_out \
+	EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BUDGET_S=5400 \
+	$(EQUIV) > $(EQUIV_WORK)/run.log 2>&1 || { tail -20 $(EQUIV_WORK)/run.log; exit 1; }
+	tail -5 $(EQUIV_WORK)/run.log
+
+# Timing repair on the routed database, then the flow's final report and GDS merge on its result. The run
+# step of the flow pipes its log, so the result's presence tells whether the ECO passed.
+# The ECO times the extracted wires of each corner, so its hold margin is small. The flow's 10 ps would pad
+# paths that already meet hold at sign-off.
+ECO_SOURCE ?= $(FLOW_RESULTS)
+ECO_HOLD_MARGIN ?= 2
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(SEU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > $(FLOW_WORK)/eco.log 2>&1
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
+	grep -E "^==|worst slack|tns|eco:|hold patches|router violations" $(FLOW_WORK)/eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds >> $(FLOW_WORK)/eco.log 2>&1 \
+	  && cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || { rm -f $@; exit 1; }
+	touch $@
+
+# Supply feed points for sign-off's drop analysis, from the bumps over the final layout's M9 straps
+power-sources: $(FINAL_RESULTS)/6_final.odb
+	FLOW_ODB=$< POWER_SOURCES=$(SEU_ROOT)/signoff/seu.power.toml \
+	$(LAYOUT_TCL) $(SEU_ROOT)/flow/bumps.tcl > $(FLOW_WORK)/bumps.log 2>&1 || { tail -5 $(FLOW_WORK)/bumps.log; exit 1; }
+	grep -E "feed points" $(FLOW_WORK)/bumps.log
+
+# Hand-off views of the final layout
+# ASAP7 has one set of extraction rules, so both corners get the same parasitics. Each Liberty view comes
+# from a session of its own, on constraints without the input drivers, which would otherwise add the
+# clock port's driver to every arc.
+VIEWS_DIR ?= $(SEU_ROOT)/build/views
+VIEW_SDC_DIR := $(FLOW_WORK)/views_sdc
+
+views: $(FINAL_RESULTS)/6_final.odb
+	rm -rf $(VIEWS_DIR) $(VIEW_SDC_DIR)
+	mkdir -p $(VIEWS_DIR) $(VIEW_SDC_DIR)
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/seu.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/seu.v
+	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS_DIR)/seu.sdc
+	for corner in slow fast; do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/seu_$$corner.spef; done
+	for file in $(SEU_ROOT)/constraints/*.sdc; do \
+	  grep -v "^ *set_driving_cell" $$file > $(VIEW_SDC_DIR)/$$(basename $$file); \
+	done
+	FLOW_ODB=$< VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_TCL) $(SEU_ROOT)/flow/views.tcl > $(FLOW_WORK)/views.log 2>&1 || { tail -5 $(FLOW_WORK)/views.log; exit 1; }
+	for corner in slow fast; do \
+	  FLOW_ODB=$< FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
+	  VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_TCL) $(SEU_ROOT)/flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
+	  || { tail -5 $(FLOW_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)
+
+.PHONY: eco power-sources views equivalence synth flow-netlist floorplan place cts route finish flow-placed-report \
+  flow-routed-report flow-clock-report flow-ir flow-picture

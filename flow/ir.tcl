@@ -1,7 +1,6 @@
-# Static IR drop of the placed SEU, fed by VDD and VSS bumps on a 40 um pitch
+# Static IR drop of the placed SEU, fed by the VDD and VSS bumps
 #
-# The bumps of the two rails sit on interleaved grids, VSS offset by half a pitch both ways. Each 16 um pad
-# feeds the M9 straps under it. The macros' models carry no power, so their estimates are set per instance.
+# The macros' models carry no power, so their estimates are set per instance.
 
 set platform $::env(PLATFORM_DIR)
 foreach vt {RVT LVT SLVT} {
@@ -30,14 +29,14 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
-set pitch 40.0
-foreach {net offset volts} {VDD 20.0 0.7 VSS 40.0 0.0} {
+
+# Drop from the bumps
+source [file join [file dirname [info script]] bump_plan.tcl]
+foreach {net volts} {VDD 0.7 VSS 0.0} {
   set file $::env(FLOW_REPORTS)/bumps_$net.csv
   set out [open $file w]
-  for {set x $offset} {$x < $width} {set x [expr {$x + $pitch}]} {
-    for {set y $offset} {$y < $height} {set y [expr {$y + $pitch}]} {
-      puts $out "$x, $y, 16, $volts"
-    }
+  foreach site [bump_sites $net $width $height] {
+    puts $out "[join $site {, }], $::bump_pad, $volts"
   }
   close $out
   analyze_power_grid -net $net -vsrc $file -voltage_file $::env(FLOW_REPORTS)/ir_$net.csv

@@ -17,7 +17,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+
+# M9 straps under the bump columns
+# The strap pitch is a fifth of the bump pitch, so that a strap of the right net runs under the centre of
+# every VDD and every VSS bump. pdngen lays the VSS strap of each pair first, and its offset counts from
+# the core's edge to that strap's centre.
+source [file join [file dirname [info script]] bump_plan.tcl]
+set block [ord::get_db_block]
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}]
+set strap_width 1.6
+set strap_pitch [expr {$::bump_pitch / 5}]
+set vss_offset [expr {fmod($::bump_offset(VSS) - $core_x0 - $strap_width, $strap_pitch) + $strap_width}]
+set vss_offset [expr {round(1000 * $vss_offset) / 1000.0}]
+set strap_spacing [expr {fmod($::bump_offset(VDD) - $::bump_offset(VSS) + $::bump_pitch, $strap_pitch) - $strap_width}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $vss_offset
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

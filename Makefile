@@ -1,0 +1,73 @@
+# SEU: RTL to GDS, hand-off views and checks
+
+SEU_ROOT := $(abspath .)
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/seu.toml
+SIGNOFF_THREADS ?= 8
+
+include flow/flow.mk
+-include scripts/checks.mk
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make ci         what CI runs: testbench, flow to detailed routing, early sign-off, checks, equivalence"
+	@echo "make signoff    clean rebuild to GDS, the whole sign-off run and the project's own checks"
+	@echo "make synth | floorplan | place | cts | route | finish | eco | views"
+
+# Content stamps
+# Each layout stage is redone when the content of its scripts changes, not their dates: the stamp below holds a
+# hash of a stage's inputs, and a changed hash removes that stage's results and all later ones.
+STAMPS := $(FLOW_WORK)/stamps
+STAGE_INPUTS_2 := flow/config.mk flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl $(wildcard flow/outline.mk) $(wildcard constraints/*.sdc)
+STAGE_INPUTS_3 := $(wildcard flow/scan.tcl flow/place_*.tcl)
+STAGE_INPUTS_4 := $(wildcard flow/cts*.tcl)
+STAGE_INPUTS_5 := $(wildcard flow/route*.tcl flow/grt*.tcl)
+STAGE_INPUTS_6 := $(wildcard flow/final*.tcl)
+
+layout-stamps:
+	@mkdir -p $(STAMPS) $(FLOW_RESULTS)
+	@for stage in 2 3 4 5 6; do \
+	  case $$stage in \
+	    2) inputs="$(STAGE_INPUTS_2)";; 3) inputs="$(STAGE_INPUTS_3)";; 4) inputs="$(STAGE_INPUTS_4)";; \
+	    5) inputs="$(STAGE_INPUTS_5)";; 6) inputs="$(STAGE_INPUTS_6)";; \
+	  esac; \
+	  hash=$$(cat $$inputs /dev/null | sha256sum | cut -c1-16); \
+	  if [ "$$(cat $(STAMPS)/stage$$stage 2>/dev/null)" != "$$hash" ]; then \
+	    echo "stage $$stage inputs changed: its results are redone"; \
+	    for later in $$(seq $$stage 6); do rm -f $(FLOW_RESULTS)/$${later}_*; done; \
+	    echo $$hash > $(STAMPS)/stage$$stage; \
+	  fi; \
+	done
+
+floorplan place cts route finish: layout-stamps
+
+# What CI runs
+CI_OUT := build/signoff
+ci: ci-function ci-layout ci-early ci-checks ci-equivalence
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_OUT)/ci-function
+
+ci-layout: finish
+	$(MAKE) $(FLOW_WORK)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only placement,macros,grid,routing,slack \
+	  --out $(CI_OUT)/ci-layout
+
+ci-early: $(FLOW_WORK)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_WORK)/placed.def --out $(CI_OUT)/ci-early
+
+ci-checks: check-floorplan
+
+ci-equivalence: equivalence
+
+# Sign-off from a clean checkout
+signoff:
+	rm -rf $(FLOW_WORK)
+	$(MAKE) finish
+	$(MAKE) eco
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) checks
+
+.PHONY: help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
