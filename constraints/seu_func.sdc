@@ -1,0 +1,16 @@
+# Functional mode
+
+set core_period 851
+set ahb_period 2500
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir seu_clocks.sdc]
+
+# Collars pass the functional SRAM ports
+set_case_analysis 0 [get_ports bist_mode]
+# Flops capture functional data
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join $constraints_dir seu_ports.sdc]
+source [file join $constraints_dir seu_crossings.sdc]
