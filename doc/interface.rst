@@ -313,7 +313,8 @@ Test ports
      - Memory BIST mode. It may change only while ``core_rst_n`` is low.
    * - ``bist_start``
      - 1
-     - A run starts at the first edge after ``bist_start`` rises, when ``bist_mode`` is 1 and no run is going.
+     - The pin is registered. A run starts at the second edge that samples it high after it was low, when
+       ``bist_mode`` is 1 and no run is going.
    * - ``bist_done``
      - 1
      - High from the end of a run until the next start or core reset.

@@ -35,6 +35,7 @@ module seu_bist_top (
   input  logic [15:0]       stage_fail
 );
 
+  logic start_pin;
   logic start_pin_q;
   logic start_request;
   logic start;
@@ -48,11 +49,14 @@ module seu_bist_top (
   logic run_end;
 
   // start
+  // The pin is registered before its edge is detected. Taken straight from the port, its 380 ps outside delay
+  // left too little of the cycle for the start to reach both controllers.
   always_ff @(posedge clk) begin
-    start_pin_q <= bist_start;
+    start_pin <= bist_start;
+    start_pin_q <= start_pin;
   end
 
-  assign start_request = (bist_start && !start_pin_q) || start_write;
+  assign start_request = (start_pin && !start_pin_q) || start_write;
   assign start = start_request && bist_mode && !busy;
 
   // controllers
