@@ -64,6 +64,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Stitching
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 # The RTL ties every scan output low; the tie cell goes and the last flop drives the port.
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -95,7 +96,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $previous
+  # Port buffer
+  # The last flop's output also feeds its own logic, so the port gets a buffer of its own beside the pin.
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [$port_buffer_master getHeight])}]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$port_buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   puts "scan chain $chain: [llength $order($chain)] flops"
 }
 
