@@ -43,19 +43,28 @@ layout-stamps:
 
 floorplan place cts route finish: layout-stamps
 
+# Sign-off views of the SRAMs, without the kit's placeholder power
+MACRO_VIEWS := $(addprefix build/macro_views/,fakeram7_256x32.lib fakeregfile_32x46.lib)
+
+build/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.py
+	mkdir -p $(dir $@)
+	python3 flow/macro_views.py $< $@
+
+macro-views: $(MACRO_VIEWS)
+
 # What CI runs
 CI_OUT := build/signoff
 ci: ci-function ci-layout ci-early ci-checks ci-equivalence
 
-ci-function:
+ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_OUT)/ci-function
 
-ci-layout: finish
+ci-layout: eco macro-views
 	$(MAKE) $(FLOW_WORK)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only placement,macros,grid,routing,slack \
 	  --out $(CI_OUT)/ci-layout
 
-ci-early: $(FLOW_WORK)/placed.def
+ci-early: $(FLOW_WORK)/placed.def macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_WORK)/placed.def --out $(CI_OUT)/ci-early
 
 ci-checks: check-floorplan
@@ -66,8 +75,28 @@ ci-equivalence: equivalence
 signoff:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) finish
-	$(MAKE) eco
+	$(MAKE) eco macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) checks
 
-.PHONY: help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
+.PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
+
+# The README's layout picture, drawn from the final DEF
+picture: $(FINAL_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_RESULTS)/6_final.def FLOW_PICTURE=$(SEU_ROOT)/doc/images/seu_layout.png \
+	FLOW_PICTURE_RESOLUTION=0.3 PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(VIEWER_EXE) -exit -no_init $(SEU_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture_final.log 2>&1
+
+.PHONY: picture
+
+# The BIST memory map for the test team, from the final DEF
+bist-map: $(FINAL_RESULTS)/6_final.odb
+	python3 scripts/bist_map.py $(FINAL_RESULTS)/6_final.def doc/bist_map.rst
+
+.PHONY: bist-map
+
+# The pin order for chip integration, from the hand-off views
+pin-order: views
+	cp $(VIEWS_DIR)/seu_pins.csv doc/seu_pins.csv
+
+.PHONY: pin-order

@@ -26,7 +26,19 @@ MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/N
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(FLOW_SDC) $(wildcard $(SEU_ROOT)/constraints/*.sdc) $(SYNTH_SCRIPT)
+# Synthesis runs again only when the content of its inputs changes: the stamp holds their hash and is
+# rewritten only when that hash moves, so a fresh checkout with new file dates reuses the netlist.
+SYNTH_INPUTS := $(RTL_SOURCES) $(FLOW_SDC) $(wildcard $(SEU_ROOT)/constraints/*.sdc) $(SYNTH_SCRIPT) $(SEU_ROOT)/flow/flow.mk
+SYNTH_STAMP := $(FLOW_WORK)/stamps/synth
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@cat $(SYNTH_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(dir $@)
 	SYNTH_TOP=seu SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \

@@ -12,5 +12,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 0.15}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} {*}$hidden $::env(FLOW_PICTURE)

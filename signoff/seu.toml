@@ -1,19 +1,27 @@
-include = "signoff/seu.limits.toml"
+include = ["signoff/seu.limits.toml", "signoff/seu.power.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/synth/seu.v"
-def = "build/flow/results/asap7/seu/base/6_final.def"
-gds = "build/flow/results/asap7/seu/base/6_final.gds"
+# The flow's work folder; -D flow=... judges another
+[vars]
+flow = "build/flow"
 
-# SRAM models: the kit's 256x32 model ORs writes into the old word, and its 32x46 model has the wrong ports
+[files]
+synth = "$flow/synth/seu.v"
+def = "$flow/results/asap7/seu/eco/6_final.def"
+gds = "$flow/results/asap7/seu/eco/6_final.gds"
+
+# SRAM models: the kit's 256x32 model ORs writes into the old word, and its 32x46 model has the wrong ports.
+# Views: the kit's, less their placeholder internal power (flow/macro_views.py), since [power] adds the
+# specification's estimate to each macro.
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lib = "build/macro_views/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+lib = "build/macro_views/fakeregfile_32x46.lib"
 
 # Modes
 [[mode]]
@@ -40,3 +48,38 @@ reason = "scan chains are stitched by location after global placement"
 mode = "func"
 macro_mw.fakeram7_256x32 = 1.2
 macro_mw.fakeregfile_32x46 = 0.9
+
+# Crossings between core_clk and ahb_hclk, all in the AHB slave
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_ahb.ack", "u_ahb.core_ready"]
+reason = "request and acknowledge of the register handshake, and the core side's ready flag, each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ahb.u_core_reset_sync.stage1"]
+reason = "the core reset is synchronized into ahb_hclk, so the slave answers ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_ahb.u_ahb_reset_sync.stage1"]
+reason = "the AHB reset is synchronized into core_clk, so the core side drops a request left open by it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.u_core_reset_sync.q"]
+reason = "the synchronized core reset clears the AHB side's link state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_addr", "u_ahb.held_write", "u_ahb.held_wdata"]
+to = ["u_ahb.reg_addr", "u_ahb.reg_write", "u_ahb.reg_wdata"]
+reason = "held on ahb_hclk while the request is up, and copied on core_clk only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_rdata"]
+to = ["u_ahb.ahb_hrdata"]
+reason = "held on core_clk while the acknowledge is up, and taken on ahb_hclk only once the synchronized acknowledge has risen"
