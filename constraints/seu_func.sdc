@@ -9,8 +9,6 @@ source [file join $constraints_dir seu_clocks.sdc]
 set_case_analysis 0 [get_ports bist_mode]
 # Flops capture functional data
 set_case_analysis 0 [get_ports scan_en]
-# Clock gates follow their enables
-set_case_analysis 0 [get_ports test_mode]
 
 source [file join $constraints_dir seu_ports.sdc]
 source [file join $constraints_dir seu_crossings.sdc]

@@ -7,8 +7,6 @@ source [file join $constraints_dir seu_clocks.sdc]
 
 # Flops take their scan input
 set_case_analysis 1 [get_ports scan_en]
-# Every clock gate is held open, so each flop sees every shift edge
-set_case_analysis 1 [get_ports test_mode]
 # Collars off, as in functional use
 set_case_analysis 0 [get_ports bist_mode]
 

@@ -76,10 +76,14 @@ Units
      - ``seu_l2r_station`` (two)
      - 300 flops each, with no reset, enable or clock gate.
    * - Wrappers
-     - ``seu_sram_sp256x32``, ``seu_sram_tp32x46``, ``seu_clock_gate``, ``seu_sync``
-     - SRAMs, clock gates with a test enable, and two-flop synchronizers.
+     - ``seu_sram_sp256x32``, ``seu_sram_tp32x46``, ``seu_sync``
+     - SRAMs and two-flop synchronizers.
 
 Every flop resets synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset.
+
+The unit has no clock gate. At full rate nearly every register loads every cycle, and the SRAMs alone take more than
+half of the power, so gating would save little and add skew between gated and free branches of the tree.
+``test_mode`` is kept at the port for the core's test controller and is not read inside the block.
 
 Pipeline
 --------
@@ -177,8 +181,7 @@ Test logic
 ``bist_mode`` selects every collar and changes only while ``core_rst_n`` is asserted. March C- is 10 operations a
 word, so the lane group takes about 2,560 cycles and the staging group 320, and both run at once, well inside the
 5,000 allowed. Every flop is on one of 32 scan chains of at most 600 flops, stitched by location after global
-placement, with the ``ahb_hclk`` flops on chain 31. ``test_mode`` forces every clock gate on and ``scan_en`` selects
-shift.
+placement, with the ``ahb_hclk`` flops on chain 31. ``scan_en`` selects shift.
 
 Floorplan
 ---------

@@ -1,5 +1,7 @@
 include = ["signoff/seu.limits.toml", "signoff/seu.power.toml"]
 design = "design.json"
+# The full run searches from each of 2,295 ports in three modes, about an hour a mode on this block.
+patience = 8
 
 # The flow's work folder; -D flow=... judges another
 [vars]
@@ -83,3 +85,14 @@ scheme = "qualified"
 from = ["u_ahb.held_rdata"]
 to = ["u_ahb.ahb_hrdata"]
 reason = "held on core_clk while the acknowledge is up, and taken on ahb_hclk only once the synchronized acknowledge has risen"
+
+# Inputs with nothing to read them
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave treats SEQ and NONSEQ alike, and no register has a field in write data bits 2, 3 or 24 to 31"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the block has no clock gate; the port is kept for the core's test controller"
