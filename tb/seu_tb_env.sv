@@ -627,10 +627,35 @@ package seu_tb_env_pkg;
         submit(o);
         wait_done();
       end
+      // The same on operand 1: a function byte search, and comparisons whose other operand ended first
+      for (int d = 0; d < 16; d++) begin
+        o = trt_op(2'd1, 0, 96, 1);
+        o.gap[0][2] = d;
+        submit(o);
+        wait_done();
+        o = cuse_op(5, 80, 9, 40, 1, 100, 0, 1);
+        o.gap[0][2] = d;
+        submit(o);
+        wait_done();
+        o = cuse_op(9, 40, 5, 80, 1, 100, 0, 1);
+        o.gap[1][2] = d;
+        submit(o);
+        wait_done();
+      end
       $display("stops that met a last beat: %0d, stops after every last: %0d", stop_with_last, stop_after_last);
       if (stop_with_last == 0) begin
         fail("no stop met the transfer of its stream's last beat");
       end
+
+      // One operand held back at each of its first beats while the other streams on
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < 6; b++) begin
+          o = cuse_op(range(0, 31), 400, range(0, 31), 400, 40, 90, -1, 0);
+          o.gap[p][b] = 30;
+          submit(o);
+        end
+      end
+      wait_done();
 
       // Empty streams, decided at issue, back to back
       for (int i = 0; i < 6; i++) begin
@@ -1244,7 +1269,8 @@ package seu_tb_env_pkg;
       end
     endtask
 
-    task check_bist_maps(int inject_macro, int edges, bit by_register);
+    // Every fail record, or only those of the injected macro and of the one injected in the run before
+    task check_bist_maps(int inject_macro, int edges, bit by_register, int previous, bit all_records);
       logic [31:0] data;
       logic [31:0] want;
       if (pin_bist_fail !== (inject_macro >= 0)) begin
@@ -1263,13 +1289,16 @@ package seu_tb_env_pkg;
       want = (inject_macro >= 32) ? (32'h1 << (inject_macro - 32)) : 32'h0;
       reg_expect(REG_FAIL_STAGE, want, 32'hFFFF_FFFF, "FAIL_STAGE");
       for (int m = 0; m < MACROS; m++) begin
+        if (!all_records && m != inject_macro && m != previous) begin
+          continue;
+        end
         want = (m == inject_macro) ? {1'b1, 7'h00, 8'd5, 8'h00, 8'h00} : 32'h0;
         reg_expect(REG_FAIL_REC + 12'(4 * m), want, 32'h80FF_00FF, $sformatf("FAIL_REC[%0d]", m));
       end
     endtask
 
 
-    task run_bist_checked(int inject_macro, bit by_register);
+    task run_bist_checked(int inject_macro, bit by_register, int previous = -1, bit all_records = 1'b1);
       int edges;
       run_bist(inject_macro, by_register, edges);
       $display("BIST run, injection on macro %0d: %0d cycles", inject_macro, edges);
@@ -1285,11 +1314,14 @@ package seu_tb_env_pkg;
       if (edges > 5000) begin
         fail($sformatf("BIST run took %0d cycles", edges));
       end
-      check_bist_maps(inject_macro, edges, by_register);
+      check_bist_maps(inject_macro, edges, by_register, previous, all_records);
     endtask
 
     task test_bist();
       seu_tb_op o;
+
+      // Every context loaded first, so that a word that a run leaves alone still passes its parity check
+      load_all_tables();
 
       // Functional ports stay closed in BIST mode, even with work waiting
       set_mode(1'b1);
@@ -1297,21 +1329,31 @@ package seu_tb_env_pkg;
       submit(tr_op(2'd0, 1, 100));
       tick(30);
 
+      // A clean run, then the fault on each macro in turn and a clean run again. Each run reads back the
+      // record that the run before filled, which the start of the run must have cleared.
       run_bist_checked(-1, 1'b0);
-      run_bist_checked(5, 1'b1);
-      run_bist_checked(41, 1'b0);
+      for (int m = 0; m < MACROS; m++) begin
+        run_bist_checked(m, (m % 3) == 1, m - 1, (m % 16) == 5);
+      end
+      run_bist_checked(-1, 1'b1, MACROS - 1);
 
-      // Back to functional mode: the tables now hold 0 with bad parity
+      // Back to functional mode: every context of every lane now holds 0 with bad parity
       set_mode(1'b0);
       model.bist_clear();
-      reg_write(REG_MCHK_LOG, 32'h0);
-      o = new_op(OP_TRT, alloc(64, 0), 64'd64, rand64(), rand64(), 8'h00, 2'd1, 1'b0);
-      fill_random(o.iss.op1_addr, 64);
-      submit(o);
-      wait_done();
-      if (!o.x.mchk()) begin
-        fail("lookup after BIST did not end on a machine check");
+      for (int lane = 0; lane < 32; lane++) begin
+        for (int ctx = 0; ctx < 3; ctx++) begin
+          o = new_op(OP_TRT, alloc(1, lane), 64'd1, rand64(), rand64(), 8'h00, 2'(ctx), 1'b0);
+          fill_random(o.iss.op1_addr, 1);
+          submit(o);
+          wait_done();
+          if (!o.x.mchk()) begin
+            fail($sformatf("lookup of context %0d in lane %0d after BIST did not end on a machine check", ctx, lane));
+          end
+          reg_expect(REG_MCHK_LOG, {1'b1, 3'b000, 4'(CHK_TABLE_PAR), 16'h0000, o.iss.tag}, 32'h8F00_00FF,
+                     $sformatf("MCHK_LOG after a lookup in lane %0d", lane));
+        end
       end
+
       load_table(2'd0, 0);
       wait_done();
       submit(tr_op(2'd0, 7, 200));

@@ -87,6 +87,48 @@ package seu_tb_lsu_pkg;
       return b;
     endfunction
 
+    // Some stream of the operation had not transferred its last beat before this edge
+    function bit open_before(seu_tb_op o);
+      for (int p = 0; p < 2; p++) begin
+        if (o.beats(p) > 0 && (!o.ended[p] || o.beat_cycle[p][$] == cycle)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Raw beats of port p that hold a position the other port has already sent. A comparison needs the bytes
+    // of both operands, so beyond these the unit can only have the beat that an unaligned window holds for
+    // its lower half, and the two beats taken and not yet used.
+    function longint usable_beats(seu_tb_op o, int p);
+      int q;
+      longint sent;
+      longint offset;
+      q = 1 - p;
+      if (o.ended[q]) begin
+        return o.beats(p);
+      end
+      offset = longint'(o.stream_addr(q) & 64'd31);
+      sent = BEAT_BYTES * longint'(o.beat_cycle[q].size()) - offset;
+      if (sent <= 0) begin
+        return 0;
+      end
+      offset = longint'(o.stream_addr(p) & 64'd31);
+      return (sent - 1 + offset) / BEAT_BYTES + 1;
+    endfunction
+
+    function void check_compare_window(seu_tb_op o);
+      if (o.iss.op != OP_CUSE || !o.issued || o.x.decided_at_issue || o.result_seen || o.stop_seen) begin
+        return;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (o.beat_cycle[p].size() > usable_beats(o, p) + 3) begin
+          fail($sformatf("%s: %0d operand %0d beats taken with %0d operand %0d beats in", o.name(),
+                         o.beat_cycle[p].size(), p + 1, o.beat_cycle[1 - p].size(), 2 - p));
+        end
+      end
+    endfunction
+
     // One core_clk edge: transfers seen, then the stop, then the next beats
     function void step(logic ready1, logic ready2, logic stop, logic [7:0] stop_tag);
       logic ready[2];
@@ -120,6 +162,10 @@ package seu_tb_lsu_pkg;
         end
       end
 
+      foreach (plan[i]) begin
+        check_compare_window(plan[i]);
+      end
+
       if (stop === 1'b1) begin
         seu_tb_op o;
         o = null;
@@ -141,6 +187,9 @@ package seu_tb_lsu_pkg;
                            cycle - o.issue_cycle));
           end
           o.stop_cycle = cycle;
+          if (o.x != null && !o.x.decided_at_issue && !open_before(o)) begin
+            fail($sformatf("%s: ls_op_stop after every stream of the operation had ended", o.name()));
+          end
           any_open = 1'b0;
           for (int p = 0; p < 2; p++) begin
             if (ended_now[p] && o.ended[p] && o.beat_cycle[p].size() > 0 &&
