@@ -1,0 +1,78 @@
+# kilbirnie-seu
+
+The SEU is the string and translate execution unit of our mainframe core. It runs compare until substring equal,
+translate, translate and test, and search string on operands streamed from the load/store unit at 32 bytes a cycle,
+with byte parity carried end to end, duplicated comparators, parity-predicted pointer updates and retry from a
+checkpoint. It is one flat ASAP7 block at 1.175 GHz (851 ps) with 48 SRAM macros: 32 translate-table macros
+(fakeram7_256x32) and 16 staging macros (fakeregfile_32x46), each under a March C- BIST collar. The chip holds eight
+copies.
+
+![Layout of the SEU](doc/images/seu_layout.png)
+
+*The routed block: staging macros in two columns on the west, four rows of lane-macro pairs with the spine between
+rows 1 and 2. Drawn by `make picture` from the final DEF.*
+
+**Status: not signed off.** The open items stand in `signoff/pending`, each with its figure.
+
+## Targets and results
+
+Figures come from the runs named in the last column, recorded in `runs/`. S1 is the first whole sign-off run, on
+layout run 3; run 4 is the layout after its fixes, judged by sign-off in parts (S2).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | func +14.7 ps, shift +519.6 ps; bist -393.3 ps, fixed in run 4 | S1 |
+| Hold | SS and FF, 8 ps uncertainty | +9.2 ps (FF) | S1 |
+| Throughput | 32 bytes a cycle sustained | 32.0 (also an unaligned 4 KB TR) | testbench workload run, S1 |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | S1 |
+| March C- over 48 macros | at most 5,000 cycles | 2,566 | testbench bist run, S2 |
+| Scan chains | at most 600 flops each | 32 chains, longest 410 | run 4, own check |
+| SLVT share | at most 35% of cells | 19.8% | run 2, own check |
+| Macro paths | at least 43 ps of setup slack | +47.4 ps into, +55.1 ps out of a macro | run 2, own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.87% (94.1 mW) | run 4, S2 |
+| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 61,256 synthesized, 75,371 placed | S1 |
+| Outline | 1.25 aspect, 63% starting utilization | 173.448 x 216.810 um, 62.9% | run 4, own check |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | S1 |
+| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | testbench mutant check |
+
+The planned size of 80,000 cells was an estimate: at 32 lanes, the design synthesizes to about 61,000 cells, so
+`LANES` stays at 32 and the planned figure is taken as 61,000. The RTL is frozen, and the outline with it: die
+173.448 x 216.810 um (37,605 um2), core 169.398 x 212.490 um (35,995 um2).
+
+## Documents
+
+- `doc/spec.rst`: the specification, with units, pipeline, checking, floorplan, clocking and budgets
+- `doc/interface.rst`: ports, transfers, operation results, errors and registers, as the testbench checks them
+- `doc/design_review.rst`: the review findings and what covers each
+- `doc/integration.rst`: what the block assumes of the core around it
+- `doc/bist_map.rst`: the BIST memory map for the test team
+- `runs/`: the run table and records of the runs that decided something
+- `tools/README.rst`: which tool runs each step, with versions
+
+## Verification
+
+The testbench (`tb/`) is written from the interface document and checks every result against the reference model
+in `model/`. Its twelve runs take about 5 s in Verilator. Three mutants survive that no test at the pins can catch:
+the fail-count saturation of a staging collar (a run gives at most 160 failing reads, below the 255 where it acts),
+a reload of the intake's offset between operations, when nothing reads it, and a commit term that another term
+already covers. The project's own checks (`scripts/`) cover the scan shift through every chain, a four-state reset
+run, chain lengths, SLVT share, macro path slack and the floorplan targets; `make checks-cases` shows each failing on
+a bad input in `tests/cases/`.
+
+## Building
+
+The project needs the machine's EDA image: OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
+KLayout, Verilator, and the synthesis, layout, simulation and equivalence tools named in `tools/`. Sign-off is the
+installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: testbench through sign-off, flow at full size to detailed routing, early sign-off of the placed design, the floorplan and scan check, equivalence of the routed netlist and the RTL |
+| `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
+| `make eco` | Scripted timing repair on the routed database |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the pin order |
+| `make signoff` | A clean rebuild to GDS, ECO included, then the whole sign-off run and the project's own checks |
+| `make checks`, `make checks-cases` | The project's own checks on the layout, and each on the bad input that it must fail |
+
+`build/` is a scratch folder; make it a link to a cache folder if you like.
