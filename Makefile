@@ -57,7 +57,7 @@ CI_OUT := build/signoff
 ci: ci-function ci-layout ci-early ci-checks ci-equivalence
 
 ci-function: macro-views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function
 
 ci-layout: eco macro-views
 	$(MAKE) $(FLOW_WORK)/placed.def
@@ -67,7 +67,7 @@ ci-layout: eco macro-views
 ci-early: $(FLOW_WORK)/placed.def macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_WORK)/placed.def --out $(CI_OUT)/ci-early
 
-ci-checks: check-floorplan
+ci-checks: check-floorplan checks-cases
 
 ci-equivalence: equivalence
 
