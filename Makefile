@@ -59,7 +59,9 @@ ci: ci-function ci-layout ci-early ci-checks ci-equivalence
 ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function
 
-ci-layout: eco macro-views
+ci-layout: macro-views
+	$(MAKE) finish
+	$(MAKE) eco
 	$(MAKE) $(FLOW_WORK)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only placement,macros,grid,routing,slack \
 	  --out $(CI_OUT)/ci-layout

@@ -148,6 +148,10 @@ ECO_HOLD_MARGIN ?= 2
 
 eco: $(ECO_RESULTS)/6_final.odb
 
+# The routed database that the ECO starts from, when there is none yet
+$(ECO_SOURCE)/6_final.odb:
+	$(MAKE) finish
+
 $(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
