@@ -147,7 +147,7 @@ Second review
      - serious
      - Each comparator copy with its register, and the second carry network, are modules that synthesis keeps
        (keep-hierarchy in the synthesis script). A netlist check counts both copies.
-     - synthesis script; netlist check not written yet
+     - synthesis script; the project's own netlist check check_copies
    * - SR-2
      - After a BIST run every lane word is zero, which is bad parity. A load of context 0 read contexts 1 and 2, failed
        their parity and retried forever.

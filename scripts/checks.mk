@@ -75,6 +75,9 @@ check-chains:
 	@$(call check_run,chain_lengths,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/scan/chains.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl)
 
+check-copies:
+	@$(call check_run,check_copies,tclsh $(CHECKS)/check_copies.tcl $(CHECK_FINAL_NETLIST))
+
 check-slvt:
 	@$(call check_run,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CHECK_FINAL_NETLIST))
 
@@ -106,7 +109,7 @@ check-reset-x:
 	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/reset/files.f
 	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
 
-checks: check-floorplan check-outline check-chains check-slvt check-macro-slack check-scan-shift check-reset-x
+checks: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-scan-shift check-reset-x
 
 # Each check on its bad input
 checks-cases: $(CHECK_CELLS)
@@ -122,6 +125,8 @@ checks-cases: $(CHECK_CELLS)
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/chain_lengths_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl,\
 	  'scan chains' 'scan coverage' 'scan chain 31' chain_lengths)
 	@$(call check_case,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CASES)/slvt_bad.v,slvt_share)
+	@$(call check_case,check_copies,tclsh $(CHECKS)/check_copies.tcl $(CASES)/copies_bad.v,\
+	  'comparator copies' 'carry networks' check_copies)
 	@$(call check_case,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/macro_slack_bad.v \
 	  CHECK_SDC=$(CASES)/macro_slack_bad.sdc CHECK_SPEF=$(CASES)/macro_slack_bad.spef \
 	  $(CHECK_TCL) $(CHECKS)/macro_slack.tcl,macros 'slack into macros' 'slack out of macros' macro_slack)
@@ -138,5 +143,5 @@ checks-cases: $(CHECK_CELLS)
 	@printf '%s\n' $(CHECK_MODELS) $(CASES)/reset_x_bad.sv $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/cases/reset_x_bad.f
 	@$(call check_case,reset_x_sim,$(call simulate,$(CHECK_WORK)/cases/reset_x_bad.f,reset_x_tb),reset_x_sim)
 
-.PHONY: check-floorplan check-outline check-chains check-slvt check-macro-slack check-scan-shift check-reset-x \
+.PHONY: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-scan-shift check-reset-x \
   checks checks-cases
