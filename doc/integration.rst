@@ -64,6 +64,7 @@ which are estimates.
 Test
 ----
 
-The 32 scan chains are listed in the pin order file, with ``scan_in[i]`` and ``scan_out[i]`` on the east edge. Chain
+The pin order, with each pin's edge, position and layer, is ``doc/seu_pins.csv``, written by ``make pin-order``
+from the final layout. The 32 scan chains have ``scan_in[i]`` and ``scan_out[i]`` on the east edge. Chain
 31 holds the ``ahb_hclk`` flops. The block has no clock gate, so ``test_mode`` is not read. Memory BIST runs at the core clock under
 ``bist_mode``, and the BIST memory map gives each macro's index, instance and fail record.
