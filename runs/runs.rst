@@ -35,3 +35,30 @@ beside this table.
      - 0
      - 23,243
      - r01_placement_repair
+   * - 3
+     - route, ECO, GDS; whole sign-off S1
+     - -393.3 (bist); +14.7 (func)
+     - 
+     - +9.2 (FF)
+     - 0
+     - 0 router, DRC pass
+     - 10,612 cells + 12,870 macros
+     - r03_first_signoff
+   * - 4
+     - route, ECO, GDS; partial sign-off S2
+     - +4.7 (flow extraction)
+     - 0
+     - +2.7 (flow extraction)
+     - 0
+     - 0 router
+     - 10,582 cells + 12,870 macros
+     - r04_macro_margin
+   * - 5
+     - ECO with a macro path margin (dropped)
+     - +4.4 out of a macro
+     - 
+     - 
+     - 0
+     - 0 router
+     - 
+     - r04_macro_margin
