@@ -313,8 +313,8 @@ Test ports
      - Memory BIST mode. It may change only while ``core_rst_n`` is low.
    * - ``bist_start``
      - 1
-     - The pin is registered. A run starts at the second edge that samples it high after it was low, when
-       ``bist_mode`` is 1 and no run is going.
+     - The pin is registered. A run starts two edges after the edge that first samples it high after it was
+       low, when ``bist_mode`` is 1 and no run is going. A start written to ``BIST_CTRL`` also takes two edges.
    * - ``bist_done``
      - 1
      - High from the end of a run until the next start or core reset.

@@ -54,7 +54,11 @@ foreach net [$block getNets] {
 # Repair
 remove_fillers
 global_route -start_incremental
+# The functional constraints hold scan_en at 0, so its buffer tree would carry no slew for repair to see.
+# The case is lifted for the design repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 # The clock tree stays as built.
 repair_timing_helper -setup -skip_last_gasp
 repair_timing_helper -hold -skip_last_gasp

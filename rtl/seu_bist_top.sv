@@ -49,15 +49,23 @@ module seu_bist_top (
   logic run_end;
 
   // start
-  // The pin is registered before its edge is detected. Taken straight from the port, its 380 ps outside delay
-  // left too little of the cycle for the start to reach both controllers.
+  // The pin is registered before its edge is detected, and the start itself is a register. The staging group's
+  // controller sits by its macros on the far side of the block, and a start decoded from the pin or from the
+  // register write in the same cycle did not reach it in time.
   always_ff @(posedge clk) begin
     start_pin <= bist_start;
     start_pin_q <= start_pin;
   end
 
   assign start_request = (start_pin && !start_pin_q) || start_write;
-  assign start = start_request && bist_mode && !busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= start_request && bist_mode && !busy && !start;
+    end
+  end
 
   // controllers
   seu_bist_ctrl #(
