@@ -77,6 +77,32 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max
 }
 puts "hold patches: $patches"
 
+# Input port buffers
+# Repair may take the buffer off an input that a critical path starts from, which leaves the port driving logic
+# straight; each such port gets a buffer of its own again.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  incr port_buffers
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+}
+puts "input port buffers: $port_buffers"
+
 # Only new, resized and moved cells find places; the others are held where they stand.
 set held {}
 foreach inst [$block getInsts] {

@@ -155,7 +155,7 @@ $(ECO_SOURCE)/6_final.odb:
 $(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(SEU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > $(FLOW_WORK)/eco.log 2>&1
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	grep -E "^==|worst slack|tns|eco:|hold patches|router violations" $(FLOW_WORK)/eco.log

@@ -38,6 +38,12 @@ sdc = ["constraints/seu_bist.sdc"]
 name = "shift"
 sdc = ["constraints/seu_shift.sdc"]
 
+# Port drivers and loads, as the integration notes state them
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
