@@ -209,7 +209,10 @@ Clocks, power and budgets
 
 One tree from ``core_clk`` on the east edge clocks the registers and the macros, the macro clock pins being placed on
 the register tree next to their lane registers. The port registers lie within 5% of the period (42 ps) of the mean
-arrival. ``ahb_hclk`` clocks the AHB slave and its synchronizers in the east strip.
+arrival. The lanes' aligned-byte registers are the one planned exception: each leaf's group of them hangs on a buffer
+of its own that clocks it 30 to 43 ps later, because the staging macro read through the window and the rotator is
+the longest path in the block, while the paths leaving those registers have over 200 ps to spare. ``ahb_hclk``
+clocks the AHB slave and its synchronizers in the east strip.
 
 The grid uses M1 and M2 rails, M5 and M6 straps including straps over every macro, and M8 and M9 top straps. Signals
 stay on M1 to M7. The macros are taken at 1.2 mW each (256x32) and 0.9 mW each (32x46), 52.8 mW in all. These are
@@ -247,7 +250,9 @@ Path budgets at the slow corner, against 825 ps (the period less the setup uncer
 
 The length loop is the tightest path. Its cells are SLVT, and the lane mask comes from the low five bits of the length
 and a registered flag that the length is under 32, so the wide compare stays out of the loop. Every functional path
-into and out of a macro must keep 43 ps of setup slack with its collar in place.
+into and out of a macro must keep 43 ps of setup slack with its collar in place. The staging read estimate above
+proved low: placed, the window and the rotator take eight AND-OR stages and about 530 ps across the die, which the
+skew of the aligned-byte registers and a repair margin on every macro path make up (the runs record).
 
 Verification figures
 --------------------

@@ -58,6 +58,16 @@ export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
 # Macro clock arrival against the mean of the registers that each macro talks to, in ps
 export MACRO_CLOCK_OFFSET ?= 0
+# Useful skew: the lanes' aligned-byte registers are clocked later, for the staging macros' read paths
+export USEFUL_SKEW_TCL = $(FLOW_HOOKS)/cts_skew.tcl
+export SKEW_REGISTERS = *u_lane.op1_byte* *u_lane.op2_byte*
+export SKEW_PS ?= 40
+export SKEW_BUFFERS = BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# Setup margin on the macro paths for repair: the specification's 43 ps, and more after the tree, where the
+# macro clock wires are only estimated
+export MACRO_MARGIN_TCL = $(FLOW_HOOKS)/cts_margin.tcl
+export MACRO_MARGIN_CTS_PS ?= 70
+export MACRO_MARGIN_ECO_PS ?= 50
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -139,7 +139,14 @@ foreach macro [array names copy_of] {
 puts [format "macro clock pins after their registers: %+.1f to %+.1f ps from the aim of %+.1f ps, %d copies one level up" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $::env(MACRO_CLOCK_OFFSET) $raised]
 
+if {[info exists ::env(SKEW_REGISTERS)] && $::env(SKEW_REGISTERS) ne ""} {
+  source $::env(USEFUL_SKEW_TCL)
+}
+
+source $::env(MACRO_MARGIN_TCL)
+macro_margin_set $::env(MACRO_MARGIN_CTS_PS)
 repair_timing_helper
+macro_margin_clear
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

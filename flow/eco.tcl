@@ -60,7 +60,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 # The clock tree stays as built.
+source $::env(MACRO_MARGIN_TCL)
+macro_margin_set $::env(MACRO_MARGIN_ECO_PS)
 repair_timing_helper -setup -skip_last_gasp
+macro_margin_clear
 repair_timing_helper -hold -skip_last_gasp
 
 # Hold misses that the repair left get a buffer of their own in front of the load.

@@ -152,7 +152,7 @@ eco: $(ECO_RESULTS)/6_final.odb
 $(ECO_SOURCE)/6_final.odb:
 	$(MAKE) finish
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl $(SEU_ROOT)/flow/cts_margin.tcl $(SEU_ROOT)/flow/config.mk
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
