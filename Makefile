@@ -86,7 +86,7 @@ signoff:
 # The README's layout picture, drawn from the final DEF
 picture: $(FINAL_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_RESULTS)/6_final.def FLOW_PICTURE=$(SEU_ROOT)/doc/images/seu_layout.png \
-	FLOW_PICTURE_RESOLUTION=0.3 PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(VIEWER_EXE) -exit -no_init $(SEU_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture_final.log 2>&1
 
 .PHONY: picture

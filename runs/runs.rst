@@ -62,3 +62,30 @@ beside this table.
      - 0 router
      - 
      - r04_macro_margin
+   * - 6
+     - route, ECO, GDS (fixes of S1: registered BIST start, port buffers)
+     - +22.2 (flow extraction)
+     - 0
+     - +9.6 (flow extraction)
+     - 0
+     - 0 router
+     - 10,704 cells + 12,870 macros
+     - r06_macro_paths
+   * - 7
+     - route, ECO, GDS; useful skew alone (dropped)
+     - +10.1 (flow extraction)
+     - 0
+     - +9.3 (flow extraction)
+     - 0
+     - 0 router
+     - 
+     - r06_macro_paths
+   * - 8
+     - route, ECO, GDS; useful skew and macro path margin in repair
+     - +10.4 (flow extraction)
+     - 0
+     - +10.2 (flow extraction)
+     - 0
+     - 0 router
+     - 10,719 cells + 12,870 macros
+     - r06_macro_paths

@@ -9,8 +9,9 @@ copies.
 
 ![Layout of the SEU](doc/images/seu_layout.png)
 
-*The routed block: staging macros in two columns on the west, four rows of lane-macro pairs with the spine between
-rows 1 and 2. Drawn by `make picture` from the final DEF.*
+*The routed block of run 8 (standard cells grey, wires and grid left out): staging macros in two columns on the
+west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
+strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
 **Status: not signed off.** The open items stand in `signoff/pending`, each with its figure.
 
