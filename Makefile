@@ -11,7 +11,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make ci         what CI runs: testbench, flow to detailed routing, early sign-off, checks, equivalence"
+	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, equivalence"
 	@echo "make signoff    clean rebuild to GDS, the whole sign-off run and the project's own checks"
 	@echo "make synth | floorplan | place | cts | route | finish | eco | views"
 
@@ -69,7 +69,7 @@ ci-layout: macro-views
 ci-early: $(FLOW_WORK)/placed.def macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_WORK)/placed.def --out $(CI_OUT)/ci-early
 
-ci-checks: check-floorplan checks-cases
+ci-checks: checks checks-cases
 
 ci-equivalence: equivalence
 

@@ -69,7 +69,7 @@ installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench through sign-off, flow at full size to detailed routing, early sign-off of the placed design, the floorplan and scan check, equivalence of the routed netlist and the RTL |
+| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, sign-off of the layout in parts and early sign-off of the placed design, the project's own checks and their bad cases, equivalence of the routed netlist and the RTL |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
 | `make eco` | Scripted timing repair on the routed database |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the pin order |
