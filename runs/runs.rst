@@ -81,11 +81,11 @@ beside this table.
      - 
      - r06_macro_paths
    * - 8
-     - route, ECO, GDS; useful skew and macro path margin in repair
-     - +10.4 (flow extraction)
+     - route, ECO, GDS; useful skew and macro path margin in repair; whole sign-off S3, PASS
+     - +14.1 (func, bist); +10.4 (flow extraction)
      - 0
-     - +10.2 (flow extraction)
+     - +9.8 (FF); +10.2 (flow extraction)
      - 0
      - 0 router
      - 10,719 cells + 12,870 macros
-     - r06_macro_paths
+     - r06_macro_paths, r08_signoff

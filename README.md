@@ -13,33 +13,41 @@ copies.
 west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
 strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
-**Status: not signed off.** The open items stand in `signoff/pending`, each with its figure.
+**Status: signed off.** The whole sign-off run S3 on layout run 8 (commit b119d7e) ended in `SIGNOFF PASS`, and
+the project's own checks pass on the same layout. No item is open, so the project keeps no `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. S1 is the first whole sign-off run, on
-layout run 3; run 4 is the layout after its fixes, judged by sign-off in parts (S2).
+Figures come from sign-off run S3 on layout run 8 and from the project's own checks on run 8, recorded in `runs/`
+(`runs/signoff.csv` holds S3's main figures, as the command wrote them). Slack on paths through an SRAM is an estimate,
+because the macros have typical timing views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | func +14.7 ps, shift +519.6 ps; bist -393.3 ps, fixed in run 4 | S1 |
-| Hold | SS and FF, 8 ps uncertainty | +9.2 ps (FF) | S1 |
-| Throughput | 32 bytes a cycle sustained | 32.0 (also an unaligned 4 KB TR) | testbench workload run, S1 |
-| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | S1 |
-| March C- over 48 macros | at most 5,000 cycles | 2,566 | testbench bist run, S2 |
-| Scan chains | at most 600 flops each | 32 chains, longest 410 | run 4, own check |
-| SLVT share | at most 35% of cells | 19.8% | run 2, own check |
-| Macro paths | at least 43 ps of setup slack | +47.4 ps into, +55.1 ps out of a macro | run 2, own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.87% (94.1 mW) | run 4, S2 |
-| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 61,256 synthesized, 75,371 placed | S1 |
-| Outline | 1.25 aspect, 63% starting utilization | 173.448 x 216.810 um, 62.9% | run 4, own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | S1 |
-| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | testbench mutant check |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +14.1 ps | S3 |
+| Scan shift | 100 MHz | +551.0 ps setup at SS | S3 |
+| Hold | SS and FF, 8 ps uncertainty | +9.8 ps (FF), +24.7 ps (SS) | S3 |
+| Port registers | within 5% of the period of the mean clock arrival | 14.0 ps at most from the mean | S3 |
+| Macro paths | at least 43 ps of setup slack into and out of every macro | +54.4 ps into, +47.5 ps out of a macro (flow extraction); +64.9 and +49.8 ps on the sign-off extraction | run 8, own check |
+| Throughput | 32 bytes a cycle sustained | 32.0 (also an unaligned 4 KB TR) | testbench workload run, S3 |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | S3 |
+| March C- over 48 macros | at most 5,000 cycles | 2,567 | testbench bist run, S3 |
+| Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,790 flops on a chain | run 8, own check |
+| SLVT share | at most 35% of cells | 9.9% | run 8, own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 2.11% (VDD), 1.89% (VSS), 94.8 mW | S3 |
+| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 61,944 synthesized, 77,152 placed | S3 |
+| Outline | 1.25 aspect, 63% starting utilization | 173.448 x 216.810 um, 63.02% | run 8, own check |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | S3 |
+| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S3 |
+| Mutants | 85% of all, 70% in control (sign-off's bars) | 29 of 30, 18 of 20 | S3 |
 
-The planned size of 80,000 cells was an estimate: at 32 lanes, the design synthesizes to about 61,000 cells, so
-`LANES` stays at 32 and the planned figure is taken as 61,000. The RTL is frozen, and the outline with it: die
+The planned size of 80,000 cells was an estimate. At 32 lanes the design synthesizes to about 62,000 cells, so
+`LANES` stays at 32 and the planned figure is taken as 62,000. The RTL is frozen, and the outline with it: die
 173.448 x 216.810 um (37,605 um2), core 169.398 x 212.490 um (35,995 um2).
+
+The SEU is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and sign-off's
+`levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate, because the
+kit's views carry only placeholder power, which `flow/macro_views.py` takes out of sign-off's copies.
 
 ## Documents
 
@@ -58,7 +66,8 @@ in `model/`. Its twelve runs take about 5 s in Verilator. Three mutants survive 
 the fail-count saturation of a staging collar (a run gives at most 160 failing reads, below the 255 where it acts),
 a reload of the intake's offset between operations, when nothing reads it, and a commit term that another term
 already covers. The project's own checks (`scripts/`) cover the scan shift through every chain, a four-state reset
-run, chain lengths, SLVT share, macro path slack and the floorplan targets; `make checks-cases` shows each failing on
+run, chain lengths, both comparator copies and carry networks in the netlist, SLVT share, macro path slack and the
+floorplan targets; `make checks-cases` shows each failing on
 a bad input in `tests/cases/`.
 
 ## Building
