@@ -67,8 +67,7 @@ the fail-count saturation of a staging collar (a run gives at most 160 failing r
 a reload of the intake's offset between operations, when nothing reads it, and a commit term that another term
 already covers. The project's own checks (`scripts/`) cover the scan shift through every chain, a four-state reset
 run, chain lengths, both comparator copies and carry networks in the netlist, SLVT share, macro path slack and the
-floorplan targets; `make checks-cases` shows each failing on
-a bad input in `tests/cases/`.
+floorplan targets. `make checks-cases` shows each failing on a bad input in `tests/cases/`.
 
 ## Building
 
