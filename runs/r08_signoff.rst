@@ -39,3 +39,16 @@ S3, it read into +64.9 ps and out of +49.8 ps, against 43 ps.
 The SRAM power in the IR analysis is the specification's estimate (1.2 and 0.9 mW a macro), added by the command to
 views whose placeholder internal power was taken out. The macros account for 59.1 mW of the 94.8 mW, so the drop
 rests on that estimate.
+
+Sign-off S4: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+S4 ran ``make signoff`` in a fresh clone of the commit that recorded S3, with an empty environment: the flow was
+rebuilt from synthesis to GDS with the ECO, then the whole sign-off run and the project's own checks followed. The
+layout came out the same as run 8 (the same macro path, SLVT and chain figures), and the record check now had S3's
+row to compare with::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS seu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed after it, as on run 8.

@@ -89,3 +89,12 @@ beside this table.
      - 0 router
      - 10,719 cells + 12,870 macros
      - r06_macro_paths, r08_signoff
+   * - 9
+     - ``make signoff`` from a clean checkout: run 8 rebuilt, whole sign-off S4, PASS with the record check
+     - +14.1 (func, bist)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 router, DRC pass
+     - 10,719 cells + 12,870 macros
+     - r08_signoff

@@ -14,7 +14,8 @@ west, the lane macros in four rows of eight, two rows above the spine and two be
 strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
 **Status: signed off.** The whole sign-off run S3 on layout run 8 (commit b119d7e) ended in `SIGNOFF PASS`, and
-the project's own checks pass on the same layout. No item is open, so the project keeps no `signoff/pending`.
+the project's own checks pass on the same layout. `make signoff` from a clean checkout rebuilt the same layout and
+passed again (S4), its figures within 2% of S3's. No item is open, so the project keeps no `signoff/pending`.
 
 ## Targets and results
 
