@@ -5,21 +5,8 @@
 # onward from those registers, into the lane macros and the control, have over 250 ps to spare at placement.
 # The registers on each leaf net get a buffer of their own, which clocks them about SKEW_PS later. The macros
 # are already hung and sized by then, so their clocks do not follow.
-#
-# SKEW_REGISTERS  instance patterns of the registers, flat names
-# SKEW_PS         the aim, in ps, for the mean delay that a buffer adds at the slow corner
-# SKEW_BUFFERS    the buffer masters to try, weakest last
 
 set block [ord::get_db_block]
-
-proc skew_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 proc skew_mean_arrival {iterms} {
   set sum 0.0
