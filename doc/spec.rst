@@ -28,8 +28,8 @@ Names
      - ``core_rst_n`` and ``ahb_hresetn``, active low, synchronous
    * - Modes
      - ``func``, ``bist`` (memory BIST at 851 ps), ``shift`` (both clocks at 10 ns)
-   * - Sizing parameter
-     - ``LANES``, bytes a cycle, 32
+   * - Lanes
+     - 32 byte lanes, 32 bytes a cycle, written as such in the RTL (see `Size`_)
 
 Units
 -----
@@ -84,6 +84,16 @@ Every flop resets synchronously or not at all, because no ASAP7 scan flop has an
 The unit has no clock gate. At full rate nearly every register loads every cycle, and the SRAMs alone take more than
 half of the power, so gating would save little and add skew between gated and free branches of the tree.
 ``test_mode`` is kept at the port for the core's test controller and is not read inside the block.
+
+Size
+----
+
+The statement of work takes the number of byte lanes as the sizing parameter, planned at 32 and accepted from 16 to
+32. The unit is built at 32 lanes, and the RTL is written for that width rather than for a parameter: the port widths
+(256 data bits and 32 parity bits a stream), the loop bounds, the 32 lane macros and the 16 staging macros all have
+32 lanes written in, and so do the testbench, the reference model and the floorplan and pin scripts. A narrower unit
+would need all of these changed, so the 16-to-32 range is not carried through the design. There was no need for it,
+because 32 lanes synthesize to 61,944 cells (sign-off run S3), well below what one level fits on this machine.
 
 Pipeline
 --------

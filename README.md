@@ -42,13 +42,23 @@ because the macros have typical timing views only.
 | Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S3 |
 | Mutants | 85% of all, 70% in control (sign-off's bars) | 29 of 30, 18 of 20 | S3 |
 
-The planned size of 80,000 cells was an estimate. At 32 lanes the design synthesizes to about 62,000 cells, so
-`LANES` stays at 32 and the planned figure is taken as 62,000. The RTL is frozen, and the outline with it: die
+The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 62,000
+cells, so the planned figure is taken as 62,000. The RTL is frozen, and the outline with it: die
 173.448 x 216.810 um (37,605 um2), core 169.398 x 212.490 um (35,995 um2).
 
 The SEU is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and sign-off's
 `levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate, because the
 kit's views carry only placeholder power, which `flow/macro_views.py` takes out of sign-off's copies.
+
+## Open items and estimates
+
+- The lane count is not a parameter. The RTL, the testbench, the reference model and the floorplan and pin scripts
+  are written for 32 lanes, and the 16-to-32 range that the statement of work accepts is not carried through them
+  (*SEU specification*, section "Size").
+- Slack on paths through an SRAM is an estimate, because the macros have typical timing views only.
+- The SRAM power in the power and drop figures is the specification's estimate, because the macro views carry only
+  placeholder power.
+- Three mutants survive the testbench (see Verification).
 
 ## Documents
 
