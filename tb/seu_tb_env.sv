@@ -1317,6 +1317,25 @@ package seu_tb_env_pkg;
       check_bist_maps(inject_macro, edges, by_register, previous, all_records);
     endtask
 
+    // The worked example of the BIST memory map: the run with the fault injected on macro 37 (staging macro 5),
+    // started by register. Every value that the document quotes is compared in full, so the two stay in step.
+    task check_bist_example();
+      int errors_before;
+      errors_before = errors;
+      if (pin_bist_done !== 1'b1 || pin_bist_fail !== 1'b1) begin
+        fail($sformatf("worked example: bist_done %b, bist_fail %b", pin_bist_done, pin_bist_fail));
+      end
+      reg_expect(REG_BIST_CTRL, 32'h0000_0000, 32'hFFFF_FFFF, "worked example, BIST_CTRL");
+      reg_expect(REG_BIST_STATUS, 32'h0A04_0006, 32'hFFFF_FFFF, "worked example, BIST_STATUS");
+      reg_expect(REG_FAIL_LANE, 32'h0000_0000, 32'hFFFF_FFFF, "worked example, FAIL_LANE");
+      reg_expect(REG_FAIL_STAGE, 32'h0000_0020, 32'hFFFF_FFFF, "worked example, FAIL_STAGE");
+      for (int m = 0; m < MACROS; m++) begin
+        reg_expect(REG_FAIL_REC + 12'(4 * m), (m == 37) ? 32'h8005_0000 : 32'h0000_0000, 32'hFFFF_FFFF,
+                   $sformatf("worked example, FAIL_REC[%0d]", m));
+      end
+      $display("BIST worked example, injection on macro 37: %s", (errors == errors_before) ? "as documented" : "FAILED");
+    endtask
+
     task test_bist();
       seu_tb_op o;
 
@@ -1334,6 +1353,9 @@ package seu_tb_env_pkg;
       run_bist_checked(-1, 1'b0);
       for (int m = 0; m < MACROS; m++) begin
         run_bist_checked(m, (m % 3) == 1, m - 1, (m % 16) == 5);
+        if (m == 37) begin
+          check_bist_example();
+        end
       end
       run_bist_checked(-1, 1'b1, MACROS - 1);
 
