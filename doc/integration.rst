@@ -1,15 +1,181 @@
 Integration notes
 =================
 
-These notes are for the team that places the eight SEU copies in the core. They give what the block assumes of its
-surroundings. Ports, transfers and registers are in *Interface of the SEU*, and the floorplan in *SEU specification*.
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 8). It runs on ``core_clk`` at 851 ps, has an
+AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2 return path
+straight across from its south edge to its north edge. The chip holds eight copies, one in each core. These notes give
+what a copy assumes of the core around it. Layout run 8 was signed off by run S3
+(*Sign-off S3: whole run on run 8*). Ports, transfers and registers are defined in *Interface of the SEU*, and the
+floorplan in *SEU specification*, section "Floorplan".
+
+Pins
+----
+
+Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 8,
+``views/seu_pins.csv``, which ``make views`` writes from the final layout with each pin's edge, centre and layer.
+Positions are pin centres along the edge in um, counted from the die's south-west corner: y on the west and east
+edges, x on the south and north edges. Pitch is the mean spacing within a group. The pins sit on routing tracks
+(0.048 um on M4 and M5), so a single step differs from the mean by less than one track.
+
+The west pins run in byte-lane order from south to north, level with the lanes that use them. Lane k takes 28 pins in
+a row: ``ls_op1_data[8k]`` to ``ls_op1_data[8k+7]`` and ``ls_op1_par[k]``, then the same for ``ls_op2`` and ``ls_st``,
+then ``ls_st_be[k]``. A row of the lane array holds eight lanes, and the 18 handshake, stop and last pins lie in the
+spine between rows 1 and 2, in order of their names.
+
+.. list-table:: West edge, M4
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First
+     - Last
+     - Pitch
+   * - ``ls_op1_data``
+     - 256
+     - 7.596
+     - 205.452
+     - 0.1875 within a lane row, one lane every 5.25 um
+   * - ``ls_op1_par``
+     - 32
+     - 9.084
+     - 205.644
+     - one a lane
+   * - ``ls_op2_data``
+     - 256
+     - 9.276
+     - 207.132
+     - as ``ls_op1_data``
+   * - ``ls_op2_par``
+     - 32
+     - 10.764
+     - 207.324
+     - one a lane
+   * - ``ls_st_data``
+     - 256
+     - 10.956
+     - 208.860
+     - as ``ls_op1_data``
+   * - ``ls_st_par``
+     - 32
+     - 12.492
+     - 209.052
+     - one a lane
+   * - ``ls_st_be``
+     - 32
+     - 12.636
+     - 209.196
+     - one a lane
+   * - ``ls_op1_last`` to ``ls_st_valid`` (handshakes, ``ls_op_stop``, ``ls_op_stop_tag``, last flags)
+     - 18
+     - 94.956
+     - 121.836
+     - 1.581
+
+.. list-table:: Lane rows on the west edge
+   :header-rows: 1
+
+   * - Lanes
+     - First
+     - Last
+   * - 0 to 7
+     - 7.596
+     - 49.404
+   * - 8 to 15
+     - 52.284
+     - 94.092
+   * - 16 to 23
+     - 122.748
+     - 164.556
+   * - 24 to 31
+     - 167.388
+     - 209.196
+
+The east pins run from south to north in five groups: issue port, test pins, core clock and reset, AHB-Lite, result
+port. Within a group the pins are in order of their names, with the bits of a bus from 0 upwards (``iss_char``,
+``iss_ctx``, ``iss_op1_addr`` ... ``iss_valid``).
+
+.. list-table:: East edge, M4, pitch 0.272 um
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First
+     - Last
+   * - ``iss_*``
+     - 312
+     - 2.316
+     - 86.892
+   * - ``bist_done``, ``bist_fail``, ``bist_mode``, ``bist_start``
+     - 4
+     - 87.180
+     - 87.996
+   * - ``scan_en``
+     - 1
+     - 88.284
+     -
+   * - ``scan_in``
+     - 32
+     - 88.524
+     - 96.972
+   * - ``scan_out``
+     - 32
+     - 97.260
+     - 105.708
+   * - ``test_mode``
+     - 1
+     - 105.948
+     -
+   * - ``core_clk``
+     - 1
+     - 106.236
+     -
+   * - ``core_rst_n``
+     - 1
+     - 106.524
+     -
+   * - ``ahb_*``, with ``ahb_hclk`` at 110.028 and ``ahb_hresetn`` at 119.580
+     - 88
+     - 106.764
+     - 130.428
+   * - ``res_*``
+     - 309
+     - 130.716
+     - 214.524
+
+The pass-through pins span the lane array, bit 0 at the west end. Bit i of ``l2r_out`` lies straight above bit i of
+``l2r_in``.
+
+.. list-table:: South edge, M5, pitch 0.378 um
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First
+     - Last
+   * - ``l2r_in``
+     - 300
+     - 32.940
+     - 145.932
+
+.. list-table:: North edge, M5, pitch 0.378 um
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First
+     - Last
+   * - ``l2r_out``
+     - 300
+     - 32.940
+     - 145.932
 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's registers. The outside world may use the part of
-the period that the table leaves it, and every input and output also has a minimum outside delay of 0, so hold is
-closed inside the block against a zero outside delay.
+Each budget below is the part of the clock period that the path outside the block may take, from the core's launching
+register to an input pin, or from an output pin to the core's capturing register. Budgets count from the mean clock
+arrival at the block's registers. Every input and output also has a minimum outside delay of 0, so hold is closed
+inside the block against a zero outside delay. The constraints are ``constraints/seu_ports.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -35,36 +201,213 @@ closed inside the block against a zero outside delay.
      - ``ahb_hclk``
      - 1.1 ns
 
-Every input is taken to be driven by a mid-size buffer (BUFx4_ASAP7_75t_R) and every output to drive 5 fF. The port
-registers lie within 5% of the period of the mean clock arrival, so the core's tree can treat the block's clock pin as
-one sink with a known insertion delay.
+Every input is taken to be driven by a BUFx4_ASAP7_75t_R, and every port, input or output, to carry a 5 fF load.
+
+Clock tree
+----------
+
+This section gives the insertion delay of ``core_clk`` and ``ahb_hclk`` at each corner and the skew across their
+registers, measured on layout run 8.
+
+The port registers lie within 5% of the period of the mean clock arrival, so the core's tree can treat the block's
+clock pin as one sink with a known insertion delay. Sign-off run S3 measured 14.0 ps at most from the mean on
+``core_clk`` at the slow corner, against the specification's 42 ps.
+
+.. clock-tree-figures
 
 Clocks and resets
 -----------------
 
-``core_clk`` and ``ahb_hclk`` are asynchronous. The block holds its own synchronizers for every crossing between them,
-including each reset into the other domain. Both resets must be deasserted synchronously to their own clock. In scan
-shift both clocks run at 100 MHz.
+``core_clk`` and ``ahb_hclk`` are asynchronous, and the core's timing must treat them so. Every crossing between them
+lies in the AHB slave, both resets included, and ends in a two-flop synchronizer or in a held bus that a synchronized
+handshake qualifies. The block's crossing constraints bound each such path and drop its hold check, so the core needs
+no timing relation between the two clocks or between the two resets. In scan shift both clocks run at 100 MHz.
 
-The pass-through bus ``l2r_in`` to ``l2r_out`` has exactly two flop stations inside the block, one along the south edge
-and one along the north edge, and no reset. The core must count these two cycles in the L2 return path to the vector
-unit.
+Both resets are active low and synchronous, each sampled by its own clock within the port budgets above, on assertion
+and on release. Each must be held for at least 4 cycles of its own clock. Both clocks must run while either reset is
+asserted, because each reset reaches the other domain through a synchronizer clocked there. A reset given while the
+other clock is stopped is never seen on that side, and later AHB transfers can then wait for ever with
+``ahb_hreadyout`` low, until the same reset is given again with both clocks running.
+
+No order is needed between the two releases. At power-up both resets are held while both clocks run, and either may
+be released first. Register accesses get an ERROR response while the core domain is in reset and for up to 4
+``ahb_hclk`` cycles after ``core_rst_n`` rises, so boot code should start them only after that, or retry on ERROR.
+
+A reset of one domain alone acts as follows (*Interface of the SEU*, section "Clocks and resets"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - The operation in progress, its streams, its queued store lines, the register file and any BIST run are
+       abandoned, and every ready and valid output of the core domain is 0. The AHB slave is not reset, and it
+       answers every transfer with ERROR until the time given above.
+   * - ``ahb_hresetn`` alone
+     - Only the AHB slave is reset, with ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at 0. The core domain, its
+       registers and its operation go on. A register access that was open is finished or dropped on the core side,
+       so software must not rely on either. New transfers get ERROR until that has happened, at most 12
+       ``ahb_hclk`` cycles after ``ahb_hresetn`` rises.
+
+Neither reset touches the SRAM contents or the pass-through bus.
+
+Pass-through bus
+----------------
+
+``l2r_out`` is ``l2r_in`` delayed by exactly two ``core_clk`` cycles (*Interface of the SEU*, section
+"Pass-through"), so the core must count two cycles for the block in the L2 return path to the vector unit. The two
+stations of 300 flops each lie in strips along the south and north edges and have no reset, enable or clock gate.
+After power-up ``l2r_out`` is therefore unknown until two cycles of ``l2r_in`` have passed. The station flops are on
+the scan chains, so ``scan_en`` must be low for the bus to pass data. While it is high, ``l2r_out`` carries chain
+data.
 
 Power
 -----
 
-The grid is fed by VDD and VSS bumps, each rail on a 40 um pitch, with each bump's 16 um pad footprint feeding the M9
-strap under it. The block's static drop was computed with that feed. The limit of 3% of the supply is shared between
-the levels, since the core's grid down to the bumps adds its own drop: the block takes its 3% at its own M9 straps, and
-the core must keep the bumps' own drop within what remains of the chip's budget.
+Sign-off run S3 put the block at 94.8 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
+0.7 V). Activity came from a simulation without cell delays, so glitch power is not included.
 
-The SRAM models carry no power. The drop analysis adds 1.2 mW for each 256x32 macro and 0.9 mW for each 32x46 macro,
-which are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (S3)
+   * - SRAM macros
+     - 59.1 mW
+   * - Registers
+     - 19.2 mW
+   * - Clock tree
+     - 10.0 mW
+   * - Combinational logic
+     - 6.5 mW
+   * - Total
+     - 94.8 mW
+
+The SRAM models carry no power of their own, so 52.8 mW of the macros' 59.1 mW is the specification's estimate of
+1.2 mW for each 256x32 macro and 0.9 mW for each 32x46 macro. The other 6.3 mW comes from the kit's macro views,
+nearly all of it leakage, and their power figures are placeholders. The whole macro share, and the drop that follows
+from it, therefore rests on estimates. Leakage makes up 6.3 mW of the total, and 6.2 mW of that is the macros' (S3's
+power by instance).
+
+The grid has rails on M1 and M2 and pairs of VDD and VSS straps above, the M5 straps also picking up the macros' M4
+supply pins. Pitch is from one strap of a net to the next of the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical, over cells and macros
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal, over cells and macros
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical, joining M6 to M8
+     - 0.544 um
+     - 10.0 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.0 um
+   * - M9
+     - vertical, under the bump columns
+     - 1.6 um
+     - 8.0 um
+
+The drop analysis fed the grid as the core will feed it, from VDD and VSS bumps each on a 40 um grid. VDD bumps
+stand at x and y of 20 + 40i um from the die's south-west corner and VSS bumps at 40 + 40i um, 20 of each over the
+die. Each bump's 16 um pad feeds the M9 strap of its net under the pad's centre, at 9 points 2 um apart, where the
+analysis holds the supply ideal. The M9 pitch is a fifth of the bump pitch, so that a strap of the right net runs under
+every bump.
+
+S3 found a static drop of 2.11% (14.7 mV) on VDD and 1.89% (13.2 mV) on VSS, against the specification's limit of 3%
+(21 mV) on each rail. These figures cover the block's grid from the M9 feed points down. Any drop between the supply
+and those points, in the bumps, the package or the core's own grid, is not included, and the core's analysis must add
+it to the block's.
 
 Test
 ----
 
-The pin order, with each pin's edge, position and layer, is ``doc/seu_pins.csv``, written by ``make pin-order``
-from the final layout. The 32 scan chains have ``scan_in[i]`` and ``scan_out[i]`` on the east edge. Chain
-31 holds the ``ahb_hclk`` flops. The block has no clock gate, so ``test_mode`` is not read. Memory BIST runs at the core clock under
-``bist_mode``, and the BIST memory map gives each macro's index, instance and fail record.
+Every flop is on one of 32 scan chains, stitched by location after global placement. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` high selects shift on every chain. The lengths below come from
+``make check-chains`` on the routed netlist of layout run 8, 12,790 flops in all. Every chain has an odd number of
+inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 29
+     - ``core_clk``
+     - 411
+   * - 30
+     - ``core_clk``
+     - 381
+   * - 31
+     - ``ahb_hclk``
+     - 79, every ``ahb_hclk`` flop
+
+``test_mode`` is not read, because the block has no clock gate. The port is kept for the core's test controller, and
+it is held at 0 in functional use, as ``scan_en`` is.
+
+Memory BIST runs March C- at the core clock over all 48 macros, the lane and staging groups at once, in 2,567 cycles
+(the testbench's BIST run in S3). A run leaves every word at 0 with bad parity, so each table context must be loaded
+again before a TR or TRT uses it, as after power-up. The entry points are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or register
+     - Use
+   * - ``bist_mode``
+     - Selects every collar. It may change only while ``core_rst_n`` is low. While it is 1 the block takes no
+       operation and sends no result or store beat.
+   * - ``bist_start``
+     - Registered. A run starts two edges after the first edge that samples it high after it was low.
+   * - ``bist_done``
+     - High from the end of a run until the next start or core reset.
+   * - ``bist_fail``
+     - With ``bist_done``, a macro failed.
+   * - ``BIST_CTRL`` (0x004)
+     - ``START`` starts a run over the AHB-Lite port. ``INJ_MACRO`` and ``INJ_EN`` make one macro's collar fail.
+   * - ``BIST_STATUS`` (0x008)
+     - ``BUSY``, ``DONE``, ``FAIL`` and the ``CYCLES`` of the last run.
+
+Each macro's index, instance, place and fail record are in *BIST memory map*, and the register fields in
+*Interface of the SEU*, section "Registers".
+
+Not analysed
+------------
+
+Sign-off S3 passed on layout run 8, but the following were not analysed, or only in part:
+
+- Signal integrity. Neither crosstalk delay nor crosstalk noise was analysed. One set of RC rules served both the
+  slow and the fast corner.
+- Electromigration, on the signal wires and on the grid.
+- Dynamic IR drop. Only the static drop above was computed, at the workload's mean power.
+- SRAM timing. The macros have typical timing views only, which sign-off derates by 10%, so every path into or out of
+  a macro is an estimate. Their power is the estimate given under Power.
+- The macros' layout. DRC and LVS took each macro as its LEF pins, with nothing inside.
+- DRC in full. In S3 the kit's deck ran on 80 of the die's 396 windows, and 64,091 markers in 15 rules that stock
+  blocks also break were not judged. The layout has no metal fill, and metal density was not checked.
+- Device-level LVS. The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
+  was extracted.
+- Antennas, since the kit has no antenna rules.
+- Crossings beyond their structure. No synchronizer MTBF was computed, and the shift mode was not searched.
+- Scan beyond shift. The netlist was compared with the RTL only with ``scan_en`` at 0. The project's own check
+  simulates shift through every chain, and no test patterns or fault coverage exist.
+- A full proof of the netlist against the RTL. In S3, 35 of 42,421 compare points rest on 20,000 random cycles
+  instead.

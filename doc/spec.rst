@@ -182,7 +182,9 @@ Each reset acts on its own domain only. A core reset abandons the operation, str
 any BIST run, and holds every ready and valid output of the core domain low. An AHB reset resets only the AHB-Lite
 slave. Each reset is synchronized into the other domain, and the crossing stays idle while either is asserted. While
 the core is in reset, or while a request from before an AHB reset is still open, the slave answers ERROR instead of
-waiting, so an AHB master is never left hanging. The SRAM contents and the pass-through bus are never touched by a
+waiting, so an AHB master is never left hanging while both clocks run. Both clocks must run while either reset is
+asserted, because a reset given and released while the other domain's clock is stopped is never seen on the other
+side, and every later transfer then waits until the reset is given again with both clocks running. The SRAM contents and the pass-through bus are never touched by a
 reset. *Interface of the SEU*, section Clocks and resets, gives what is seen at the pins.
 
 Test logic
