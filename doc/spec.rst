@@ -162,8 +162,13 @@ cross-checked. Checks look only at lanes inside the operand.
 Pointer and length updates predict their byte parity from the operands and from the carries of a second carry
 network, independent of the adder's own carries, as in the ALU section of *Design Considerations for a VLSI
 Microprocessor*. A carry fault in the adder then shows as a parity mismatch instead of being folded into the
-prediction. The update and its predicted parity are registered at edge 5 and compared at edge 6, and a beat commits at
-edge 6 only when none of its checks failed. The comparator copies and the second carry network are separate modules
+prediction. Parity alone misses a wrong carry that flips an even number of bits in one byte. For example, a stuck
+carry out of the low ten bits of a deciding length update turned 0x807 into 0x407, which flips bits 10 and 11 and
+keeps the parity of byte 1. Every update therefore also compares the carries that its adder used, recovered as
+sum ^ a ^ b, with the second network's carries, and the carry that picks the upper bits of a deciding update with the
+predicted one. A mismatch fails the update check (a step) or the result check (a deciding update). The update, its
+predicted parity and the carry compare are registered at edge 5 and checked at edge 6, and a beat commits at edge 6
+only when none of its checks failed. The comparator copies and the second carry network are separate modules
 that synthesis keeps apart, so that neither is merged with its twin.
 
 The checkpoint holds every state that carries from beat to beat: pointers, lengths, the CUSE run count and candidate

@@ -2,7 +2,8 @@
 //
 // The sum comes from the adder and the parity from the stored parity of the field, the addend and the carries
 // of a separate carry network: the parity of a byte of a + b is the parity of the byte of a, of b and of the
-// carries into its bits.
+// carries into its bits. A wrong carry that flips an even number of bits in a byte keeps the parity, so the
+// adder's carries, recovered as sum ^ a ^ b, are also compared with the network's.
 
 module seu_field_update (
   input  logic [63:0] value,
@@ -10,7 +11,8 @@ module seu_field_update (
   input  logic [63:0] addend,
   input  logic        carry_in,
   output logic [63:0] sum,
-  output logic [7:0]  sum_parity
+  output logic [7:0]  sum_parity,
+  output logic        carry_error
 );
 
   logic [63:0] carry;
@@ -27,5 +29,7 @@ module seu_field_update (
   for (genvar i = 0; i < 8; i++) begin : g_byte
     assign sum_parity[i] = value_parity[i] ^ (^addend[8*i +: 8]) ^ (^carry[8*i +: 8]);
   end
+
+  assign carry_error = |(sum ^ value ^ addend ^ carry);
 
 endmodule

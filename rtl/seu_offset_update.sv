@@ -3,7 +3,8 @@
 // The deciding beat moves a field by at most 255 bytes either way, so only the low ten bits see the offset.
 // The upper bits become the field, the field plus one or the field minus one, formed ahead of time and
 // picked by the sign and the low carry, and their carry parities are prepared the same way by carry
-// networks of their own.
+// networks of their own. Parity alone misses a wrong carry that flips an even number of bits in a byte, so
+// every carry that the sum used is also compared with the carry networks' own.
 
 module seu_offset_update #(
   parameter bit SUBTRACT = 1'b0
@@ -12,7 +13,8 @@ module seu_offset_update #(
   input  logic [7:0]  value_parity,
   input  logic [9:0]  offset,
   output logic [63:0] sum,
-  output logic [7:0]  sum_parity
+  output logic [7:0]  sum_parity,
+  output logic        carry_error
 );
 
   logic [9:0]  addend;
@@ -101,5 +103,13 @@ module seu_offset_update #(
   for (genvar i = 2; i < 8; i++) begin : g_parity
     assign sum_parity[i] = value_parity[i] ^ upper_parity[i];
   end
+
+  // carry check
+  // The carry that picks the upper bits must equal the predicted one, and the carries that the adders used,
+  // recovered as sum ^ a ^ b, must equal the networks' carries bit for bit.
+  assign carry_error = (low_sum[10] != predicted_carry)
+                    || (|(low_sum[9:0] ^ value[9:0] ^ addend ^ low_carry[9:0]))
+                    || (|(upper_increment ^ upper ^ increment_carry))
+                    || (|(upper_decrement ^ ~upper ^ decrement_carry));
 
 endmodule

@@ -83,6 +83,10 @@ module seu_progress
 
   logic [63:0] step [FIELDS];
   logic [7:0]  step_parity [FIELDS];
+  logic [FIELDS-1:0] step_carry_error;
+  logic        work_carry_error;
+  logic [FIELDS-2:0] decided_carry_error_next;
+  logic        decided_carry_error;
   logic [63:0] decided [FIELDS-1];
   logic [7:0]  decided_parity [FIELDS-1];
   logic [63:0] decided_next [FIELDS-1];
@@ -238,24 +242,28 @@ module seu_progress
       .addend(STEP),
       .carry_in(1'b0),
       .sum(step[f]),
-      .sum_parity(step_parity[f])
+      .sum_parity(step_parity[f]),
+      .carry_error(step_carry_error[f])
     );
 
     // fields that the operation leaves alone keep their issued value
     if (f != REMAINING) begin : g_decided
       logic [63:0] sum;
       logic [7:0]  sum_parity;
+      logic        carry_error;
 
       seu_offset_update #(.SUBTRACT(IS_LENGTH)) u_decided (
         .value(work[f]),
         .value_parity(work_parity[f]),
         .offset(offset),
         .sum(sum),
-        .sum_parity(sum_parity)
+        .sum_parity(sum_parity),
+        .carry_error(carry_error)
       );
 
       assign decided_next[f] = field_used[f] ? sum : work[f];
       assign decided_parity_next[f] = field_used[f] ? sum_parity : work_parity[f];
+      assign decided_carry_error_next[f] = field_used[f] && carry_error;
     end
   end
 
@@ -291,6 +299,7 @@ module seu_progress
       decided[f] <= decided_next[f];
       decided_parity[f] <= decided_parity_next[f];
     end
+    decided_carry_error <= |decided_carry_error_next;
   end
 
   // checks at edge 6
@@ -301,11 +310,11 @@ module seu_progress
   logic [7:0] failing;
 
   always_comb begin
-    update_error = 1'b0;
+    update_error = work_carry_error;
     for (int f = 0; f < FIELDS; f++) begin
       update_error = update_error || (field_parity(work[f]) != work_parity[f]);
     end
-    result_error = ~^stage_fbyte;
+    result_error = (~^stage_fbyte) || decided_carry_error;
     for (int f = 0; f < FIELDS - 1; f++) begin
       result_error = result_error || (field_parity(decided[f]) != decided_parity[f]);
     end
@@ -403,6 +412,16 @@ module seu_progress
         checkpoint_upto_32 <= work_upto_32;
         run_commit <= stage_run;
       end
+    end
+  end
+
+  // carry check of the last step, checked with the working fields it produced; a restored checkpoint was
+  // checked when it was committed
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_start || beat_fail) begin
+      work_carry_error <= 1'b0;
+    end else if (step_now && !flush) begin
+      work_carry_error <= |(field_used & step_carry_error);
     end
   end
 
