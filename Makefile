@@ -7,13 +7,14 @@ SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/fault.mk
 
 .DEFAULT_GOAL := help
 
 help:
 	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, equivalence"
-	@echo "make signoff    clean rebuild to GDS, the whole sign-off run and the project's own checks"
-	@echo "make synth | floorplan | place | cts | route | finish | eco | views"
+	@echo "make signoff    clean rebuild to GDS, views, the whole sign-off run as a release and the project's own checks"
+	@echo "make synth | floorplan | place | cts | route | finish | eco | views | views-commit | fault-inject"
 
 # Content stamps
 # Each layout stage is redone when the content of its scripts changes, not their dates: the stamp below holds a
@@ -63,23 +64,28 @@ ci-layout: macro-views
 	$(MAKE) finish
 	$(MAKE) eco
 	$(MAKE) $(FLOW_WORK)/placed.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only placement,macros,grid,routing,slack \
-	  --out $(CI_OUT)/ci-layout
+	$(MAKE) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) \
+	  --only placement,macros,grid,routing,slack,power,rebuilt --out $(CI_OUT)/ci-layout
 
 ci-early: $(FLOW_WORK)/placed.def macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_WORK)/placed.def --out $(CI_OUT)/ci-early
 
-ci-checks: checks checks-cases
+# The clock tree check takes its extraction and the power figure from the layout part's run.
+ci-checks: CHECK_SIGNOFF_RUN = $(SEU_ROOT)/$(CI_OUT)/ci-layout
+ci-checks: checks checks-cases fault-inject fault-inject-case
 
 ci-equivalence: equivalence
 
-# Sign-off from a clean checkout
+# Sign-off from a clean checkout, as a release: the views come first, since sign-off holds the committed ones
+# equal to them
 signoff:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) finish
 	$(MAKE) eco macro-views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) checks
+	$(MAKE) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release
+	$(MAKE) checks fault-inject
 
 .PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
 
@@ -97,8 +103,9 @@ bist-map: $(FINAL_RESULTS)/6_final.odb
 
 .PHONY: bist-map
 
-# The pin order for chip integration, from the hand-off views
-pin-order: views
-	cp $(VIEWS_DIR)/seu_pins.csv doc/seu_pins.csv
+# The hand-off views that integration reads, the pin order among them, copied into views/ to be committed
+views-commit pin-order: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 
-.PHONY: pin-order
+.PHONY: views-commit pin-order

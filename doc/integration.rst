@@ -11,9 +11,9 @@ floorplan in *SEU specification*, section "Floorplan".
 Pins
 ----
 
-Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 8,
-``views/seu_pins.csv``, which ``make views`` writes from the final layout with each pin's edge, centre and layer.
-Positions are pin centres along the edge in um, counted from the die's south-west corner: y on the west and east
+Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 10,
+``views/seu_pins.csv``, which ``make views-commit`` writes from the final layout with each pin's edge, centre and
+layer (run 8 placed every pin at the same place). Positions are pin centres along the edge in um, counted from the die's south-west corner: y on the west and east
 edges, x on the south and north edges. Pitch is the mean spacing within a group. The pins sit on routing tracks
 (0.048 um on M4 and M5), so a single step differs from the mean by less than one track.
 

@@ -172,28 +172,70 @@ power-sources: $(FINAL_RESULTS)/6_final.odb
 # Hand-off views of the final layout
 # ASAP7 has one set of extraction rules, so both corners get the same parasitics. Each Liberty view comes
 # from a session of its own, on constraints without the input drivers, which would otherwise add the
-# clock port's driver to every arc.
+# clock port's driver to every arc. Each mode's constraints are written from the slow corner with the
+# budgets' reference registers resolved, then read back on the hand-off netlist, where a warning fails.
 VIEWS_DIR ?= $(SEU_ROOT)/build/views
 VIEW_SDC_DIR := $(FLOW_WORK)/views_sdc
+VIEW_RAW_DIR := $(VIEW_SDC_DIR)/raw
+VIEW_COMPARE_DIR := $(VIEW_SDC_DIR)/compare
+VIEW_MODES := func bist shift
+VIEW_THREADS ?= 4
+VIEW_SIGNOFF_REPORT ?= $(SEU_ROOT)/build/signoff/seu/report.json
+VIEW_LAYOUT_TCL = $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS)
+
+# The libraries that the flow and sign-off time each corner with
+view_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(MACRO_LIBS)
+views: export VIEW_LIBS_SLOW = $(call view_libs,SS)
+views: export VIEW_LIBS_FAST = $(call view_libs,FF)
+VIEW_ENV = VIEW_RAW_DIR=$(VIEW_RAW_DIR) FLOW_ODB=$(FINAL_RESULTS)/6_final.odb FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef
+VIEW_FILES := seu.lef seu_slow.lib seu_fast.lib $(foreach mode,$(VIEW_MODES),seu_$(mode).sdc) seu_pins.csv
+
+# One session of the layout tool: script, settings, log
+view_session = env $(VIEW_ENV) $(2) $(VIEW_LAYOUT_TCL) $(SEU_ROOT)/flow/$(1) > $(VIEW_SDC_DIR)/$(3).log 2>&1 \
+  || { grep -E "^FAIL " $(VIEW_SDC_DIR)/$(3).log || tail -5 $(VIEW_SDC_DIR)/$(3).log; exit 1; }
 
 views: $(FINAL_RESULTS)/6_final.odb
 	rm -rf $(VIEWS_DIR) $(VIEW_SDC_DIR)
-	mkdir -p $(VIEWS_DIR) $(VIEW_SDC_DIR)
+	mkdir -p $(VIEWS_DIR) $(VIEW_RAW_DIR) $(VIEW_COMPARE_DIR)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/seu.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/seu.v
-	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS_DIR)/seu.sdc
 	for corner in slow fast; do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/seu_$$corner.spef; done
 	for file in $(SEU_ROOT)/constraints/*.sdc; do \
 	  grep -v "^ *set_driving_cell" $$file > $(VIEW_SDC_DIR)/$$(basename $$file); \
 	done
-	FLOW_ODB=$< VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYOUT_TCL) $(SEU_ROOT)/flow/views.tcl > $(FLOW_WORK)/views.log 2>&1 || { tail -5 $(FLOW_WORK)/views.log; exit 1; }
+	$(call view_session,views.tcl,VIEW_CORNER=,views)
 	for corner in slow fast; do \
-	  FLOW_ODB=$< FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
-	  VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_TCL) $(SEU_ROOT)/flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
-	  || { tail -5 $(FLOW_WORK)/views_$$corner.log; exit 1; }; \
+	  $(call view_session,views.tcl,VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)),views_$$corner); \
 	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    $(call view_session,views_sdc.tcl,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_MODE_SDC=$(SEU_ROOT)/constraints/seu_$$mode.sdc,sdc_$${mode}_$$corner); \
+	  done; \
+	done
+	python3 $(SEU_ROOT)/flow/views_header.py $(VIEW_RAW_DIR) $(VIEWS_DIR) $(VIEW_FILES) \
+	  --forbid "$(notdir $(OPENROAD_EXE))" --forbid "$(SYNTH_EXE)" --forbid "$(SIM_EXE)"
+
+# Read-back of the written constraints, which gates the views
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    $(call view_session,views_readback.tcl,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_SDC=$(VIEWS_DIR)/seu_$$mode.sdc VIEW_NETLIST=$(VIEWS_DIR)/seu.v VIEW_SPEF=$(VIEWS_DIR)/seu_$$corner.spef \
+	      VIEW_SDC_LOG=$(VIEW_SDC_DIR)/read_sdc_$${mode}_$$corner.log \
+	      VIEW_SLACK=$(VIEW_SDC_DIR)/readback_$${mode}_$$corner.slack,readback_$${mode}_$$corner); \
+	    grep -E "^(PASS|FAIL) " $(VIEW_SDC_DIR)/readback_$${mode}_$$corner.log; \
+	  done; \
+	done
+	python3 $(SEU_ROOT)/flow/views_slack.py $(VIEW_SDC_DIR) $(VIEW_SIGNOFF_REPORT) $(VIEW_MODES)
+
+# Timing views against the flat layout, for information
+	for corner in slow fast; do \
+	  $(call view_session,views_compare.tcl,VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)) \
+	    VIEW_COMPARE_DIR=$(VIEW_COMPARE_DIR),compare_$$corner); \
+	done
+	python3 $(SEU_ROOT)/flow/views_compare.py $(VIEWS_DIR) $(VIEW_COMPARE_DIR)
 	ls -l $(VIEWS_DIR)
 
 .PHONY: eco power-sources views equivalence synth flow-netlist floorplan place cts route finish flow-placed-report \

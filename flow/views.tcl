@@ -4,13 +4,12 @@
 # view, in a session that has only that corner's libraries loaded, because with both loaded the fast view
 # gets the slow clock-to-output delays.
 
-set platform $::env(PLATFORM_DIR)
-set views $::env(VIEWS_DIR)
+set out $::env(VIEW_RAW_DIR)
 set corner $::env(VIEW_CORNER)
 
 if {$corner eq ""} {
   read_db $::env(FLOW_ODB)
-  write_abstract_lef -bloat_occupied_layers $views/seu.lef
+  write_abstract_lef -bloat_occupied_layers $out/seu.lef
 
   # Pin order: each signal pin on the die edge that it touches, with its centre and layer
   set block [ord::get_db_block]
@@ -41,32 +40,27 @@ if {$corner eq ""} {
       }
     }
   }
-  set out [open $views/seu_pins.csv w]
-  puts $out "pin,direction,edge,position_um,x_um,y_um,layer"
+  set file [open $out/seu_pins.csv w]
+  puts $file "pin,direction,edge,position_um,x_um,y_um,layer"
   foreach edge {west east south north} {
     foreach row [lsort -real -index 3 [lsearch -all -inline -index 2 $rows $edge]] {
       lassign $row name direction side along x y layer
-      puts $out [format "%s,%s,%s,%.3f,%.3f,%.3f,%s" $name $direction $side $along $x $y $layer]
+      puts $file [format "%s,%s,%s,%.3f,%.3f,%.3f,%s" $name $direction $side $along $x $y $layer]
     }
   }
-  close $out
+  close $file
   puts "pins: [llength $rows]"
   exit
 }
 
 # Timing view of one corner
-set library_corner [dict get {slow SS fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${library_corner}_nldm_*.lib*] {
-    read_liberty $lib
-  }
+foreach lib $::env(VIEW_LIBS_[string toupper $corner]) {
+  read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 read_db $::env(FLOW_ODB)
+read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(FLOW_SPEF)
 # The model carries the tree's own insertion delay, not a latency ahead of the clock port.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name seu_$corner -cell_name seu $views/seu_$corner.lib
+write_timing_model -library_name seu_$corner -cell_name seu $out/seu_$corner.lib

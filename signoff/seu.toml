@@ -102,3 +102,32 @@ reason = "the slave treats SEQ and NONSEQ alike, and no register has a field in 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the block has no clock gate; the port is kept for the core's test controller"
+
+# Hand-off views that integration reads, each equal to the one that make views has just built
+[[rebuilt]]
+committed = "views/seu.lef"
+built = "build/views/seu.lef"
+
+[[rebuilt]]
+committed = "views/seu_slow.lib"
+built = "build/views/seu_slow.lib"
+
+[[rebuilt]]
+committed = "views/seu_fast.lib"
+built = "build/views/seu_fast.lib"
+
+[[rebuilt]]
+committed = "views/seu_func.sdc"
+built = "build/views/seu_func.sdc"
+
+[[rebuilt]]
+committed = "views/seu_bist.sdc"
+built = "build/views/seu_bist.sdc"
+
+[[rebuilt]]
+committed = "views/seu_shift.sdc"
+built = "build/views/seu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/seu_pins.csv"
+built = "build/views/seu_pins.csv"

@@ -91,7 +91,9 @@ installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed of
 | `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, sign-off of the layout in parts and early sign-off of the placed design, the project's own checks and their bad cases, equivalence of the routed netlist and the RTL |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
 | `make eco` | Scripted timing repair on the routed database |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the pin order |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode and the pin order; each SDC is read back on the netlist, and a warning fails |
+| `make views-commit` | The small views (LEF, Liberty, SDCs, pin order) copied into `views/`, which sign-off holds equal to the rebuilt ones |
+| `make fault-inject`, `make fault-inject-case` | The fault-injection run on the RTL and the routed netlist, and the same run failing on a lane whose equality cross-check is cut |
 | `make signoff` | A clean rebuild to GDS, ECO included, then the whole sign-off run and the project's own checks |
 | `make checks`, `make checks-cases` | The project's own checks on the layout, and each on the bad input that it must fail |
 
