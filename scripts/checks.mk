@@ -85,6 +85,29 @@ check-macro-slack:
 	@$(call check_run,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
 	  CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF=$(CHECK_SPEF) $(CHECK_TCL) $(CHECKS)/macro_slack.tcl)
 
+# Clock trees of the final layout, one session a corner, then both tables with the sign-off run's power figures.
+# The cell views are the ones that the kit's flow settings list, so the kit's newer FF view of the simple RVT
+# cells stays out.
+CHECK_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CHECK_SIGNOFF_RUN ?= $(SEU_ROOT)/build/signoff/seu
+clock_tree_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+clock_tree_session = env CHECK_CORNER=$(1) CHECK_LIBS="$(call clock_tree_libs,$(1))" CHECK_DESIGN=$(CHECK_ODB) \
+  CHECK_SDC="$(CHECK_SDC)" CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_SIGNOFF_REPORT=$(CHECK_SIGNOFF_RUN)/report.json \
+  CHECK_SIGNOFF_SPEF=$(CHECK_SIGNOFF_RUN)/parasitics/$(1).spef CHECK_SPEF=$(CHECK_SPEF) \
+  CHECK_FINAL_DEF=$(CHECK_FINAL_DEF) CHECK_TABLE=$(CHECK_WORK)/clock_tree_$(1).txt \
+  $(CHECK_TCL) $(CHECKS)/clock_tree.tcl
+
+check-clock-tree:
+	@rm -f $(CHECK_WORK)/clock_tree*.txt
+	@$(call check_run,clock_tree_SS,$(call clock_tree_session,SS))
+	@$(call check_run,clock_tree_FF,$(call clock_tree_session,FF))
+	@$(call check_run,clock_tree,env CHECK_FINAL_DEF=$(CHECK_FINAL_DEF) tclsh $(CHECKS)/clock_tree_table.tcl \
+	  $(CHECK_WORK)/clock_tree.txt \
+	  $(CHECK_SIGNOFF_RUN)/report.json $(CHECK_WORK)/clock_tree_SS.txt $(CHECK_WORK)/clock_tree_FF.txt)
+
 # Simulations
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells have the same functions,
 # so their models are the RVT ones renamed.
@@ -109,7 +132,8 @@ check-reset-x:
 	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/reset/files.f
 	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
 
-checks: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-scan-shift check-reset-x
+checks: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \
+  check-scan-shift check-reset-x
 
 # Each check on its bad input
 checks-cases: $(CHECK_CELLS)
@@ -130,6 +154,14 @@ checks-cases: $(CHECK_CELLS)
 	@$(call check_case,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/macro_slack_bad.v \
 	  CHECK_SDC=$(CASES)/macro_slack_bad.sdc CHECK_SPEF=$(CASES)/macro_slack_bad.spef \
 	  $(CHECK_TCL) $(CHECKS)/macro_slack.tcl,macros 'slack into macros' 'slack out of macros' macro_slack)
+	@$(call check_case,clock_tree_SS,env CHECK_CORNER=SS CHECK_LIBS="$(call clock_tree_libs,SS)" \
+	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=seu CHECK_DESIGN=$(CASES)/clock_tree_bad.v \
+	  CHECK_SDC=$(CASES)/clock_tree_bad.sdc CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_SPEF=$(CASES)/clock_tree_bad.spef \
+	  CHECK_TABLE=$(CHECK_WORK)/cases/clock_tree_bad_SS.txt $(CHECK_TCL) $(CHECKS)/clock_tree.tcl,\
+	  'ahb_hclk registers' 'macro clock pins' 'clock parasitics' clock_tree_SS)
+	@$(call check_case,clock_tree,env CHECK_FINAL_DEF=$(CASES)/floorplan_bad.def tclsh $(CHECKS)/clock_tree_table.tcl \
+	  $(CHECK_WORK)/cases/clock_tree_bad.txt \
+	  $(CASES)/clock_tree_bad_report.json $(CASES)/clock_tree_bad_table.txt,'table rows' corners 'clock power' clock_tree)
 	@$(call check_simulator,simulate_gates,scan_shift_sim)
 	@env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/scan_shift_bad.v \
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/scan_shift_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl \
@@ -143,5 +175,5 @@ checks-cases: $(CHECK_CELLS)
 	@printf '%s\n' $(CHECK_MODELS) $(CASES)/reset_x_bad.sv $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/cases/reset_x_bad.f
 	@$(call check_case,reset_x_sim,$(call simulate,$(CHECK_WORK)/cases/reset_x_bad.f,reset_x_tb),reset_x_sim)
 
-.PHONY: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-scan-shift check-reset-x \
-  checks checks-cases
+.PHONY: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \
+  check-scan-shift check-reset-x checks checks-cases

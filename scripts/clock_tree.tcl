@@ -1,0 +1,385 @@
+# Insertion delay, skew and cells of each clock tree of the final layout, at one corner
+
+source [file join [file dirname [info script]] layout_common.tcl]
+
+if {![info exists ::env(CHECK_CORNER)] || $::env(CHECK_CORNER) ni {SS FF}} {
+  puts "FAIL clock_tree: CHECK_CORNER must be SS or FF"
+  exit 1
+}
+set corner $::env(CHECK_CORNER)
+set check clock_tree_$corner
+set clocks {core_clk ahb_hclk}
+set shown_sinks 5
+
+proc optional_file {variable} {
+  if {[info exists ::env($variable)] && [file isfile $::env($variable)]} {
+    return $::env($variable)
+  }
+  return ""
+}
+
+# Design, views of the corner and constraints
+# Only one corner's Liberty is loaded, because a session with several would time each cell at all of them.
+if {[catch {
+  set design [input_file CHECK_DESIGN]
+  set odb [expr {[file extension $design] eq ".odb"}]
+  if {!$odb} {
+    foreach lef [input_files CHECK_LEFS] {
+      read_lef $lef
+    }
+  }
+  set cell_libs 0
+  foreach lib [input_files CHECK_LIBS] {
+    if {[string match asap7sc7p5t_* [file tail $lib]]} {
+      if {![string match *_${corner}_* [file tail $lib]]} {
+        error "$lib is not of the $corner corner"
+      }
+      incr cell_libs
+    }
+    read_liberty $lib
+  }
+  if {$cell_libs == 0} {
+    error "CHECK_LIBS holds no cell library"
+  }
+  if {$odb} {
+    read_db $design
+  } else {
+    read_verilog $design
+    link_design $::env(CHECK_TOP)
+  }
+  # The constraints propagate the clocks once the tree is built.
+  set ::clock_tree_built 1
+  foreach sdc [input_files CHECK_SDC] {
+    read_sdc $sdc
+  }
+} message]} {
+  puts "FAIL $check: could not read the design: $message"
+  exit 1
+}
+set ps [expr {[sta::unit_scale time] / 1e-12}]
+puts "design $design, $cell_libs cell libraries of the $corner corner"
+
+# Parasitics
+# Sign-off's own extraction is taken only when its run read the same DEF as this layout's, by the hash that
+# the run's report keeps. Otherwise the flow's extraction stands in.
+set extraction none
+item "extraction" {
+  set spef ""
+  set reason ""
+  set signoff_spef [optional_file CHECK_SIGNOFF_SPEF]
+  if {$signoff_spef ne ""} {
+    set channel [open [input_file CHECK_SIGNOFF_REPORT]]
+    set report [read $channel]
+    close $channel
+    if {![regexp {"[^"]*6_final\.def":\s*"([0-9a-f]{64})"} $report -> signoff_hash]} {
+      error "no hash of 6_final.def in $::env(CHECK_SIGNOFF_REPORT)"
+    }
+    set layout_hash [lindex [exec sha256sum [input_file CHECK_FINAL_DEF]] 0]
+    if {$layout_hash eq $signoff_hash} {
+      set spef $signoff_spef
+      set extraction signoff
+    } else {
+      set reason ", because the sign-off run read another DEF than $::env(CHECK_FINAL_DEF)"
+    }
+  } else {
+    set reason ", because there is no sign-off extraction of the $corner corner"
+  }
+  if {$spef eq ""} {
+    set spef [input_file CHECK_SPEF]
+    set extraction flow
+  }
+  read_spef $spef
+  verdict 1 "extraction" "$extraction extraction $spef$reason"
+}
+
+# Macros and registers of the design
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macros [dict create]
+foreach master [lsort -unique $macro_masters] {
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    dict set macros [get_full_name $cell] 1
+  }
+}
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {![dict exists $macros $name]} {
+    dict set registers $name 1
+  }
+}
+puts "[dict size $registers] registers and [dict size $macros] macros in the design"
+
+# The net of a top port, found through the database, since not every timer takes a port for -of_objects
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "nothing is connected to [get_full_name $port]"
+  }
+  return [get_nets [[$bterm getNet] getName]]
+}
+
+# Buffers, inverters and clock pins below a clock port
+# A load that is neither is returned too, since the count of the tree's cells would stop short at it.
+proc trace_clock {port} {
+  set tree [dict create buffers {} inverters {} sinks {} others {} drivers [list [get_full_name $port]]]
+  set nets [list [port_net $port]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        dict lappend tree [expr {[get_property $lib_cell is_buffer] ? "buffers" : "inverters"}] $cell
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          dict lappend tree drivers [get_full_name $output]
+          lappend nets [get_nets -of_objects $output]
+        }
+      } elseif {[get_property $pin is_clock]} {
+        dict lappend tree sinks $pin
+      } else {
+        dict lappend tree others $pin
+      }
+    }
+  }
+  return $tree
+}
+
+# Late rising arrival in ps
+proc arrival {pin} {
+  global ps
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no arrival at [get_full_name $pin]: $value"
+  }
+  return [expr {$value * $ps}]
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list $low $high $mean [expr {$high - $low}]]
+}
+
+proc figures {values} {
+  return [format "%.1f to %.1f ps, mean %.1f, skew %.1f" {*}[spread $values]]
+}
+
+proc show_sinks {title entries} {
+  puts "== $title (insertion, ps)"
+  foreach entry $entries {
+    puts [format "  %7.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+}
+
+# The planned late group: the registers that the tree hangs on leaf buffers of their own
+set late_group [dict create]
+item "late group" {
+  set patterns [setting [read_settings [input_file CHECK_SETTINGS]] SKEW_REGISTERS]
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet -hierarchical $pattern] {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        dict set late_group [get_full_name $cell] 1
+      }
+    }
+  }
+  verdict [expr {[dict size $late_group] > 0}] "late group" \
+    "[dict size $late_group] registers match SKEW_REGISTERS ($patterns)"
+}
+
+# Each clock's tree
+# A figure that was not measured stays "-" in its row.
+set columns {clock corner parasitics driver_ps registers reg_min_ps reg_max_ps reg_mean_ps reg_skew_ps late_group
+  skew_without_late_ps macro_pins macros macro_min_ps macro_max_ps macro_mean_ps buffers inverters}
+set reached_registers [dict create]
+set reached_macro_pins [dict create]
+set network_drivers {}
+set rows {}
+foreach clock $clocks {
+  set row [dict create clock $clock corner $corner parasitics $extraction]
+  foreach column [lrange $columns 3 end] {
+    dict set row $column -
+  }
+  set register_sinks {}
+  set macro_sinks {}
+
+  item "$clock network" {
+    set port [get_ports $clock]
+    set tree [trace_clock $port]
+    lappend network_drivers {*}[dict get $tree drivers]
+
+    # The constraints put a driver on the port, whose delay shows in the arrival at the port's loads. It
+    # is taken off, so the figures below count from the block's clock pin.
+    set roots [get_pins -quiet -of_objects [port_net $port] -filter "direction == input"]
+    if {[llength $roots] == 0} {
+      error "nothing is connected to $clock"
+    }
+    set driver_ps [tcl::mathfunc::min {*}[lmap pin $roots {arrival $pin}]]
+    dict set row driver_ps [format %.1f $driver_ps]
+
+    set masters [dict create]
+    foreach cell [concat [dict get $tree buffers] [dict get $tree inverters]] {
+      dict incr masters [get_property $cell ref_name]
+    }
+    dict set row buffers [llength [dict get $tree buffers]]
+    dict set row inverters [llength [dict get $tree inverters]]
+    set others [lmap pin [dict get $tree others] {get_full_name $pin}]
+    verdict [expr {[llength $others] == 0}] "$clock network" \
+      [format "%d buffers, %d inverters, %d clock pins, port driver %.1f ps%s" [dict get $row buffers] \
+         [dict get $row inverters] [llength [dict get $tree sinks]] $driver_ps \
+         [expr {[llength $others] ? ", loads that are neither[listing $others]" : ""}]]
+    puts "$clock tree cells: [lsort -stride 2 -index 0 $masters]"
+    set families [dict create]
+    foreach cell [concat [dict get $tree buffers] [dict get $tree inverters]] {
+      dict incr families [regsub -all {\d+} [get_full_name $cell] N]
+    }
+    puts "$clock tree cells by name: [lsort -stride 2 -index 0 $families]"
+
+    # Sinks, registers apart from macro pins
+    foreach pin [dict get $tree sinks] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set entry [list $cell [expr {[arrival $pin] - $driver_ps}] [get_full_name $pin]]
+      if {[dict exists $macros $cell]} {
+        lappend macro_sinks $entry
+        dict set reached_macro_pins [get_full_name $pin] $clock
+      } else {
+        lappend register_sinks $entry
+        dict set reached_registers $cell $clock
+      }
+    }
+  }
+
+  if {[llength $register_sinks] == 0} {
+    verdict 0 "$clock registers" "$clock reaches no register"
+  } else {
+    item "$clock registers" {
+      set values [lmap entry $register_sinks {lindex $entry 1}]
+      lassign [spread $values] low high mean skew
+      dict set row registers [llength $values]
+      dict set row reg_min_ps [format %.1f $low]
+      dict set row reg_max_ps [format %.1f $high]
+      dict set row reg_mean_ps [format %.1f $mean]
+      dict set row reg_skew_ps [format %.1f $skew]
+
+      set late {}
+      set rest {}
+      foreach entry $register_sinks {
+        if {[dict exists $late_group [lindex $entry 0]]} {
+          lappend late $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      if {[llength $rest] == 0} {
+        error "every register of $clock is in the late group"
+      }
+      set rest_values [lmap entry $rest {lindex $entry 1}]
+      dict set row late_group [llength $late]
+      dict set row skew_without_late_ps [format %.1f [lindex [spread $rest_values] 3]]
+      set text "[llength $values] registers, [figures $values]"
+      if {[llength $late] > 0} {
+        append text "; without the [llength $late] of the late group, [figures $rest_values];\
+          the late group [figures [lmap entry $late {lindex $entry 1}]]"
+      } else {
+        append text "; none in the late group"
+      }
+      verdict 1 "$clock registers" $text
+
+      set sorted [lsort -real -index 1 $register_sinks]
+      show_sinks "$clock at $corner, earliest registers" [lrange $sorted 0 [expr {$shown_sinks - 1}]]
+      show_sinks "$clock at $corner, latest registers" [lreverse [lrange $sorted end-[expr {$shown_sinks - 1}] end]]
+      set sorted_rest [lsort -real -index 1 $rest]
+      show_sinks "$clock at $corner, latest registers outside the late group" \
+        [lreverse [lrange $sorted_rest end-[expr {$shown_sinks - 1}] end]]
+    }
+  }
+
+  item "$clock macros" {
+    set cells [lsort -unique [lmap entry $macro_sinks {lindex $entry 0}]]
+    dict set row macro_pins [llength $macro_sinks]
+    dict set row macros [llength $cells]
+    if {[llength $macro_sinks] == 0} {
+      verdict 1 "$clock macros" "$clock clocks no macro"
+    } else {
+      set values [lmap entry $macro_sinks {lindex $entry 1}]
+      lassign [spread $values] low high mean
+      dict set row macro_min_ps [format %.1f $low]
+      dict set row macro_max_ps [format %.1f $high]
+      dict set row macro_mean_ps [format %.1f $mean]
+      verdict 1 "$clock macros" "[llength $values] clock pins on [llength $cells] macros, [figures $values]"
+      set sorted [lmap entry [lsort -real -index 1 $macro_sinks] {list [lindex $entry 2] [lindex $entry 1]}]
+      show_sinks "$clock at $corner, earliest macro clock pins" [lrange $sorted 0 [expr {$shown_sinks - 1}]]
+      show_sinks "$clock at $corner, latest macro clock pins" \
+        [lreverse [lrange $sorted end-[expr {$shown_sinks - 1}] end]]
+    }
+  }
+  lappend rows $row
+}
+
+# Every sink reached, and every driver of the trees annotated
+item "registers" {
+  set unclocked [lmap name [dict keys $registers] {
+    if {[dict exists $reached_registers $name]} continue
+    set name
+  }]
+  verdict [expr {[llength $unclocked] == 0}] "registers" \
+    "[dict size $reached_registers] of [dict size $registers] registers on a tree of $clocks[listing $unclocked]"
+}
+
+item "macro clock pins" {
+  set pins 0
+  set unclocked {}
+  foreach name [dict keys $macros] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"] {
+      incr pins
+      if {![dict exists $reached_macro_pins [get_full_name $pin]]} {
+        lappend unclocked [get_full_name $pin]
+      }
+    }
+  }
+  verdict [expr {[llength $unclocked] == 0}] "macro clock pins" \
+    "[expr {$pins - [llength $unclocked]}] of $pins clock pins of [dict size $macros] macros on a tree[listing $unclocked]"
+}
+
+item "clock parasitics" {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    error "no annotation report"
+  }
+  set missing {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && $name in $network_drivers} {
+      lappend missing $name
+    }
+  }
+  if {[llength $network_drivers] == 0} {
+    error "no tree was traced"
+  }
+  verdict [expr {[llength $missing] == 0}] "clock parasitics" \
+    "[expr {[llength $network_drivers] - [llength $missing]}] of [llength $network_drivers] drivers of the trees\
+      annotated[listing $missing]"
+}
+
+# Table
+item "table" {
+  set path $::env(CHECK_TABLE)
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  puts $channel "# Generated by scripts/clock_tree.tcl from $design at $corner, with the $extraction extraction."
+  puts $channel "# Late rising arrival at the clock pins less the port driver's delay, in ps."
+  puts $channel [join $columns " "]
+  foreach row $rows {
+    puts $channel [join [lmap column $columns {dict get $row $column}] " "]
+  }
+  close $channel
+  verdict 1 "table" "written to $path"
+}
+
+finish $check
