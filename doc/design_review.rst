@@ -82,12 +82,12 @@ First review
      - serious
      - The prediction uses a second, independent carry network, and every carry that a sum used is compared with
        it, because parity alone misses a wrong carry that flips an even number of bits in a byte.
-     - ``inject`` (check 6), and the fault-injection run (``make fault-inject``, run 9 record), which forces a
-       stuck-at on a carry of a deciding length update and on a carry of a second carry network (RTL only, as
-       their nets keep no name in the routed netlist), and on a comparator copy's equal and terminator outputs and
-       an operand data bit (RTL and routed netlist). A one-cycle fault replays once with the fault-free result, and
-       a held one ends in a machine check after seven retries. Its deciding-update case, at a length under 1 KB,
-       was not detected before the carry compare was added.
+     - ``inject`` (check 6), and the fault-injection run ``make fault-inject`` (*Run 10: the carry compare,
+       found by fault injection*). It forces a stuck-at on a carry of a deciding length update and on a carry of a
+       second carry network (RTL only, as their nets keep no name in the routed netlist), and on a comparator
+       copy's equal and terminator outputs and an operand data bit (RTL and routed netlist). A one-cycle fault
+       replays once with the fault-free result, and a held one ends in a machine check after seven retries. Its
+       deciding-update case, at a length under 1 KB, was not detected before the carry compare was added.
    * - DR-12
      - At 3 W/mm2, single-point feeds 40 um apart gave 3.6 to 7% of static drop.
      - serious
