@@ -9,7 +9,7 @@ BEGIN = ".. generated table: begin"
 END = ".. generated table: end"
 
 if len(sys.argv) != 3:
-    sys.exit("usage: bist_map.py FINAL_DEF BIST_MAP_RST")
+    sys.exit("FAIL bist_map: usage: bist_map.py FINAL_DEF BIST_MAP_RST")
 def_path, doc_path = sys.argv[1], sys.argv[2]
 
 # Markers
@@ -18,7 +18,7 @@ doc = open(doc_path).read().split("\n")
 begins = [number for number, line in enumerate(doc) if line.rstrip() == BEGIN]
 ends = [number for number, line in enumerate(doc) if line.rstrip() == END]
 if len(begins) != 1 or len(ends) != 1 or begins[0] > ends[0]:
-    sys.exit(f"bist_map: {doc_path} must hold the lines '{BEGIN}' and '{END}' once each, in that order "
+    sys.exit(f"FAIL bist_map: {doc_path} must hold the lines '{BEGIN}' and '{END}' once each, in that order "
              f"(found {len(begins)} and {len(ends)})")
 
 # Macro places
@@ -29,7 +29,7 @@ for name, master, x, y, orient in re.findall(
         r"^\s*-\s+(\S+)\s+(fakeram7_256x32|fakeregfile_32x46)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
     places[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
 if len(places) != 48:
-    sys.exit(f"bist_map: expected 48 macros in {def_path}, found {len(places)}")
+    sys.exit(f"FAIL bist_map: expected 48 macros in {def_path}, found {len(places)}")
 
 rows = []
 for lane in range(32):
@@ -57,7 +57,7 @@ table = [
 ]
 for index, name, contents, size, bit in rows:
     if name not in places:
-        sys.exit(f"bist_map: {name} is not in {def_path}")
+        sys.exit(f"FAIL bist_map: {name} is not in {def_path}")
     master, x, y, orient = places[name]
     table += [f"   * - {index}", f"     - ``{name}``", f"     - {contents}", f"     - {size}",
               f"     - ({x:.3f}, {y:.3f}), {orient}", f"     - {bit}"]

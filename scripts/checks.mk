@@ -162,6 +162,14 @@ checks-cases: $(CHECK_CELLS)
 	@$(call check_case,clock_tree,env CHECK_FINAL_DEF=$(CASES)/floorplan_bad.def tclsh $(CHECKS)/clock_tree_table.tcl \
 	  $(CHECK_WORK)/cases/clock_tree_bad.txt \
 	  $(CASES)/clock_tree_bad_report.json $(CASES)/clock_tree_bad_table.txt,'table rows' corners 'clock power' clock_tree)
+	@$(call check_case,views_readback,env VIEW_SDC=$(CASES)/views_readback_bad.sdc VIEW_CORNER=slow \
+	  VIEW_LIBS_SLOW="$(call view_libs,SS)" VIEW_NETLIST=$(CASES)/clock_tree_bad.v VIEW_SPEF=$(CASES)/clock_tree_bad.spef \
+	  VIEW_MODE=func VIEW_SDC_LOG=$(CHECK_WORK)/cases/views_readback_bad_sdc.log \
+	  VIEW_SLACK=$(CHECK_WORK)/cases/views_readback_bad.slack $(CHECK_TCL) $(SEU_ROOT)/flow/views_readback.tcl,\
+	  views_readback)
+	@cp $(CASES)/bist_map_bad.rst $(CHECK_WORK)/cases/bist_map_bad.rst
+	@$(call check_case,bist_map,python3 $(CHECKS)/bist_map.py $(CASES)/floorplan_bad.def \
+	  $(CHECK_WORK)/cases/bist_map_bad.rst,bist_map)
 	@$(call check_simulator,simulate_gates,scan_shift_sim)
 	@env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/scan_shift_bad.v \
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/scan_shift_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl \
