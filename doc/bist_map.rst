@@ -135,7 +135,7 @@ Run length
 The lane group takes 256 x 10 = 2,560 cycles and the staging group 32 x 10 = 320, and the run ends when both have
 finished. From the ``core_clk`` edge that first samples ``bist_start`` high to the first edge that sees ``bist_done``
 high, a run takes 2,567 ``core_clk`` cycles in the testbench's bist run (``FIGURE bist_cycles 2567``, also in the
-record of sign-off run S3), which is 2.18 us at 851 ps. The 7 cycles beyond the 2,560 operations are taken by the
+records of sign-off runs S3 and S5), which is 2.18 us at 851 ps. The 7 cycles beyond the 2,560 operations are taken by the
 registered start, the command and compare registers between the controller and the macro, and the ``bist_done``
 register. The specification's limit is 5,000 cycles.
 

@@ -93,7 +93,7 @@ First review
      - serious
      - Bumps on a 40 um pitch feeding the M9 straps over their 16 um pads, wide M8 and M9 straps, a grid designed to
        2.5%.
-     - sign-off ``ir`` check with those feed points, 2.11% (VDD) and 1.89% (VSS) in sign-off run S3
+     - sign-off ``ir`` check with those feed points, 1.45% (VDD) and 1.93% (VSS) in sign-off run S5
    * - DR-13
      - The first cell-area guess left a core that the strips did not fit.
      - minor

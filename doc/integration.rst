@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 8). It runs on ``core_clk`` at 851 ps, has an
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 10). It runs on ``core_clk`` at 851 ps, has an
 AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2 return path
 straight across from its south edge to its north edge. The chip holds eight copies, one in each core. These notes give
-what a copy assumes of the core around it. Layout run 8 was signed off by run S3
-(*Sign-off S3: whole run on run 8*). Ports, transfers and registers are defined in *Interface of the SEU*, and the
+what a copy assumes of the core around it. Layout run 10 was signed off by run S5
+(*Sign-off S5: whole run on run 10*). Ports, transfers and registers are defined in *Interface of the SEU*, and the
 floorplan in *SEU specification*, section "Floorplan".
 
 Pins
@@ -13,8 +13,8 @@ Pins
 
 Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 10,
 ``views/seu_pins.csv``, which ``make views-commit`` writes from the final layout with each pin's edge, centre and
-layer (run 8 placed every pin at the same place). Positions are pin centres along the edge in um, counted from the die's south-west corner: y on the west and east
-edges, x on the south and north edges. Pitch is the mean spacing within a group. The pins sit on routing tracks
+layer (run 8 placed every pin at the same place). Positions are pin centres along the edge in um, counted from the
+die's south-west corner: y on the west and east edges, x on the south and north edges. Pitch is the mean spacing within a group. The pins sit on routing tracks
 (0.048 um on M4 and M5), so a single step differs from the mean by less than one track.
 
 The west pins run in byte-lane order from south to north, level with the lanes that use them. Lane k takes 28 pins in
@@ -206,14 +206,49 @@ Every input is taken to be driven by a BUFx4_ASAP7_75t_R, and every port, input 
 Clock tree
 ----------
 
-This section gives the insertion delay of ``core_clk`` and ``ahb_hclk`` at each corner and the skew across their
-registers, measured on layout run 8.
+Each clock enters on one pin and is buffered inside the block, so the core's tree sees each clock pin as one sink.
+The table gives the insertion delay from the clock pin to the clock pins of the registers and the macros, measured on
+layout run 10 with sign-off S5's extraction by the project's clock tree check (``make check-clock-tree``, record
+*Clock trees of run 10*). The figures are late rising arrivals with the constraints' 5% derate, counted from the
+block's clock pin, so the delay of the core's driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints)
+is not included. Times are in ps.
 
-The port registers lie within 5% of the period of the mean clock arrival, so the core's tree can treat the block's
-clock pin as one sink with a known insertion delay. Sign-off run S3 measured 14.0 ps at most from the mean on
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - To the registers, min / max / mean
+     - To the macro clock pins, min / max / mean
+     - Skew, all registers
+     - Skew without the late group
+   * - ``core_clk``, SS
+     - 291.2 / 365.5 / 307.0
+     - 285.5 / 314.1 / 302.7
+     - 74.3
+     - 25.9
+   * - ``core_clk``, FF
+     - 162.4 / 206.0 / 172.6
+     - 163.9 / 180.7 / 171.8
+     - 43.6
+     - 24.8
+   * - ``ahb_hclk``, SS
+     - 75.4 / 77.1 / 76.4
+     - no macro
+     - 1.7
+     - 1.7
+   * - ``ahb_hclk``, FF
+     - 38.9 / 40.8 / 40.0
+     - no macro
+     - 1.9
+     - 1.9
+
+The late group is the 576 aligned-byte registers of the lanes, which the tree clocks later on purpose (on average
+46.5 ps after the other registers at SS and 22.9 ps at FF) for the staging macros' read paths (*SEU specification*, section "Clocks, power and budgets"). It holds no port
+register. ``core_clk`` has 645 buffers and ``ahb_hclk`` 6, and neither has an inverter.
+
+The port registers lie within 5% of the period of the mean clock arrival, so the core can balance its tree to the
+block's clock pin with the insertion delay above. Sign-off run S5 measured 13.8 ps at most from the mean on
 ``core_clk`` at the slow corner, against the specification's 42 ps.
-
-.. clock-tree-figures
 
 Clocks and resets
 -----------------
@@ -265,29 +300,29 @@ data.
 Power
 -----
 
-Sign-off run S3 put the block at 94.8 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
+Sign-off run S5 put the block at 95.0 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
 0.7 V). Activity came from a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (S3)
+     - Power (S5)
    * - SRAM macros
      - 59.1 mW
    * - Registers
      - 19.2 mW
    * - Clock tree
-     - 10.0 mW
+     - 9.8 mW
    * - Combinational logic
-     - 6.5 mW
+     - 6.8 mW
    * - Total
-     - 94.8 mW
+     - 95.0 mW
 
 The SRAM models carry no power of their own, so 52.8 mW of the macros' 59.1 mW is the specification's estimate of
 1.2 mW for each 256x32 macro and 0.9 mW for each 32x46 macro. The other 6.3 mW comes from the kit's macro views,
 nearly all of it leakage, and their power figures are placeholders. The whole macro share, and the drop that follows
-from it, therefore rests on estimates. Leakage makes up 6.3 mW of the total, and 6.2 mW of that is the macros' (S3's
+from it, therefore rests on estimates. Leakage makes up 6.4 mW of the total, and 6.2 mW of that is the macros' (S5's
 power by instance).
 
 The grid has rails on M1 and M2 and pairs of VDD and VSS straps above, the M5 straps also picking up the macros' M4
@@ -331,7 +366,7 @@ die. Each bump's 16 um pad feeds the M9 strap of its net under the pad's centre,
 analysis holds the supply ideal. The M9 pitch is a fifth of the bump pitch, so that a strap of the right net runs under
 every bump.
 
-S3 found a static drop of 2.11% (14.7 mV) on VDD and 1.89% (13.2 mV) on VSS, against the specification's limit of 3%
+S5 found a static drop of 1.45% (10.2 mV) on VDD and 1.93% (13.5 mV) on VSS, against the specification's limit of 3%
 (21 mV) on each rail. These figures cover the block's grid from the M9 feed points down. Any drop between the supply
 and those points, in the bumps, the package or the core's own grid, is not included, and the core's analysis must add
 it to the block's.
@@ -341,7 +376,7 @@ Test
 
 Every flop is on one of 32 scan chains, stitched by location after global placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` high selects shift on every chain. The lengths below come from
-``make check-chains`` on the routed netlist of layout run 8, 12,790 flops in all. Every chain has an odd number of
+``make check-chains`` on the routed netlist of layout run 10, 12,792 flops in all. Every chain has an odd number of
 inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
 
 .. list-table::
@@ -355,7 +390,7 @@ inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
      - 411
    * - 30
      - ``core_clk``
-     - 381
+     - 383
    * - 31
      - ``ahb_hclk``
      - 79, every ``ahb_hclk`` flop
@@ -364,7 +399,7 @@ inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
 it is held at 0 in functional use, as ``scan_en`` is.
 
 Memory BIST runs March C- at the core clock over all 48 macros, the lane and staging groups at once, in 2,567 cycles
-(the testbench's BIST run in S3). A run leaves every word at 0 with bad parity, so each table context must be loaded
+(the testbench's BIST run in S5). A run leaves every word at 0 with bad parity, so each table context must be loaded
 again before a TR or TRT uses it, as after power-up. The entry points are:
 
 .. list-table::
@@ -392,7 +427,7 @@ Each macro's index, instance, place and fail record are in *BIST memory map*, an
 Not analysed
 ------------
 
-Sign-off S3 passed on layout run 8, but the following were not analysed, or only in part:
+Sign-off S5 passed on layout run 10, but the following were not analysed, or only in part:
 
 - Signal integrity. Neither crosstalk delay nor crosstalk noise was analysed. One set of RC rules served both the
   slow and the fast corner.
@@ -401,7 +436,7 @@ Sign-off S3 passed on layout run 8, but the following were not analysed, or only
 - SRAM timing. The macros have typical timing views only, which sign-off derates by 10%, so every path into or out of
   a macro is an estimate. Their power is the estimate given under Power.
 - The macros' layout. DRC and LVS took each macro as its LEF pins, with nothing inside.
-- DRC in full. In S3 the kit's deck ran on 80 of the die's 396 windows, and 64,091 markers in 15 rules that stock
+- DRC in full. In S5 the kit's deck ran on 80 of the die's 396 windows, and 63,971 markers in 14 rules that stock
   blocks also break were not judged. The layout has no metal fill, and metal density was not checked.
 - Device-level LVS. The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
   was extracted.
@@ -409,5 +444,5 @@ Sign-off S3 passed on layout run 8, but the following were not analysed, or only
 - Crossings beyond their structure. No synchronizer MTBF was computed, and the shift mode was not searched.
 - Scan beyond shift. The netlist was compared with the RTL only with ``scan_en`` at 0. The project's own check
   simulates shift through every chain, and no test patterns or fault coverage exist.
-- A full proof of the netlist against the RTL. In S3, 35 of 42,421 compare points rest on 20,000 random cycles
+- A full proof of the netlist against the RTL. In S5, 25 of 42,427 compare points rest on 20,000 random cycles
   instead.

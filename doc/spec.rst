@@ -93,7 +93,7 @@ The statement of work takes the number of byte lanes as the sizing parameter, pl
 (256 data bits and 32 parity bits a stream), the loop bounds, the 32 lane macros and the 16 staging macros all have
 32 lanes written in, and so do the testbench, the reference model and the floorplan and pin scripts. A narrower unit
 would need all of these changed, so the 16-to-32 range is not carried through the design. There was no need for it,
-because 32 lanes synthesize to 61,944 cells (sign-off run S3), well below what one level fits on this machine.
+because 32 lanes synthesize to 63,087 cells (sign-off run S5), well below what one level fits on this machine.
 
 Pipeline
 --------

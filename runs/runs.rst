@@ -98,3 +98,12 @@ beside this table.
      - 0 router, DRC pass
      - 10,719 cells + 12,870 macros
      - r08_signoff
+   * - 10
+     - route, ECO, GDS (carry compare in every field update); whole sign-off S5, PASS
+     - +33.7 (func, bist); +27.1 (flow extraction)
+     - 0
+     - +9.3 (FF); +9.7 (flow extraction)
+     - 0
+     - 0 router, DRC pass
+     - 11,044 cells + 12,870 macros
+     - r10_carry_check, r10_signoff, r10_views, r10_clock_tree
