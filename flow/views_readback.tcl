@@ -12,7 +12,7 @@ if {[regexp -line {^\s*source\M} $text]} {
   lappend failures "$name sources another file"
 }
 if {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
-  lappend failures "$name calls the clock arrival helper"
+  lappend failures "$name calls the clock arrival procedure"
 }
 
 foreach lib $::env(VIEW_LIBS_[string toupper $::env(VIEW_CORNER)]) {
@@ -35,7 +35,7 @@ foreach line [split [read $file] \n] {
 }
 close $file
 if {[info commands at_mean_arrival] ne ""} {
-  lappend failures "reading $name loaded the clock arrival helper"
+  lappend failures "reading $name loaded the clock arrival procedure"
 }
 if {[llength [get_clocks -quiet {core_clk ahb_hclk}]] != 2} {
   lappend failures "$name does not define both clocks"
