@@ -9,42 +9,45 @@ copies.
 
 ![Layout of the SEU](doc/images/seu_layout.png)
 
-*The routed block of run 8 (standard cells grey, wires and grid left out): staging macros in two columns on the
+*The routed block of run 10 (standard cells grey, wires and grid left out): staging macros in two columns on the
 west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
 strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
-**Status: signed off.** The whole sign-off run S3 on layout run 8 (commit b119d7e) ended in `SIGNOFF PASS`, and
-the project's own checks pass on the same layout. `make signoff` from a clean checkout rebuilt the same layout and
-passed again (S4), its figures within 2% of S3's. No item is open, so the project keeps no `signoff/pending`.
+**Release 1.0, signed off.** This is release 1.0 of the SEU (tag `v1.0`), the block of layout run 10. Its figures
+come from the whole sign-off run S5 on commit 3d8dcd2, which gave `SIGNOFF PASS`, and from the project's own checks
+on the same layout. The release run (`make signoff` from a clean checkout, whole run with `--release`) is recorded
+in `runs/`. No item is open, so the project keeps no `signoff/pending`. What the release holds, and its known limits,
+are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures come from sign-off run S3 on layout run 8 and from the project's own checks on run 8, recorded in `runs/`
-(`runs/signoff.csv` holds S3's main figures, as the command wrote them). Slack on paths through an SRAM is an estimate,
-because the macros have typical timing views only.
+Figures come from sign-off run S5 on layout run 10 and from the project's own checks on run 10, recorded in `runs/`
+(`runs/signoff.csv` holds S5's main figures, as the command wrote them). Slack on paths through an SRAM is an
+estimate, because the macros have typical timing views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +14.1 ps | S3 |
-| Scan shift | 100 MHz | +551.0 ps setup at SS | S3 |
-| Hold | SS and FF, 8 ps uncertainty | +9.8 ps (FF), +24.7 ps (SS) | S3 |
-| Port registers | within 5% of the period of the mean clock arrival | 14.0 ps at most from the mean | S3 |
-| Macro paths | at least 43 ps of setup slack into and out of every macro | +54.4 ps into, +47.5 ps out of a macro (flow extraction); +64.9 and +49.8 ps on the sign-off extraction | run 8, own check |
-| Throughput | 32 bytes a cycle sustained | 32.0 (also an unaligned 4 KB TR) | testbench workload run, S3 |
-| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | S3 |
-| March C- over 48 macros | at most 5,000 cycles | 2,567 | testbench bist run, S3 |
-| Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,790 flops on a chain | run 8, own check |
-| SLVT share | at most 35% of cells | 9.9% | run 8, own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 2.11% (VDD), 1.89% (VSS), 94.8 mW | S3 |
-| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 61,944 synthesized, 77,152 placed | S3 |
-| Outline | 1.25 aspect, 63% starting utilization | 173.448 x 216.810 um, 63.02% | run 8, own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | S3 |
-| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S3 |
-| Mutants | 85% of all, 70% in control (sign-off's bars) | 29 of 30, 18 of 20 | S3 |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +33.7 ps | S5 |
+| Scan shift | 100 MHz | +568.7 ps setup at SS | S5 |
+| Hold | SS and FF, 8 ps uncertainty | +9.3 ps (FF), +24.7 ps (SS) | S5 |
+| Port registers | within 5% of the period of the mean clock arrival | 13.8 ps at most from the mean | S5 |
+| Macro paths | at least 43 ps of setup slack into and out of every macro | +56.8 ps into, +55.4 ps out of a macro (flow extraction) | run 10, own check |
+| Throughput | 32 bytes a cycle sustained | 32.0 (also an unaligned 4 KB TR) | testbench workload run, S5 |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | S5 |
+| March C- over 48 macros | at most 5,000 cycles | 2,567 | testbench bist run, S5 |
+| Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,792 flops on a chain | run 10, own check |
+| SLVT share | at most 35% of cells | 16.2% | run 10, own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.45% (VDD), 1.93% (VSS), 95.0 mW | S5 |
+| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 63,087 synthesized, 79,904 placed | S5 |
+| Outline | 1.25 aspect, 63% starting utilization, die at most 37,606 um2 | 173.448 x 216.810 um (37,605 um2), 63.50% | S5, run 10 own check |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | S5 |
+| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S5 |
+| Mutants | 85% of all, 70% in control (sign-off's bars) | 29 of 30, 18 of 20 | S5 |
+| Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist (2 RTL only) | run 10, fault-injection run |
 
-The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 62,000
-cells, so the planned figure is taken as 62,000. The RTL is frozen, and the outline with it: die
-173.448 x 216.810 um (37,605 um2), core 169.398 x 212.490 um (35,995 um2).
+The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 63,000
+cells, so the planned figure is taken as 63,000. The outline was frozen at RTL freeze: die 173.448 x 216.810 um
+(37,605 um2), core 169.398 x 212.490 um (35,995 um2). The carry compare of run 10 added 1,143 cells on that outline.
 
 The SEU is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and sign-off's
 `levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate, because the
@@ -59,6 +62,11 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 - The SRAM power in the power and drop figures is the specification's estimate, because the macro views carry only
   placeholder power.
 - Three mutants survive the testbench (see Verification).
+- The fault-injection run forces its adder and carry network faults on the RTL only, because those nets have
+  generated names in the routed netlist, and faults inside the synthesized adders are not simulated at all.
+- Both clocks must run while either reset is asserted (*Integration notes*, section "Clocks and resets").
+- Signal integrity, electromigration, dynamic drop, metal density and device-level LVS were not analysed
+  (*Integration notes*, section "Not analysed").
 
 ## Documents
 
@@ -67,6 +75,9 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: what the block assumes of the core around it
 - `doc/bist_map.rst`: the BIST memory map for the test team
+- `doc/release.rst`: what release 1.0 holds, how it was signed off and its known limits
+- `views/`: the hand-off views that integration reads (LEF, Liberty, one SDC per mode, pin order), written by
+  `make views-commit`
 - `runs/`: the run table and records of the runs that decided something
 - `tools/README.rst`: which tool runs each step, with versions
 
@@ -76,9 +87,13 @@ The testbench (`tb/`) is written from the interface document and checks every re
 in `model/`. Its twelve runs take about 5 s in Verilator. Three mutants survive that no test at the pins can catch:
 the fail-count saturation of a staging collar (a run gives at most 160 failing reads, below the 255 where it acts),
 a reload of the intake's offset between operations, when nothing reads it, and a commit term that another term
-already covers. The project's own checks (`scripts/`) cover the scan shift through every chain, a four-state reset
-run, chain lengths, both comparator copies and carry networks in the netlist, SLVT share, macro path slack and the
-floorplan targets. `make checks-cases` shows each failing on a bad input in `tests/cases/`.
+already covers. The fault-injection run (`tb/fault/`, `make fault-inject`) forces a stuck-at value on an adder
+carry, a carry of the second carry network, two comparator copy outputs and an operand data bit, and expects a replay
+for a one-cycle fault and a machine check after seven retries for a held one. It found the carry that picked a
+deciding update's upper bits unchecked, which run 10 fixed. The project's own checks (`scripts/`) cover the scan
+shift through every chain, a four-state reset run, chain lengths, both comparator copies and carry networks in the
+netlist, SLVT share, macro path slack, the clock trees and the floorplan targets, and `make views` reads each written
+SDC back. `make checks-cases` and `make fault-inject-case` show each failing on a bad input in `tests/cases/`.
 
 ## Building
 
@@ -88,13 +103,13 @@ installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, sign-off of the layout in parts and early sign-off of the placed design, the project's own checks and their bad cases, equivalence of the routed netlist and the RTL |
+| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, equivalence of the routed netlist and the RTL |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
 | `make eco` | Scripted timing repair on the routed database |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode and the pin order; each SDC is read back on the netlist, and a warning fails |
 | `make views-commit` | The small views (LEF, Liberty, SDCs, pin order) copied into `views/`, which sign-off holds equal to the rebuilt ones |
 | `make fault-inject`, `make fault-inject-case` | The fault-injection run on the RTL and the routed netlist, and the same run failing on a lane whose equality cross-check is cut |
-| `make signoff` | A clean rebuild to GDS, ECO included, then the whole sign-off run and the project's own checks |
+| `make signoff` | A clean rebuild to GDS, ECO included, the views, then the whole sign-off run as a release, the project's own checks and the fault-injection run |
 | `make checks`, `make checks-cases` | The project's own checks on the layout, and each on the bad input that it must fail |
 
 `build/` is a scratch folder; make it a link to a cache folder if you like.
