@@ -279,8 +279,10 @@ Errors and retry
 
 The unit checks, in each lane that lies inside an operand: the parity of each operand byte, the stored parity of each
 looked-up table byte, and each duplicated comparator against its copy. It checks every pointer and length update
-against its predicted parity, every result field before the result leaves, and every store line at the head of the
-store queue. During a table load it checks each broadcast entry.
+against its predicted parity and the carries that the update used against a second carry network, every result field
+before the result leaves, and every store line at the head of the store queue. A carry mismatch fails the update
+check (check 6) for a step of 32 bytes and the result field check (check 7) for a deciding update. During a table load
+it checks each broadcast entry.
 
 A failed check on an operand beat drops that beat and every younger beat, restores the state after the last committed
 beat, and replays from the staging ring. A replay's result has a latency of at most 10 counted from the replay's first
@@ -429,10 +431,10 @@ Check numbers for ``CHECK``, and what ``BEAT`` counts:
      - Function-byte test cross-check
      - aligned beats
    * - 6
-     - Pointer and length update parity
+     - Pointer and length update parity and carries
      - aligned beats
    * - 7
-     - Result field parity
+     - Result field parity, and the carries of the deciding update
      - 0 only
    * - 8
      - Store line at the queue head
