@@ -57,13 +57,17 @@ The release itself is signed off by ``make signoff`` in a fresh clone of the rel
 environment: synthesis and the layout to GDS with the ECO, ``make views``, the whole sign-off run with ``--release``,
 which holds the main figures within 2% of S5's, then the project's own checks and the fault-injection run. ``make
 views`` runs once more after it, to put each mode's read-back slack beside sign-off's. That run is the release run S6,
-and its record (*Sign-off S5: whole run on run 10*, section "Release run S6") gives its verdict, target lines, run time
-and commit.
+on commit 07ce339, and its record (*Sign-off S5: whole run on run 10*, section "Release run S6") gives its target
+lines and run time. It rebuilt run 10 byte for byte and ended in::
+
+    SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every figure equal to S5's, and every project check and the fault-injection run passed after it.
 
 CI (``make ci``) runs the testbench, coverage and mutants, the flow to GDS, the views, the layout, timing, power and
 rebuilt parts of sign-off, the early sign-off of the placed design, the project's own checks with their bad cases,
-the fault-injection run and the equivalence of the routed netlist with the RTL. It passed in 26 minutes in a fresh
-clone of commit f608402, which has the RTL and flow of the release.
+the fault-injection run and the equivalence of the routed netlist with the RTL. It passed in 23 minutes in a fresh
+clone of the release commit.
 
 Known limits
 ------------

@@ -76,3 +76,39 @@ utilization), chains (longest 411 of 12,792 flops), copies (17 second carry netw
 (into +56.8 ps, out of +55.4 ps on the flow's extraction), clock trees on S5's extraction, scan shift through all 32
 chains and the four-state reset run. The equivalence check proved the routed netlist of run 10 equal to the RTL, and
 the fault-injection run passed 5 of 5 cases on the RTL and 3 of 3 on the routed netlist.
+
+Release run S6
+--------------
+
+S6 is the release run: ``make signoff`` in a fresh clone of commit 07ce339 (tagged ``v1.0``), with an empty
+environment. It rebuilt the block from synthesis to GDS with the ECO, wrote the views, ran the whole sign-off run with
+``--release`` and then the project's own checks and the fault-injection run, all in 125 minutes on 8 threads (a CI
+run shared the machine for 23 of them). The layout, netlist and SPEF came out byte for byte those of run
+10, and the seven views those committed. The verdict::
+
+    SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check held the main figures to S5's, and every figure came out the same::
+
+    PASS  record       19 of 19 items passed
+    pass setup/func/SS : 0.033693 ns (at least 0), ls_op1_valid to u_intake1.input_beat[237]$_DFFE_PP_/D
+    pass hold/func/FF : 0.009334 ns (at least 0)
+    pass port_skew/func/SS/core_clk : 0.013762 ns (at most 0.04255)
+    pass slew/func/TT : 55.567 ps (at most 60)
+    pass drop/VDD : 1.4544 % (at most 3)
+    pass drop/VSS : 1.9299 % (at most 3)
+    pass total : 94.96 mW on the run test=workload, mode func, corner TT
+    pass die_area_um2 : 37605 (at most 37606)
+    PASS  rebuilt      7 of 7 items passed
+
+Every project check passed after it, with the clock trees on S6's own extraction, and so did the fault-injection
+run (5 of 5 cases on the RTL, 3 of 3 on the routed netlist). ``make views`` then ran once more and put the read-back
+slack of each mode's SDC beside S6's figures::
+
+      mode   corner    setup  sign-off     hold  sign-off
+      func   SS        +29.0     +33.7    +25.4     +24.7
+      func   FF       +211.9    +213.5     +9.7      +9.3
+      shift  SS       +560.6    +568.7    +25.4     +24.7
+      shift  FF       +719.1    +722.4     +9.7      +9.3
+
+The bist mode read the same as func. CI (``.ci/run``) in a fresh clone of the same commit exited 0 in 23 minutes.

@@ -107,3 +107,12 @@ beside this table.
      - 0 router, DRC pass
      - 11,044 cells + 12,870 macros
      - r10_carry_check, r10_signoff, r10_views, r10_clock_tree
+   * - 11
+     - release run S6: ``make signoff`` from a clean checkout of v1.0, run 10 rebuilt, whole sign-off with ``--release``, PASS
+     - +33.7 (func, bist)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 router, DRC pass
+     - 11,044 cells + 12,870 macros
+     - r10_signoff

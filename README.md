@@ -13,16 +13,17 @@ copies.
 west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
 strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
-**Release 1.0, signed off.** This is release 1.0 of the SEU (tag `v1.0`), the block of layout run 10. Its figures
-come from the whole sign-off run S5 on commit 3d8dcd2, which gave `SIGNOFF PASS`, and from the project's own checks
-on the same layout. The release run (`make signoff` from a clean checkout, whole run with `--release`) is recorded
-in `runs/`. No item is open, so the project keeps no `signoff/pending`. What the release holds, and its known limits,
-are in `doc/release.rst`.
+**Release 1.0, signed off.** This is release 1.0 of the SEU (tag `v1.0`, commit 07ce339), the block of layout run
+10. The release run S6, `make signoff` in a fresh clone of that commit with the whole sign-off run under `--release`,
+ended in `SIGNOFF PASS seu: 30 passed`, and every project check passed after it. The figures below are those of the
+whole run S5 on commit 3d8dcd2, which S6 repeated exactly on the same layout, and of the project's own checks. No item
+is open, so the project keeps no `signoff/pending`. What the release holds, and its known limits, are in
+`doc/release.rst`.
 
 ## Targets and results
 
-Figures come from sign-off run S5 on layout run 10 and from the project's own checks on run 10, recorded in `runs/`
-(`runs/signoff.csv` holds S5's main figures, as the command wrote them). Slack on paths through an SRAM is an
+Figures come from sign-off run S5 on layout run 10, repeated by the release run S6, and from the project's own checks
+on run 10, recorded in `runs/` (`runs/signoff.csv` holds S5's main figures, as the command wrote them). Slack on paths through an SRAM is an
 estimate, because the macros have typical timing views only.
 
 | Target | Specification | Measured | Run |
