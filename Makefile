@@ -8,6 +8,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/fault.mk
+-include scripts/idle_power.mk
 
 .DEFAULT_GOAL := help
 
