@@ -203,3 +203,71 @@ These came up while the RTL was built, and changed the plan in the same way as a
      - ``ls_op1_ready`` counts every raw beat taken and not yet stored against the queue, and the queue has 9 entries:
        one beat in the input register, one in the window, six in flight and one line queued.
      - ``store`` (latency assertion under backpressure), ``workload`` (unaligned TR at 32 bytes a cycle)
+
+Clock gating review
+-------------------
+
+Release 1.1 added idle clock gating. Its plan was reviewed in the same way before the RTL was changed, and two more
+findings came up while the gates were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - SRST, then TR. The lanes' compare and parity-check registers sat on a comparator gate that ran only for CUSE,
+       SRST and TRT, so during the TR they kept the SRST's looked-up bytes, with good parity. Those reached memory
+       with no machine check, and a parity error on a TR beat was never replayed.
+     - serious
+     - Every register of a lane, edge 3 included, is on its lane gate, which runs for every operation and table
+       load. The scan gate holds only ``seu_scan`` (see DR-26).
+     - gating bench ``srst_tr``, ``trt_tr`` and ``tr_parity`` (one aligned-byte parity error on a TR beat, replayed
+       exactly once); lockstep runs
+   * - DR-22
+     - A TR as the first operation after idle. The rotate-back stage, the line being assembled, the write pointer and
+       the entry count sat on the queue head's gate, which stays closed while the queue is empty. Entry 0 was written
+       with old data, the count stayed at zero, ``ls_st_valid`` never rose and the result waited for ever.
+     - serious
+     - A store front gate runs from the TR's setup cycle until its last store line has been taken. Each queue entry
+       has its own gate, and the head gate runs while the queue holds a line or ``ls_st_valid`` is high.
+     - gating bench ``tr_first`` (after reset) and ``tr_idle`` (after 100 idle cycles)
+   * - DR-23
+     - ``iss_valid`` held high across a reset given while idle. ``iss_ready`` was a control register, and at the first
+       edge that samples ``core_rst_n`` low the control gate was still closed, so it stayed high and a request was
+       taken while the capture register was in reset, and lost. After idle it also stayed high for a cycle after a
+       handshake and took a second request.
+     - serious
+     - ``iss_ready``, ``ls_op1_ready``, ``ls_op2_ready``, ``ls_op_stop``, ``res_valid`` and ``ls_st_valid`` are
+       registers of the free group. A group closes only when the port outputs that it drives are idle.
+     - gating bench ``issue_reset`` and ``issue_b2b`` (each tag returned once, with its own operands)
+   * - DR-24
+     - The plan took the macros' line of sign-off's power report (59.1 mW) as the specification's estimate, which is
+       52.8 mW.
+     - minor
+     - Both figures are given, and the idle figure leaves the macros apart.
+     - idle power record, split by instance
+   * - DR-25
+     - With ``scan_en`` free in the functional mode, the path from its east pin to the SE pin of a west gate has
+       285 ps less OCV. Holding a gate's SE or ENA at 1 by case analysis leaves its registers untimed in OpenSTA.
+     - minor
+     - func and bist hold ``scan_en`` at 0, shift leaves it free, and no constraint holds an enable at 1.
+     - the flow's timing report of each mode, with the clock gating checks and the count of untimed endpoints
+   * - DR-26
+     - TR after SRST with the scan stage on a gate that runs only for CUSE, SRST and TRT, as planned. The stage's
+       edge 4 registers also carry TR's function bytes to the store path and lane checks 0 and 2, so the TR's lines
+       and checks would have come from the SRST's last beat, and its match vector would have stayed set.
+     - serious
+     - The scan gate runs for every operation, as the control group does.
+     - gating bench ``srst_tr`` and ``tr_parity``; lockstep runs
+   * - DR-27
+     - An issue handshake while idle. The control state machine moved from idle to setup at the handshake edge, which
+       comes from the pins, while its gate was closed, so the operation never started.
+     - serious
+     - The setup cycle is a register of the free group, set by the handshake. The state register never holds the
+       setup state, and every group that acts in the setup cycle opens on that register.
+     - every testbench run; gating bench ``issue_b2b`` and ``tr_idle``

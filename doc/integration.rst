@@ -395,8 +395,10 @@ inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
      - ``ahb_hclk``
      - 79, every ``ahb_hclk`` flop
 
-``test_mode`` is not read, because the block has no clock gate. The port is kept for the core's test controller, and
-it is held at 0 in functional use, as ``scan_en`` is.
+``scan_en`` goes to every scan flop and to the test enable (SE) of each of the 50 clock gates, so shift clocks
+every register whatever the gates' functional enables say. In capture the functional enables act. ``test_mode`` is not
+read, because the gates need no test mode of their own. The port is kept for the core's test controller, and it is
+held at 0 in functional use, as ``scan_en`` is.
 
 Memory BIST runs March C- at the core clock over all 48 macros, the lane and staging groups at once, in 2,567 cycles
 (the testbench's BIST run in S5). A run leaves every word at 0 with bad parity, so each table context must be loaded

@@ -325,8 +325,8 @@ Test ports
      - With ``bist_done``: a macro failed. 0 otherwise.
    * - ``scan_en``, ``test_mode``
      - 1, 1
-     - Scan shift enable, and the core's test mode, which the block does not read (it has no clock gate). Both 0
-       in functional use.
+     - Scan shift enable, which also opens every internal clock gate, and the core's test mode, which the block
+       does not read. Both 0 in functional use.
    * - ``scan_in``, ``scan_out``
      - 32, 32
      - Scan chains. Chain 31 holds the ``ahb_hclk`` flops. ``scan_out`` is 0 in the RTL, before scan insertion.

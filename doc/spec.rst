@@ -81,8 +81,82 @@ Units
 
 Every flop resets synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset.
 
-The unit has no clock gate. At full rate nearly every register loads every cycle, and the SRAMs alone take more than
-half of the power, so gating would save little and add skew between gated and free branches of the tree.
+Clock gating
+------------
+
+At full rate nearly every register loads every cycle, but the unit idles between string instructions, and the chip
+holds eight copies. Release 1.1 therefore stops the clock of every group of registers that has nothing to do. Each
+group has one gate, ``seu_clock_gate``, which holds the kit's integrated clock gate (ICGx2, a latch and an AND). Its
+ENA input is the OR of a few registers of the previous cycle and of the open term below, and its SE input is
+``scan_en``. No other logic sits in a clock path, and no gate drives another gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers and macro clocks
+     - Clock runs while
+   * - Free
+     - Both pass-through stations, every synchronizer, the AHB slave's core side, the issue port's capture registers,
+       the registers that drive ``iss_ready``, ``ls_op1_ready``, ``ls_op2_ready``, ``ls_op_stop``, ``res_valid`` and
+       ``ls_st_valid``, the setup register, the registered reset and ``bist_mode``'s register
+     - always
+   * - Control
+     - The rest of ``seu_ctrl``: state, table load, beat tokens, beat numbers, failure and machine-check reports
+     - the setup cycle, a state other than idle, a beat token, a pending virtual beat or an open report
+   * - Intake 1 and intake 2
+     - ``seu_intake``, ``seu_align`` and that operand's eight staging macro clocks
+     - the setup cycle of an operation that reads the stream (operand 1: CUSE, TR, TRT; operand 2: CUSE, SRST and
+       every table load), and then while the stream is open, beats are being dropped, the window is active or a beat
+       waits in the input register, the window or a ring read
+   * - Lane, one gate a lane
+     - ``seu_lane`` with its aligned-byte, edge 2 and edge 3 registers (comparators, parity checks and looked-up
+       byte) and its table macro clock
+     - as the control group
+   * - Scan
+     - ``seu_scan``
+     - as the control group
+   * - Progress
+     - ``seu_progress`` except ``res_valid``
+     - as the control group, and the cycle after ``res_valid`` rises, which clears the result port
+   * - Store front
+     - Rotate-back stage, line assembly, write pointer, entry count, line count and the failed flag of ``seu_store``
+     - a TR is in setup or in flight, until its last store line has been taken
+   * - Store entry, one gate an entry
+     - One of the 9 queue entries (321 bits)
+     - the store front runs and the entry is one of the two that a push can write
+   * - Store head
+     - Read pointer and the store output register except ``ls_st_valid``
+     - the queue holds a line or ``ls_st_valid`` is high
+   * - Registers
+     - ``seu_regs``
+     - an AHB access reaches the register file, or the control group runs (a report or an injection can be logged)
+   * - BIST
+     - ``seu_bist_top`` with both controllers, and the command, compare and fail-record registers of all 48 collars
+     - ``bist_mode`` is 1
+
+The scan stage is gated with the control group, not with the three operations that use its run length and match
+vector, because its edge 4 registers also carry TR's function bytes to the store path and TR's lane checks 0 and 2.
+The ``ahb_hclk`` domain (175 flops) is not gated.
+
+The setup cycle of an operation is a register of the free group, set by the issue handshake. The control state
+machine itself never holds the setup state, because the handshake edge comes from the pins and the control gate is
+closed at that edge while the unit is idle. Every group that acts on ``op_start`` or opens a stream in that cycle
+takes the setup register into its enable, so the first edge that the operation needs is always clocked.
+
+Flops reset synchronously, so a closed gate would leave its group unreset. ``core_rst_n`` is registered in the free
+group, and that register opens every gate from the second cycle of a reset, which lasts at least 4 cycles. The
+handshake outputs are in the free group, so they fall at the first edge that samples the reset, and at the handshake
+edge, whatever any gate does. A ready rises only when the group behind it is clocked in the next cycle. ``bist_mode``
+opens every core group, and in shift ``scan_en`` opens every gate through SE. In capture the functional enables act,
+so the enable logic is tested by scan as well.
+
+A group is never closed while a result, a store line or a fail record of it can still change, or while a port output
+that it drives is away from its idle value. Registers that only load pipeline data every cycle (beat tokens' lane
+counts and masks, aligned bytes, compare results) keep their last value while closed, and that value is never used,
+because every consumer qualifies it with a beat token. The testbench's lockstep runs compare every output pin against
+a second copy of the unit with every gate held open, cycle by cycle.
+
 ``test_mode`` is kept at the port for the core's test controller and is not read inside the block.
 
 Size
@@ -224,8 +298,10 @@ byte k, each with its parity, and the store byte enable. The handshake, stop and
 Clocks, power and budgets
 -------------------------
 
-One tree from ``core_clk`` on the east edge clocks the registers and the macros, the macro clock pins being placed on
-the register tree next to their lane registers. The port registers lie within 5% of the period (42 ps) of the mean
+One tree from ``core_clk`` on the east edge clocks the registers and the macros, through the 50 clock gates. Each
+gate is placed at the centre of the flops and macro clock pins that it clocks, the tree below it is built with the
+rest, and the gated branches are balanced against the free ones. A macro clock pin is placed on the tree below its
+own gate, next to the registers of that gate that it talks to. The port registers lie within 5% of the period (42 ps) of the mean
 arrival. The lanes' aligned-byte registers are the one planned exception: each leaf's group of them hangs on a buffer
 of its own that clocks it 30 to 43 ps later, because the staging macro read through the window and the rotator is
 the longest path in the block, while the paths leaving those registers have over 200 ps to spare. ``ahb_hclk``
