@@ -8,6 +8,7 @@
     "rtl/seu_bist_ctrl.sv",
     "rtl/seu_bist_top.sv",
     "rtl/seu_carry_net.sv",
+    "rtl/seu_clock_gate.sv",
     "rtl/seu_collar_sp.sv",
     "rtl/seu_collar_tp.sv",
     "rtl/seu_ctrl.sv",

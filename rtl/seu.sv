@@ -100,6 +100,42 @@ module seu
     bist_select <= bist_mode;
   end
 
+  // Clock gates
+  //
+  // Registers reset synchronously, so every gate is opened from the second cycle of a core reset by the
+  // registered reset, and by BIST mode. scan_en opens them all in shift.
+  logic reset_seen;
+  logic gates_open;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= !core_rst_n;
+  end
+
+  assign gates_open = reset_seen || bist_select;
+
+  logic         setup;
+  logic         control_active;
+  logic         tr_active;
+  logic         wake1;
+  logic         wake2;
+  logic         intake1_busy;
+  logic         intake2_busy;
+  logic [8:0]   entry_enable;
+  logic         head_busy;
+
+  logic         control_clk;
+  logic         intake1_clk;
+  logic         intake2_clk;
+  logic         scan_clk;
+  logic         progress_clk;
+  logic         store_front_clk;
+  logic         store_head_clk;
+  logic [8:0]   store_entry_clk;
+  logic         regs_clk;
+  logic         bist_clk;
+  logic [31:0]  lane_clk;
+
+
   // register file, AHB-Lite slave and BIST
 
   logic              inj_arm;
@@ -161,7 +197,8 @@ module seu
   );
 
   seu_regs u_regs (
-    .core_clk(core_clk),
+    .core_clk(regs_clk),
+    .bist_clk(bist_clk),
     .core_rst_n(core_rst_n),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
@@ -304,8 +341,14 @@ module seu
 
   seu_ctrl u_ctrl (
     .clk(core_clk),
+    .control_clk(control_clk),
     .rst_n(core_rst_n),
     .bist_mode(bist_select),
+    .setup(setup),
+    .active(control_active),
+    .tr_active(tr_active),
+    .wake1(wake1),
+    .wake2(wake2),
     .iss_valid(iss_valid),
     .iss_ready(iss_ready),
     .iss_op(iss_op),
@@ -447,9 +490,11 @@ module seu
   logic [287:0] aligned2;
 
   seu_intake u_intake1 (
-    .clk(core_clk),
+    .clk(intake1_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_n),
     .enable(!bist_select),
+    .busy(intake1_busy),
     .stream_valid(ls_op1_valid),
     .stream_last(ls_op1_last),
     .stream_data(ls_op1_data),
@@ -487,9 +532,11 @@ module seu
   );
 
   seu_intake u_intake2 (
-    .clk(core_clk),
+    .clk(intake2_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_n),
     .enable(!bist_select),
+    .busy(intake2_busy),
     .stream_valid(ls_op2_valid),
     .stream_last(ls_op2_last),
     .stream_data(ls_op2_data),
@@ -527,7 +574,9 @@ module seu
   );
 
   seu_stage u_stage (
-    .clk(core_clk),
+    .op1_clk(intake1_clk),
+    .op2_clk(intake2_clk),
+    .bist_clk(bist_clk),
     .rst_n(core_rst_n),
     .bist_mode(bist_select),
     .op1_write(ring_write1),
@@ -554,7 +603,7 @@ module seu
   );
 
   seu_align u_align1 (
-    .clk(core_clk),
+    .clk(intake1_clk),
     .input_beat(input_beat1),
     .ring_beat(ring_beat1),
     .from_ring(from_ring1),
@@ -565,7 +614,7 @@ module seu
   );
 
   seu_align u_align2 (
-    .clk(core_clk),
+    .clk(intake2_clk),
     .input_beat(input_beat2),
     .ring_beat(ring_beat2),
     .from_ring(from_ring2),
@@ -589,8 +638,14 @@ module seu
   logic [287:0] function_bytes;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    // the lane's macro clock and every register of the lane, edge 3 included, are on this gate
+    seu_clock_gate u_gate (
+      .clk(core_clk), .enable(control_active), .open(gates_open), .scan_en(scan_en), .gated_clk(lane_clk[lane])
+    );
+
     seu_lane u_lane (
-      .clk(core_clk),
+      .clk(lane_clk[lane]),
+      .bist_clk(bist_clk),
       .rst_n(core_rst_n),
       .bist_mode(bist_select),
       .op1_in(aligned1[9*lane +: 9]),
@@ -637,7 +692,7 @@ module seu
   logic [287:0] scan_function_bytes;
 
   seu_scan u_scan (
-    .clk(core_clk),
+    .clk(scan_clk),
     .rst_n(core_rst_n),
     .op(op),
     .substring(character),
@@ -670,7 +725,8 @@ module seu
   );
 
   seu_progress u_progress (
-    .clk(core_clk),
+    .clk(progress_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_n),
     .op(op),
     .tag(tag),
@@ -718,7 +774,13 @@ module seu
   );
 
   seu_store u_store (
-    .clk(core_clk),
+    .clk(store_front_clk),
+    .free_clk(core_clk),
+    .head_clk(store_head_clk),
+    .entry_clk(store_entry_clk),
+    .front_active(tr_active),
+    .entry_enable(entry_enable),
+    .head_busy(head_busy),
     .rst_n(core_rst_n),
     .op_start(op_start),
     .offset(op1_offset),
@@ -747,6 +809,56 @@ module seu
     .ls_st_par(ls_st_par),
     .ls_st_be(ls_st_be)
   );
+
+  // gates of the core groups
+
+  seu_clock_gate u_gate_control (
+    .clk(core_clk), .enable(control_active), .open(gates_open), .scan_en(scan_en), .gated_clk(control_clk)
+  );
+
+  seu_clock_gate u_gate_intake1 (
+    .clk(core_clk), .enable(intake1_busy || wake1), .open(gates_open), .scan_en(scan_en), .gated_clk(intake1_clk)
+  );
+
+  seu_clock_gate u_gate_intake2 (
+    .clk(core_clk), .enable(intake2_busy || wake2), .open(gates_open), .scan_en(scan_en), .gated_clk(intake2_clk)
+  );
+
+  // The scan stage's edge 4 registers carry TR's function bytes and lane checks too, so its gate runs for
+  // every operation.
+  seu_clock_gate u_gate_scan (
+    .clk(core_clk), .enable(control_active), .open(gates_open), .scan_en(scan_en), .gated_clk(scan_clk)
+  );
+
+  seu_clock_gate u_gate_progress (
+    .clk(core_clk), .enable(control_active || res_valid), .open(gates_open), .scan_en(scan_en),
+    .gated_clk(progress_clk)
+  );
+
+  seu_clock_gate u_gate_store_front (
+    .clk(core_clk), .enable(tr_active), .open(gates_open), .scan_en(scan_en), .gated_clk(store_front_clk)
+  );
+
+  for (genvar entry = 0; entry < 9; entry++) begin : g_store_entry
+    seu_clock_gate u_gate (
+      .clk(core_clk), .enable(entry_enable[entry]), .open(gates_open), .scan_en(scan_en),
+      .gated_clk(store_entry_clk[entry])
+    );
+  end
+
+  seu_clock_gate u_gate_store_head (
+    .clk(core_clk), .enable(head_busy), .open(gates_open), .scan_en(scan_en), .gated_clk(store_head_clk)
+  );
+
+  seu_clock_gate u_gate_regs (
+    .clk(core_clk), .enable(reg_valid || control_active), .open(gates_open), .scan_en(scan_en),
+    .gated_clk(regs_clk)
+  );
+
+  seu_clock_gate u_gate_bist (
+    .clk(core_clk), .enable(bist_select), .open(reset_seen), .scan_en(scan_en), .gated_clk(bist_clk)
+  );
+
 
   // L2 return pass-through
 

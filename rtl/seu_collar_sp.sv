@@ -7,6 +7,7 @@
 
 module seu_collar_sp (
   input  logic        clk,
+  input  logic        bist_clk,
   input  logic        rst_n,
   input  logic        bist_mode,
 
@@ -48,7 +49,7 @@ module seu_collar_sp (
   logic [31:0] sram_rdata;
 
   // command and compare registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
       clear <= 1'b0;
@@ -60,7 +61,7 @@ module seu_collar_sp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     cmd_write <= bist_cmd_write;
     cmd_data <= bist_cmd_data;
     cmd_addr <= bist_cmd_addr;
@@ -90,7 +91,7 @@ module seu_collar_sp (
   assign mismatch = check_valid && (sram_rdata != {32{expect_bit}});
 
   // fail record
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n || clear) begin
       fail <= 1'b0;
       fail_count <= 8'd0;

@@ -5,6 +5,7 @@
 
 module seu_collar_tp (
   input  logic        clk,
+  input  logic        bist_clk,
   input  logic        rst_n,
   input  logic        bist_mode,
 
@@ -49,7 +50,7 @@ module seu_collar_tp (
   logic [45:0] sram_rdata;
 
   // command and compare registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
       clear <= 1'b0;
@@ -61,7 +62,7 @@ module seu_collar_tp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     cmd_write <= bist_cmd_write;
     cmd_data <= bist_cmd_data;
     cmd_addr <= bist_cmd_addr;
@@ -93,7 +94,7 @@ module seu_collar_tp (
   assign mismatch = check_valid && (sram_rdata != {46{expect_bit}});
 
   // fail record
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n || clear) begin
       fail <= 1'b0;
       fail_count <= 8'd0;

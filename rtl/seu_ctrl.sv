@@ -9,8 +9,16 @@ module seu_ctrl
   import seu_pkg::*;
 (
   input  logic          clk,
+  input  logic          control_clk,
   input  logic          rst_n,
   input  logic          bist_mode,
+
+  // clock gate enables
+  output logic          setup,
+  output logic          active,
+  output logic          tr_active,
+  output logic          wake1,
+  output logic          wake2,
 
   // issue port
   input  logic          iss_valid,
@@ -156,6 +164,7 @@ module seu_ctrl
   } state_t;
 
   state_t state;
+  state_t state_now;
   state_t state_next;
 
   // operation registers
@@ -265,12 +274,12 @@ module seu_ctrl
   end
 
   assign op1_offset = issue_fields[4:0];
-  assign op_start = (state == SETUP);
-  assign open1 = (state == SETUP) && beats1;
+  assign op_start = setup;
+  assign open1 = setup && beats1;
   assign open1_offset = issue_fields[4:0];
   // a CUSE window stops at the shorter operand, which also decides whether it needs the next raw beat
   assign open1_length = is_cuse ? issue_remaining : length1;
-  assign open2 = (state == SETUP) && beats2;
+  assign open2 = setup && beats2;
   assign open2_offset = issue_fields[132:128];
   assign open2_length = is_cuse ? issue_remaining : length2;
   assign hold1 = table_pending;
@@ -308,8 +317,8 @@ module seu_ctrl
   assign broadcast_next = op2_aligned[9*entry_start_index[4:0] +: 9];
   assign table_injected = inject_active && (inject_check == CHECK_TABLE) && (inject_beat == {8'd0, entry[7:0]});
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (state == SETUP)) begin
+  always_ff @(posedge control_clk) begin
+    if (!rst_n || setup) begin
       entry <= 9'd0;
       entry_after <= 8'd1;
       entry_beat_ready <= 1'b0;
@@ -351,7 +360,7 @@ module seu_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (entry_start) begin
       table_entry <= broadcast_next;
     end
@@ -461,7 +470,7 @@ module seu_ctrl
 
   assign inject_virtual = virtual_pending && !flush;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       beat1_valid <= 1'b0;
       beat2_valid <= 1'b0;
@@ -475,7 +484,7 @@ module seu_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     beat1_partial <= !full_now && !inject_virtual;
     beat1_virtual <= inject_virtual;
     beat1_index <= beat_index;
@@ -509,8 +518,8 @@ module seu_ctrl
   assign lookup = beat1_valid && !beat1_virtual && (is_tr || is_trt);
 
   // beat numbers, beats in flight and the replayed result of an operation decided at issue
-  always_ff @(posedge clk) begin
-    if (!rst_n || (state == SETUP)) begin
+  always_ff @(posedge control_clk) begin
+    if (!rst_n || setup) begin
       beat_index <= 16'd0;
       beat_commit_index <= 16'd0;
       in_flight <= 4'd0;
@@ -531,10 +540,10 @@ module seu_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       virtual_pending <= 1'b0;
-    end else if ((state == SETUP) && at_issue) begin
+    end else if (setup && at_issue) begin
       virtual_pending <= 1'b1;
     end else if (replay && outcome_virtual) begin
       virtual_pending <= 1'b1;
@@ -549,11 +558,11 @@ module seu_ctrl
   logic open_after2;
   logic finish_now;
 
-  assign finish_now = ((state == SETUP) && at_issue) || (((state == RUN) || (state == TABLE)) && (ending || table_machine_check));
+  assign finish_now = (setup && at_issue) || (((state == RUN) || (state == TABLE)) && (ending || table_machine_check));
   assign finish1 = finish_now && reads1;
   assign finish2 = finish_now && (reads2 || table_load);
-  assign open_after1 = (state == SETUP) ? beats1 : (stream_open1 && !last_taken1);
-  assign open_after2 = (state == SETUP) ? beats2 : (stream_open2 && !last_taken2);
+  assign open_after1 = setup ? beats1 : (stream_open1 && !last_taken1);
+  assign open_after2 = setup ? beats2 : (stream_open2 && !last_taken2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -575,8 +584,8 @@ module seu_ctrl
 
   // sequencing
   always_comb begin
-    state_next = state;
-    case (state)
+    state_next = state_now;
+    case (state_now)
       IDLE: begin
         if (issue) begin
           state_next = SETUP;
@@ -615,17 +624,30 @@ module seu_ctrl
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // The setup cycle is a register of its own on the free clock, because the issue edge comes from the port
+  // and the control gate is closed while the unit is idle. The state register never holds SETUP.
+  assign state_now = setup ? SETUP : state;
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       state <= IDLE;
+    end else begin
+      state <= (state_next == SETUP) ? IDLE : state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup <= 1'b0;
       iss_ready <= 1'b0;
       issue_open <= 1'b0;
     end else begin
-      state <= state_next;
+      setup <= (state_next == SETUP);
       iss_ready <= (state_next == IDLE) && !bist_mode;
       issue_open <= (state_next == IDLE) && !bist_mode;
     end
   end
+
 
   // failure and machine-check reports
 
@@ -640,7 +662,7 @@ module seu_ctrl
   logic store_reported;
   assign store_reported = store_error && !beat_report && !table_report && !store_error_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
       err_check <= 4'd0;
@@ -675,7 +697,7 @@ module seu_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       mchk_valid <= 1'b0;
       mchk_check <= 4'd0;
@@ -702,5 +724,12 @@ module seu_ctrl
   // a one-shot injection is used once
   assign inj_fired = !inject_sticky && inject_active &&
                      (progress_fired || store_fired || (table_injected && (state == TABLE) && (phase == PHASE_READ)));
+
+  // gate enables
+  assign active = setup || (state != IDLE) || beat1_valid || beat2_valid || beat3_valid || beat4_valid ||
+                  virtual_pending || err_valid || store_error_pending || mchk_valid;
+  assign tr_active = (setup || (state != IDLE)) && is_tr;
+  assign wake1 = setup && reads1;
+  assign wake2 = setup && (reads2 || table_load);
 
 endmodule

@@ -7,8 +7,10 @@
 
 module seu_intake (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         enable,
+  output logic         busy,
 
   // stream pins
   input  logic         stream_valid,
@@ -337,13 +339,24 @@ module seu_intake (
     if (!rst_n) begin
       open_flag <= 1'b0;
       drop_count <= 2'd0;
-      stream_ready <= 1'b0;
     end else begin
       open_flag <= open_next;
       drop_count <= drop_next;
+    end
+  end
+
+  // ready is on the free clock, so that it falls in the first reset cycle whatever the gate does
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      stream_ready <= 1'b0;
+    end else begin
       stream_ready <= enable && ((drop_next != 2'd0) || (open_next && !hold && !restart && waiting_ok && store_room));
     end
   end
+
+  // the stream's gate stays open while a beat can arrive, wait in the window or be read from the ring
+  assign busy = open_flag || (drop_count != 2'd0) || active || input_valid || input_wanted || read_valid ||
+                held_valid;
 
   assign stream_open = open_flag;
 

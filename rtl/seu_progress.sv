@@ -9,6 +9,7 @@ module seu_progress
   import seu_pkg::*;
 (
   input  logic          clk,
+  input  logic          free_clk,
   input  logic          rst_n,
 
   // operation
@@ -449,9 +450,17 @@ module seu_progress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // valid is on the free clock, so that it falls in the first reset cycle whatever the gate does
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
+    end else begin
+      res_valid <= beat_decided || beat_machine_check || machine_check_result || store_machine_check_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       res_tag <= 8'd0;
       res_cc <= 2'd0;
       res_mchk <= 1'b0;
@@ -462,7 +471,6 @@ module seu_progress
       res_fbyte <= 8'd0;
       res_par <= 33'd0;
     end else if (beat_decided || beat_machine_check || machine_check_result) begin
-      res_valid <= 1'b1;
       res_tag <= tag;
       res_cc <= beat_decided ? stage_cc : 2'd0;
       res_mchk <= !beat_decided;
@@ -473,7 +481,6 @@ module seu_progress
       res_fbyte <= beat_decided ? stage_fbyte[7:0] : 8'd0;
       res_par <= {beat_decided ? stage_fbyte[8] : 1'b1, result_parity};
     end else if (store_machine_check_result) begin
-      res_valid <= 1'b1;
       res_tag <= tag;
       res_cc <= 2'd0;
       res_mchk <= 1'b1;
@@ -484,7 +491,6 @@ module seu_progress
       res_fbyte <= 8'd0;
       res_par <= {33{1'b1}};
     end else begin
-      res_valid <= 1'b0;
       res_tag <= 8'd0;
       res_cc <= 2'd0;
       res_mchk <= 1'b0;

@@ -6,6 +6,7 @@
 
 module seu_regs (
   input  logic                  core_clk,
+  input  logic                  bist_clk,
   input  logic                  core_rst_n,
 
   // access from the AHB crossing
@@ -166,7 +167,7 @@ module seu_regs (
 
   // BIST run control
   seu_bist_top u_bist (
-    .clk(core_clk),
+    .clk(bist_clk),
     .rst_n(core_rst_n),
     .bist_mode(bist_mode),
     .bist_start(bist_start),

@@ -4,7 +4,9 @@
 // 36 bits of a word. The upper 10 bits are written as 0.
 
 module seu_stage (
-  input  logic              clk,
+  input  logic              op1_clk,
+  input  logic              op2_clk,
+  input  logic              bist_clk,
   input  logic              rst_n,
   input  logic              bist_mode,
 
@@ -39,6 +41,7 @@ module seu_stage (
     localparam int SLICE = m % 8;
     localparam bit OPERAND2 = (m >= 8);
 
+    logic        macro_clk;
     logic        write;
     logic [4:0]  write_address;
     logic [35:0] write_slice;
@@ -46,6 +49,7 @@ module seu_stage (
     logic [4:0]  read_address;
 
     if (OPERAND2) begin : g_op2
+      assign macro_clk = op2_clk;
       assign write = op2_write;
       assign write_address = op2_write_address;
       assign write_slice = op2_write_data[36*SLICE +: 36];
@@ -53,6 +57,7 @@ module seu_stage (
       assign read_address = op2_read_address;
       assign op2_read_data[36*SLICE +: 36] = read_word[m][35:0];
     end else begin : g_op1
+      assign macro_clk = op1_clk;
       assign write = op1_write;
       assign write_address = op1_write_address;
       assign write_slice = op1_write_data[36*SLICE +: 36];
@@ -62,7 +67,8 @@ module seu_stage (
     end
 
     seu_collar_tp u_collar (
-      .clk(clk),
+      .clk(macro_clk),
+      .bist_clk(bist_clk),
       .rst_n(rst_n),
       .bist_mode(bist_mode),
       .func_wen(write),

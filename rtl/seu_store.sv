@@ -9,7 +9,15 @@ module seu_store
   import seu_pkg::*;
 (
   input  logic          clk,
+  input  logic          free_clk,
+  input  logic          head_clk,
+  input  logic [8:0]    entry_clk,
   input  logic          rst_n,
+
+  // clock gate enables
+  input  logic          front_active,
+  output logic [8:0]    entry_enable,
+  output logic          head_busy,
 
   // operation
   input  logic          op_start,
@@ -171,27 +179,41 @@ module seu_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_count < 4'(DEPTH)) begin
-      queue_data[write_slot] <= line_data;
-      queue_enable[write_slot] <= line_enable;
-      queue_last[write_slot] <= closing || rotated_virtual || (rotated_last && !second_line);
-      queue_closing[write_slot] <= closing || rotated_virtual;
-      queue_line[write_slot] <= line_count;
+  // Each entry has its own gate, open while the entry is one of the two that a push can write.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [287:0] data;
+    logic [31:0]  enables;
+    logic         last;
+    logic         closing_line;
+    logic [15:0]  line;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if ((queue_count < 4'(DEPTH)) && (write_slot == 4'(entry))) begin
+        data <= line_data;
+        enables <= line_enable;
+        last <= closing || rotated_virtual || (rotated_last && !second_line);
+        closing_line <= closing || rotated_virtual;
+        line <= line_count;
+      end else if ((queue_count < 4'(DEPTH - 1)) && (write_slot_next == 4'(entry))) begin
+        data <= next_data;
+        enables <= next_enable;
+        last <= 1'b1;
+        closing_line <= 1'b0;
+        line <= line_count + 16'd1;
+      end
     end
-    if (queue_count < 4'(DEPTH - 1)) begin
-      queue_data[write_slot_next] <= next_data;
-      queue_enable[write_slot_next] <= next_enable;
-      queue_last[write_slot_next] <= 1'b1;
-      queue_closing[write_slot_next] <= 1'b0;
-      queue_line[write_slot_next] <= line_count + 16'd1;
-    end
+
+    assign queue_data[entry] = data;
+    assign queue_enable[entry] = enables;
+    assign queue_last[entry] = last;
+    assign queue_closing[entry] = closing_line;
+    assign queue_line[entry] = line;
+    assign entry_enable[entry] = front_active && ((write_slot == 4'(entry)) || (write_slot_next == 4'(entry)));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= 4'd0;
-      read_slot <= 4'd0;
       queue_count <= 4'd0;
       line_count <= 16'd0;
     end else begin
@@ -200,9 +222,6 @@ module seu_store
         2'd2: write_slot <= (write_slot_next == 4'(DEPTH - 1)) ? 4'd0 : (write_slot_next + 4'd1);
         default: write_slot <= write_slot;
       endcase
-      if (pop) begin
-        read_slot <= (read_slot == 4'(DEPTH - 1)) ? 4'd0 : (read_slot + 4'd1);
-      end
       queue_count <= queue_count + {2'b00, pushes} - {3'b000, pop};
       if (op_start) begin
         line_count <= 16'd0;
@@ -255,15 +274,32 @@ module seu_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      read_slot <= 4'd0;
+    end else if (pop) begin
+      read_slot <= (read_slot == 4'(DEPTH - 1)) ? 4'd0 : (read_slot + 4'd1);
+    end
+  end
+
+  // valid is on the free clock, so that it falls in the first reset cycle whatever the gates do
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       ls_st_valid <= 1'b0;
+    end else if (pop && (!discard || head_last)) begin
+      ls_st_valid <= 1'b1;
+    end else if (output_free) begin
+      ls_st_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
       ls_st_last <= 1'b0;
       ls_st_data <= 256'd0;
       ls_st_par <= 32'd0;
       ls_st_be <= 32'd0;
     end else if (pop && (!discard || head_last)) begin
-      ls_st_valid <= 1'b1;
       ls_st_last <= head_last;
       for (int lane = 0; lane < 32; lane++) begin
         ls_st_data[8*lane +: 8] <= send_closing ? 8'd0 : head_data[9*lane +: 8];
@@ -271,13 +307,14 @@ module seu_store
       end
       ls_st_be <= send_closing ? 32'd0 : head_enable;
     end else if (output_free) begin
-      ls_st_valid <= 1'b0;
       ls_st_last <= 1'b0;
       ls_st_data <= 256'd0;
       ls_st_par <= 32'd0;
       ls_st_be <= 32'd0;
     end
   end
+
+  assign head_busy = (queue_count != 4'd0) || ls_st_valid;
 
   // the room reserved at launch and at the take keeps the queue from overflowing
   assert property (@(posedge clk) disable iff (!rst_n) (queue_count + {2'b00, pushes} - {3'b000, pop}) <= 4'(DEPTH));

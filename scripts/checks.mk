@@ -112,6 +112,8 @@ check-clock-tree:
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells have the same functions,
 # so their models are the RVT ones renamed.
 CHECK_CELLS := $(foreach vt,R L SL,$(CHECK_WORK)/cells/cells_$(vt).v)
+# The RTL instantiates the kit's clock gate, so RTL runs read the RVT models too.
+CHECK_RTL_CELLS := $(firstword $(CHECK_CELLS))
 
 $(CHECK_WORK)/cells/cells_%.v: $(CHECK_CELL_MODELS)
 	@test -n "$(CHECK_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
@@ -126,10 +128,10 @@ check-scan-shift: check-chains $(CHECK_CELLS)
 	@$(call check_run,scan_shift_sim,$(call simulate_gates,$(CHECK_WORK)/scan/files.f,scan_shift_tb) \
 	  +chains=$(CHECK_WORK)/scan/chains.txt)
 
-check-reset-x:
+check-reset-x: $(CHECK_RTL_CELLS)
 	@$(call check_simulator,simulate,reset_x_sim)
 	@mkdir -p $(CHECK_WORK)/reset
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/reset/files.f
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/reset/files.f
 	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
 
 checks: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \

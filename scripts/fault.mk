@@ -19,11 +19,11 @@ fault-inject: fault-inject-rtl fault-inject-gates
 
 fault-inject-rtl: CHECK_WORK = $(FAULT_WORK)/rtl
 fault-inject-rtl: CHECK_TIMEOUT = $(FAULT_TIMEOUT)
-fault-inject-rtl:
+fault-inject-rtl: $(CHECK_RTL_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate,fault_inject)
 	@mkdir -p $(CHECK_WORK)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_MODELS) $(FAULT_BENCH) > $(CHECK_WORK)/files.f
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(FAULT_BENCH) > $(CHECK_WORK)/files.f
 	@$(call check_run,fault_inject,$(call simulate,$(CHECK_WORK)/files.f,$(FAULT_TOP)) $(FAULT_ARGS))
 	@grep -E '^FAULT ' $(CHECK_WORK)/fault_inject.log
 
@@ -42,11 +42,12 @@ fault-inject-gates: $(CHECK_CELLS)
 # The RTL run on its bad input: it must fail and name the undetected case
 fault-inject-case: CHECK_WORK = $(FAULT_WORK)/case
 fault-inject-case: CHECK_TIMEOUT = $(FAULT_TIMEOUT)
-fault-inject-case:
+fault-inject-case: $(CHECK_RTL_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate,fault_inject)
 	@mkdir -p $(CHECK_WORK)/cases
-	@printf '%s\n' $(filter-out %/rtl/seu_lane.sv,$(CHECK_RTL)) $(FAULT_BAD_LANE) $(CHECK_MODELS) $(FAULT_BENCH) \
+	@printf '%s\n' $(filter-out %/rtl/seu_lane.sv,$(CHECK_RTL)) $(FAULT_BAD_LANE) $(CHECK_RTL_CELLS) $(CHECK_MODELS) \
+	  $(FAULT_BENCH) \
 	  > $(CHECK_WORK)/cases/fault_inject.f
 	@$(call check_case,fault_inject,$(call simulate,$(CHECK_WORK)/cases/fault_inject.f,$(FAULT_TOP)),\
 	  c_equal_copy fault_inject)

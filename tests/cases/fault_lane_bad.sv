@@ -9,6 +9,7 @@
 
 module seu_lane (
   input  logic        clk,
+  input  logic        bist_clk,
   input  logic        rst_n,
   input  logic        bist_mode,
 
@@ -88,6 +89,7 @@ module seu_lane (
 
   seu_collar_sp u_collar (
     .clk(clk),
+    .bist_clk(bist_clk),
     .rst_n(rst_n),
     .bist_mode(bist_mode),
     .func_ce(lookup || table_read || table_write),
