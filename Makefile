@@ -9,6 +9,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/fault.mk
 -include scripts/idle_power.mk
+-include scripts/gating.mk
 
 .DEFAULT_GOAL := help
 
@@ -16,6 +17,7 @@ help:
 	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, equivalence"
 	@echo "make signoff    clean rebuild to GDS, views, the whole sign-off run as a release and the project's own checks"
 	@echo "make synth | floorplan | place | cts | route | finish | eco | views | views-commit | fault-inject"
+	@echo "make gating-tests | gating-faults | idle-power"
 
 # Content stamps
 # Each layout stage is redone when the content of its scripts changes, not their dates: the stamp below holds a
@@ -23,7 +25,7 @@ help:
 STAMPS := $(FLOW_WORK)/stamps
 STAGE_INPUTS_2 := flow/config.mk flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
   flow/pdn.tcl flow/scan_swap.tcl $(wildcard flow/outline.mk) $(wildcard constraints/*.sdc)
-STAGE_INPUTS_3 := $(wildcard flow/scan.tcl flow/place_*.tcl)
+STAGE_INPUTS_3 := $(wildcard flow/gates.tcl flow/global_place_post.tcl flow/scan.tcl flow/place_*.tcl)
 STAGE_INPUTS_4 := $(wildcard flow/cts*.tcl)
 STAGE_INPUTS_5 := $(wildcard flow/route*.tcl flow/grt*.tcl)
 STAGE_INPUTS_6 := $(wildcard flow/final*.tcl)
@@ -74,7 +76,7 @@ ci-early: $(FLOW_WORK)/placed.def macro-views
 
 # The clock tree check takes its extraction and the power figure from the layout part's run.
 ci-checks: CHECK_SIGNOFF_RUN = $(SEU_ROOT)/$(CI_OUT)/ci-layout
-ci-checks: checks checks-cases fault-inject fault-inject-case
+ci-checks: checks checks-cases fault-inject fault-inject-case gating-tests gating-faults idle-power idle-power-cases
 
 ci-equivalence: equivalence
 
@@ -86,7 +88,7 @@ signoff:
 	$(MAKE) eco macro-views
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release
-	$(MAKE) checks fault-inject
+	$(MAKE) checks fault-inject gating-tests gating-faults idle-power
 
 .PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
 

@@ -101,7 +101,7 @@ reason = "the slave treats SEQ and NONSEQ alike, and no register has a field in 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the block has no clock gate; the port is kept for the core's test controller"
+reason = "the clock gates take their test enable from scan_en and need no test mode; the port is kept for the core's test controller"
 
 # Hand-off views that integration reads, each equal to the one that make views has just built
 [[rebuilt]]
@@ -131,3 +131,28 @@ built = "build/views/seu_shift.sdc"
 [[rebuilt]]
 committed = "views/seu_pins.csv"
 built = "build/views/seu_pins.csv"
+
+# Clock gating faults of the design review, each planted in the RTL and caught by the gating testbench
+[[fault]]
+name = "edge 3 registers on a compare gate (DR-21)"
+patch = "tests/faults/gating_dr21.patch"
+command = "make gating-tests GATING_TESTS='srst_tr trt_tr tr_parity'"
+says = "FAIL srst_tr"
+
+[[fault]]
+name = "store front on the head gate (DR-22)"
+patch = "tests/faults/gating_dr22.patch"
+command = "make gating-tests GATING_TESTS='tr_first tr_idle'"
+says = "FAIL tr_first"
+
+[[fault]]
+name = "iss_ready on the control gate (DR-23)"
+patch = "tests/faults/gating_dr23.patch"
+command = "make gating-tests GATING_TESTS='issue_reset issue_b2b'"
+says = "FAIL issue_reset"
+
+[[fault]]
+name = "scan stage gated for CUSE, SRST and TRT only (DR-26)"
+patch = "tests/faults/gating_dr26.patch"
+command = "make gating-tests GATING_TESTS='srst_tr tr_parity'"
+says = "FAIL srst_tr"
