@@ -45,7 +45,8 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan.tcl
+export FLOW_HOOKS_DIR = $(FLOW_HOOKS)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/place_repair.tcl
 export SCAN_CHAINS = 32
 export SCAN_CHAIN_LIMIT = 600
@@ -55,6 +56,10 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_pre.tcl
+# The macro clock pins stay on their gates' nets for the tree builder, which balances them with the registers
+# below the same gate. Hung on a copy of a leaf buffer after the tree, a lane macro far from its gate came up to
+# 80 ps late.
+export MACRO_CLOCKS_IN_TREE ?= 1
 export POST_CTS_TCL = $(FLOW_HOOKS)/cts.tcl
 # Macro clock arrival against the mean of the registers that each macro talks to, in ps
 export MACRO_CLOCK_OFFSET ?= 0

@@ -95,7 +95,10 @@ proc macro_offset {macro} {
 
 # Leaves the copy at its best size and returns that size and its offset
 proc best_size {macro copy} {
-  regexp {^BUFx\w+?(_ASAP7_\w+)$} [[$copy getMaster] getName] -> flavour
+  # The tree also uses the HB delay cells, which are buffers too.
+  if {![regexp {^(?:BUFx|HB)\w+?(_ASAP7_\w+)$} [[$copy getMaster] getName] -> flavour]} {
+    error "macro $macro hangs on [[$copy getMaster] getName], which is no buffer"
+  }
   set best [[$copy getMaster] getName]
   set best_offset [macro_offset $macro]
   foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
@@ -136,8 +139,10 @@ foreach macro [array names copy_of] {
   }
   lappend offsets $offset
 }
-puts [format "macro clock pins after their registers: %+.1f to %+.1f ps from the aim of %+.1f ps, %d copies one level up" \
-  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $::env(MACRO_CLOCK_OFFSET) $raised]
+if {[llength $offsets] > 0} {
+  puts [format "macro clock pins after their registers: %+.1f to %+.1f ps from the aim of %+.1f ps, %d copies one level up" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $::env(MACRO_CLOCK_OFFSET) $raised]
+}
 
 if {[info exists ::env(SKEW_REGISTERS)] && $::env(SKEW_REGISTERS) ne ""} {
   source $::env(USEFUL_SKEW_TCL)

@@ -5,6 +5,10 @@
 
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
+if {[info exists ::env(MACRO_CLOCKS_IN_TREE)] && $::env(MACRO_CLOCKS_IN_TREE)} {
+  puts "macro clock pins stay on their nets for the tree builder"
+  return
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -42,11 +46,18 @@ foreach entry $::macro_clock_pins {
   set cell [get_cells $macro]
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  # Only registers on the macro's own clock net count, so that a macro behind a clock gate stays behind it.
+  set own_net [lindex $entry 1]
+  set on_own_net {}
+  foreach sink $::clock_sinks($own_net) {
+    dict set on_own_net [[$sink getInst] getName] 1
+  }
   set ::macro_registers($macro) {}
   foreach register [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
                       [get_fanout -from $outputs -endpoints_only -only_cells]] {
     set inst [$block findInst [get_full_name $register]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" &&
+        [dict exists $on_own_net [$inst getName]]} {
       lappend ::macro_registers($macro) [$inst getName]
     }
   }

@@ -148,6 +148,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend sinks [list [[lindex $flop 0] findITerm SE] {*}[lrange $flop 1 2]]
   }
 }
+# The clock gates' test enables join the leaf level beside the flops.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend sinks [list [$inst findITerm SE] {*}[location $inst]]
+  }
+}
 foreach sink $sinks {
   [lindex $sink 0] disconnect
 }
