@@ -7,7 +7,7 @@ source [file join $constraints_dir seu_clocks.sdc]
 
 # Collars drive the SRAMs from the BIST controllers
 set_case_analysis 1 [get_ports bist_mode]
-# Flops capture functional data
+# Flops capture functional data, and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints_dir seu_ports.sdc]

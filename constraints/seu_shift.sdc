@@ -1,12 +1,14 @@
-# Scan shift, both clocks at 100 MHz
+# Scan shift and capture, both clocks at 100 MHz
 
 set core_period 10000
 set ahb_period 10000
 set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir seu_clocks.sdc]
 
-# Flops take their scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free. Held at 1, it would stop the sign-off timer's rising clock edge at every clock gate,
+# whose test enable it drives, and leave the registers behind the gates untimed. Free, it lets both inputs
+# of every scan flop be timed, and its own paths into the flops and the gates.
+
 # Collars off, as in functional use
 set_case_analysis 0 [get_ports bist_mode]
 
