@@ -4,9 +4,8 @@ source [file join [file dirname [info script]] layout_common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 set aspect 1.25
+# The start utilization that sized the outline at freeze, reported beside today's
 set utilization 0.63
-# Rounding the outline to whole rows and sites moves the utilization by about 0.2 points.
-set utilization_tolerance 0.005
 set chain_count 32
 set chain_limit 600
 set top_signal_layer M7
@@ -17,6 +16,8 @@ if {[catch {
   read_kit
   read_def [input_file CHECK_DEF]
   set settings [read_settings [input_file CHECK_SETTINGS]]
+  set outline_file [input_file CHECK_OUTLINE]
+  set outline [read_settings $outline_file]
 } message]} {
   puts "FAIL check_floorplan: could not read the design: $message"
   exit 1
@@ -37,15 +38,28 @@ item "outline aspect" {
       [expr {$height / $width}] $width $height $aspect]
 }
 
-item "start utilization" {
+# The outline is frozen: the die and core stay as the outline file gives them, to the DEF's resolution, and the
+# start utilization of today's netlist is only reported.
+item "frozen outline" {
+  set wanted_die [setting $outline DIE_AREA]
+  set wanted_core [setting $outline CORE_AREA]
+  set resolution [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set core_box [core_box]
+  set equal [expr {[llength $wanted_die] == 4 && [llength $wanted_core] == 4}]
+  foreach have [concat $die_box $core_box] want [concat $wanted_die $wanted_core] {
+    if {$want eq "" || abs($have - $want) > $resolution} {
+      set equal 0
+    }
+  }
   set area [synthesized_area [input_file CHECK_NETLIST] seu]
-  set core [box_area [core_box]]
-  set used [expr {[dict get $area cell_area] + [dict get $area macro_area]}]
-  set start [expr {$used / $core}]
-  verdict [expr {abs($start - $utilization) <= $utilization_tolerance}] "start utilization" \
-    [format "%.2f%% (%d cells %.0f um2 and %d macros %.0f um2 at synthesis, core %.0f um2), target %.0f%% within %.1f points" \
-      [expr {100 * $start}] [dict get $area cells] [dict get $area cell_area] [dict get $area macros] \
-      [dict get $area macro_area] $core [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+  set core [box_area $core_box]
+  set start [expr {([dict get $area cell_area] + [dict get $area macro_area]) / $core}]
+  lassign $die_box x0 y0 x1 y1
+  verdict $equal "frozen outline" \
+    [format "die %.3f x %.3f um, %s gives die %s and core %s; start utilization %.2f%% (%d cells %.0f um2 and %d macros %.0f um2 at synthesis, core %.0f um2) against the %.0f%% that sized it" \
+      [expr {$x1 - $x0}] [expr {$y1 - $y0}] $outline_file $wanted_die $wanted_core [expr {100 * $start}] \
+      [dict get $area cells] [dict get $area cell_area] [dict get $area macros] [dict get $area macro_area] $core \
+      [expr {100 * $utilization}]]
 }
 
 # Keep-outs

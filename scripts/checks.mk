@@ -62,7 +62,7 @@ check_simulator = test -n '$(value $(1))' || { echo "FAIL $(2): tools/flow.mk de
 # Layout checks
 check-floorplan: $(CHECK_PLACED_DEF)
 	@$(call check_run,check_floorplan,env $(CHECK_KIT) CHECK_DEF=$(CHECK_PLACED_DEF) \
-	  CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) \
 	  $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl)
 
 check-outline:
@@ -108,6 +108,21 @@ check-clock-tree:
 	  $(CHECK_WORK)/clock_tree.txt \
 	  $(CHECK_SIGNOFF_RUN)/report.json $(CHECK_WORK)/clock_tree_SS.txt $(CHECK_WORK)/clock_tree_FF.txt)
 
+# Slack, clock gating checks and untimed endpoints of each mode on the final netlist, one session a mode and
+# corner, then one table beside the sign-off run's figures
+TIMING_MODES ?= func bist shift
+timing_mode_session = env CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_LIBS="$(call clock_tree_libs,$(2))" \
+  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
+  CHECK_MODE_SDC=$(SEU_ROOT)/constraints/seu_$(1).sdc CHECK_RESULT=$(CHECK_WORK)/timing_modes/$(1)-$(2).txt \
+  $(CHECK_TCL) $(CHECKS)/timing_modes.tcl
+
+check-timing-modes:
+	@rm -rf $(CHECK_WORK)/timing_modes $(CHECK_WORK)/timing_modes.txt
+	@$(foreach corner,SS FF,$(foreach mode,$(TIMING_MODES),\
+	  $(call check_run,timing_modes_$(mode)_$(corner),$(call timing_mode_session,$(mode),$(corner)));))
+	@$(call check_run,timing_modes,env CHECK_FINAL_DEF=$(CHECK_FINAL_DEF) tclsh $(CHECKS)/timing_modes_table.tcl \
+	  $(CHECK_WORK)/timing_modes.txt $(CHECK_SIGNOFF_RUN)/report.json "$(TIMING_MODES)" "SS FF")
+
 # Simulations
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells have the same functions,
 # so their models are the RVT ones renamed.
@@ -135,18 +150,18 @@ check-reset-x: $(CHECK_RTL_CELLS)
 	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
 
 checks: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \
-  check-scan-shift check-reset-x
+  check-timing-modes check-scan-shift check-reset-x
 
 # Each check on its bad input
 checks-cases: $(CHECK_CELLS)
 	@$(call check_case,check_floorplan,env $(CHECK_KIT) CHECK_DEF=$(CASES)/floorplan_bad.def \
-	  CHECK_SETTINGS=$(CASES)/floorplan_bad.mk CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v \
-	  $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl,\
-	  'outline aspect' 'start utilization' 'macro keep-out' 'pin sides' 'west pin order' 'pin layers' \
+	  CHECK_SETTINGS=$(CASES)/floorplan_bad.mk CHECK_OUTLINE=$(CASES)/floorplan_bad_outline.mk \
+	  CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl,\
+	  'outline aspect' 'frozen outline' 'macro keep-out' 'pin sides' 'west pin order' 'pin layers' \
 	  'macro orientation' 'scan settings' 'scan chains' 'scan chain 31' 'routing layers' check_floorplan)
 	@$(call check_case,outline_util,env $(CHECK_KIT) CHECK_DEF=$(CASES)/floorplan_bad.def \
 	  CHECK_OUTLINE=$(CASES)/floorplan_bad_outline.mk CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v \
-	  $(CHECK_TCL) $(CHECKS)/outline_util.tcl,outline utilization outline_util)
+	  $(CHECK_TCL) $(CHECKS)/outline_util.tcl,outline outline_util)
 	@$(call check_case,chain_lengths,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/chain_lengths_bad.v \
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/chain_lengths_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl,\
 	  'scan chains' 'scan coverage' 'scan chain 31' chain_lengths)
@@ -163,7 +178,13 @@ checks-cases: $(CHECK_CELLS)
 	  'ahb_hclk registers' 'macro clock pins' 'clock parasitics' clock_tree_SS)
 	@$(call check_case,clock_tree,env CHECK_FINAL_DEF=$(CASES)/floorplan_bad.def tclsh $(CHECKS)/clock_tree_table.tcl \
 	  $(CHECK_WORK)/cases/clock_tree_bad.txt \
-	  $(CASES)/clock_tree_bad_report.json $(CASES)/clock_tree_bad_table.txt,'table rows' corners 'clock power' clock_tree)
+	  $(CASES)/clock_tree_bad_report.json $(CASES)/clock_tree_bad_table.txt,'table rows' corners 'gate rows' 'clock power' \
+	  clock_tree)
+	@$(call check_case,timing_modes_shift_SS,env CHECK_CORNER=SS CHECK_MODE=shift CHECK_LIBS="$(call clock_tree_libs,SS)" \
+	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=seu CHECK_NETLIST=$(CASES)/timing_modes_bad.v \
+	  CHECK_MODE_SDC=$(CASES)/timing_modes_bad.sdc CHECK_SPEF=$(CASES)/timing_modes_bad.spef \
+	  CHECK_RESULT=$(CHECK_WORK)/cases/timing_modes_bad.txt $(CHECK_TCL) $(CHECKS)/timing_modes.tcl,\
+	  'gate enables' 'untimed endpoints' timing_modes_shift_SS)
 	@$(call check_case,views_readback,env VIEW_SDC=$(CASES)/views_readback_bad.sdc VIEW_CORNER=slow \
 	  VIEW_LIBS_SLOW="$(call view_libs,SS)" VIEW_NETLIST=$(CASES)/clock_tree_bad.v VIEW_SPEF=$(CASES)/clock_tree_bad.spef \
 	  VIEW_MODE=func VIEW_SDC_LOG=$(CHECK_WORK)/cases/views_readback_bad_sdc.log \
@@ -186,4 +207,4 @@ checks-cases: $(CHECK_CELLS)
 	@$(call check_case,reset_x_sim,$(call simulate,$(CHECK_WORK)/cases/reset_x_bad.f,reset_x_tb),reset_x_sim)
 
 .PHONY: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \
-  check-scan-shift check-reset-x checks checks-cases
+  check-timing-modes check-scan-shift check-reset-x checks checks-cases

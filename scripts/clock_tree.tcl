@@ -123,24 +123,36 @@ proc port_net {port} {
   return [get_nets [[$bterm getNet] getName]]
 }
 
-# Buffers, inverters and clock pins below a clock port
-# A load that is neither is returned too, since the count of the tree's cells would stop short at it.
+# Buffers, inverters, clock gates and clock pins below a clock port
+# A load that is none of these is returned too, since the count of the tree's cells would stop short at it.
+# Each cell and clock pin is also given the gate that it hangs below, or "" where no gate is above it.
+# Gates are the cells of the kit's integrated clock gate family.
 proc trace_clock {port} {
-  set tree [dict create buffers {} inverters {} sinks {} others {} drivers [list [get_full_name $port]]]
-  set nets [list [port_net $port]]
+  set tree [dict create buffers {} inverters {} gates {} sinks {} others {} drivers [list [get_full_name $port]] \
+              owners [dict create]]
+  set nets [list [list [port_net $port] ""]]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net owner
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       set lib_cell [get_lib_cells -of_objects $cell]
-      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-        dict lappend tree [expr {[get_property $lib_cell is_buffer] ? "buffers" : "inverters"}] $cell
+      set gate [expr {[string match ICG* [get_property $cell ref_name]] && [get_property $pin is_clock]}]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] || $gate} {
+        if {$gate} {
+          dict lappend tree gates $cell
+        } else {
+          dict lappend tree [expr {[get_property $lib_cell is_buffer] ? "buffers" : "inverters"}] $cell
+        }
+        dict set tree owners [get_full_name $cell] $owner
+        set below [expr {$gate ? [get_full_name $cell] : $owner}]
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           dict lappend tree drivers [get_full_name $output]
-          lappend nets [get_nets -of_objects $output]
+          lappend nets [list [get_nets -of_objects $output] $below]
         }
       } elseif {[get_property $pin is_clock]} {
         dict lappend tree sinks $pin
+        dict set tree owners [get_full_name $pin] $owner
       } else {
         dict lappend tree others $pin
       }
@@ -192,10 +204,40 @@ item "late group" {
     "[dict size $late_group] registers match SKEW_REGISTERS ($patterns)"
 }
 
+# Port registers, on a path from an input or to an output
+# Clock ports and inputs that case analysis holds are left out, so that scan_en and bist_mode do not make
+# every register a port register.
+set port_registers [dict create]
+item "port registers" {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clocks && [sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+      lappend inputs $port
+    }
+  }
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -trace_arcs enabled] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -trace_arcs enabled]] {
+    if {[dict exists $registers [get_full_name $cell]]} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  verdict [expr {[dict size $port_registers] > 0}] "port registers" \
+    "[dict size $port_registers] registers on paths from [llength $inputs] inputs or to [llength [all_outputs]] outputs"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # Each clock's tree
 # A figure that was not measured stays "-" in its row.
 set columns {clock corner parasitics driver_ps registers reg_min_ps reg_max_ps reg_mean_ps reg_skew_ps late_group
-  skew_without_late_ps macro_pins macros macro_min_ps macro_max_ps macro_mean_ps buffers inverters}
+  skew_without_late_ps macro_pins macros macro_min_ps macro_max_ps macro_mean_ps buffers inverters gates
+  gated_registers port_registers port_mean_ps port_min_offset_ps port_max_offset_ps gated_port_registers
+  gated_port_mean_ps free_port_mean_ps gated_less_free_ps}
+set gate_columns {gate clock corner clk_ps registers macro_pins below_min_ps below_mean_ps below_max_ps tree_cells
+  port_registers}
+set gate_rows {}
 set reached_registers [dict create]
 set reached_macro_pins [dict create]
 set network_drivers {}
@@ -240,10 +282,11 @@ foreach clock $clocks {
     }
     puts "$clock tree cells by name: [lsort -stride 2 -index 0 $families]"
 
-    # Sinks, registers apart from macro pins
+    # Sinks, registers apart from macro pins, each with the gate above it
     foreach pin [dict get $tree sinks] {
       set cell [get_full_name [get_cells -of_objects $pin]]
-      set entry [list $cell [expr {[arrival $pin] - $driver_ps}] [get_full_name $pin]]
+      set entry [list $cell [expr {[arrival $pin] - $driver_ps}] [get_full_name $pin] \
+                   [dict get $tree owners [get_full_name $pin]]]
       if {[dict exists $macros $cell]} {
         lappend macro_sinks $entry
         dict set reached_macro_pins [get_full_name $pin] $clock
@@ -296,6 +339,118 @@ foreach clock $clocks {
       set sorted_rest [lsort -real -index 1 $rest]
       show_sinks "$clock at $corner, latest registers outside the late group" \
         [lreverse [lrange $sorted_rest end-[expr {$shown_sinks - 1}] end]]
+    }
+  }
+
+  # Clock gates: insertion to each gate's clock pin, then from the gate to the registers and macro clock
+  # pins below it
+  item "$clock gates" {
+    set gates [dict get $tree gates]
+    dict set row gates [llength $gates]
+    set below_gate [dict create]
+    foreach entry [concat $register_sinks $macro_sinks] {
+      if {[lindex $entry 3] ne ""} {
+        dict lappend below_gate [lindex $entry 3] $entry
+      }
+    }
+    set cells_below [dict create]
+    foreach cell [concat [dict get $tree buffers] [dict get $tree inverters] $gates] {
+      set owner [dict get $tree owners [get_full_name $cell]]
+      if {$owner ne ""} {
+        dict incr cells_below $owner
+      }
+    }
+    set gated_registers 0
+    set empty {}
+    set insertions {}
+    set delays_below {}
+    foreach gate $gates {
+      set name [get_full_name $gate]
+      set insertion [expr {[arrival [get_pins -of_objects $gate -filter "is_clock == 1"]] - $driver_ps}]
+      set gate_row [dict create gate $name clock $clock corner $corner clk_ps [format %.1f $insertion] registers 0 \
+                      macro_pins 0 below_min_ps - below_mean_ps - below_max_ps - port_registers 0 \
+                      tree_cells [expr {[dict exists $cells_below $name] ? [dict get $cells_below $name] : 0}]]
+      lappend insertions $insertion
+      set entries [expr {[dict exists $below_gate $name] ? [dict get $below_gate $name] : {}}]
+      if {[llength $entries] == 0} {
+        lappend empty $name
+      } else {
+        set delays [lmap entry $entries {expr {[lindex $entry 1] - $insertion}}]
+        lappend delays_below {*}$delays
+        lassign [spread $delays] low high average
+        dict set gate_row below_min_ps [format %.1f $low]
+        dict set gate_row below_mean_ps [format %.1f $average]
+        dict set gate_row below_max_ps [format %.1f $high]
+        foreach entry $entries {
+          if {[dict exists $macros [lindex $entry 0]]} {
+            dict incr gate_row macro_pins
+          } else {
+            dict incr gate_row registers
+            incr gated_registers
+            if {[dict exists $port_registers [lindex $entry 0]]} {
+              dict incr gate_row port_registers
+            }
+          }
+        }
+      }
+      lappend gate_rows $gate_row
+      puts [format "  gate %-32s clock pin %6.1f ps, %5d registers, %2d macro pins, below %s to %s ps (mean %s),\
+        %3d tree cells" $name $insertion [dict get $gate_row registers] [dict get $gate_row macro_pins] \
+        [dict get $gate_row below_min_ps] [dict get $gate_row below_max_ps] [dict get $gate_row below_mean_ps] \
+        [dict get $gate_row tree_cells]]
+    }
+    dict set row gated_registers $gated_registers
+    if {[llength $gates] == 0} {
+      verdict 1 "$clock gates" "no clock gate on $clock"
+    } else {
+      set text "[llength $gates] gates with $gated_registers registers behind them; clock pins [figures $insertions]"
+      if {[llength $delays_below] > 0} {
+        append text "; gate to its registers and macros [figures $delays_below]"
+      }
+      set tree_cells [tcl::mathop::+ 0 {*}[dict values $cells_below]]
+      append text "; $tree_cells tree cells below the gates"
+      verdict [expr {[llength $empty] == 0}] "$clock gates" \
+        "$text[expr {[llength $empty] ? ", gates that clock nothing[listing $empty]" : ""}]"
+    }
+  }
+
+  # Port registers against their mean arrival, those behind a gate apart from the free ones
+  item "$clock port registers" {
+    set entries [lmap entry $register_sinks {
+      if {![dict exists $port_registers [lindex $entry 0]]} continue
+      set entry
+    }]
+    dict set row port_registers [llength $entries]
+    if {[llength $entries] == 0} {
+      verdict 1 "$clock port registers" "no port register on $clock"
+    } else {
+      set average [mean [lmap entry $entries {lindex $entry 1}]]
+      set offsets [lmap entry $entries {expr {[lindex $entry 1] - $average}}]
+      dict set row port_mean_ps [format %.1f $average]
+      dict set row port_min_offset_ps [format %.1f [tcl::mathfunc::min {*}$offsets]]
+      dict set row port_max_offset_ps [format %.1f [tcl::mathfunc::max {*}$offsets]]
+      set gated {}
+      set free {}
+      foreach entry $entries {
+        lappend [expr {[lindex $entry 3] eq "" ? "free" : "gated"}] [lindex $entry 1]
+      }
+      dict set row gated_port_registers [llength $gated]
+      set text [format "%d port registers, mean %.1f ps, from %+.1f to %+.1f ps of it" [llength $entries] $average \
+                  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      foreach group {gated free} {
+        set values [set $group]
+        if {[llength $values] > 0} {
+          dict set row ${group}_port_mean_ps [format %.1f [mean $values]]
+          append text [format "; %d %s, mean %.1f ps, from %+.1f to %+.1f ps of the mean of all" [llength $values] \
+            [expr {$group eq "gated" ? "behind gates" : "free"}] [mean $values] \
+            [expr {[tcl::mathfunc::min {*}$values] - $average}] [expr {[tcl::mathfunc::max {*}$values] - $average}]]
+        }
+      }
+      if {[llength $gated] > 0 && [llength $free] > 0} {
+        dict set row gated_less_free_ps [format %.1f [expr {[mean $gated] - [mean $free]}]]
+        append text [format "; gated less free %+.1f ps" [expr {[mean $gated] - [mean $free]}]]
+      }
+      verdict 1 "$clock port registers" $text
     }
   }
 
@@ -379,7 +534,21 @@ item "table" {
     puts $channel [join [lmap column $columns {dict get $row $column}] " "]
   }
   close $channel
-  verdict 1 "table" "written to $path"
+
+  # The gates' table stands beside the clocks', named after it.
+  set gate_path "[file rootname $path]_gates.txt"
+  set channel [open $gate_path w]
+  puts $channel "# Generated by scripts/clock_tree.tcl from $design at $corner, with the $extraction extraction."
+  puts $channel "# Insertion to each gate's clock pin, and from that pin to the clock pins below it, in ps."
+  if {[llength $gate_rows] == 0} {
+    puts $channel "# No clock gate in the design."
+  }
+  puts $channel [join $gate_columns " "]
+  foreach row $gate_rows {
+    puts $channel [join [lmap column $gate_columns {dict get $row $column}] " "]
+  }
+  close $channel
+  verdict 1 "table" "written to $path and $gate_path"
 }
 
 finish $check

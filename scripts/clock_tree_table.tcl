@@ -13,6 +13,10 @@ set clocks {core_clk ahb_hclk}
 set corners {SS FF}
 set words {clock corner parasitics}
 set macro_fields {macro_min_ps macro_max_ps macro_mean_ps}
+# Figures that a clock without port registers, or without any behind a gate or free, leaves as "-"
+set port_fields {port_mean_ps port_min_offset_ps port_max_offset_ps}
+set gated_fields {gated_port_mean_ps gated_less_free_ps}
+set free_fields {free_port_mean_ps gated_less_free_ps}
 
 # Rows of the corner tables
 # A field that is not a number fails, except the macro figures of a clock that reaches no macro.
@@ -57,7 +61,10 @@ item "table rows" {
         if {$column in $words || [string is double -strict $value]} {
           continue
         }
-        if {$column in $macro_fields && $value eq "-" && [dict get $row macro_pins] eq "0"} {
+        if {$value eq "-" && (($column in $macro_fields && [dict get $row macro_pins] eq "0")
+            || ($column in $port_fields && [dict get $row port_registers] eq "0")
+            || ($column in $gated_fields && [dict get $row gated_port_registers] eq "0")
+            || ($column in $free_fields && [dict get $row gated_port_registers] eq [dict get $row port_registers]))} {
           continue
         }
         lappend problems "$path, $key: $column is '$value'"
@@ -82,6 +89,67 @@ item "corners" {
     }
   }
   verdict [expr {[llength $missing] == 0}] "corners" "rows for $clocks at $corners[listing $missing]"
+}
+
+# Rows of the gates' tables, which stand beside the corner tables
+# A gate with nothing below it leaves its figures below as "-", which fails.
+set gate_header {}
+set gate_rows {}
+item "gate rows" {
+  set problems {}
+  set gates_at [dict create]
+  foreach table $tables {
+    set path "[file rootname $table]_gates.txt"
+    if {![file isfile $path]} {
+      lappend problems "no gate table at $path"
+      continue
+    }
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set header {}
+    foreach line $lines {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {$header eq ""} {
+        set header $line
+        if {$gate_header eq ""} {
+          set gate_header $header
+        } elseif {$header ne $gate_header} {
+          lappend problems "$path has other columns than the first gate table"
+          break
+        }
+        continue
+      }
+      if {[llength $line] != [llength $header]} {
+        lappend problems "$path: [llength $line] fields where the header has [llength $header]: $line"
+        continue
+      }
+      set row [dict create]
+      foreach column $header value $line {
+        dict set row $column $value
+      }
+      foreach column $header {
+        if {$column ni {gate clock corner} && ![string is double -strict [dict get $row $column]]} {
+          lappend problems "$path, [dict get $row gate]: $column is '[dict get $row $column]'"
+        }
+      }
+      dict lappend gates_at [dict get $row corner] [dict get $row gate]
+      lappend gate_rows $row
+    }
+    if {$header eq ""} {
+      lappend problems "$path holds no header"
+    }
+  }
+  set counts [lsort -unique [lmap corner $corners {
+    expr {[dict exists $gates_at $corner] ? [llength [lsort -unique [dict get $gates_at $corner]]] : 0}
+  }]]
+  if {[llength $counts] > 1} {
+    lappend problems "the corners list different numbers of gates ([join $counts {, }])"
+  }
+  verdict [expr {[llength $problems] == 0}] "gate rows" \
+    "[llength $gate_rows] gate rows from [llength $tables] gate tables[listing $problems]"
 }
 
 # The sign-off run's power figures, from the whole run's report
@@ -148,6 +216,19 @@ item "table" {
     }
   }
   puts $channel "# Sign-off power: $power_text"
+  puts $channel ""
+  puts $channel "# Clock gates: insertion to each gate's clock pin, and from that pin to the clock pins below it, in ps."
+  if {[llength $gate_rows] == 0} {
+    puts $channel "# No clock gate in the design."
+  }
+  if {$gate_header ne ""} {
+    puts $channel $gate_header
+    foreach row [lsort -command {apply {{a b} {
+      string compare "[dict get $a corner] [dict get $a gate]" "[dict get $b corner] [dict get $b gate]"
+    }}} $gate_rows] {
+      puts $channel [join [lmap column $gate_header {dict get $row $column}] " "]
+    }
+  }
   close $channel
   verdict 1 "table" "written to $output"
 }
