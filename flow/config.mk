@@ -55,6 +55,11 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder aims its leaves at the libraries' slew, but not the clock pins of the gates, which hang on the
+# tree's upper levels: one leaf net of 128 um fed eight gates, and reached the progress gate at 61 ps. A limit at
+# every sink takes in the gates' clock pins; the stock arguments stay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew $(CTS_MAX_SINK_SLEW_PS)
+export CTS_MAX_SINK_SLEW_PS ?= 30
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_pre.tcl
 # The macro clock pins stay on their gates' nets for the tree builder, which balances them with the registers
 # below the same gate. Hung on a copy of a leaf buffer after the tree, a lane macro far from its gate came up to
@@ -67,7 +72,11 @@ export MACRO_CLOCK_OFFSET ?= 0
 export USEFUL_SKEW_TCL = $(FLOW_HOOKS)/cts_skew.tcl
 export SKEW_REGISTERS = *u_lane.op1_byte* *u_lane.op2_byte*
 export SKEW_PS ?= 40
-export SKEW_BUFFERS = BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# One buffer, or two joined by +, the last driving the registers; the slew bound is at the flow's slow-corner
+# estimate, that of the tree's sinks (CTS_MAX_SINK_SLEW_PS)
+export SKEW_CHOICES = BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R+BUFx6f_ASAP7_75t_R
+export SKEW_MAX_SLEW_PS ?= 30
 # Setup margin on the macro paths for repair: the specification's 43 ps, and more after the tree, where the
 # macro clock wires are only estimated
 export MACRO_MARGIN_TCL = $(FLOW_HOOKS)/cts_margin.tcl

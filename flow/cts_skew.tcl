@@ -5,6 +5,11 @@
 # onward from those registers, into the lane macros and the control, have over 250 ps to spare at placement.
 # The registers on each leaf net get a buffer of their own, which clocks them about SKEW_PS later. The macros
 # are already hung and sized by then, so their clocks do not follow.
+#
+# Each choice of SKEW_CHOICES is one buffer, or two in a row, the last driving the registers. The choice that
+# comes nearest the aim is taken among those that keep the slew at the registers within SKEW_MAX_SLEW_PS.
+# Release 1.0 took the nearest delay alone: a two- or three-drive buffer then made its delay by driving its
+# registers slowly, and one such leaf had the block's worst clock slew (55.6 ps at sign-off, of 60).
 
 set block [ord::get_db_block]
 
@@ -15,6 +20,41 @@ proc skew_mean_arrival {iterms} {
                              arrival_max_rise]}]
   }
   return [expr {$sum / [llength $iterms]}]
+}
+
+proc skew_max_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# Puts a first buffer of the given master between the leaf net and the skew buffer, or takes it out with "".
+proc skew_front_set {leaf buffer group master} {
+  set block [ord::get_db_block]
+  set front [$block findInst "clkbuf_skew_${group}_front"]
+  if {$front ne "NULL"} {
+    set middle [[$front findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $front
+    odb::dbNet_destroy $middle
+    [$buffer findITerm A] connect $leaf
+  }
+  if {$master eq ""} {
+    return
+  }
+  set front [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_skew_${group}_front"]
+  set middle [odb::dbNet_create $block "clknet_skew_${group}_front"]
+  $middle setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$front findITerm A] connect $leaf
+  [$front findITerm Y] connect $middle
+  [$buffer findITerm A] connect $middle
+  lassign [$buffer getLocation] x y
+  $front setLocation $x $y
+  $front setPlacementStatus PLACED
 }
 
 # Clock pins of the registers, grouped by the leaf net that clocks them
@@ -41,6 +81,9 @@ if {$skew_count == 0} {
 
 estimate_parasitics -placement
 set shifts {}
+set slews {}
+set chosen [dict create]
+set over {}
 set group 0
 foreach name $skew_nets {
   set leaf [$block findNet $name]
@@ -56,7 +99,7 @@ foreach name $skew_nets {
     incr y $iy
   }
   incr group
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(SKEW_BUFFERS) 0]] \
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [split [lindex $::env(SKEW_CHOICES) 0] +] end]] \
                 "clkbuf_skew_$group"]
   set net [odb::dbNet_create $block "clknet_skew_$group"]
   $net setSigType CLOCK
@@ -68,22 +111,42 @@ foreach name $skew_nets {
   $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
 
-  # The master whose added delay comes nearest the aim
+  # The choice whose added delay comes nearest the aim, within the slew bound
   set best ""
-  foreach master $::env(SKEW_BUFFERS) {
-    replace_cell [$buffer getName] $master
+  set front ""
+  foreach choice $::env(SKEW_CHOICES) {
+    set masters [split $choice +]
+    skew_front_set $leaf $buffer $group [expr {[llength $masters] > 1 ? [lindex $masters 0] : ""}]
+    replace_cell [$buffer getName] [lindex $masters end]
     estimate_parasitics -placement
     set shift [expr {[skew_mean_arrival $pins] - $before}]
-    if {$best eq "" || abs($shift - $::env(SKEW_PS)) < abs($best_shift - $::env(SKEW_PS))} {
-      set best $master
-      set best_shift $shift
+    set slew [skew_max_slew $pins]
+    set fits [expr {$slew <= $::env(SKEW_MAX_SLEW_PS)}]
+    # A choice within the bound beats one outside it; then the nearer delay, or outside the bound the
+    # smaller slew.
+    set better [expr {$best eq "" || ($fits && !$best_fits)}]
+    if {!$better && $fits == $best_fits} {
+      set better [expr {$fits ? abs($shift - $::env(SKEW_PS)) < abs($best_shift - $::env(SKEW_PS)) : $slew < $best_slew}]
+    }
+    if {$better} {
+      lassign [list $choice $shift $slew $fits] best best_shift best_slew best_fits
     }
   }
-  replace_cell [$buffer getName] $best
+  set masters [split $best +]
+  skew_front_set $leaf $buffer $group [expr {[llength $masters] > 1 ? [lindex $masters 0] : ""}]
+  replace_cell [$buffer getName] [lindex $masters end]
   lappend shifts $best_shift
+  lappend slews $best_slew
+  dict incr chosen $best
+  if {!$best_fits} {
+    lappend over "[$buffer getName] ([format %.1f $best_slew] ps)"
+  }
 }
 global_connect
 estimate_parasitics -placement
-puts [format "useful skew: %d registers on %d leaf nets, %.1f to %.1f ps later, aim %.1f ps" \
+puts [format "useful skew: %d registers on %d leaf nets, %.1f to %.1f ps later, aim %.1f ps; slew at the registers %.1f to %.1f ps, bound %.1f ps; choices %s" \
   $skew_count [llength $skew_nets] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts] \
-  $::env(SKEW_PS)]
+  $::env(SKEW_PS) [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] $::env(SKEW_MAX_SLEW_PS) $chosen]
+if {[llength $over] > 0} {
+  puts "useful skew: [llength $over] buffers over the slew bound with every choice: [join $over {, }]"
+}
