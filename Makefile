@@ -4,6 +4,8 @@ SEU_ROOT := $(abspath .)
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/seu.toml
 SIGNOFF_THREADS ?= 8
+# More options of the whole run in make signoff, such as --record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 -include scripts/checks.mk
@@ -87,7 +89,7 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) eco macro-views
 	$(MAKE) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_FLAGS)
 	$(MAKE) checks fault-inject gating-tests gating-faults idle-power
 
 .PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff

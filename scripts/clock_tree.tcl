@@ -414,6 +414,36 @@ foreach clock $clocks {
     }
   }
 
+  # Slew at the clock pins: the registers' and macros', and the gates', each with its net and driver. The
+  # useful-skew nets are named apart, since release 1.0's worst clock slew lay on one.
+  item "$clock clock pin slew" {
+    set worst [dict create]
+    foreach {kind pins} [list sinks [dict get $tree sinks] \
+                           gates [lmap gate [dict get $tree gates] {get_pins -of_objects $gate -filter "is_clock == 1"}]] {
+      foreach pin $pins {
+        set slew [expr {[get_property $pin slew_max] * $ps}]
+        set net [get_nets -of_objects $pin]
+        set group [expr {$kind eq "gates" ? "gates" : ([string match *skew* [get_full_name $net]] ? "skew" : "sinks")}]
+        if {![dict exists $worst $group] || $slew > [lindex [dict get $worst $group] 0]} {
+          dict set worst $group [list $slew $pin $net]
+        }
+      }
+    }
+    set parts {}
+    foreach {group label} {sinks "register and macro clock pins" skew "registers on useful-skew nets" gates "gate clock pins"} {
+      if {![dict exists $worst $group]} {
+        continue
+      }
+      lassign [dict get $worst $group] slew pin net
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+      set driver_text [expr {$driver eq "" ? "a port" : "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"}]
+      lappend parts [format "%s %.1f ps at %s, net %s driven by %s to %d pins" $label $slew [get_full_name $pin] \
+                       [get_full_name $net] $driver_text $fanout]
+    }
+    verdict [expr {[llength $parts] > 0}] "$clock clock pin slew" [join $parts "; "]
+  }
+
   # Port registers against their mean arrival, those behind a gate apart from the free ones
   item "$clock port registers" {
     set entries [lmap entry $register_sinks {
