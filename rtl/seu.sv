@@ -199,6 +199,8 @@ module seu
   seu_regs u_regs (
     .core_clk(regs_clk),
     .bist_clk(bist_clk),
+    .free_clk(core_clk),
+    .bist_clocked(gates_open),
     .core_rst_n(core_rst_n),
     .reg_valid(reg_valid),
     .reg_write(reg_write),

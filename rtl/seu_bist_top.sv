@@ -4,9 +4,15 @@
 // when no run is going, and both controllers start at the same edge. The run ends when both have
 // finished. bist_done and bist_fail then hold until the next start or core reset, and the cycle count
 // holds the edges from the start to the end of the run.
+//
+// clk is the BIST group's gated clock. bist_done and bist_fail drive ports, so they sit on the free clock and
+// load only when the gate passes an edge (clocked, the gate's own enable), except that a core reset clears them
+// at its first edge, whatever the gate does.
 
 module seu_bist_top (
   input  logic              clk,
+  input  logic              free_clk,
+  input  logic              clocked,
   input  logic              rst_n,
   input  logic              bist_mode,
   input  logic              bist_start,
@@ -108,25 +114,34 @@ module seu_bist_top (
       busy <= 1'b0;
       lane_finished <= 1'b0;
       stage_finished <= 1'b0;
-      bist_done <= 1'b0;
-      bist_fail <= 1'b0;
       cycles <= 16'd0;
     end else if (start) begin
       busy <= 1'b1;
       lane_finished <= 1'b0;
       stage_finished <= 1'b0;
-      bist_done <= 1'b0;
-      bist_fail <= 1'b0;
       cycles <= 16'd0;
     end else if (busy) begin
       cycles <= cycles + 16'd1;
       if (run_end) begin
         busy <= 1'b0;
-        bist_done <= 1'b1;
-        bist_fail <= (lane_fail != 32'd0) || (stage_fail != 16'd0);
       end else begin
         lane_finished <= lane_finished || lane_done;
         stage_finished <= stage_finished || stage_done;
+      end
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else if (clocked) begin
+      if (start) begin
+        bist_done <= 1'b0;
+        bist_fail <= 1'b0;
+      end else if (busy && run_end) begin
+        bist_done <= 1'b1;
+        bist_fail <= (lane_fail != 32'd0) || (stage_fail != 16'd0);
       end
     end
   end

@@ -7,6 +7,8 @@
 module seu_regs (
   input  logic                  core_clk,
   input  logic                  bist_clk,
+  input  logic                  free_clk,
+  input  logic                  bist_clocked,
   input  logic                  core_rst_n,
 
   // access from the AHB crossing
@@ -168,6 +170,8 @@ module seu_regs (
   // BIST run control
   seu_bist_top u_bist (
     .clk(bist_clk),
+    .free_clk(free_clk),
+    .clocked(bist_clocked),
     .rst_n(core_rst_n),
     .bist_mode(bist_mode),
     .bist_start(bist_start),
