@@ -3,7 +3,7 @@
 GATING_WORK ?= $(SEU_ROOT)/build/gating
 GATING_TIMEOUT ?= 300
 GATING_TOP := seu_gating_tb
-GATING_TESTS ?= srst_tr trt_tr tr_parity tr_first tr_idle issue_reset issue_b2b lockstep_random
+GATING_TESTS ?= srst_tr trt_tr tr_parity tr_first tr_idle issue_reset issue_b2b lockstep_random reset_idle intake_edge
 GATING_SEEDS ?= 1
 # The RTL under test, rtl/ unless a copy is named, and any cell models that it instantiates
 GATING_RTL_DIR ?= $(SEU_ROOT)/rtl
@@ -45,11 +45,14 @@ gating-tests: $(GATING_CELLS)
 
 # Each deliberate fault is patched into a copy of the RTL under test, and every test named for it must fail with
 # a bench error, not a build error
-GATING_FAULTS := dr21 dr22 dr23 dr26
+# The last two answer mutants that survived sign-off's mutant run on the locked testbench.
+GATING_FAULTS ?= dr21 dr22 dr23 dr26 reset_open intake_restart
 GATING_CAUGHT_dr21 := srst_tr trt_tr tr_parity
 GATING_CAUGHT_dr22 := tr_first tr_idle
 GATING_CAUGHT_dr23 := issue_reset issue_b2b
 GATING_CAUGHT_dr26 := srst_tr tr_parity
+GATING_CAUGHT_reset_open := reset_idle
+GATING_CAUGHT_intake_restart := intake_edge
 
 gating_fault = work=$(GATING_WORK)/faults/$(1); rm -rf $$work; mkdir -p $$work; \
   cp -r $(GATING_RTL_DIR) $$work/rtl; \

@@ -622,6 +622,55 @@ module seu_gating_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  // A core reset while idle. The registers and BIST groups are closed then, and only the registered reset opens
+  // them, so the error logs and the BIST status must read as after any reset, and the unit must work on.
+
+  task automatic test_reset_idle();
+    int edges;
+    env.load_all_tables();
+    for (int round = 0; round < 3; round++) begin
+      // A BIST run first, in its own mode; mode changes reset the core with every gate open
+      if (round == 1) begin
+        env.set_mode(1'b1);
+        env.run_bist(-1, 1'b0, edges);
+        env.set_mode(1'b0);
+        // The run leaves every table word at 0 with bad parity, so the tables are loaded again.
+        model.bist_clear();
+        for (int c = 0; c < 3; c++) begin
+          env.load_table(2'(c), c, range(0, 31));
+        end
+        env.wait_done();
+      end
+      // One logged failure, then idle, so that the registers group is closed when the reset comes
+      env.inject_once(CHK_OP2_PAR, 2, env.srst_op(range(0, 31), range(100, 300), -1));
+      quiet(range(40, 200), "idle before the reset");
+      core_reset(4 + round);
+      env.reg_expect(REG_ERR_LOG, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a core reset while idle");
+      env.reg_expect(REG_MCHK_LOG, 32'h0, 32'hFFFF_FFFF, "MCHK_LOG after a core reset while idle");
+      env.reg_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS after a core reset while idle");
+      env.reg_expect(REG_ERR_INJ, 32'h0, 32'hFFFF_FFFF, "ERR_INJ after a core reset while idle");
+      for (int i = 0; i < 6; i++) begin
+        submit(short_op(i, range(1, 200)));
+      end
+      env.wait_done();
+    end
+    finish_bench();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Operand 2 that ends exactly one byte into its second beat, with a parity failure on beat 0, so that the
+  // replay restarts the intake from the open values, before its first commit
+
+  task automatic test_intake_edge();
+    env.load_all_tables();
+    for (int off = 1; off < 32; off += 2) begin
+      env.inject_once(CHK_OP2_PAR, 0, env.cuse_op(range(0, 31), 200, off, 33 - off, range(1, 6), 0, -1, 0));
+      env.inject_once(CHK_OP2_PAR, 0, env.srst_op(off, 33 - off, -1));
+    end
+    finish_bench();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // DR-21: a TR right behind an operation that uses the comparators
 
   task automatic translate_after(int kind);
@@ -1220,6 +1269,8 @@ module seu_gating_tb;
       "issue_reset":     test_issue_reset();
       "issue_b2b":       test_issue_b2b();
       "lockstep_random": test_lockstep_random();
+      "reset_idle":      test_reset_idle();
+      "intake_edge":     test_intake_edge();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
