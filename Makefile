@@ -4,8 +4,9 @@ SEU_ROOT := $(abspath .)
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/seu.toml
 SIGNOFF_THREADS ?= 8
-# More options of the whole run in make signoff, such as --record after a change that moves the main figures
-SIGNOFF_FLAGS ?=
+# The whole run's options in make signoff: a release by default, or --record in place of --release after a change
+# that moves the main figures, since a release compares them with the record and cannot write it
+SIGNOFF_FLAGS ?= --release
 
 include flow/flow.mk
 -include scripts/checks.mk
@@ -89,7 +90,7 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) eco macro-views
 	$(MAKE) views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks fault-inject gating-tests gating-faults idle-power
 
 .PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
