@@ -207,8 +207,8 @@ These came up while the RTL was built, and changed the plan in the same way as a
 Clock gating review
 -------------------
 
-Release 1.1 added idle clock gating. Its plan was reviewed in the same way before the RTL was changed, and two more
-findings came up while the gates were built.
+Release 1.1 added idle clock gating. Its plan was reviewed in the same way before the RTL was changed, two more
+findings came up while the gates were built, and sign-off found one more on the first gated layout.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,8 @@ findings came up while the gates were built.
        285 ps less OCV. Holding a gate's SE or ENA at 1 by case analysis leaves its registers untimed in OpenSTA.
      - minor
      - func and bist hold ``scan_en`` at 0, shift leaves it free, and no constraint holds an enable at 1.
-     - the flow's timing report of each mode, with the clock gating checks and the count of untimed endpoints
+     - the project's timing check of each mode and corner (``make check-timing-modes``), which lists the clock
+       gating checks, counts untimed endpoints and fails on an enable held at 1
    * - DR-26
      - TR after SRST with the scan stage on a gate that runs only for CUSE, SRST and TRT, as planned. The stage's
        edge 4 registers also carry TR's function bytes to the store path and lane checks 0 and 2, so the TR's lines
@@ -271,3 +272,11 @@ findings came up while the gates were built.
      - The setup cycle is a register of the free group, set by the handshake. The state register never holds the
        setup state, and every group that acts in the setup cycle opens on that register.
      - every testbench run; gating bench ``issue_b2b`` and ``tr_idle``
+   * - DR-28
+     - Power-up with the BIST gate closed and ``bist_done`` at 1. ``bist_done`` and ``bist_fail`` were BIST group
+       registers, whose gate opens only from the second cycle of a reset, so the first reset edge left ``bist_done``
+       high while every other valid output had fallen. Sign-off's gate-level runs from random starts found it (S7).
+     - minor
+     - ``bist_done`` and ``bist_fail`` are registers of the free group. A core reset clears them at its first edge,
+       and otherwise they load only when the BIST gate passes an edge.
+     - sign-off ``gatesim`` (three random starts and all ones on both netlists); the testbench's reset check

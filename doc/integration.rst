@@ -1,17 +1,18 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 10). It runs on ``core_clk`` at 851 ps, has an
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 16, release 1.1). It runs on ``core_clk`` at 851 ps, has an
 AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2 return path
 straight across from its south edge to its north edge. The chip holds eight copies, one in each core. These notes give
-what a copy assumes of the core around it. Layout run 10 was signed off by run S5
-(*Sign-off S5: whole run on run 10*). Ports, transfers and registers are defined in *Interface of the SEU*, and the
+what a copy assumes of the core around it. Layout run 16 was signed off by the release run S9 (*Sign-off of release
+1.1*); release 1.0, layout run 10, by S5 (*Sign-off S5: whole run on run 10*). The outline and the pins are the same in
+both. Ports, transfers and registers are defined in *Interface of the SEU*, and the
 floorplan in *SEU specification*, section "Floorplan".
 
 Pins
 ----
 
-Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 10,
+Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 10, the same in run 16,
 ``views/seu_pins.csv``, which ``make views-commit`` writes from the final layout with each pin's edge, centre and
 layer (run 8 placed every pin at the same place). Positions are pin centres along the edge in um, counted from the
 die's south-west corner: y on the west and east edges, x on the south and north edges. Pitch is the mean spacing within a group. The pins sit on routing tracks
@@ -207,11 +208,14 @@ Clock tree
 ----------
 
 Each clock enters on one pin and is buffered inside the block, so the core's tree sees each clock pin as one sink.
-The table gives the insertion delay from the clock pin to the clock pins of the registers and the macros, measured on
-layout run 10 with sign-off S5's extraction by the project's clock tree check (``make check-clock-tree``, record
-*Clock trees of run 10*). The figures are late rising arrivals with the constraints' 5% derate, counted from the
-block's clock pin, so the delay of the core's driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints)
-is not included. Times are in ps.
+Since release 1.1 the ``core_clk`` tree holds 50 integrated clock gates (*SEU specification*, section "Clock
+gating"). Each gate stands at the centre of the registers that it clocks, the tree builder builds a tree below each
+gate, and it balances the gated branches against the free ones, so the insertion delays below count from the clock
+pin through the gates. The table gives them as measured on layout run 16 with sign-off S8's extraction by the
+project's clock tree check (``make check-clock-tree``, record *Runs 12 to 16: the gated layout, and the clock slew*).
+The figures are late rising arrivals with the constraints' 5% derate, counted from the block's clock pin, so the
+delay of the core's driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints) is not included. Times
+are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -222,33 +226,40 @@ is not included. Times are in ps.
      - Skew, all registers
      - Skew without the late group
    * - ``core_clk``, SS
-     - 291.2 / 365.5 / 307.0
-     - 285.5 / 314.1 / 302.7
-     - 74.3
-     - 25.9
+     - 383.3 / 466.0 / 399.9
+     - 396.2 / 427.0 / 411.6
+     - 82.7
+     - 35.7
    * - ``core_clk``, FF
-     - 162.4 / 206.0 / 172.6
-     - 163.9 / 180.7 / 171.8
-     - 43.6
-     - 24.8
+     - 201.4 / 251.3 / 215.7
+     - 215.1 / 237.1 / 223.0
+     - 49.8
+     - 30.1
    * - ``ahb_hclk``, SS
-     - 75.4 / 77.1 / 76.4
+     - 89.2 / 90.4 / 89.8
      - no macro
-     - 1.7
-     - 1.7
+     - 1.2
+     - 1.2
    * - ``ahb_hclk``, FF
-     - 38.9 / 40.8 / 40.0
+     - 47.0 / 48.3 / 47.6
      - no macro
-     - 1.9
-     - 1.9
+     - 1.3
+     - 1.3
 
 The late group is the 576 aligned-byte registers of the lanes, which the tree clocks later on purpose (on average
-46.5 ps after the other registers at SS and 22.9 ps at FF) for the staging macros' read paths (*SEU specification*, section "Clocks, power and budgets"). It holds no port
-register. ``core_clk`` has 645 buffers and ``ahb_hclk`` 6, and neither has an inverter.
+52.8 ps after the other registers at SS and 24.0 ps at FF) for the staging macros' read paths (*SEU specification*,
+section "Clocks, power and budgets"). They sit behind the lane gates, and the delay is built below each gate. The
+group holds no port register. ``core_clk`` has 2,149 buffers and 50 gates, ``ahb_hclk`` 4 buffers, and neither has an
+inverter. The gates' clock pins are reached 124.8 to 293.4 ps after the clock pin at SS: a gate with a large, spread
+group early, a small one late. The tree builder holds the slew at every sink, the gates' clock pins included, to 30
+ps at its slow-corner estimate. At SS the worst clock pin of a register or macro read 25.6 ps, of a useful-skew
+register 31.8 ps and of a gate 42.6 ps.
 
 The port registers lie within 5% of the period of the mean clock arrival, so the core can balance its tree to the
-block's clock pin with the insertion delay above. Sign-off run S5 measured 13.8 ps at most from the mean on
-``core_clk`` at the slow corner, against the specification's 42 ps.
+block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,540 port registers lie from -10.5 to
++21.6 ps of their mean, against the specification's 42 ps, and the 2,602 of them behind gates average 4.3 ps after
+the 938 free ones. The gates add nothing that the core must time: their enables are timed inside the block, and
+``scan_en`` reaches their test enables through the block's own scan enable tree.
 
 Clocks and resets
 -----------------
@@ -300,30 +311,47 @@ data.
 Power
 -----
 
-Sign-off run S5 put the block at 95.0 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
-0.7 V). Activity came from a simulation without cell delays, so glitch power is not included.
+Sign-off run S8 put the block at 88.4 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
+0.7 V), against release 1.0's 95.0 mW (S5). Activity came from a simulation without cell delays, so glitch power is
+not included.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (S5)
+     - Release 1.1 (S8)
+     - Release 1.0 (S5)
    * - SRAM macros
      - 59.1 mW
+     - 59.1 mW
    * - Registers
+     - 11.4 mW
      - 19.2 mW
    * - Clock tree
+     - 11.3 mW
      - 9.8 mW
    * - Combinational logic
+     - 6.7 mW
      - 6.8 mW
    * - Total
+     - 88.4 mW
      - 95.0 mW
+
+The gates close groups during the workload too, which takes 7.8 mW off the registers. The tree has more than three
+times release 1.0's buffers, because each gate has a tree of its own and the tree builder holds every sink, the
+gates included, to a sharp edge, and it takes 1.5 mW more.
+
+Idle, the cells and the clock network take 3.32 mW, against release 1.0's 26.12 mW, and 11,686 of the 12,715
+``core_clk`` flops (91.9%) see no clock edge (the project's idle power run: 2,000 idle cycles from reset at TT with
+S8's extraction, ``make idle-power``). What still runs idle is the free group (the pass-through stations, the issue
+port's capture registers, the handshake outputs and the synchronizers), the ``ahb_hclk`` domain, and the tree up to
+the gates. The macros' share is apart: 6.2 mW in the views, nearly all leakage, or 52.8 mW with the specification's
+estimate, which assumes them active.
 
 The SRAM models carry no power of their own, so 52.8 mW of the macros' 59.1 mW is the specification's estimate of
 1.2 mW for each 256x32 macro and 0.9 mW for each 32x46 macro. The other 6.3 mW comes from the kit's macro views,
 nearly all of it leakage, and their power figures are placeholders. The whole macro share, and the drop that follows
-from it, therefore rests on estimates. Leakage makes up 6.4 mW of the total, and 6.2 mW of that is the macros' (S5's
-power by instance).
+from it, therefore rests on estimates. Leakage makes up 6.3 mW of S8's total, and 6.2 mW of that is the macros'.
 
 The grid has rails on M1 and M2 and pairs of VDD and VSS straps above, the M5 straps also picking up the macros' M4
 supply pins. Pitch is from one strap of a net to the next of the same net.
@@ -376,7 +404,7 @@ Test
 
 Every flop is on one of 32 scan chains, stitched by location after global placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` high selects shift on every chain. The lengths below come from
-``make check-chains`` on the routed netlist of layout run 10, 12,792 flops in all. Every chain has an odd number of
+``make check-chains`` on the routed netlist of layout run 16, 12,794 flops in all. Every chain has an odd number of
 inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
 
 .. list-table::
@@ -390,7 +418,7 @@ inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
      - 411
    * - 30
      - ``core_clk``
-     - 383
+     - 385
    * - 31
      - ``ahb_hclk``
      - 79, every ``ahb_hclk`` flop
@@ -401,7 +429,7 @@ read, because the gates need no test mode of their own. The port is kept for the
 held at 0 in functional use, as ``scan_en`` is.
 
 Memory BIST runs March C- at the core clock over all 48 macros, the lane and staging groups at once, in 2,567 cycles
-(the testbench's BIST run in S5). A run leaves every word at 0 with bad parity, so each table context must be loaded
+(the testbench's BIST run in S8). A run leaves every word at 0 with bad parity, so each table context must be loaded
 again before a TR or TRT uses it, as after power-up. The entry points are:
 
 .. list-table::

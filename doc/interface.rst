@@ -6,6 +6,11 @@ transfers, the four operations and their results, the error and retry behaviour,
 Cycle numbers count rising edges of ``core_clk``. Edge 0 is the edge that transfers a beat, and a registered output
 that is loaded at edge N is seen by the receiver at edge N+1.
 
+Release 1.1 stops the clock of idle groups of registers (*SEU specification*, section "Clock gating"). Nothing of
+that is seen at the ports: every transfer, latency, result and register behaves as in release 1.0, and the
+testbench, unchanged since release 1.0, checks them so. The only port that reaches the gates is ``scan_en``, which
+opens them all (see `Test ports`_).
+
 Conventions
 -----------
 

@@ -1,12 +1,101 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of the SEU is the block of layout run 10: 32 byte lanes at 1.175 GHz (851 ps) in ASAP7, with 48 SRAM
-macros, on the frozen outline of 173.448 x 216.810 um. It is tagged ``v1.0``. Everything in it is built from this
-repository and the installed tools, so a clean checkout gives the same layout, views and figures.
+Each release is named by its commit. A clone of the repository holds every commit, so ``git checkout COMMIT`` and
+``make signoff`` rebuild a release and sign it off again.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with idle clock gating, on the same frozen outline of 173.448 x 216.810 um and at the same
+1.175 GHz: the block of layout run 16. The unit idles between string instructions and the chip holds eight copies,
+so release 1.1 stops the clock of every group of registers that has nothing to do. Nothing changes at the ports
+(*Interface of the SEU*).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: 50 clock gates behind one wrapper, ``seu_clock_gate``, each the kit's integrated clock gate with its enable
+  from registers and its test enable from ``scan_en``: control, two intakes, one a lane (32), scan, progress, store
+  front, one a store entry (9), store head, registers and BIST. The setup cycle of an operation, the handshake
+  outputs, the issue port's capture registers, the pass-through stations and a registered copy of ``core_rst_n``,
+  which opens every gate during reset, stay on the free clock, and so do ``bist_done`` and ``bist_fail``. The review's
+  findings DR-21 to DR-28 are fixed in the RTL (*Design review*, section "Clock gating review"). 11,686 of the 12,715
+  ``core_clk`` flops sit behind a gate.
+- Constraints: the shift mode leaves ``scan_en`` free instead of holding it at 1, so that every register behind a
+  gate is timed there too; no constraint holds a gate's enable at 1.
+- Flow: the gates are placed at the centre of the flops and macro clock pins that they clock, after global
+  placement, and their test enables join the scan enable tree. The macro clock pins stay on their gates' nets for
+  the tree builder. The tree builder holds the slew at every sink, the gates' clock pins included, to 30 ps, and the
+  useful-skew buffers are chosen within the same bound, which removes the cause of release 1.0's worst clock slew
+  (*Runs 12 to 16: the gated layout, and the clock slew*).
+- Checks: the idle power run (``make idle-power``), the clock gating testbench and its planted faults (``make
+  gating-tests``, ``make gating-faults``, and four ``[[fault]]`` entries of sign-off), a timing check of every mode
+  with its gating checks and untimed endpoints (``make check-timing-modes``), gate rows in the clock tree check, and
+  the floorplan check holding the die to the frozen outline.
+- Views: Liberty at both corners and the three mode SDCs rebuilt from run 16; the LEF, the pin order and the BIST
+  memory map are unchanged.
+
+What was run
+~~~~~~~~~~~~
+
+- Release 1.0's idle power, measured with the new idle power run on a rebuild of commit 07ce339 before any RTL
+  change: 26.12 mW for the cells and the clock network, every core flop clocked (*Idle power of release 1.0, the
+  baseline for clock gating*).
+- The locked testbench on the RTL (sign-off's bench, coverage and mutants) and on both netlists from three random
+  starts and from all ones (gatesim); the clock gating testbench, its planted faults and 50 seeds of its random
+  lockstep run; the fault-injection run on the RTL and the routed netlist; the scan shift through all 32 chains and
+  the four-state reset run on the routed netlist; the equivalence check of the routed netlist against the RTL.
+- Layout runs 12 to 16 (*Runs 12 to 16: the gated layout, and the clock slew*). Run 16 is the release layout.
+- Sign-off S7, the whole run on run 15, which found ``bist_done`` able to stay high into a reset from a random
+  power-up state, and two surviving mutants; S8, checks of run 16 in parts; S9, ``make signoff`` with ``--record``
+  in a fresh clone, the whole run that writes ``runs/signoff.csv`` (*Sign-off of release 1.1*).
+- The project's checks on run 16, the idle power run on S8's extraction, and the views rebuilt and read back.
+- CI (``.ci/run``) in a fresh clone of commit 301e367, which holds every build input of the release: it passed in 25
+  minutes. Later commits change the options of ``make signoff``, the record and documents.
+
+S9 ran every check of sign-off on run 16 rebuilt byte for byte from a fresh clone, with ``--record`` in place of
+``--release`` (record *Sign-off of release 1.1*). The release run on the commit that holds its record was not run: a
+whole run takes about three hours since the clock gates, most of it in the constraint audits of the three modes, and
+it did not fit the time that was left. The release is not signed off until that run ends in ``SIGNOFF PASS``.
+
+What was not run: an ATPG of the gated netlist (the scan capture with the functional enables acting is described,
+not measured); a lockstep run of the gate-level netlist against the open copy (the lockstep runs on the RTL, and the
+netlist's idle run checks the ports only); a layout with the tree builder's cluster diameter in place of the sink
+slew limit, which the trials suggest would have cost less clock power.
+
+Known limits
+~~~~~~~~~~~~
+
+- Every limit of release 1.0 below still holds, except where a figure here replaces it.
+- The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW of 94.96 mW. The
+  tree builder's slew limit of 30 ps at every sink, which bounds the gates' clock pins, also aims the leaves at 24 ps
+  and more than doubled the tree's buffers. The total stays under release 1.0's, because the gates close groups in
+  the workload too.
+- Each store entry has one gate, and each entry's 338 registers lie across the die beside the lanes that feed them,
+  so the nine entry trees each span the die. Clones of those gates by region were not tried.
+- Sign-off's clock slew counts register clock pins only. The gates' and the macros' clock pins are measured by the
+  project's clock tree check (at SS on run 16, 42.6 ps at worst at a gate and 25.6 ps at a macro, against release
+  1.0's macro clock pins at up to 107.9 ps).
+- Sign-off's constraint audits take longer on the gated layout (each mode traces its 2,295 ports twice, at about
+  30 ports a minute in S9), so a whole run takes about three hours, against S5's 101 minutes.
+- The equivalence check and sign-off's equiv compare the netlist with the RTL only with ``scan_en`` at 0. The gates'
+  test enables are exercised by the scan shift run through every chain, which clocks every register through them.
+- Five mutants survive the locked testbench (S8): the three of release 1.0, and the registered reset stuck at 0 and 33
+  for 32 in an intake's second-beat test at open, which the clock gating testbench catches (``reset_idle``,
+  ``intake_edge``). Sign-off counts only the locked testbench at a release, and its bars hold (27 of 30, 18 of 20).
+- Release 1.0's limits on the SRAM views, the lane count, the fault-injection run, the clocks in reset and what was
+  not analysed stand unchanged.
+
+Release 1.0
+-----------
+
+Release 1.0 of the SEU is commit 07ce339, the block of layout run 10: 32 byte lanes at 1.175 GHz (851 ps) in ASAP7,
+with 48 SRAM macros, on the frozen outline of 173.448 x 216.810 um. Everything in it is built from this repository
+and the installed tools, so a clean checkout of that commit gives the same layout, views and figures.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +136,7 @@ Contents
      - ``runs/``
 
 What was run
-------------
+~~~~~~~~~~~~
 
 Whole sign-off run S5 on layout run 10 passed (``SIGNOFF PASS seu: 29 passed``), recorded the main figures in
 ``runs/signoff.csv`` and gave the figures of the README's targets table, with the project's own checks on the same
@@ -70,7 +159,7 @@ the fault-injection run and the equivalence of the routed netlist with the RTL. 
 clone of the release commit.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Slack on every path into or out of an SRAM is an estimate, because the macros have typical timing views only,
   derated by 10% at every corner.

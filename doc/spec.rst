@@ -99,7 +99,8 @@ ENA input is the OR of a few registers of the previous cycle and of the open ter
    * - Free
      - Both pass-through stations, every synchronizer, the AHB slave's core side, the issue port's capture registers,
        the registers that drive ``iss_ready``, ``ls_op1_ready``, ``ls_op2_ready``, ``ls_op_stop``, ``res_valid`` and
-       ``ls_st_valid``, the setup register, the registered reset and ``bist_mode``'s register
+       ``ls_st_valid``, ``bist_done`` and ``bist_fail`` (these two load only when the BIST gate passes an edge, and
+       reset at the first edge of a reset), the setup register, the registered reset and ``bist_mode``'s register
      - always
    * - Control
      - The rest of ``seu_ctrl``: state, table load, beat tokens, beat numbers, failure and machine-check reports
@@ -123,7 +124,8 @@ ENA input is the OR of a few registers of the previous cycle and of the open ter
      - Rotate-back stage, line assembly, write pointer, entry count, line count and the failed flag of ``seu_store``
      - a TR is in setup or in flight, until its last store line has been taken
    * - Store entry, one gate an entry
-     - One of the 9 queue entries (321 bits)
+     - One of the 9 queue entries (338 bits: 288 data and parity, 32 byte enables, the last and closing flags and a
+       16-bit line number)
      - the store front runs and the entry is one of the two that a push can write
    * - Store head
      - Read pointer and the store output register except ``ls_st_valid``
@@ -132,12 +134,13 @@ ENA input is the OR of a few registers of the previous cycle and of the open ter
      - ``seu_regs``
      - an AHB access reaches the register file, or the control group runs (a report or an injection can be logged)
    * - BIST
-     - ``seu_bist_top`` with both controllers, and the command, compare and fail-record registers of all 48 collars
+     - ``seu_bist_top`` with both controllers except ``bist_done`` and ``bist_fail``, and the command, compare and
+       fail-record registers of all 48 collars
      - ``bist_mode`` is 1
 
 The scan stage is gated with the control group, not with the three operations that use its run length and match
 vector, because its edge 4 registers also carry TR's function bytes to the store path and TR's lane checks 0 and 2.
-The ``ahb_hclk`` domain (175 flops) is not gated.
+The ``ahb_hclk`` domain (79 flops) is not gated.
 
 The setup cycle of an operation is a register of the free group, set by the issue handshake. The control state
 machine itself never holds the setup state, because the handshake edge comes from the pins and the control gate is
@@ -167,7 +170,8 @@ The statement of work takes the number of byte lanes as the sizing parameter, pl
 (256 data bits and 32 parity bits a stream), the loop bounds, the 32 lane macros and the 16 staging macros all have
 32 lanes written in, and so do the testbench, the reference model and the floorplan and pin scripts. A narrower unit
 would need all of these changed, so the 16-to-32 range is not carried through the design. There was no need for it,
-because 32 lanes synthesize to 63,087 cells (sign-off run S5), well below what one level fits on this machine.
+because 32 lanes synthesize to 63,087 cells in release 1.0 (sign-off run S5) and 62,717 with the clock gates of
+release 1.1 (sign-off run S8), well below what one level fits on this machine.
 
 Pipeline
 --------

@@ -80,7 +80,7 @@ the fault-injection run passed 5 of 5 cases on the RTL and 3 of 3 on the routed 
 Release run S6
 --------------
 
-S6 is the release run: ``make signoff`` in a fresh clone of commit 07ce339 (tagged ``v1.0``), with an empty
+S6 is the release run: ``make signoff`` in a fresh clone of commit 07ce339, with an empty
 environment. It rebuilt the block from synthesis to GDS with the ECO, wrote the views, ran the whole sign-off run with
 ``--release`` and then the project's own checks and the fault-injection run, all in 125 minutes on 8 threads (a CI
 run shared the machine for 23 of them). The layout, netlist and SPEF came out byte for byte those of run

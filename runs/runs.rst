@@ -108,7 +108,7 @@ beside this table.
      - 11,044 cells + 12,870 macros
      - r10_carry_check, r10_signoff, r10_views, r10_clock_tree
    * - 11
-     - release run S6: ``make signoff`` from a clean checkout of v1.0, run 10 rebuilt, whole sign-off with ``--release``, PASS
+     - release run S6: ``make signoff`` from a clean checkout of commit 07ce339, run 10 rebuilt, whole sign-off with ``--release``, PASS
      - +33.7 (func, bist)
      - 0
      - +9.3 (FF)
@@ -116,3 +116,49 @@ beside this table.
      - 0 router, DRC pass
      - 11,044 cells + 12,870 macros
      - r10_signoff
+   * - 12
+     - route, ECO, GDS: the first gated layout (50 clock gates); sign-off in parts: power, slack, electrical
+     - +14.1 (flow extraction)
+     - 0
+     - +9.6 (flow extraction)
+     - 0
+     - 0 router
+     - 
+     - r12_gated_layout
+   * - 13
+     - route, ECO, GDS: useful-skew buffers within a slew bound
+     - +10.4 (flow extraction)
+     - 0
+     - +9.5 (flow extraction)
+     - 0
+     - 0 router
+     - 
+     - r12_gated_layout
+   * - 14
+     - route, ECO, GDS: the tree builder's slew limit at every sink
+     - +15.7 (flow extraction)
+     - 0
+     - +9.4 (flow extraction)
+     - 0
+     - 0 router
+     - 
+     - r12_gated_layout
+   * - 15
+     - route, ECO, GDS: the skew buffers' bound at the same 30 ps; sign-off in parts, then whole sign-off S7, stopped
+       after gatesim failed
+     - +39.3 (func, bist); +36.6 (flow extraction)
+     - 0
+     - +9.6 (FF); +9.8 (flow extraction)
+     - 0
+     - 0 router
+     - 11,753 cells + 12,870 macros
+     - r12_gated_layout, r13_signoff
+   * - 16
+     - route, ECO, GDS: ``bist_done`` and ``bist_fail`` on the free clock; sign-off S8 in parts; whole sign-off S9 (``make signoff`` with ``--record`` from a clean checkout)
+     - +27.5 (func, bist); +17.0 (flow extraction)
+     - 0
+     - +10.0 (FF); +10.0 (flow extraction)
+     - 0
+     - 0 router
+     - 11,587 cells + 12,870 macros
+     - r12_gated_layout, r13_signoff

@@ -1,0 +1,122 @@
+Sign-off of release 1.1
+=======================
+
+Three sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
+stopped; S8, checks of layout run 16 in parts; and S9, ``make signoff`` with ``--record`` in a fresh clone, the whole
+run that writes the record. The release run was not run. Each ran on 3 to 8 threads of the same machine, with the committed
+configuration, ``signoff/seu.toml``.
+
+S7: whole run on run 15
+-----------------------
+
+S7 ran ``signoff run signoff/seu.toml -j 8 --record`` on run 15 (commit 9df45e8, whose views had just been
+committed). Its constraint audits of the three modes were the slowest part, as in S5: each traces every port, and one
+trace took 1.1 s on the gated layout against 0.73 s on release 1.0's (timed in OpenROAD on 7 ports, run 12 with
+its sign-off extraction and the rebuilt run 10 with the flow's), so they had not ended when S7 was stopped after 24 minutes. By then 23 checks had passed, among them
+bench, coverage, mutants, equiv, rtl, crossings, power, ir, slack, electrical, drc and lvs, and one had failed::
+
+    FAIL  gatesim      0 of 24 items passed, 1048 s
+            fail synth/test=workload: fails from seed1: BENCH FAIL: workload, 1 errors, after: BENCH ERROR at 1278,
+            cycle 2: a valid output is not 0 during core reset
+
+The gate-level runs start from three random states and from all ones. On each netlist one random start failed in
+every one of the twelve runs of the testbench (seed 1 of the synthesized netlist, seed 2 of the final one), and the
+other 36 runs of each passed. ``bist_done`` was a register of the BIST group, whose gate opens only from the second
+cycle of a reset, when the registered reset has been taken. From a power-up state with that gate closed and
+``bist_done`` at 1, the first reset edge left it at 1, and the testbench's reset check saw a valid output high. RTL
+runs start from zeros, so the locked testbench had not seen it. Commit 89f780c put ``bist_done`` and ``bist_fail`` on
+the free clock: a core reset clears them at its first edge, and otherwise they load only when the BIST gate passes an
+edge, so their behaviour outside reset is unchanged. The other outputs that the reset check reads were already free.
+
+S7's mutant run caught 27 of 30 mutants over all modules and 18 of 20 in control logic, above the bars of 85% and
+70%. Two survivors were new: 22, the registered reset stuck at 0, and 32, 33 in place of 32 where the intake decides
+at open whether a replay needs a second beat. Commit 7517b2d answers both with gating bench tests, ``reset_idle`` (a
+core reset while idle after a logged failure and a BIST run, with the logs and the BIST status read back) and
+``intake_edge`` (operand 2 ending one byte into its second beat, with a parity failure on beat 0). ``make
+gating-faults`` plants each mutant as a patch, and each test fails on it:
+
+    PASS reset_open caught by reset_idle: BENCH ERROR at 1667790, cycle 1958: lockstep: ahb_hrdata differs at
+         core_clk edge 1958: dut 81000201, open_ref 0
+    PASS intake_restart caught by intake_edge: BENCH ERROR at 1611558, cycle 1892: SRST tag 4 (#4): result differs
+
+The survivors that release 1.0 listed (8, the fail-count saturation of a staging collar; 98, a reload of the intake's
+offset between operations; 106, a commit term that another term covers) survived again, for the reasons given there.
+S7 wrote no record, since its record check comes last.
+
+S8: run 16 in parts
+-------------------
+
+S8 ran sign-off on run 16 (commit 301e367) in four parts into folders of their own, while the rest of the work went
+on:
+
+- ``--only size,placement,routing,power,slack,electrical,bench,gatesim,goals --record``: all passed, gatesim 24 of 24
+  (both netlists, three random starts and all ones). The 13 main figures that its record check wrote were set aside,
+  because the audits' figures could not follow in time, and S9 wrote the whole record instead.
+- ``--only coverage,mutants``: lines 98.7%, branches 98.3%; 27 of 30 mutants over all modules and 18 of 20 in control
+  logic caught, the same five survivors as in S7.
+- ``--only ir,drc,lvs,macros,grid,structure,crossings,equiv,rtl,corners,parasitics,lock,design,rebuilt,faults``:
+  lock, design, rebuilt, structure, grid, equiv, lvs, macros, crossings and rtl passed (the proof of the final
+  netlist against the RTL left 16 of 42,467 compare points to 20,000 random cycles, against S5's 25 of 42,427). It
+  was stopped there, before ir, drc, corners, parasitics and faults, which S9 ran in full.
+- ``--only sdc,constrained,exceptions,clocks --record``, the constraint audits: stopped after 22 minutes. With four
+  threads the command ran the func and bist audits side by side and would have started shift's only after one of
+  them ended, over four hours in all. The whole run S9 ran the three side by side instead.
+
+The lines that carry the targets::
+
+    pass setup/func/SS : 0.027533 ns (at least 0)
+    pass hold/func/FF : 0.00996 ns (at least 0)
+    pass total : 88.43 mW on the run test=workload, mode func, corner TT
+    pass die_area_um2 : 37605 (at most 37606)
+
+The S8 figures and release 1.0's (S5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (run 10)
+     - S8 (run 16)
+   * - Setup, func and bist, SS
+     - +33.7 ps
+     - +27.5 ps
+   * - Setup, shift, SS
+     - +568.7 ps
+     - +569.6 ps
+   * - Hold, FF / SS
+     - +9.3 / +24.7 ps
+     - +10.0 / +24.9 ps
+   * - Power (workload run, TT)
+     - 94.96 mW
+     - 88.43 mW
+   * - Clock network in it
+     - 9.84 mW
+     - 11.28 mW
+   * - Synthesized cells / placed cells
+     - 63,087 / 79,904
+     - 62,717 / 85,910
+   * - Cell area
+     - 11,044 um2
+     - 11,587 um2
+   * - Wire length
+     - 851,037 um
+     - 871,171 um
+   * - Coverage, lines / branches
+     - 98.6 / 98.4%
+     - 98.7 / 98.3%
+   * - Mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+
+The placed cells grew by 6,006 over release 1.0 from 370 fewer synthesized cells: the layout added 23,193 cells to
+the netlist where run 10 added 16,817, of them 2,149 clock tree cells where run 10 had 645, and 10,366 hold buffers.
+
+
+S9: make signoff with --record from a fresh clone
+-------------------------------------------------
+
+S9 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit d25e4b9, with an empty environment. It
+rebuilt run 16 from synthesis byte for byte (the same DEF and netlist as the working layout), wrote the views, which
+equalled the committed ones, and started the whole sign-off run six minutes after the clone, on 8 threads.
+
+At the time of this commit S9 was still running its constraint audits; its result is added when it ends.

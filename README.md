@@ -1,5 +1,15 @@
 # kilbirnie-seu
 
+**Release 1.1: idle clock gating.** Release 1.1 is release 1.0 with 50 clock gates, on the same frozen outline and
+at the same clock: the block of layout run 16. Its figures come from commit d25e4b9, which builds run 16: sign-off
+S8 on run 16 in parts, the whole run S9 (`make signoff` with `--record` in a fresh clone of that commit) and the
+project's checks. Release 1.1 is not yet signed off as a release: the release run, `make signoff` with `--release`
+on the commit that holds S9's record, has not been run (see below). What changed, what was run and the known limits
+are in `doc/release.rst`.
+
+**Release 1.0** is commit 07ce339, the block of layout run 10, signed off by its release run S6 (`make signoff` in a
+fresh clone of that commit, `SIGNOFF PASS seu: 30 passed`). `git checkout 07ce339` gives it back.
+
 The SEU is the string and translate execution unit of our mainframe core. It runs compare until substring equal,
 translate, translate and test, and search string on operands streamed from the load/store unit at 32 bytes a cycle,
 with byte parity carried end to end, duplicated comparators, parity-predicted pointer updates and retry from a
@@ -9,46 +19,44 @@ copies.
 
 ![Layout of the SEU](doc/images/seu_layout.png)
 
-*The routed block of run 10 (standard cells grey, wires and grid left out): staging macros in two columns on the
+*The routed block of run 16 (standard cells grey, wires and grid left out): staging macros in two columns on the
 west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
 strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
-**Release 1.0, signed off.** This is release 1.0 of the SEU (tag `v1.0`, commit 07ce339), the block of layout run
-10. The release run S6, `make signoff` in a fresh clone of that commit with the whole sign-off run under `--release`,
-ended in `SIGNOFF PASS seu: 30 passed`, and every project check passed after it. The figures below are those of the
-whole run S5 on commit 3d8dcd2, which S6 repeated exactly on the same layout, and of the project's own checks. No item
-is open, so the project keeps no `signoff/pending`. What the release holds, and its known limits, are in
-`doc/release.rst`.
-
 ## Targets and results
 
-Figures come from sign-off run S5 on layout run 10, repeated by the release run S6, and from the project's own checks
-on run 10, recorded in `runs/` (`runs/signoff.csv` holds S5's main figures, as the command wrote them). Slack on paths through an SRAM is an
-estimate, because the macros have typical timing views only.
+Figures of release 1.1 come from sign-off S8 on layout run 16 and from the project's own checks on run 16; those of
+release 1.0 from sign-off S5 on run 10 and its checks, as recorded in `runs/`. `runs/signoff.csv` holds S8's main
+figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because the macros have typical
+timing views only.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +33.7 ps | S5 |
-| Scan shift | 100 MHz | +568.7 ps setup at SS | S5 |
-| Hold | SS and FF, 8 ps uncertainty | +9.3 ps (FF), +24.7 ps (SS) | S5 |
-| Port registers | within 5% of the period of the mean clock arrival | 13.8 ps at most from the mean | S5 |
-| Macro paths | at least 43 ps of setup slack into and out of every macro | +56.8 ps into, +55.4 ps out of a macro (flow extraction) | run 10, own check |
-| Throughput | 32 bytes a cycle sustained | 32.0 (also an unaligned 4 KB TR) | testbench workload run, S5 |
-| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | S5 |
-| March C- over 48 macros | at most 5,000 cycles | 2,567 | testbench bist run, S5 |
-| Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,792 flops on a chain | run 10, own check |
-| SLVT share | at most 35% of cells | 16.2% | run 10, own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.45% (VDD), 1.93% (VSS), 95.0 mW | S5 |
-| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 63,087 synthesized, 79,904 placed | S5 |
-| Outline | 1.25 aspect, 63% starting utilization, die at most 37,606 um2 | 173.448 x 216.810 um (37,605 um2), 63.50% | S5, run 10 own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | S5 |
-| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | S5 |
-| Mutants | 85% of all, 70% in control (sign-off's bars) | 29 of 30, 18 of 20 | S5 |
-| Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist (2 RTL only) | run 10, fault-injection run |
+| Target | Specification | Release 1.1 (run 16) | Release 1.0 (run 10) | Run |
+|---|---|---|---|---|
+| Idle power, cells and clock network | at most 25% of release 1.0's (6.53 mW) | 3.32 mW, 12.7% of release 1.0's (clock network 1.64 mW) | 26.12 mW (clock network 9.85 mW) | idle power run on S8's extraction |
+| Core flops without a clock edge when idle | at least 90% | 11,686 of 12,715 (91.9%) | 0 of 12,713 | idle power run |
+| Workload power | at most 94.96 mW | 88.43 mW, clock network 11.28 mW | 94.96 mW, clock network 9.84 mW | S8, S5 |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +27.5 ps | +33.7 ps | S8, S5 |
+| Scan shift | 100 MHz | +569.6 ps setup at SS | +568.7 ps setup at SS | S8, S5 |
+| Hold | SS and FF, 8 ps uncertainty | +10.0 ps (FF), +24.9 ps (SS) | +9.3 ps (FF), +24.7 ps (SS) | S8, S5 |
+| Port registers | within 5% of the period of the mean clock arrival | -10.5 to +21.6 ps of the mean (own clock tree check, SS) | 13.8 ps at most from the mean | own check, S5 |
+| Clock slew | at most 60 ps at TT | 21.5 ps, at a useful-skew register | 55.6 ps | S9, S5 |
+| Macro paths | at least 43 ps of setup slack into and out of every macro | +50.1 ps into, +46.3 ps out of a macro | +56.8 ps into, +55.4 ps out of a macro | own check, flow extraction |
+| Throughput | 32 bytes a cycle sustained | 32.0 | 32.0 (also an unaligned 4 KB TR) | testbench workload run |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | 7 in the workload run, 9 at most over all runs | testbench |
+| March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | testbench bist run |
+| Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,794 flops on a chain | 32 chains, longest 411, all 12,792 flops | own check |
+| SLVT share | at most 35% of cells | 11.2% | 16.2% | own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (VDD), 1.84% (VSS) | 1.45% (VDD), 1.93% (VSS) | S9, S5 |
+| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,717 synthesized, 85,910 placed | 63,087 synthesized, 79,904 placed | S8, S5 |
+| Outline | 1.25 aspect, die at most 37,606 um2, frozen | 173.448 x 216.810 um (37,605 um2); 63.47% start utilization against the 63% that sized it | the same die, 63.50% | own check |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S8, S9, S5 |
+| Coverage | 90% of lines and branches | 98.7% lines, 98.3% branches | 98.6% lines, 98.4% branches | S8, S5 |
+| Mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30, 18 of 20 | 29 of 30, 18 of 20 | S8, S5 |
+| Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist | 5 of 5 on the RTL, 3 of 3 on the routed netlist | fault-injection run |
 
 The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 63,000
 cells, so the planned figure is taken as 63,000. The outline was frozen at RTL freeze: die 173.448 x 216.810 um
-(37,605 um2), core 169.398 x 212.490 um (35,995 um2). The carry compare of run 10 added 1,143 cells on that outline.
+(37,605 um2), core 169.398 x 212.490 um (35,995 um2). Release 1.1 keeps it.
 
 The SEU is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and sign-off's
 `levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate, because the
@@ -62,7 +70,8 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 - Slack on paths through an SRAM is an estimate, because the macros have typical timing views only.
 - The SRAM power in the power and drop figures is the specification's estimate, because the macro views carry only
   placeholder power.
-- Three mutants survive the testbench (see Verification).
+- Five mutants survive the locked testbench in release 1.1; two of them are caught by the clock gating testbench,
+  which sign-off does not count at a release (see Verification).
 - The fault-injection run forces its adder and carry network faults on the RTL only, because those nets have
   generated names in the routed netlist, and faults inside the synthesized adders are not simulated at all.
 - Both clocks must run while either reset is asserted (*Integration notes*, section "Clocks and resets").
@@ -76,7 +85,7 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: what the block assumes of the core around it
 - `doc/bist_map.rst`: the BIST memory map for the test team
-- `doc/release.rst`: what release 1.0 holds, how it was signed off and its known limits
+- `doc/release.rst`: what releases 1.1 and 1.0 hold, how each was signed off and its known limits
 - `views/`: the hand-off views that integration reads (LEF, Liberty, one SDC per mode, pin order), written by
   `make views-commit`
 - `runs/`: the run table and records of the runs that decided something
@@ -85,16 +94,30 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 ## Verification
 
 The testbench (`tb/`) is written from the interface document and checks every result against the reference model
-in `model/`. Its twelve runs take about 5 s in Verilator. Three mutants survive that no test at the pins can catch:
-the fail-count saturation of a staging collar (a run gives at most 160 failing reads, below the 255 where it acts),
-a reload of the intake's offset between operations, when nothing reads it, and a commit term that another term
-already covers. The fault-injection run (`tb/fault/`, `make fault-inject`) forces a stuck-at value on an adder
+in `model/`. Its twelve runs take about 5 s in Verilator. It is locked since release 1.0. In release 1.1 five mutants
+survive it (sign-off S8). Three no test at the pins can catch, as in release 1.0: the fail-count saturation of a
+staging collar (a run gives at most 160 failing reads, below the 255 where it acts), a reload of the intake's offset
+between operations, when nothing reads it, and a commit term that another term already covers. Two are new: the
+registered reset stuck at 0, which leaves a group that is idle at a reset unreset, and 33 in place of 32 where an
+intake decides at open whether a replay needs a second beat. The clock gating testbench catches both (`reset_idle`
+and `intake_edge`, below). The fault-injection run (`tb/fault/`, `make fault-inject`) forces a stuck-at value on an adder
 carry, a carry of the second carry network, two comparator copy outputs and an operand data bit, and expects a replay
 for a one-cycle fault and a machine check after seven retries for a held one. It found the carry that picked a
 deciding update's upper bits unchecked, which run 10 fixed. The project's own checks (`scripts/`) cover the scan
 shift through every chain, a four-state reset run, chain lengths, both comparator copies and carry networks in the
 netlist, SLVT share, macro path slack, the clock trees and the floorplan targets, and `make views` reads each written
 SDC back. `make checks-cases` and `make fault-inject-case` show each failing on a bad input in `tests/cases/`.
+
+Release 1.1 adds the clock gating testbench (`tb/gating/`, `make gating-tests`). It runs SRST then TR, TRT then TR
+and one aligned-byte parity error on a TR beat (DR-21), a TR first after reset and after 100 idle cycles (DR-22),
+`iss_valid` held across a reset and requests back to back (DR-23), a reset while idle after a logged failure and a
+BIST run, operand 2 ending one byte into its second beat with a replay, and random traffic with resets, idle gaps and
+BIST runs. Every test runs in lockstep with a second copy of the unit whose gates are held open, comparing every
+output pin at every edge, and checks results against the reference model. `make gating-faults` plants the faults of
+DR-21, DR-22, DR-23 and DR-26 and two mutants that survived sign-off's mutant run on the locked testbench, and each is
+caught; sign-off plants the four review faults itself (`[[fault]]` in `signoff/seu.toml`). The idle power run (`make
+idle-power`) and the timing check of every mode with its clock gating checks (`make check-timing-modes`) are the
+project's own, beside sign-off's.
 
 ## Building
 
@@ -110,7 +133,9 @@ installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed of
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode and the pin order; each SDC is read back on the netlist, and a warning fails |
 | `make views-commit` | The small views (LEF, Liberty, SDCs, pin order) copied into `views/`, which sign-off holds equal to the rebuilt ones |
 | `make fault-inject`, `make fault-inject-case` | The fault-injection run on the RTL and the routed netlist, and the same run failing on a lane whose equality cross-check is cut |
-| `make signoff` | A clean rebuild to GDS, ECO included, the views, then the whole sign-off run as a release, the project's own checks and the fault-injection run |
+| `make signoff` | A clean rebuild to GDS, ECO included, the views, then the whole sign-off run as a release, the project's own checks, the fault-injection run, the clock gating tests and faults and the idle power run; `SIGNOFF_FLAGS=--record` runs it to write the record instead of a release |
 | `make checks`, `make checks-cases` | The project's own checks on the layout, and each on the bad input that it must fail |
+| `make gating-tests`, `make gating-faults` | The clock gating testbench on the RTL, and each planted gating fault or answered mutant against the tests that must catch it |
+| `make idle-power`, `make idle-power-cases` | The final netlist through 2,000 idle cycles, its power at TT with sign-off's extraction split by gating group and the flops that saw a clock edge, and the run failing on its bad inputs |
 
 `build/` is a scratch folder; make it a link to a cache folder if you like.
