@@ -64,6 +64,14 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 ## Open items and estimates
 
+- Release 1.1 has not had its release run. S9 ran every check of sign-off from a fresh clone with `--record`, so
+  that the main figures that the clock gates moved could be written; the run with `--release` on the commit that
+  holds that record, which compares them, takes about three hours since the gates and did not fit the time left.
+- The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW: the tree builder's
+  slew limit at every sink, which keeps the gates' clock pins sharp, more than tripled the tree's buffers (record
+  *Runs 12 to 16: the gated layout, and the clock slew*).
+- Sign-off's clock slew judges register clock pins only; the gates' and the macros' clock pins are
+  judged by the project's clock tree check.
 - The lane count is not a parameter. The RTL, the testbench, the reference model and the floorplan and pin scripts
   are written for 32 lanes, and the 16-to-32 range that the statement of work accepts is not carried through them
   (*SEU specification*, section "Size").
