@@ -4,7 +4,7 @@ Integration notes
 The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 16, release 1.1). It runs on ``core_clk`` at 851 ps, has an
 AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2 return path
 straight across from its south edge to its north edge. The chip holds eight copies, one in each core. These notes give
-what a copy assumes of the core around it. Layout run 16 was signed off by the release run S9 (*Sign-off of release
+what a copy assumes of the core around it. Layout run 16 was signed off by the whole run S12 (*Sign-off of release
 1.1*); release 1.0, layout run 10, by S5 (*Sign-off S5: whole run on run 10*). The outline and the pins are the same in
 both. Ports, transfers and registers are defined in *Interface of the SEU*, and the
 floorplan in *SEU specification*, section "Floorplan".
@@ -212,7 +212,7 @@ Since release 1.1 the ``core_clk`` tree holds 50 integrated clock gates (*SEU sp
 gating"). Each gate stands at the centre of the registers that it clocks, the tree builder builds a tree below each
 gate, and it balances the gated branches against the free ones, so the insertion delays below count from the clock
 pin through the gates. The table gives them as measured on layout run 16 with sign-off S8's extraction by the
-project's clock tree check (``make check-clock-tree``, record *Runs 12 to 16: the gated layout, and the clock slew*).
+project's clock tree check (``make check-clock-tree``, record *Runs 12 to 17: the gated layout, and the clock slew*).
 The figures are late rising arrivals with the constraints' 5% derate, counted from the block's clock pin, so the
 delay of the core's driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints) is not included. Times
 are in ps.

@@ -28,7 +28,7 @@ What changed
   placement, and their test enables join the scan enable tree. The macro clock pins stay on their gates' nets for
   the tree builder. The tree builder holds the slew at every sink, the gates' clock pins included, to 30 ps, and the
   useful-skew buffers are chosen within the same bound, which removes the cause of release 1.0's worst clock slew
-  (*Runs 12 to 16: the gated layout, and the clock slew*).
+  (*Runs 12 to 17: the gated layout, and the clock slew*).
 - Checks: the idle power run (``make idle-power``), the clock gating testbench and its planted faults (``make
   gating-tests``, ``make gating-faults``, and four ``[[fault]]`` entries of sign-off), a timing check of every mode
   with its gating checks and untimed endpoints (``make check-timing-modes``), gate rows in the clock tree check, and
@@ -46,23 +46,26 @@ What was run
   starts and from all ones (gatesim); the clock gating testbench, its planted faults and 50 seeds of its random
   lockstep run; the fault-injection run on the RTL and the routed netlist; the scan shift through all 32 chains and
   the four-state reset run on the routed netlist; the equivalence check of the routed netlist against the RTL.
-- Layout runs 12 to 16 (*Runs 12 to 16: the gated layout, and the clock slew*). Run 16 is the release layout.
+- Layout runs 12 to 17 (*Runs 12 to 17: the gated layout, and the clock slew*). Run 16 is the release layout; run
+  17, a trial with less clock power, missed the macro path margin by a fraction of a picosecond.
 - Sign-off S7, the whole run on run 15, which found ``bist_done`` able to stay high into a reset from a random
   power-up state, and two surviving mutants; S8, checks of run 16 in parts; S9, ``make signoff`` with ``--record``
-  in a fresh clone, the whole run that writes ``runs/signoff.csv`` (*Sign-off of release 1.1*).
+  in a fresh clone, which rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory; and S12, the
+  whole run on run 16 that writes ``runs/signoff.csv`` (*Sign-off of release 1.1*).
 - The project's checks on run 16, the idle power run on S8's extraction, and the views rebuilt and read back.
 - CI (``.ci/run``) in a fresh clone of commit 301e367, which holds every build input of the release: it passed in 25
   minutes. Later commits change the options of ``make signoff``, the record and documents.
 
-S9 ran every check of sign-off on run 16 rebuilt byte for byte from a fresh clone, with ``--record`` in place of
-``--release`` (record *Sign-off of release 1.1*). The release run on the commit that holds its record was not run: a
-whole run takes about three hours since the clock gates, most of it in the constraint audits of the three modes, and
-it did not fit the time that was left. The release is not signed off until that run ends in ``SIGNOFF PASS``.
+S12 ran every check of sign-off on run 16 with ``--record`` in place of ``--release`` (record *Sign-off of release
+1.1*). The release run, ``make signoff`` in a fresh clone of the commit that holds S12's record, was not run: a whole
+run takes about three hours since the clock gates, most of it in the constraint audits of the three modes, and it did
+not fit the time that was left after S9 ran out of memory. The release is not signed off until that run ends in
+``SIGNOFF PASS``.
 
 What was not run: an ATPG of the gated netlist (the scan capture with the functional enables acting is described,
 not measured); a lockstep run of the gate-level netlist against the open copy (the lockstep runs on the RTL, and the
-netlist's idle run checks the ports only); a layout with the tree builder's cluster diameter in place of the sink
-slew limit, which the trials suggest would have cost less clock power.
+netlist's idle run checks the ports only); the whole sign-off on run 17, and an ECO that recovers its macro path
+margin.
 
 Known limits
 ~~~~~~~~~~~~
@@ -71,14 +74,15 @@ Known limits
 - The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW of 94.96 mW. The
   tree builder's slew limit of 30 ps at every sink, which bounds the gates' clock pins, also aims the leaves at 24 ps
   and more than doubled the tree's buffers. The total stays under release 1.0's, because the gates close groups in
-  the workload too.
+  the workload too. Run 17, with a bound on the cluster span instead, took 7.80 mW of 84.84 mW, but missed the
+  macro path margin by a fraction of a picosecond and is not the release layout.
 - Each store entry has one gate, and each entry's 338 registers lie across the die beside the lanes that feed them,
   so the nine entry trees each span the die. Clones of those gates by region were not tried.
 - Sign-off's clock slew counts register clock pins only. The gates' and the macros' clock pins are measured by the
   project's clock tree check (at SS on run 16, 42.6 ps at worst at a gate and 25.6 ps at a macro, against release
   1.0's macro clock pins at up to 107.9 ps).
 - Sign-off's constraint audits take longer on the gated layout (each mode traces its 2,295 ports twice, at about
-  30 ports a minute in S9), so a whole run takes about three hours, against S5's 101 minutes.
+  30 ports a minute in S9 and S12), so a whole run takes about three hours, against S5's 101 minutes.
 - The equivalence check and sign-off's equiv compare the netlist with the RTL only with ``scan_en`` at 0. The gates'
   test enables are exercised by the scan shift run through every chain, which clocks every register through them.
 - Five mutants survive the locked testbench (S8): the three of release 1.0, and the registered reset stuck at 0 and 33

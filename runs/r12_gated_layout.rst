@@ -1,7 +1,7 @@
-Runs 12 to 16: the gated layout, and the clock slew
+Runs 12 to 17: the gated layout, and the clock slew
 =====================================================
 
-Release 1.1 puts 50 clock gates into the RTL (*SEU specification*, section "Clock gating"). Runs 12 to 16 built
+Release 1.1 puts 50 clock gates into the RTL (*SEU specification*, section "Clock gating"). Runs 12 to 17 built
 the gated block from synthesis to the routed ECO result on the frozen outline, each on 8 or 4 threads of the same
 machine, and took about ten minutes each. Each changed one thing that the run before had shown. Run 16 is the layout
 of release 1.1: run 15's flow on the RTL in which ``bist_done`` and ``bist_fail`` moved to the free clock, after
@@ -56,6 +56,13 @@ reading the slew at every ``CLK`` pin.
      - 32.4 ps at a lane gate's clock pin; 22.2 ps on the useful-skew nets
      - 88.43 mW (11.28 mW)
      - 3.319 mW (clock network 1.636 mW)
+   * - 17
+     - trial: the tree builder's cluster span bounded at 40 um in place of the slew limit at every sink
+     - +19.7 / +8.8 ps
+     - 1,286
+     - 33.6 ps at a register; 22.6 ps on the useful-skew nets
+     - 84.84 mW (7.80 mW)
+     - 2.836 mW (clock network 1.160 mW)
 
 The tree buffers are counted by walking the clock network from ``core_clk`` through buffers and gates, the useful-skew
 buffers included; the trial table below gives the tree builder's own count, which leaves those out. Release 1.0
@@ -180,3 +187,21 @@ tree check, at SS:
 The gates' enables have +81.1 ps of setup and +276.1 ps of hold in func at SS, and the mode timing check found no
 endpoint without a required time in any mode. The idle power run on S8's extraction gave 3.319 mW for the cells and
 the clock network (clock network 1.636 mW), with 11,686 of 12,715 ``core_clk`` flops (91.9%) seeing no clock edge.
+
+Run 17, a trial
+---------------
+
+The trials above showed the tree builder's cluster span as the cheaper way to keep the gates' clock pins sharp. Run 17
+built run 16's netlist with ``CTS_ARGS`` set to ``-sink_clustering_enable -repair_clock_nets
+-sink_clustering_max_diameter 40`` in place of the slew limit, on a commit of its own that did not land. Its tree has
+1,286 buffers where run 16's has 2,149, no clock pin over 33.6 ps at TT on the flow's extraction, gates included, and
+sign-off's power check put the workload at 84.84 mW with the clock network at 7.80 mW, under release 1.0's 9.84 mW.
+The idle run gave 2.836 mW. Sign-off's slack, electrical, routing, placement and size checks passed (setup +20.9 ps,
+hold +8.7 ps), and the equivalence check proved its netlist. The project's macro path check failed it: the read data
+of staging macro 5 kept 43.0 ps, short of the specification's 43 ps by less than a tenth of a picosecond::
+
+    FAIL slack out of macros: worst 43.0 ps at u_stage.g_macro[5].u_collar.u_sram.u_macro/rdata_out[3], margin 43 ps,
+         1 of 48 macros short, 0 without a timed path
+
+Run 17 is therefore not the release layout. The ECO's macro margin (``MACRO_MARGIN_ECO_PS``, 50 ps) would be the
+place to recover it; no run tried that.

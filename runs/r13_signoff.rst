@@ -1,9 +1,10 @@
 Sign-off of release 1.1
 =======================
 
-Three sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
-stopped; S8, checks of layout run 16 in parts; and S9, ``make signoff`` with ``--record`` in a fresh clone, the whole
-run that writes the record. The release run was not run. Each ran on 3 to 8 threads of the same machine, with the committed
+Five sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
+stopped; S8, checks of layout run 16 in parts; S9, ``make signoff`` with ``--record`` in a fresh clone of run 16's
+commit, which ran out of memory; S11, the same on the trial layout run 17, stopped; and S12, the whole run on run 16
+that writes the record. The release run was not run. Each ran on 3 to 8 threads of the same machine, with the committed
 configuration, ``signoff/seu.toml``.
 
 S7: whole run on run 15
@@ -117,6 +118,26 @@ S9: make signoff with --record from a fresh clone
 
 S9 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit d25e4b9, with an empty environment. It
 rebuilt run 16 from synthesis byte for byte (the same DEF and netlist as the working layout), wrote the views, which
-equalled the committed ones, and started the whole sign-off run six minutes after the clone, on 8 threads.
+equalled the committed ones, and started the whole sign-off run six minutes after the clone, on 8 threads. In 70
+minutes 24 checks passed and none failed: lock, rebuilt, placement, size, structure, grid, design, bench, lvs, equiv,
+coverage, crossings, macros, parasitics, electrical, slack, corners, rtl, power, ir, routing, gatesim, drc and
+mutants. Then the kernel's out-of-memory killer ended the sign-off command, while its three constraint audits ran,
+because two more sign-off runs and a layout build had been started beside it (S11 and the parts of run 17). S9 wrote
+no record. Its figures that sign-off had printed by then equal S8's; the static drop was 1.79% on VDD and 1.84% on
+VSS, and DRC judged 80 of 396 windows with 67,512 markers in the 14 rules that stock blocks break too.
 
-At the time of this commit S9 was still running its constraint audits; its result is added when it ends.
+S11: the trial of run 17
+------------------------
+
+S11 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the trial commit of run 17 (record *Runs 12 to 17:
+the gated layout, and the clock slew*), which rebuilt run 17 byte for byte. It was stopped once the project's macro
+path check had failed run 17, with 21 checks passed and its audits not begun, and wrote no record.
+
+S12: the whole run on run 16
+----------------------------
+
+S12 is the whole run, ``signoff run signoff/seu.toml -j 8 --record``, in the working tree at commit be2476f, whose
+build inputs are d25e4b9's, on run 16 as ``make eco`` had built it there, the layout that S9 had rebuilt byte for
+byte. It ran alone on the machine.
+
+@S12RESULT@

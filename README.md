@@ -2,9 +2,9 @@
 
 **Release 1.1: idle clock gating.** Release 1.1 is release 1.0 with 50 clock gates, on the same frozen outline and
 at the same clock: the block of layout run 16. Its figures come from commit d25e4b9, which builds run 16: sign-off
-S8 on run 16 in parts, the whole run S9 (`make signoff` with `--record` in a fresh clone of that commit) and the
+S8 on run 16 in parts, the whole run S12 with `--record`, and the
 project's checks. Release 1.1 is not yet signed off as a release: the release run, `make signoff` with `--release`
-on the commit that holds S9's record, has not been run (see below). What changed, what was run and the known limits
+on the commit that holds S12's record, has not been run (see below). What changed, what was run and the known limits
 are in `doc/release.rst`.
 
 **Release 1.0** is commit 07ce339, the block of layout run 10, signed off by its release run S6 (`make signoff` in a
@@ -39,17 +39,17 @@ timing views only.
 | Scan shift | 100 MHz | +569.6 ps setup at SS | +568.7 ps setup at SS | S8, S5 |
 | Hold | SS and FF, 8 ps uncertainty | +10.0 ps (FF), +24.9 ps (SS) | +9.3 ps (FF), +24.7 ps (SS) | S8, S5 |
 | Port registers | within 5% of the period of the mean clock arrival | -10.5 to +21.6 ps of the mean (own clock tree check, SS) | 13.8 ps at most from the mean | own check, S5 |
-| Clock slew | at most 60 ps at TT | 21.5 ps, at a useful-skew register | 55.6 ps | S9, S5 |
+| Clock slew | at most 60 ps at TT | 21.5 ps, at a useful-skew register | 55.6 ps | S12, S5 |
 | Macro paths | at least 43 ps of setup slack into and out of every macro | +50.1 ps into, +46.3 ps out of a macro | +56.8 ps into, +55.4 ps out of a macro | own check, flow extraction |
 | Throughput | 32 bytes a cycle sustained | 32.0 | 32.0 (also an unaligned 4 KB TR) | testbench workload run |
 | Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | 7 in the workload run, 9 at most over all runs | testbench |
 | March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | testbench bist run |
 | Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,794 flops on a chain | 32 chains, longest 411, all 12,792 flops | own check |
 | SLVT share | at most 35% of cells | 11.2% | 16.2% | own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (VDD), 1.84% (VSS) | 1.45% (VDD), 1.93% (VSS) | S9, S5 |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (VDD), 1.84% (VSS) | 1.45% (VDD), 1.93% (VSS) | S12, S5 |
 | Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,717 synthesized, 85,910 placed | 63,087 synthesized, 79,904 placed | S8, S5 |
 | Outline | 1.25 aspect, die at most 37,606 um2, frozen | 173.448 x 216.810 um (37,605 um2); 63.47% start utilization against the 63% that sized it | the same die, 63.50% | own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S8, S9, S5 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S12, S5 |
 | Coverage | 90% of lines and branches | 98.7% lines, 98.3% branches | 98.6% lines, 98.4% branches | S8, S5 |
 | Mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30, 18 of 20 | 29 of 30, 18 of 20 | S8, S5 |
 | Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist | 5 of 5 on the RTL, 3 of 3 on the routed netlist | fault-injection run |
@@ -64,12 +64,13 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 ## Open items and estimates
 
-- Release 1.1 has not had its release run. S9 ran every check of sign-off from a fresh clone with `--record`, so
-  that the main figures that the clock gates moved could be written; the run with `--release` on the commit that
-  holds that record, which compares them, takes about three hours since the gates and did not fit the time left.
+- Release 1.1 has not had its release run. S12 ran every check of sign-off on run 16 with `--record`, so that the
+  main figures that the clock gates moved could be written, and S9, `make signoff` with `--record` in a fresh clone,
+  rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory. The run with `--release` on the
+  commit that holds the record takes about three hours since the gates and did not fit the time left.
 - The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW: the tree builder's
   slew limit at every sink, which keeps the gates' clock pins sharp, more than tripled the tree's buffers (record
-  *Runs 12 to 16: the gated layout, and the clock slew*).
+  *Runs 12 to 17: the gated layout, and the clock slew*).
 - Sign-off's clock slew judges register clock pins only; the gates' and the macros' clock pins are
   judged by the project's clock tree check.
 - The lane count is not a parameter. The RTL, the testbench, the reference model and the floorplan and pin scripts
