@@ -131,7 +131,7 @@ S11: the trial of run 17
 
 S11 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the trial commit of run 17 (record *Runs 12 to 17:
 the gated layout, and the clock slew*), which rebuilt run 17 byte for byte. It was stopped once the project's macro
-path check had failed run 17, with 21 checks passed and its audits not begun, and wrote no record.
+path check had failed run 17, with 21 checks passed and its constraint audits cut short, and wrote no record.
 
 S12: the whole run on run 16
 ----------------------------
