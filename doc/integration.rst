@@ -1,13 +1,14 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 16, release 1.1). It runs on ``core_clk`` at 851 ps, has an
-AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2 return path
-straight across from its south edge to its north edge. The chip holds eight copies, one in each core. These notes give
-what a copy assumes of the core around it. Layout run 16 was signed off by the whole run S12 (*Sign-off of release
-1.1*); release 1.0, layout run 10, by S5 (*Sign-off S5: whole run on run 10*). The outline and the pins are the same in
-both. Ports, transfers and registers are defined in *Interface of the SEU*, and the
-floorplan in *SEU specification*, section "Floorplan".
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 16, release 1.1). It runs on ``core_clk`` at
+851 ps, has an AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2
+return path straight across from its south edge to its north edge. The chip holds eight copies, one in each core.
+These notes give what a copy assumes of the core around it. Layout run 16 passed every check of sign-off that has
+ended on it, in runs S8 and S12, but not yet the constraint audits, so it is not signed off (*Sign-off of release
+1.1*). Release 1.0, layout run 10, was signed off by S5 (*Sign-off S5: whole run on run 10*). The outline and the
+pins are the same in both. Ports, transfers and registers are defined in *Interface of the SEU*, and the floorplan
+in *SEU specification*, section "Floorplan".
 
 Pins
 ----
@@ -394,8 +395,8 @@ die. Each bump's 16 um pad feeds the M9 strap of its net under the pad's centre,
 analysis holds the supply ideal. The M9 pitch is a fifth of the bump pitch, so that a strap of the right net runs under
 every bump.
 
-S5 found a static drop of 1.45% (10.2 mV) on VDD and 1.93% (13.5 mV) on VSS, against the specification's limit of 3%
-(21 mV) on each rail. These figures cover the block's grid from the M9 feed points down. Any drop between the supply
+S12 found a static drop of 1.79% (12.5 mV) on VDD and 1.84% (12.9 mV) on VSS on layout run 16 (S5: 1.45% and 1.93%
+on run 10), against the specification's limit of 3% (21 mV) on each rail. These figures cover the block's grid from the M9 feed points down. Any drop between the supply
 and those points, in the bumps, the package or the core's own grid, is not included, and the core's analysis must add
 it to the block's.
 
@@ -457,7 +458,8 @@ Each macro's index, instance, place and fail record are in *BIST memory map*, an
 Not analysed
 ------------
 
-Sign-off S5 passed on layout run 10, but the following were not analysed, or only in part:
+Sign-off S5 passed on layout run 10, and S12 checked layout run 16, but the following were not analysed, or only in
+part:
 
 - Signal integrity. Neither crosstalk delay nor crosstalk noise was analysed. One set of RC rules served both the
   slow and the fast corner.
@@ -466,7 +468,7 @@ Sign-off S5 passed on layout run 10, but the following were not analysed, or onl
 - SRAM timing. The macros have typical timing views only, which sign-off derates by 10%, so every path into or out of
   a macro is an estimate. Their power is the estimate given under Power.
 - The macros' layout. DRC and LVS took each macro as its LEF pins, with nothing inside.
-- DRC in full. In S5 the kit's deck ran on 80 of the die's 396 windows, and 63,971 markers in 14 rules that stock
+- DRC in full. In S12 the kit's deck ran on 80 of the die's 396 windows, and 67,512 markers in 14 rules that stock
   blocks also break were not judged. The layout has no metal fill, and metal density was not checked.
 - Device-level LVS. The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
   was extracted.
@@ -474,5 +476,5 @@ Sign-off S5 passed on layout run 10, but the following were not analysed, or onl
 - Crossings beyond their structure. No synchronizer MTBF was computed, and the shift mode was not searched.
 - Scan beyond shift. The netlist was compared with the RTL only with ``scan_en`` at 0. The project's own check
   simulates shift through every chain, and no test patterns or fault coverage exist.
-- A full proof of the netlist against the RTL. In S5, 25 of 42,427 compare points rest on 20,000 random cycles
+- A full proof of the netlist against the RTL. In S12, 16 of 42,467 compare points rest on 20,000 random cycles
   instead.

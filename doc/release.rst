@@ -51,16 +51,17 @@ What was run
 - Sign-off S7, the whole run on run 15, which found ``bist_done`` able to stay high into a reset from a random
   power-up state, and two surviving mutants; S8, checks of run 16 in parts; S9, ``make signoff`` with ``--record``
   in a fresh clone, which rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory; and S12, the
-  whole run on run 16 that writes ``runs/signoff.csv`` (*Sign-off of release 1.1*).
+  whole run on run 16, which passed 24 checks and had not ended its constraint audits when this work was committed
+  (*Sign-off of release 1.1*). The faults check passed in a run of its own.
 - The project's checks on run 16, the idle power run on S8's extraction, and the views rebuilt and read back.
 - CI (``.ci/run``) in a fresh clone of commit 301e367, which holds every build input of the release: it passed in 25
   minutes. Later commits change the options of ``make signoff``, the record and documents.
 
-S12 ran every check of sign-off on run 16 with ``--record`` in place of ``--release`` (record *Sign-off of release
-1.1*). The release run, ``make signoff`` in a fresh clone of the commit that holds S12's record, was not run: a whole
-run takes about three hours since the clock gates, most of it in the constraint audits of the three modes, and it did
-not fit the time that was left after S9 ran out of memory. The release is not signed off until that run ends in
-``SIGNOFF PASS``.
+Release 1.1 is not signed off. No run on the gated block has ended sign-off's constraint audits (sdc, constrained,
+exceptions and clocks), which take over three hours in the shift mode, so the port skew and clock slew that sign-off
+judges and the record's four audit figures are not measured, and ``runs/signoff.csv`` holds S8's 13 figures of run
+16 beside S5's audit figures. The next steps are a whole run with ``--record`` and then the release run,
+``make signoff`` in a fresh clone.
 
 What was not run: an ATPG of the gated netlist (the scan capture with the functional enables acting is described,
 not measured); a lockstep run of the gate-level netlist against the open copy (the lockstep runs on the RTL, and the
@@ -81,8 +82,9 @@ Known limits
 - Sign-off's clock slew counts register clock pins only. The gates' and the macros' clock pins are measured by the
   project's clock tree check (at SS on run 16, 42.6 ps at worst at a gate and 25.6 ps at a macro, against release
   1.0's macro clock pins at up to 107.9 ps).
-- Sign-off's constraint audits take longer on the gated layout (each mode traces its 2,295 ports twice, at about
-  30 ports a minute in S9 and S12), so a whole run takes about three hours, against S5's 101 minutes.
+- Sign-off's constraint audits take longer on the gated layout. Each mode traces its 2,295 ports twice; alone on
+  the machine in S12, func and bist traced about 34 ports a minute and shift about 23, so the shift audit alone takes
+  over three hours, against 75 minutes for all three modes in S5.
 - The equivalence check and sign-off's equiv compare the netlist with the RTL only with ``scan_en`` at 0. The gates'
   test enables are exercised by the scan shift run through every chain, which clocks every register through them.
 - Five mutants survive the locked testbench (S8): the three of release 1.0, and the registered reset stuck at 0 and 33

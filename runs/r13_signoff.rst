@@ -140,4 +140,22 @@ S12 is the whole run, ``signoff run signoff/seu.toml -j 8 --record``, in the wor
 build inputs are d25e4b9's, on run 16 as ``make eco`` had built it there, the layout that S9 had rebuilt byte for
 byte. It ran alone on the machine.
 
-@S12RESULT@
+Its first start stopped in 3 s on the rebuilt check, because ``build/views`` still held run 17's views, written
+for the trial; ``make views`` wrote run 16's again, equal to the committed ones, and S12 started over. In 25 minutes
+24 checks passed and none failed: lock, rebuilt, placement, size, structure, grid, design, crossings, lvs, equiv, rtl,
+bench, coverage, power, parasitics, electrical, slack, corners, macros, routing, ir, gatesim, drc and mutants, with
+the figures of S8 (setup +27.5 ps, hold +10.0 ps at FF, shift +569.6 ps, the workload at 88.43 mW, gatesim 24 of 24,
+27 of 30 and 18 of 20 mutants). Its static drop was 1.79% (12.5 mV) on VDD and 1.84% (12.9 mV) on VSS, DRC judged 80
+of 396 windows with 67,512 markers in the 14 rules that stock blocks break too, and the proof against the RTL left
+16 of 42,467 compare points to 20,000 random cycles. In its TT timing session the worst register clock pin had a
+slew of 21.5 ps (``g_lane[19].u_lane.op2_byte[3]``), against S5's 55.6 ps; the clocks check that judges it had not
+ended. The faults check, run alone (``--only faults``), passed its four planted faults.
+
+The constraint audits of the three modes then ran alone on the machine. Each traces every one of the 2,295 ports,
+before and after the path exceptions; func and bist traced about 34 ports a minute and shift about 23, so shift's
+audit alone takes over three hours, against 75 minutes for all three modes in S5. When this work was committed they
+had not ended, so S12 gave no verdict and wrote no record. ``runs/signoff.csv`` holds the 13 main figures that S8
+wrote for run 16 beside S5's four audit figures (exceptions, excepted and timed endpoints, the sum of the delay
+limits). The shift mode's one fewer case analysis should move the count of exceptions from 18 to 17, by a count of
+the constraints' exception sites, so a release run will fail the record check until a whole run with ``--record``
+has ended.

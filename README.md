@@ -1,11 +1,12 @@
 # kilbirnie-seu
 
-**Release 1.1: idle clock gating.** Release 1.1 is release 1.0 with 50 clock gates, on the same frozen outline and
-at the same clock: the block of layout run 16. Its figures come from commit d25e4b9, which builds run 16: sign-off
-S8 on run 16 in parts, the whole run S12 with `--record`, and the
-project's checks. Release 1.1 is not yet signed off as a release: the release run, `make signoff` with `--release`
-on the commit that holds S12's record, has not been run (see below). What changed, what was run and the known limits
-are in `doc/release.rst`.
+**Release 1.1: idle clock gating, not yet signed off.** Release 1.1 is release 1.0 with 50 clock gates, on the same
+frozen outline and at the same clock: the block of layout run 16, which commit d25e4b9 and every later commit build.
+Its figures come from that build: sign-off S8 in parts, the whole sign-off run S12, and the project's checks. Every
+check of S12 that ended passed, 24 of them (and faults in a run of its own), but its constraint audits take over
+three hours on the gated block and had not ended when this work was committed, so S12 wrote no record and no run
+has ended in `SIGNOFF PASS`. The release run, `make signoff` with `--release` in a fresh clone, has not been run
+(see "Open items"). What changed, what was run and the known limits are in `doc/release.rst`.
 
 **Release 1.0** is commit 07ce339, the block of layout run 10, signed off by its release run S6 (`make signoff` in a
 fresh clone of that commit, `SIGNOFF PASS seu: 30 passed`). `git checkout 07ce339` gives it back.
@@ -25,10 +26,11 @@ strips along the north and south edges. Drawn by `make picture` from the final D
 
 ## Targets and results
 
-Figures of release 1.1 come from sign-off S8 on layout run 16 and from the project's own checks on run 16; those of
-release 1.0 from sign-off S5 on run 10 and its checks, as recorded in `runs/`. `runs/signoff.csv` holds S8's main
-figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because the macros have typical
-timing views only.
+Figures of release 1.1 come from sign-off S8 and S12 on layout run 16 and from the project's own checks on run 16;
+those of release 1.0 from sign-off S5 on run 10 and its checks, as recorded in `runs/`. `runs/signoff.csv` holds the
+13 main figures that S8 wrote for run 16, as the command wrote them; its four figures of the constraint audits are
+still S5's, because no run on the gated block has ended its audits. Slack on paths through an SRAM is an estimate,
+because the macros have typical timing views only.
 
 | Target | Specification | Release 1.1 (run 16) | Release 1.0 (run 10) | Run |
 |---|---|---|---|---|
@@ -39,7 +41,7 @@ timing views only.
 | Scan shift | 100 MHz | +569.6 ps setup at SS | +568.7 ps setup at SS | S8, S5 |
 | Hold | SS and FF, 8 ps uncertainty | +10.0 ps (FF), +24.9 ps (SS) | +9.3 ps (FF), +24.7 ps (SS) | S8, S5 |
 | Port registers | within 5% of the period of the mean clock arrival | -10.5 to +21.6 ps of the mean (own clock tree check, SS) | 13.8 ps at most from the mean | own check, S5 |
-| Clock slew | at most 60 ps at TT | 21.5 ps, at a useful-skew register | 55.6 ps | S12, S5 |
+| Clock slew | at most 60 ps at TT | 21.5 ps, at a useful-skew register (S12's TT timing, before its clocks check ended) | 55.6 ps | S12, S5 |
 | Macro paths | at least 43 ps of setup slack into and out of every macro | +50.1 ps into, +46.3 ps out of a macro | +56.8 ps into, +55.4 ps out of a macro | own check, flow extraction |
 | Throughput | 32 bytes a cycle sustained | 32.0 | 32.0 (also an unaligned 4 KB TR) | testbench workload run |
 | Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | 7 in the workload run, 9 at most over all runs | testbench |
@@ -64,10 +66,15 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 ## Open items and estimates
 
-- Release 1.1 has not had its release run. S12 ran every check of sign-off on run 16 with `--record`, so that the
-  main figures that the clock gates moved could be written, and S9, `make signoff` with `--record` in a fresh clone,
-  rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory. The run with `--release` on the
-  commit that holds the record takes about three hours since the gates and did not fit the time left.
+- Release 1.1 is not signed off. Sign-off's constraint audits (the checks sdc, constrained, exceptions and clocks)
+  trace every port of every mode twice, and on the gated block that takes over three hours in the shift mode,
+  against 75 minutes for all three modes in release 1.0. No run on the gated block has ended them: S12 had passed 24
+  checks, and S9, `make signoff` with `--record` in a fresh clone, had rebuilt run 16 byte for byte and
+  passed 24, when each stopped (S9 ran out of memory). So the port skew and clock slew that sign-off judges, and the
+  four audit figures of the record, are not yet measured on release 1.1; the shift mode's one fewer case analysis
+  should move the record's count of exceptions from 18 to 17, by a count of the
+  constraints' exception sites. The next step is a whole run with `--record`, then the
+  release run.
 - The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW: the tree builder's
   slew limit at every sink, which keeps the gates' clock pins sharp, more than tripled the tree's buffers (record
   *Runs 12 to 17: the gated layout, and the clock slew*).
