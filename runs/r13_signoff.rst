@@ -3,8 +3,9 @@ Sign-off of release 1.1
 
 Five sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
 stopped; S8, checks of layout run 16 in parts; S9, ``make signoff`` with ``--record`` in a fresh clone of run 16's
-commit, which ran out of memory; S11, the same on the trial layout run 17, stopped; and S12, the whole run on run 16
-that writes the record. The release run was not run. Each ran on 3 to 8 threads of the same machine, with the committed
+commit, which ran out of memory; S11, the same on the trial layout run 17, stopped; and S12, the whole run on run 16,
+whose constraint audits had not ended when this work was committed. No run has ended in a verdict, and the release
+run was not run. Each ran on 3 to 8 threads of the same machine, with the committed
 configuration, ``signoff/seu.toml``.
 
 S7: whole run on run 15
@@ -40,28 +41,32 @@ gating-faults`` plants each mutant as a patch, and each test fails on it:
          core_clk edge 1958: dut 81000201, open_ref 0
     PASS intake_restart caught by intake_edge: BENCH ERROR at 1611558, cycle 1892: SRST tag 4 (#4): result differs
 
-The survivors that release 1.0 listed (8, the fail-count saturation of a staging collar; 98, a reload of the intake's
+The survivors that release 1.0 listed (S7's numbers 8, the fail-count saturation of a staging collar; 98, a reload of the intake's
 offset between operations; 106, a commit term that another term covers) survived again, for the reasons given there.
 S7 wrote no record, since its record check comes last.
 
 S8: run 16 in parts
 -------------------
 
-S8 ran sign-off on run 16 (commit 301e367) in four parts into folders of their own, while the rest of the work went
+S8 ran sign-off on run 16 (commit 301e367) in five parts into folders of their own, while the rest of the work went
 on:
 
 - ``--only size,placement,routing,power,slack,electrical,bench,gatesim,goals --record``: all passed, gatesim 24 of 24
-  (both netlists, three random starts and all ones). The 13 main figures that its record check wrote were set aside,
-  because the audits' figures could not follow in time, and S9 wrote the whole record instead.
+  (both netlists, three random starts and all ones). The 13 main figures that its record check wrote were first set
+  aside for a whole run's record.
 - ``--only coverage,mutants``: lines 98.7%, branches 98.3%; 27 of 30 mutants over all modules and 18 of 20 in control
   logic caught, the same five survivors as in S7.
 - ``--only ir,drc,lvs,macros,grid,structure,crossings,equiv,rtl,corners,parasitics,lock,design,rebuilt,faults``:
   lock, design, rebuilt, structure, grid, equiv, lvs, macros, crossings and rtl passed (the proof of the final
   netlist against the RTL left 16 of 42,467 compare points to 20,000 random cycles, against S5's 25 of 42,427). It
-  was stopped there, before ir, drc, corners, parasitics and faults, which S9 ran in full.
+  was stopped there, before ir, drc, corners, parasitics and faults, which S9 and S12 ran (faults in a run of its
+  own).
 - ``--only sdc,constrained,exceptions,clocks --record``, the constraint audits: stopped after 22 minutes. With four
   threads the command ran the func and bist audits side by side and would have started shift's only after one of
-  them ended, over four hours in all. The whole run S9 ran the three side by side instead.
+  them ended, over four hours in all. The whole runs S9 and S12 ran the three side by side instead; neither ended
+  them.
+- ``--only size,placement,routing,power,slack,bench,goals --record``, as a fallback while S9 ran: all passed with the same figures, and its record check wrote the 13 main figures of run 16 into
+  ``runs/signoff.csv`` (commit c0a4000), beside S5's four audit figures.
 
 The lines that carry the targets::
 
