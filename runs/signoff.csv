@@ -7,12 +7,12 @@ seu,cell_area_um2,11586.7
 seu,core_area_um2,35995.4
 seu,die_area_um2,37605.3
 seu,excepted_endpoints,426
-seu,exceptions,18
+seu,exceptions,17
 seu,hold_slack_ns,0.00996
 seu,max_delays_ns,5.302
 seu,period_ns,0.851
 seu,power_mw,88.4318
 seu,setup_slack_ns,0.027533
 seu,synth_cells,62717
-seu,timed_endpoints,86596
+seu,timed_endpoints,99602
 seu,wire_length_um,871171
