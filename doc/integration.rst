@@ -259,7 +259,10 @@ register 31.8 ps and of a gate 42.6 ps.
 The port registers lie within 5% of the period of the mean clock arrival, so the core can balance its tree to the
 block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,540 port registers lie from -10.5 to
 +21.6 ps of their mean, against the specification's 42 ps, and the 2,602 of them behind gates average 4.3 ps after
-the 938 free ones. The gates add nothing that the core must time: their enables are timed inside the block, and
+the 938 free ones. Sign-off S13, which counts from the mean arrival of all ``core_clk`` registers (385.9 ps at SS, 271.7
+ps at TT, 207.9 ps at FF, the reference of the port budgets), found every port register within 17.2 ps of it at SS,
+14.8 ps at TT and 14.5 ps at FF, against its bar of 42.55 ps, and the worst register clock slew at TT 21.5 ps,
+against 60 ps. The gates add nothing that the core must time: their enables are timed inside the block, and
 ``scan_en`` reaches their test enables through the block's own scan enable tree.
 
 Clocks and resets

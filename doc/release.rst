@@ -50,18 +50,16 @@ What was run
   17, a trial with less clock power, missed the macro path margin by a fraction of a picosecond.
 - Sign-off S7, the whole run on run 15, which found ``bist_done`` able to stay high into a reset from a random
   power-up state, and two surviving mutants; S8, checks of run 16 in parts; S9, ``make signoff`` with ``--record``
-  in a fresh clone, which rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory; and S12, the
-  whole run on run 16, which passed 24 checks and had not ended its constraint audits when this work was committed
-  (*Sign-off of release 1.1*). The faults check passed in a run of its own.
+  in a fresh clone, which rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory; S12, the
+  whole run on run 16, stopped in its constraint audits; and S13, the whole run on run 16 with ``--record``:
+  ``SIGNOFF PASS seu: 30 passed`` in 145 minutes, whose record commit 0d3d1c7 holds (*Sign-off of release 1.1*).
 - The project's checks on run 16, the idle power run on S8's extraction, and the views rebuilt and read back.
 - CI (``.ci/run``) in a fresh clone of commit 301e367, which holds every build input of the release: it passed in 25
   minutes. Later commits change the options of ``make signoff``, the record and documents.
 
-Release 1.1 is not signed off. No run on the gated block has ended sign-off's constraint audits (sdc, constrained,
-exceptions and clocks), which take over three hours in the shift mode, so the port skew and clock slew that sign-off
-judges and the record's four audit figures are not measured, and ``runs/signoff.csv`` holds S8's 13 figures of run
-16 beside S5's audit figures. The next steps are a whole run with ``--record`` and then the release run,
-``make signoff`` in a fresh clone.
+The whole sign-off run S13 on run 16 ended in ``SIGNOFF PASS`` and wrote the record (commit 0d3d1c7). The release
+run, ``make signoff`` with ``--release`` in a fresh clone of that commit, had not ended when this was committed, so
+release 1.1 is not yet signed off as a release.
 
 What was not run: an ATPG of the gated netlist (the scan capture with the functional enables acting is described,
 not measured); a lockstep run of the gate-level netlist against the open copy (the lockstep runs on the RTL, and the
@@ -82,9 +80,10 @@ Known limits
 - Sign-off's clock slew counts register clock pins only. The gates' and the macros' clock pins are measured by the
   project's clock tree check (at SS on run 16, 42.6 ps at worst at a gate and 25.6 ps at a macro, against release
   1.0's macro clock pins at up to 107.9 ps).
-- Sign-off's constraint audits take longer on the gated layout. Each mode traces its 2,295 ports twice; alone on
-  the machine in S12, func and bist traced about 34 ports a minute and shift about 23, so the shift audit alone takes
-  over three hours, against 75 minutes for all three modes in S5.
+- Sign-off's constraint audits take longer on the gated layout: 133 minutes for the three modes side by side in S13,
+  against 75 minutes in S5, so a whole run takes about two and a half hours. Each mode traces its 2,281 ports
+  that are not clock sources twice, before and after the path exceptions are taken out, and the first ports in the
+  command's order trace slowest; S12's estimate of over three hours came from those.
 - The equivalence check and sign-off's equiv compare the netlist with the RTL only with ``scan_en`` at 0. The gates'
   test enables are exercised by the scan shift run through every chain, which clocks every register through them.
 - Five mutants survive the locked testbench (S8): the three of release 1.0, and the registered reset stuck at 0 and 33

@@ -1,12 +1,11 @@
 Sign-off of release 1.1
 =======================
 
-Five sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
+Six sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
 stopped; S8, checks of layout run 16 in parts; S9, ``make signoff`` with ``--record`` in a fresh clone of run 16's
-commit, which ran out of memory; S11, the same on the trial layout run 17, stopped; and S12, the whole run on run 16,
-whose constraint audits had not ended when this work was committed. No run has ended in a verdict, and the release
-run was not run. Each ran on 3 to 8 threads of the same machine, with the committed
-configuration, ``signoff/seu.toml``.
+commit, which ran out of memory; S11, the same on the trial layout run 17, stopped; S12, the whole run on run 16,
+stopped in its constraint audits; and S13, the whole run on run 16 with ``--record``, which ended in ``SIGNOFF
+PASS`` and wrote the record. Each ran on 3 to 8 threads of the same machine, with the committed configuration, ``signoff/seu.toml``.
 
 S7: whole run on run 15
 -----------------------
@@ -164,3 +163,70 @@ wrote for run 16 beside S5's four audit figures (exceptions, excepted and timed 
 limits). The shift mode's one fewer case analysis should move the count of exceptions from 18 to 17, by a count of
 the constraints' exception sites, so a release run will fail the record check until a whole run with ``--record``
 has ended.
+
+The rate of 23 ports a minute was read in the first 40 minutes of the audits. S13 shows that the first ports in the
+command's order trace slowest, so that figure overstated the audits' length (see S13).
+
+S13: the whole run on run 16, with --record
+-------------------------------------------
+
+S13 is ``signoff run signoff/seu.toml -j 8 --record`` in the working tree at commit 8c5931d, whose build inputs are
+d25e4b9's, on run 16 as ``make eco`` had built it there (final DEF equal to S9's fresh-clone rebuild), with
+``build/views`` equal to the committed views. It ran alone on the machine, from 04:21 to 06:47 by the machine's
+clock, 145 minutes. The verdict::
+
+    SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, record
+
+Nothing is frozen, the kit has no antenna rules and the block has no hardened block inside; the record check wrote
+17 figures and compared none, as ``--record`` does. The 26 checks other than the constraint audits ended within 25
+minutes, with S12's figures. The audits of the three modes ran side by side from minute 12 and ended at minute 145:
+each traced the 2,281 ports that are not clock sources before the path exceptions are taken out, in about 55 minutes
+(about 17 ports a minute in func over the first 25 minutes, about 57 a minute after), and again after, in about 80.
+
+The lines that carry the targets::
+
+    pass setup/func/SS : 0.027533 ns (at least 0), ls_op2_valid to u_intake2.input_beat[281]$_DFFE_PP_/D
+    pass setup/shift/SS : 0.56959 ns (at least 0), u_ahb.held_addr[2]$_DFFE_PP_/QN to u_ahb.reg_addr[2]$_DFFE_PP_/D
+    pass hold/func/FF : 0.00996 ns (at least 0), u_progress.work[3][2]$_DFFE_PP_/QN to u_progress.work[3][0]$_DFFE_PP_/SI
+    pass port_skew/func/SS/core_clk : 0.017243 ns (at most 0.04255), u_store.read_slot[1]$_SDFFE_PP0P_/CLK at
+         0.4031, mean 0.3859; 0 of 3539 port registers over
+    pass port_skew/shift/SS/core_clk : 0.062131 ns (at most 0.5), 0 of 12715 port registers over
+    pass slew/func/TT : 21.541 ps (at most 60), g_lane[19].u_lane.op2_byte[3]$_DFFE_PP_/CLK; 0 of 12794 pins over
+    pass drop/VDD : 1.7927 % (at most 3), 12.5 mV at clkbuf_leaf_28_core_clk (49.572, 208.71)
+    pass drop/VSS : 1.8381 % (at most 3), 12.9 mV at u_stage.g_macro[0].u_collar.u_sram.u_macro (8.44, 17.376)
+    pass total : 88.43 mW on the run test=workload, mode func, corner TT
+    pass die_area_um2 : 37605 (at most 37606)
+    pass opens : 0 of 89494 nets open              (LVS)
+    pass all : 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+    pass control : 90 % (at least 70), 18 of 20 caught
+    pass 0 of 17 exceptions match no path in any mode
+    pass endpoints/shift : 0 endpoints are unconstrained
+
+gatesim passed 24 of 24 (both netlists, three random starts and all ones, every test), faults its four planted
+review faults, and clocks reported a clock skew of 76.9 ps over all registers and an insertion of 386 ps at SS.
+
+The record moved in two figures, which ``runs/signoff.csv`` now holds as the command wrote them (commit 0d3d1c7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (run 10)
+     - S13 (run 16)
+   * - Exceptions
+     - 18
+     - 17
+   * - Timed endpoints
+     - 86,596
+     - 99,602
+   * - Excepted endpoints
+     - 426
+     - 426
+   * - Sum of the delay limits
+     - 5.302 ns
+     - 5.302 ns
+
+The count of exceptions fell by the one case analysis that the shift mode no longer sets, as foreseen. The timed
+endpoints grew by 13,006, about the number of registers (12,794): with ``scan_en`` free, the shift mode times each
+register's data input beside its scan input, and the 50 gates add their gating checks. That reading comes from the
+constraints' change; the command's count was not broken down by pin.

@@ -1,12 +1,11 @@
 # kilbirnie-seu
 
-**Release 1.1: idle clock gating, not yet signed off.** Release 1.1 is release 1.0 with 50 clock gates, on the same
-frozen outline and at the same clock: the block of layout run 16, which commit d25e4b9 and every later commit build.
-Its figures come from that build: sign-off S8 in parts, the whole sign-off run S12, and the project's checks. Every
-check of S12 that ended passed, 24 of them (and faults in a run of its own), but its constraint audits take over
-three hours on the gated block and had not ended when this work was committed, so S12 wrote no record and no run
-has ended in `SIGNOFF PASS`. The release run, `make signoff` with `--release` in a fresh clone, has not been run
-(see "Open items"). What changed, what was run and the known limits are in `doc/release.rst`.
+**Release 1.1: idle clock gating, not yet signed off as a release.** Release 1.1 is release 1.0 with 50 clock
+gates, on the same frozen outline and at the same clock: the block of layout run 16, which commit d25e4b9 and every
+later commit build. Its figures come from that build: the whole sign-off run S13 on it, `SIGNOFF PASS seu: 30
+passed` with `--record`, whose record commit 0d3d1c7 holds, and the project's checks. The release run, `make
+signoff` with `--release` in a fresh clone, had not ended when this was committed (see "Open items"). What changed,
+what was run and the known limits are in `doc/release.rst`.
 
 **Release 1.0** is commit 07ce339, the block of layout run 10, signed off by its release run S6 (`make signoff` in a
 fresh clone of that commit, `SIGNOFF PASS seu: 30 passed`). `git checkout 07ce339` gives it back.
@@ -26,34 +25,33 @@ strips along the north and south edges. Drawn by `make picture` from the final D
 
 ## Targets and results
 
-Figures of release 1.1 come from sign-off S8 and S12 on layout run 16 and from the project's own checks on run 16;
-those of release 1.0 from sign-off S5 on run 10 and its checks, as recorded in `runs/`. `runs/signoff.csv` holds the
-13 main figures that S8 wrote for run 16, as the command wrote them; its four figures of the constraint audits are
-still S5's, because no run on the gated block has ended its audits. Slack on paths through an SRAM is an estimate,
-because the macros have typical timing views only.
+Figures of release 1.1 come from the whole sign-off run S13 on layout run 16 and from the project's own checks on
+run 16; those of release 1.0 from sign-off S5 on run 10 and its checks, as recorded in `runs/`. `runs/signoff.csv`
+holds the 17 main figures that S13 wrote for run 16, as the command wrote them. Slack on paths through an SRAM is an
+estimate, because the macros have typical timing views only.
 
 | Target | Specification | Release 1.1 (run 16) | Release 1.0 (run 10) | Run |
 |---|---|---|---|---|
 | Idle power, cells and clock network | at most 25% of release 1.0's (6.53 mW) | 3.32 mW, 12.7% of release 1.0's (clock network 1.64 mW) | 26.12 mW (clock network 9.85 mW) | idle power run on S8's extraction |
 | Core flops without a clock edge when idle | at least 90% | 11,686 of 12,715 (91.9%) | 0 of 12,713 | idle power run |
-| Workload power | at most 94.96 mW | 88.43 mW, clock network 11.28 mW | 94.96 mW, clock network 9.84 mW | S8, S5 |
-| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +27.5 ps | +33.7 ps | S8, S5 |
-| Scan shift | 100 MHz | +569.6 ps setup at SS | +568.7 ps setup at SS | S8, S5 |
-| Hold | SS and FF, 8 ps uncertainty | +10.0 ps (FF), +24.9 ps (SS) | +9.3 ps (FF), +24.7 ps (SS) | S8, S5 |
-| Port registers | within 5% of the period of the mean clock arrival | -10.5 to +21.6 ps of the mean (own clock tree check, SS) | 13.8 ps at most from the mean | own check, S5 |
-| Clock slew | at most 60 ps at TT | 21.5 ps, at a useful-skew register (S12's TT timing, before its clocks check ended) | 55.6 ps | S12, S5 |
+| Workload power | at most 94.96 mW | 88.43 mW, clock network 11.28 mW | 94.96 mW, clock network 9.84 mW | S13, S5 |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +27.5 ps | +33.7 ps | S13, S5 |
+| Scan shift | 100 MHz | +569.6 ps setup at SS | +568.7 ps setup at SS | S13, S5 |
+| Hold | SS and FF, 8 ps uncertainty | +10.0 ps (FF), +24.9 ps (SS) | +9.3 ps (FF), +24.7 ps (SS) | S13, S5 |
+| Port registers | within 5% of the period of the mean clock arrival | 17.2 ps at most from the mean, 0 of 3,539 over (SS); own clock tree check -10.5 to +21.6 ps | 13.8 ps at most from the mean | S13 and own check, S5 |
+| Clock slew | at most 60 ps at TT | 21.5 ps at TT, 0 of 12,794 register clock pins over | 55.6 ps | S13, S5 |
 | Macro paths | at least 43 ps of setup slack into and out of every macro | +50.1 ps into, +46.3 ps out of a macro | +56.8 ps into, +55.4 ps out of a macro | own check, flow extraction |
 | Throughput | 32 bytes a cycle sustained | 32.0 | 32.0 (also an unaligned 4 KB TR) | testbench workload run |
 | Result latency | at most 10 cycles from the deciding beat | 7 in the workload run, 9 at most over all runs | 7 in the workload run, 9 at most over all runs | testbench |
 | March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | testbench bist run |
 | Scan chains | at most 600 flops each | 32 chains, longest 411, all 12,794 flops on a chain | 32 chains, longest 411, all 12,792 flops | own check |
 | SLVT share | at most 35% of cells | 11.2% | 16.2% | own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (VDD), 1.84% (VSS) | 1.45% (VDD), 1.93% (VSS) | S12, S5 |
-| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,717 synthesized, 85,910 placed | 63,087 synthesized, 79,904 placed | S8, S5 |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (VDD), 1.84% (VSS) | 1.45% (VDD), 1.93% (VSS) | S13, S5 |
+| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,717 synthesized, 85,910 placed | 63,087 synthesized, 79,904 placed | S13, S5 |
 | Outline | 1.25 aspect, die at most 37,606 um2, frozen | 173.448 x 216.810 um (37,605 um2); 63.47% start utilization against the 63% that sized it | the same die, 63.50% | own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S12, S5 |
-| Coverage | 90% of lines and branches | 98.7% lines, 98.3% branches | 98.6% lines, 98.4% branches | S8, S5 |
-| Mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30, 18 of 20 | 29 of 30, 18 of 20 | S8, S5 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S13, S5 |
+| Coverage | 90% of lines and branches | 98.7% lines, 98.3% branches | 98.6% lines, 98.4% branches | S13, S5 |
+| Mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30, 18 of 20 | 29 of 30, 18 of 20 | S13, S5 |
 | Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist | 5 of 5 on the RTL, 3 of 3 on the routed netlist | fault-injection run |
 
 The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 63,000
@@ -66,15 +64,10 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 ## Open items and estimates
 
-- Release 1.1 is not signed off. Sign-off's constraint audits (the checks sdc, constrained, exceptions and clocks)
-  trace every port of every mode twice, and on the gated block that takes over three hours in the shift mode,
-  against 75 minutes for all three modes in release 1.0. No run on the gated block has ended them: S12 had passed 24
-  checks, and S9, `make signoff` with `--record` in a fresh clone, had rebuilt run 16 byte for byte and
-  passed 24, when each stopped (S9 ran out of memory). So the port skew and clock slew that sign-off judges, and the
-  four audit figures of the record, are not yet measured on release 1.1; the shift mode's one fewer case analysis
-  should move the record's count of exceptions from 18 to 17, by a count of the
-  constraints' exception sites. The next step is a whole run with `--record`, then the
-  release run.
+- Release 1.1 is not yet signed off as a release: S13 passed as a whole run with `--record`, and the release run
+  had not ended when this was committed. Sign-off's constraint audits trace every port of every mode twice, and
+  took 133 minutes on the gated block in S13 against 75 in release 1.0, so a whole run takes about two and a half
+  hours.
 - The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW: the tree builder's
   slew limit at every sink, which keeps the gates' clock pins sharp, more than tripled the tree's buffers (record
   *Runs 12 to 17: the gated layout, and the clock slew*).
@@ -111,7 +104,7 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 The testbench (`tb/`) is written from the interface document and checks every result against the reference model
 in `model/`. Its twelve runs take about 5 s in Verilator. It is locked since release 1.0. In release 1.1 five mutants
-survive it (sign-off S8). Three no test at the pins can catch, as in release 1.0: the fail-count saturation of a
+survive it (sign-off S8 and S13). Three no test at the pins can catch, as in release 1.0: the fail-count saturation of a
 staging collar (a run gives at most 160 failing reads, below the 255 where it acts), a reload of the intake's offset
 between operations, when nothing reads it, and a commit term that another term already covers. Two are new: the
 registered reset stuck at 0, which leaves a group that is idle at a reset unreset, and 33 in place of 32 where an
