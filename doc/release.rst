@@ -52,14 +52,16 @@ What was run
   power-up state, and two surviving mutants; S8, checks of run 16 in parts; S9, ``make signoff`` with ``--record``
   in a fresh clone, which rebuilt run 16 byte for byte and passed 24 checks before it ran out of memory; S12, the
   whole run on run 16, stopped in its constraint audits; and S13, the whole run on run 16 with ``--record``:
-  ``SIGNOFF PASS seu: 30 passed`` in 145 minutes, whose record commit 0d3d1c7 holds (*Sign-off of release 1.1*).
+  ``SIGNOFF PASS seu: 30 passed`` in 145 minutes, whose record commit 0d3d1c7 holds; and S14, the release run
+  in a fresh clone of 0d3d1c7, ``SIGNOFF PASS seu: 31 passed`` (*Sign-off of release 1.1*).
 - The project's checks on run 16, the idle power run on S8's extraction, and the views rebuilt and read back.
 - CI (``.ci/run``) in a fresh clone of commit 301e367, which holds every build input of the release: it passed in 25
   minutes. Later commits change the options of ``make signoff``, the record and documents.
 
-The whole sign-off run S13 on run 16 ended in ``SIGNOFF PASS`` and wrote the record (commit 0d3d1c7). The release
-run, ``make signoff`` with ``--release`` in a fresh clone of that commit, had not ended when this was committed, so
-release 1.1 is not yet signed off as a release.
+Release 1.1 is signed off. The whole sign-off run S13 on run 16 ended in ``SIGNOFF PASS`` and wrote the record
+(commit 0d3d1c7). The release run S14, ``make signoff`` with ``--release`` in a fresh clone of that commit with an
+empty environment, rebuilt run 16 byte for byte, compared every figure with the record and ended in ``SIGNOFF PASS
+seu: 31 passed``; the project's checks that ``make signoff`` runs after it passed too.
 
 What was not run: an ATPG of the gated netlist (the scan capture with the functional enables acting is described,
 not measured); a lockstep run of the gate-level netlist against the open copy (the lockstep runs on the RTL, and the

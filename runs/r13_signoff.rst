@@ -1,11 +1,12 @@
 Sign-off of release 1.1
 =======================
 
-Six sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
+Seven sign-off runs decided release 1.1: S7, the whole run on layout run 15, which found a reset fault and was
 stopped; S8, checks of layout run 16 in parts; S9, ``make signoff`` with ``--record`` in a fresh clone of run 16's
 commit, which ran out of memory; S11, the same on the trial layout run 17, stopped; S12, the whole run on run 16,
-stopped in its constraint audits; and S13, the whole run on run 16 with ``--record``, which ended in ``SIGNOFF
-PASS`` and wrote the record. Each ran on 3 to 8 threads of the same machine, with the committed configuration, ``signoff/seu.toml``.
+stopped in its constraint audits; S13, the whole run on run 16 with ``--record``, which ended in ``SIGNOFF PASS``
+and wrote the record; and S14, the release run, ``make signoff`` in a fresh clone of the commit that holds S13's
+record, which ended in ``SIGNOFF PASS`` with the release bars. Each ran on 3 to 8 threads of the same machine, with the committed configuration, ``signoff/seu.toml``.
 
 S7: whole run on run 15
 -----------------------
@@ -230,3 +231,23 @@ The count of exceptions fell by the one case analysis that the shift mode no lon
 endpoints grew by 13,006, about the number of registers (12,794): with ``scan_en`` free, the shift mode times each
 register's data input beside its scan input, and the 50 gates add their gating checks. That reading comes from the
 constraints' change; the command's count was not broken down by pin.
+
+S14: the release run
+--------------------
+
+S14 is ``make signoff`` in a fresh clone of commit 0d3d1c7, the commit that holds S13's record, with an empty
+environment (``env -i HOME=<empty folder> PATH=$PATH make signoff``), alone on the machine. The Makefile's
+``SIGNOFF_FLAGS`` default, ``--release``, applied the release bars. It removed the clone's layout folder, rebuilt run 16
+from synthesis (final DEF and netlist byte for byte equal to S13's), wrote the views (equal to the committed ones, and
+each SDC read back with no warning), ran the whole sign-off on 8 threads, then the project's checks, the
+fault-injection run, the clock gating tests and planted faults and the idle power run. The make took 139 minutes,
+from 06:53 to 09:11 by the machine's clock, the sign-off run 132 of them. The verdict::
+
+    SIGNOFF PASS seu: 31 passed; not applicable: frozen, antenna, levels
+
+Its record check compared the 17 figures of S13 and passed all of them (``record 19 of 19 items passed``), and every
+figure equalled S13's: setup +27.5 ps, hold +10.0 ps at FF, 88.43 mW, 17 exceptions and 99,602 timed endpoints.
+The project's steps after it printed 203 passing lines and no failure, among them the scan shift through all 32
+chains, the gating checks and zero untimed endpoints in every mode, both fault-injection runs (5 of 5 on the RTL, 3
+of 3 on the routed netlist), every planted gating fault caught, and the idle power run at 3.319 mW with 11,686 of
+12,715 core flops (91.9%) without a clock edge.

@@ -155,7 +155,7 @@ beside this table.
      - r12_gated_layout, r13_signoff
    * - 16
      - route, ECO, GDS: ``bist_done`` and ``bist_fail`` on the free clock; sign-off S8 in parts; ``make signoff`` with ``--record`` from a clean checkout (S9, out of memory); whole sign-off S12, audits
-       unfinished; whole sign-off S13 with ``--record``, SIGNOFF PASS
+       unfinished; whole sign-off S13 with ``--record``, SIGNOFF PASS; release run S14 from a clean checkout, SIGNOFF PASS
      - +27.5 (func, bist); +17.0 (flow extraction)
      - 0
      - +10.0 (FF); +10.0 (flow extraction)

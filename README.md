@@ -1,11 +1,11 @@
 # kilbirnie-seu
 
-**Release 1.1: idle clock gating, not yet signed off as a release.** Release 1.1 is release 1.0 with 50 clock
-gates, on the same frozen outline and at the same clock: the block of layout run 16, which commit d25e4b9 and every
-later commit build. Its figures come from that build: the whole sign-off run S13 on it, `SIGNOFF PASS seu: 30
-passed` with `--record`, whose record commit 0d3d1c7 holds, and the project's checks. The release run, `make
-signoff` with `--release` in a fresh clone, had not ended when this was committed (see "Open items"). What changed,
-what was run and the known limits are in `doc/release.rst`.
+**Release 1.1: idle clock gating.** Release 1.1 is release 1.0 with 50 clock gates, on the same frozen outline and
+at the same clock: the block of layout run 16, which commit d25e4b9 and every later commit build. It is signed off
+by its release run S14, `make signoff` in a fresh clone of commit 0d3d1c7 (`SIGNOFF PASS seu: 31 passed`, with the
+release bars). Its figures come from that build: the whole sign-off run S13 with `--record`, whose record commit
+0d3d1c7 holds and S14 matched, and the project's checks. What changed, what was run and the known limits are in
+`doc/release.rst`.
 
 **Release 1.0** is commit 07ce339, the block of layout run 10, signed off by its release run S6 (`make signoff` in a
 fresh clone of that commit, `SIGNOFF PASS seu: 30 passed`). `git checkout 07ce339` gives it back.
@@ -64,10 +64,9 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 ## Open items and estimates
 
-- Release 1.1 is not yet signed off as a release: S13 passed as a whole run with `--record`, and the release run
-  had not ended when this was committed. Sign-off's constraint audits trace every port of every mode twice, and
-  took 133 minutes on the gated block in S13 against 75 in release 1.0, so a whole run takes about two and a half
-  hours.
+- Sign-off's constraint audits trace every port of every mode twice, and took 133 minutes on the gated block in S13
+  against 75 in release 1.0, so a whole run takes about two and a half hours, and `make signoff` about 140 minutes
+  (S14).
 - The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW: the tree builder's
   slew limit at every sink, which keeps the gates' clock pins sharp, more than tripled the tree's buffers (record
   *Runs 12 to 17: the gated layout, and the clock slew*).
