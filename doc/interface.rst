@@ -11,6 +11,9 @@ that is seen at the ports: every transfer, latency, result and register behaves 
 testbench, unchanged since release 1.0, checks them so. The only port that reaches the gates is ``scan_en``, which
 opens them all (see `Test ports`_).
 
+Release 1.2 adds two registers that keep the first failure and the first machine check, and moves the revision in
+``ID`` (see `First-failure registers`_). Every other port and register behaves as in release 1.1.
+
 Conventions
 -----------
 
@@ -370,7 +373,7 @@ Every register field is 0 after a core reset, except ``ID``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5E550001.
+     - 0x5E550002 from release 1.2, 0x5E550001 in releases 1.0 and 1.1.
    * - 0x004
      - ``BIST_CTRL``
      - RW
@@ -403,6 +406,16 @@ Every register field is 0 after a core reset, except ``ID``.
      - ``MCHK_LOG``
      - RO, write clears
      - Bit 31 ``VALID``, bits [27:24] ``CHECK``, bits [7:0] ``TAG`` of the latest machine check.
+   * - 0x028
+     - ``ERR_FIRST``
+     - RO, write clears
+     - From release 1.2. Bit 31 ``VALID``, bits [27:24] ``CHECK`` and [23:8] ``BEAT`` of the first failure since the
+       last clear or core reset.
+   * - 0x02C
+     - ``MCHK_FIRST``
+     - RO, write clears
+     - From release 1.2. Bit 31 ``VALID``, bits [27:24] ``CHECK``, bits [7:0] ``TAG`` of the first machine check
+       since the last clear or core reset.
    * - 0x100 + 4m
      - ``FAIL_REC[m]``
      - RO
@@ -452,3 +465,24 @@ An injected failure acts only where the check itself looks: in a lane inside the
 that check. The register is sampled when an operation is issued, so a write during an operation acts from the next
 one. A write that clears ``ERR_LOG`` or ``MCHK_LOG`` in the same cycle as a new failure leaves the new failure logged.
 A read of a log or fail record in the cycle of an update returns either value; the order is free.
+
+First-failure registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``ERR_FIRST`` and ``MCHK_FIRST``, so that firmware reading the logs after a machine check still finds
+its cause. When one operation fails more than once, ``ERR_LOG`` holds the latest failure and ``ERR_FIRST`` the first.
+For example, an operand 1 parity failure on beat 3 followed by a store line failure at the queue head leaves ``CHECK``
+0 and ``BEAT`` 3 in ``ERR_FIRST`` and ``CHECK`` 8 in ``ERR_LOG``. The rules:
+
+- While ``VALID`` is 0, a failure loads ``ERR_FIRST`` in the same cycle as ``ERR_LOG``, with exactly the ``CHECK``
+  and ``BEAT`` that ``ERR_LOG`` takes, and sets ``VALID``. A machine check loads ``MCHK_FIRST`` in the same way, with
+  the ``CHECK`` and ``TAG`` that ``MCHK_LOG`` takes.
+- While ``VALID`` is 1, the register holds, whatever later failures or machine checks do to the logs.
+- Any write to the register clears it to 0. A write in the same cycle as a failure (or machine check) leaves that new
+  failure in the register with ``VALID`` set, as for the logs.
+- A core reset clears both registers. An AHB reset alone leaves them, as it leaves every core register.
+- ``ERR_LOG``, ``MCHK_LOG`` and every other register behave as in release 1.1. Offsets 0x020 and 0x024 stay unmapped
+  and read 0.
+
+Both registers are clocked behind the register file's clock gate, which passes an edge for every failure, machine
+check and register access, the idle unit included.

@@ -131,7 +131,7 @@ ENA input is the OR of a few registers of the previous cycle and of the open ter
      - Read pointer and the store output register except ``ls_st_valid``
      - the queue holds a line or ``ls_st_valid`` is high
    * - Registers
-     - ``seu_regs``
+     - ``seu_regs``, with ``ERR_FIRST`` and ``MCHK_FIRST`` from release 1.2
      - an AHB access reaches the register file, or the control group runs (a report or an injection can be logged)
    * - BIST
      - ``seu_bist_top`` with both controllers except ``bist_done`` and ``bist_fail``, and the command, compare and
@@ -161,6 +161,23 @@ because every consumer qualifies it with a beat token. The testbench's lockstep 
 a second copy of the unit with every gate held open, cycle by cycle.
 
 ``test_mode`` is kept at the port for the core's test controller and is not read inside the block.
+
+First-failure registers
+-----------------------
+
+Release 1.2 adds ``ERR_FIRST`` and ``MCHK_FIRST`` to ``seu_regs``, 34 flops in all (valid, check and beat of the
+first failure, valid, check and tag of the first machine check). They take the same report registers of
+``seu_ctrl`` that ``ERR_LOG`` and ``MCHK_LOG`` take, in the same cycle, but only while their valid bit is 0 or a
+clear of the register is written in that cycle. The read mux gains the two offsets, and ``ID`` its new revision.
+
+The new flops are clocked by the register file's gate, as the logs are, and reset with ``core_rst_n``. The gate
+needs no new enable term. A failure or machine check is reported only while the control group runs, and a clear
+is a register access, so each already opens the gate, also when the unit was idle before it.
+
+Release 1.2 is made as a functional ECO on release 1.1's routed database, so release 1.1's RTL and layout scripts
+stay as they are. The change is a patch to ``seu_regs`` that make applies to a copy of the RTL, and a layout
+script adds the flops and their logic beside the cells they connect. The new flops join scan chain 20, which grows
+from 411 to 445 flops, and the leaf nets of the register file's gate, which then hold at most 14 flops each.
 
 Size
 ----
