@@ -13,6 +13,9 @@ include flow/flow.mk
 -include scripts/fault.mk
 -include scripts/idle_power.mk
 -include scripts/gating.mk
+-include eco/eco1.mk
+-include flow/eco1.mk
+-include scripts/eco1_tests.mk
 
 .DEFAULT_GOAL := help
 
