@@ -3,6 +3,7 @@
 SEU_ROOT := $(abspath .)
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/seu.toml
+ECO1_SIGNOFF_CONFIG := signoff/seu_eco1.toml
 SIGNOFF_THREADS ?= 8
 # The whole run's options in make signoff: a release by default, or --record in place of --release after a change
 # that moves the main figures, since a release compares them with the record and cannot write it
@@ -20,8 +21,11 @@ include flow/flow.mk
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, equivalence"
-	@echo "make signoff    clean rebuild to GDS, views, the whole sign-off run as a release and the project's own checks"
+	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, equivalence,"
+	@echo "                then ECO 1 with its tests and equivalence"
+	@echo "make signoff    clean rebuild of release 1.1 to GDS, ECO 1 on it, views, the whole sign-off run of ECO 1 as a"
+	@echo "                release and the project's own checks"
+	@echo "make eco1-src | eco1-synth | eco1-layout | eco1-views | eco1-tests | eco1-checks | eco1-equivalence"
 	@echo "make synth | floorplan | place | cts | route | finish | eco | views | views-commit | fault-inject"
 	@echo "make gating-tests | gating-faults | idle-power"
 
@@ -64,7 +68,7 @@ macro-views: $(MACRO_VIEWS)
 
 # What CI runs
 CI_OUT := build/signoff
-ci: ci-function ci-layout ci-early ci-checks ci-equivalence
+ci: ci-function ci-layout ci-early ci-checks ci-equivalence ci-eco1
 
 ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function
@@ -86,9 +90,32 @@ ci-checks: checks checks-cases fault-inject fault-inject-case gating-tests gatin
 
 ci-equivalence: equivalence
 
-# Sign-off from a clean checkout, as a release: the views come first, since sign-off holds the committed ones
-# equal to them
+# ECO 1 after the frozen flow: its layout, the function part of its sign-off, the timing modes and chains of its
+# layout, the equivalence of its netlist and its own tests on the patched RTL and on the routed netlist
+ci-eco1: macro-views
+	$(MAKE) eco1-layout eco1-synth
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_OUT)/ci-eco1
+	$(MAKE) eco1-timing-modes
+	$(MAKE) eco1-equivalence
+	$(MAKE) eco1-tests
+	$(MAKE) eco1-tests ECO1_TEST_NETLIST=$(ECO1_RESULTS)/6_final.v
+
+# Sign-off of release 1.2 from a clean checkout, as a release. Release 1.1's database is rebuilt from the frozen
+# files and must equal layout run 16's, ECO 1 is made on it, and the ECO's views come before its whole sign-off
+# run, since sign-off holds the committed ones equal to them. Release 1.1's own whole run is not repeated: its
+# database is rebuilt byte for byte, and the ECO's frozen check holds the layout to it.
 signoff:
+	rm -rf $(FLOW_WORK) build/eco1
+	$(MAKE) finish
+	$(MAKE) eco macro-views
+	$(MAKE) eco1-layout eco1-synth
+	$(MAKE) eco1-views
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-equivalence eco1-tests eco1-checks eco1-checks-layout eco1-idle-power eco1-gating-faults
+	$(MAKE) eco1-tests ECO1_TEST_NETLIST=$(ECO1_RESULTS)/6_final.v
+
+# Release 1.1's sign-off, as its release run made it
+signoff-release-1.1:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) finish
 	$(MAKE) eco macro-views
@@ -96,7 +123,8 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks fault-inject gating-tests gating-faults idle-power
 
-.PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
+.PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence ci-eco1 signoff \
+  signoff-release-1.1
 
 # The README's layout picture, drawn from the final DEF
 picture: $(FINAL_RESULTS)/6_final.odb

@@ -74,3 +74,32 @@ eco1-checks: eco1-checks-reset eco1-checks-fault-rtl eco1-checks-gating eco1-che
 
 .PHONY: eco1-src eco1-checks eco1-checks-scan eco1-checks-reset eco1-checks-fault-rtl eco1-checks-fault-gates \
   eco1-checks-gating
+
+# Release 1.1's layout checks on the ECO, beside the ECO's own sign-off run, whose report and extraction the
+# clock tree check and the idle power run read. The floorplan check is left out, because it judges the placed
+# database before the clock tree, which the ECO does not touch.
+ECO1_SIGNOFF_RUN ?= $(SEU_ROOT)/build/signoff/seu-eco1
+
+eco1-checks-layout: eco1-src
+	@$(call eco1_needs_netlist,eco1-checks-layout)
+	@$(ECO1_CHECK) CHECK_WORK=$(ECO1_CHECK_WORK)/layout CHECK_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN) \
+	  CHECK_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) \
+	  check-outline check-copies check-slvt check-macro-slack check-clock-tree check-timing-modes
+
+eco1-idle-power: eco1-src
+	@$(call eco1_needs_netlist,eco1-idle-power)
+	@$(ECO1_CHECK) CHECK_WORK=$(ECO1_CHECK_WORK)/idle IDLE_WORK=$(ECO1_CHECK_WORK)/idle \
+	  CHECK_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN) idle-power
+
+eco1-gating-faults: eco1-src
+	@$(ECO1_CHECK) CHECK_WORK=$(ECO1_CHECK_WORK)/gating_faults GATING_WORK=$(ECO1_CHECK_WORK)/gating_faults \
+	  gating-faults
+
+.PHONY: eco1-checks-layout eco1-idle-power eco1-gating-faults
+
+# Timing modes, clock gating checks and untimed endpoints of the ECO's layout, from the flow's extraction
+eco1-timing-modes: eco1-src
+	@$(call eco1_needs_netlist,eco1-timing-modes)
+	@$(ECO1_CHECK) CHECK_WORK=$(ECO1_CHECK_WORK)/timing CHECK_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN) check-timing-modes
+
+.PHONY: eco1-timing-modes

@@ -31,12 +31,12 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_STAMP)
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
 # Start database
-# The ECO starts from release 1.1's final routed database, which make rebuilds from the frozen files. Its DEF's
-# hash is written beside the ECO, to be held against release 1.1's.
-$(ECO1_WORK)/start.md5: $(ECO_RESULTS)/6_final.odb
+# The ECO starts from release 1.1's final routed database, which make rebuilds from the frozen files. Its DEF
+# must equal the DEF of layout run 16, whose hash eco/start.md5 holds, or the ECO does not start.
+$(ECO1_WORK)/start.md5: $(ECO_RESULTS)/6_final.odb $(SEU_ROOT)/eco/start.md5
 	mkdir -p $(ECO1_WORK)
+	cd $(ECO_RESULTS) && md5sum --check --strict $(SEU_ROOT)/eco/start.md5
 	cd $(ECO_RESULTS) && md5sum 6_final.def 6_final.odb 6_final.v > $@
-	cat $@
 
 # Layout ECO
 # The stage stops on any error of its script: a router violation, an unplaced cell, a chain over its limit or a
@@ -74,3 +74,13 @@ eco1-views-commit: eco1-views
 	cp $(addprefix $(ECO1_VIEWS_DIR)/,seu_slow.lib seu_fast.lib $(foreach mode,$(VIEW_MODES),seu_$(mode).sdc)) views/eco1/
 
 .PHONY: eco1-synth-stamp eco1-synth eco1-layout eco1-equivalence eco1-views eco1-views-commit
+
+# The README's layout picture of release 1.2, with the ECO's cells marked
+eco1-picture: $(ECO1_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO1_RESULTS)/6_final.def FLOW_PICTURE=$(ECO1_WORK)/layout.png \
+	FLOW_PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(VIEWER_EXE) -exit -no_init $(SEU_ROOT)/flow/picture_eco1.tcl > $(ECO1_WORK)/picture.log 2>&1
+	python3 $(SEU_ROOT)/flow/picture_mark.py $(ECO1_RESULTS)/6_final.def $(ECO1_WORK)/layout.png \
+	  $(SEU_ROOT)/doc/images/seu_eco1_layout.png 'u_regs.*_first_*' 'eco1_*'
+
+.PHONY: eco1-picture
