@@ -16,6 +16,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Unconstrained endpoints, which the ECO must not add to
+proc unconstrained_endpoints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set report [sta::redirect_string_end]
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $report -> count]} {
+    return $count
+  }
+  if {[string trim $report] ne ""} {
+    error "ECO 1: check_setup printed what the script does not read: [string range [string trim $report] 0 200]"
+  }
+  return 0
+}
+set start_unconstrained [unconstrained_endpoints]
+
 # Start state of every cell and signal net
 foreach inst [$block getInsts] {
   set master_of([$inst getName]) [[$inst getMaster] getName]
@@ -614,6 +629,12 @@ set violations [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 puts "router violations after ECO 1: $violations"
 if {$violations > 0} {
   error "ECO 1 leaves $violations router violations"
+}
+
+set unconstrained [unconstrained_endpoints]
+puts "ECO 1: $unconstrained unconstrained endpoints, $start_unconstrained before"
+if {$unconstrained > $start_unconstrained} {
+  error "ECO 1 adds [expr {$unconstrained - $start_unconstrained}] unconstrained endpoints"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
