@@ -16,3 +16,20 @@ seu,setup_slack_ns,0.027533
 seu,synth_cells,62717
 seu,timed_endpoints,99602
 seu,wire_length_um,871171
+seu-eco1,bench_bist_cycles,2567
+seu-eco1,bench_bytes_per_cycle,32
+seu-eco1,bench_result_latency_cycles,7
+seu-eco1,bench_retry_latency_cycles,15
+seu-eco1,cell_area_um2,11612.4
+seu-eco1,core_area_um2,35995.4
+seu-eco1,die_area_um2,37605.3
+seu-eco1,excepted_endpoints,426
+seu-eco1,exceptions,17
+seu-eco1,hold_slack_ns,0.007162
+seu-eco1,max_delays_ns,5.302
+seu-eco1,period_ns,0.851
+seu-eco1,power_mw,88.5061
+seu-eco1,setup_slack_ns,0.025544
+seu-eco1,synth_cells,62951
+seu-eco1,timed_endpoints,99840
+seu-eco1,wire_length_um,872557
