@@ -1,14 +1,46 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 16, release 1.1). It runs on ``core_clk`` at
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 20, release 1.2). It runs on ``core_clk`` at
 851 ps, has an AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2
 return path straight across from its south edge to its north edge. The chip holds eight copies, one in each core.
-These notes give what a copy assumes of the core around it. Layout run 16 passed every check of sign-off that has
-ended on it, in runs S8 and S12, but not yet the constraint audits, so it is not signed off (*Sign-off of release
-1.1*). Release 1.0, layout run 10, was signed off by S5 (*Sign-off S5: whole run on run 10*). The outline and the
-pins are the same in both. Ports, transfers and registers are defined in *Interface of the SEU*, and the floorplan
-in *SEU specification*, section "Floorplan".
+These notes give what a copy assumes of the core around it. Release 1.2 is release 1.1 (layout run 16, signed off
+by S14) with functional ECO 1, made on run 16's routed database (*Runs 18 to 20: functional ECO 1 on release 1.1*).
+Release 1.0, layout run 10, was signed off by S5 (*Sign-off S5: whole run on run 10*). The outline and the pins are
+the same in all three. Ports, transfers and registers are defined in *Interface of the SEU*, and the floorplan in
+*SEU specification*, section "Floorplan". The figures below are release 1.1's, except where the next section gives
+release 1.2's.
+
+Release 1.2
+-----------
+
+ECO 1 adds the registers ``ERR_FIRST`` (0x028) and ``MCHK_FIRST`` (0x02C) and moves ``ID`` to 0x5E550002
+(*Interface of the SEU*, section "First-failure registers"). Firmware can tell the releases apart by ``ID``. No
+port, pin, budget, clock or reset changes. What integration takes in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - LEF abstract and pin order
+     - Unchanged: ``views/seu.lef`` and ``views/seu_pins.csv``. The ECO's sign-off holds the ones rebuilt from run
+       20 equal to them.
+   * - Liberty, slow and fast
+     - New: ``views/eco1/seu_slow.lib`` and ``views/eco1/seu_fast.lib``. Arcs move by fractions of a picosecond
+       where the mean clock arrival moved.
+   * - SDC of each mode
+     - New: ``views/eco1/seu_func.sdc``, ``seu_bist.sdc`` and ``seu_shift.sdc``. The budgets are the same, and each
+       budget's reference register is chosen again from run 20's mean arrival (385.7 ps at SS against 385.6).
+   * - GDS, netlist and SPEF
+     - ``make eco1-views`` writes them into ``build/eco1/views``, as ``make views`` does for release 1.1.
+
+Scan chain 20 holds the 34 new flops and grows from 411 to 445 flops, so the chains hold 12,828 flops in all. The
+new flops sit on the leaf nets of the register file's clock gate, which hold at most 14 flops each, and add no
+clock pin to the tree's other branches. With the flow's extraction, setup in mode func at SS stays at +15.1 ps
+(release 1.1 +16.9 ps) and hold at FF at +7.0 ps (+10.0 ps); sign-off's figures are in the README. Idle, the cells
+and the clock network take 3.32 mW, as in release 1.1, and 11,720 of the 12,749 ``core_clk`` flops (91.9%) see no
+clock edge (the project's idle power run on the ECO's layout).
 
 Pins
 ----

@@ -4,6 +4,74 @@ Releases
 Each release is named by its commit. A clone of the repository holds every commit, so ``git checkout COMMIT`` and
 ``make signoff`` rebuild a release and sign it off again.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with functional ECO 1: two read-only registers, ``ERR_FIRST`` at 0x028 and
+``MCHK_FIRST`` at 0x02C, that keep the first failure and the first machine check since they were cleared, and
+``ID`` moved to 0x5E550002 (*Interface of the SEU*, section "First-failure registers"). Firmware that reads the logs
+after a machine check now finds its cause even when a later failure of the same operation has replaced it in
+``ERR_LOG``. The block is layout run 20, made on release 1.1's routed database.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: nothing in ``rtl/``. ``eco/seu_regs.patch`` adds the two registers, their clears and read cases to
+  ``seu_regs``, and ``make eco1-src`` applies it to a copy in ``build/eco1/src``. The 34 new flops sit behind the
+  register file's clock gate with the logs, whose enable already covers every report and register access.
+- Testbench: nothing in ``tb/``. ``eco/seu_tb_env.patch`` changes the locked testbench's expected ``ID`` in the
+  copy and nothing else. The new registers have a testbench of their own, ``tests/eco1/``, run by ``make
+  eco1-tests`` on the copy's RTL or on a netlist.
+- Layout: ``flow/eco1.tcl`` on release 1.1's final database, which make rebuilds from the frozen files and holds to
+  layout run 16's hash. It adds 194 cells (the 34 flops, their next-state logic, the address decode and 29 read
+  data ORs), moves and removes no start cell, and routes 285 nets again (*Runs 18 to 20: functional ECO 1 on
+  release 1.1*).
+- Sign-off: its own configuration, ``signoff/seu_eco1.toml`` (``seu-eco1``), with the same locked limits, the
+  patched copy's design and testbench, a ``[frozen]`` table against release 1.1's final DEF, goals on the frozen
+  figures and on workload power, the two faults of the new tests and release 1.1's four gating faults, run on the
+  copy.
+- Views: the Liberty views and the three mode SDCs rebuilt from run 20 in ``views/eco1/``. The LEF and the pin order
+  are release 1.1's, and the ECO's sign-off holds the rebuilt ones equal to them.
+
+What was run
+~~~~~~~~~~~~
+
+- Sign-off S15 on run 20, with ``--record``, in three parts side by side (*Runs 18 to 20: functional ECO 1 on
+  release 1.1*, section "Sign-off"): the constraint audits (``constrained``, ``exceptions``), in 117 minutes; every
+  other check, of which all passed that had ended when the record was taken, among them frozen (194 cells added,
+  none moved or removed, 334 nets routed again), equiv against the resynthesized patched RTL, rtl, gatesim,
+  coverage, mutants, slack, power, ir, drc and lvs; and a short run of the checks that give the main figures.
+- The ECO's tests on the patched RTL, its synthesized netlist and its routed netlist, and on release 1.1's, where
+  they fail; both planted faults of the ECO configuration and the four review faults on the patched copy, each by
+  hand in a copy of the repository.
+- Release 1.1's own checks on the ECO: the scan shift through all 32 chains, the four-state reset run, the
+  fault-injection run on the copy's RTL and the routed netlist, the clock gating testbench on the copy's RTL, the
+  timing of every mode with its gating checks and untimed endpoints, the macro path slack, the SLVT share, the
+  comparator copies, the outline and the idle power run. The equivalence check of the ECO's netlist and the patched
+  RTL proved them equal.
+- CI (``.ci/run``) in a fresh clone of commit 62fa550, which holds every build input of run 20: it passed in 27
+  minutes, with S15's audits running beside it, and rebuilt run 20's DEF byte for byte.
+- The release run S16, ``make signoff`` in a fresh clone of the commit that holds S15's record.
+
+What was not run: the whole run of release 1.1's configuration (its database is rebuilt byte for byte and held to
+layout run 16's hash, and the ECO's frozen check compares the layout with it); the clock gating testbench on the
+ECO's netlist; an ATPG, as in release 1.1.
+
+Known limits
+~~~~~~~~~~~~
+
+- Every limit of release 1.1 below still holds.
+- Hold at the fast corner is +7.2 ps against release 1.1's +10.0 ps. The 34 new flops hang on the leaf nets of the
+  register file's gate, which now clock up to 14 flops each instead of 10, so the register file is clocked a little
+  later than the registers that feed it.
+- Setup in modes func and bist is +25.5 ps against +27.5 ps: the read data path gains one OR in front of its
+  register for 29 of its 32 bits.
+- The clock gating testbench runs on the patched RTL only. It forces and watches registers by their RTL names, which
+  the flat netlist keeps only as single-bit scan flops, and its lockstep copy opens the gates with ``scan_en``,
+  which in a netlist shifts every chain.
+- The locked testbench never reads or clears the new registers, so the lines of their clears and read cases are
+  covered by the ECO's own tests only, which sign-off does not count.
+
 Release 1.1
 -----------
 

@@ -163,3 +163,31 @@ beside this table.
      - 0 router
      - 11,587 cells + 12,870 macros
      - r12_gated_layout, r13_signoff
+   * - 18
+     - functional ECO 1 on run 16 (first routed): 34 flops and 157 cells added, 280 nets routed again
+     - -19.0 (flow extraction; reset tree net loaded)
+     - 
+     - +14.7 (SS, flow extraction)
+     - 0
+     - 0 router
+     - 
+     - r18_eco1
+   * - 19
+     - ECO 1: reset through a buffer of its own, one load on each address flop, SLVT read data ORs at their flops
+     - +15.1 (flow extraction)
+     - 0
+     - +6.4 (FF, flow extraction)
+     - 0
+     - 0 router
+     - 
+     - r18_eco1
+   * - 20
+     - ECO 1: each leaf of the register file's gate capped at 14 flops; sign-off S15 in parts with ``--record``;
+       release run S16
+     - +25.5 (func, bist); +15.1 (flow extraction)
+     - 0
+     - +7.2 (FF); +7.0 (flow extraction)
+     - 0
+     - 0 router, DRC pass
+     - 11,612 cells + 12,870 macros
+     - r18_eco1
