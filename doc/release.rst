@@ -66,6 +66,12 @@ Known limits
   later than the registers that feed it.
 - Setup in modes func and bist is +25.5 ps against +27.5 ps: the read data path gains one OR in front of its
   register for 29 of its 32 bits.
+- One new flop, ``u_regs.mchk_first_tag[7]``, hangs on a leaf of the register file's gate whose buffer stands
+  55 um away, because the script gives each new flop the nearest leaf that has not reached its share of 14 flops,
+  and the leaves near it had. It sets the block's worst register clock slew, 41.3 ps at TT against release 1.1's
+  21.5 ps (bar 60 ps), and its worst port register arrival, 25.7 ps from the mean at SS against 17.2 ps (bar
+  42.55 ps). A bound on the distance to the leaf would have kept it near; that was seen only in S15's clocks check,
+  after the release run had started, and the script is unchanged.
 - The clock gating testbench runs on the patched RTL only. It forces and watches registers by their RTL names, which
   the flat netlist keeps only as single-bit scan flops, and its lockstep copy opens the gates with ``scan_en``,
   which in a netlist shifts every chain.

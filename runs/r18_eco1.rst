@@ -137,11 +137,10 @@ first:
 - ``--only constrained,exceptions`` (-j 8): both passed in 117 minutes and wrote 4 figures of the record
   (``timed_endpoints`` 99,840 against release 1.1's 99,602, ``exceptions`` 17, ``excepted_endpoints`` 426,
   ``max_delays_ns`` 5.302).
-- Every other check (-j 6). Lock, rebuilt, placement, size, structure, design, frozen, lvs, equiv, grid, macros,
-  crossings, electrical, parasitics, slack, corners, power, coverage, rtl, bench, routing, ir, gatesim, drc and
-  mutants passed, and antenna has nothing to judge. The ``clocks`` and ``sdc`` checks trace the ports of each mode
-  as the audits do, and their shift mode started only after func and bist, so this part had not ended when the
-  record was taken; its last checks (clocks, sdc, faults, goals, levels) are judged in the release run.
+- Every other check (-j 6), in 230 minutes: 29 passed, and antenna and levels have nothing to judge. The ``clocks``
+  and ``sdc`` checks trace the ports of each mode as the audits do, and their shift mode started only after func and
+  bist, so this part had not ended when the record was taken; its last checks (clocks, sdc, goals, faults) passed
+  while the release run was going, and the 13 figures it wrote equalled the record's.
 - ``--only bench,size,placement,routing,slack,power,corners,parasitics,goals`` (-j 8), 9 minutes, which wrote the
   other 13 figures of the record. Its goals check failed only because frozen was not in that part, so the goals on
   the frozen figures had no figure to read.
@@ -190,6 +189,20 @@ first:
    * - Mutants, all and control
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20
+
+S15's clocks check found the worst register clock slew at TT, 41.3 ps, and the worst port register arrival at SS,
+25.7 ps from the mean, both at the new flop ``u_regs.mchk_first_tag[7]`` (release 1.1: 21.5 and 17.2 ps; bars 60 and
+42.55 ps)::
+
+    port_skew/func/SS/core_clk  0.025709 ns (at most 0.04255), u_regs.mchk_first_tag[7]$_SDFFE_PP0P_/CLK at 0.4117,
+                                mean 0.386; 0 of 3573 port registers over
+    slew/func/TT                41.329 ps (at most 60), u_regs.mchk_first_tag[7]$_SDFFE_PP0P_/CLK; 0 of 12828 pins over
+
+The flop stands at (162.5, 123.1) um, and its leaf buffer, ``clkbuf_leaf_0__014401_``, at (107.3, 120.7) um with
+six flops of the register file around it. The script gives each new flop the nearest leaf that still has room
+under the share of 14, in the order the flops were made, and when ``mchk_first_tag[7]`` came the seven leaves near
+it were full. A bound on the distance, or one flop over the share on a near leaf, would have kept it near. This was
+seen after the release run had started, so run 20 stands with it, within both bars.
 
 The sign-off router count of nets routed again (334) is above the script's 285, because the detailed router also
 reroutes a few neighbours of the nets it finishes. The same three mutants as in release 1.1 survive, with none in

@@ -48,8 +48,8 @@ through an SRAM is an estimate, because the macros have typical timing views onl
 | Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +25.5 ps | +27.5 ps | S15 |
 | Scan shift | 100 MHz | +569.4 ps setup at SS | +569.6 ps setup at SS | S15 |
 | Hold | SS and FF, 8 ps uncertainty | +7.2 ps (FF), +24.3 ps (SS) | +10.0 ps (FF), +24.9 ps (SS) | S15 |
-| Port registers | within 5% of the period of the mean clock arrival | sign-off's clocks check, in S16 | 17.2 ps at most from the mean (SS); own check -10.5 to +21.6 ps | S16 |
-| Clock slew | at most 60 ps at TT | sign-off's clocks check, in S16 | 21.5 ps at TT | S16 |
+| Port registers | within 5% of the period of the mean clock arrival | 25.7 ps at most from the mean (SS), at the new flop `u_regs.mchk_first_tag[7]`; 0 of 3,573 over | 17.2 ps at most from the mean (SS); own check -10.5 to +21.6 ps | S15 |
+| Clock slew | at most 60 ps at TT | 41.3 ps at TT, at the same flop; 0 of 12,828 register clock pins over | 21.5 ps at TT | S15 |
 | Macro paths | at least 43 ps of setup slack into and out of every macro | +50.1 ps into, +46.3 ps out of a macro | +50.1 ps into, +46.3 ps out of a macro | own check, flow extraction |
 | Throughput | 32 bytes a cycle sustained | 32 | 32.0 | S15 (bench) |
 | Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 7 in the workload run, 9 at most over all runs | S15 (bench) |
@@ -79,7 +79,11 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
   because it forces and watches registers by their RTL names and its lockstep copy opens the gates with `scan_en`,
   which in a netlist shifts the chains (the ECO's tests, the scan shift, the four-state reset run and the
   fault-injection run do run on the netlist). The ECO's hold at the fast corner is 2.8 ps under release 1.1's, from
-  the 34 new flops on the register file gate's leaves, and still positive. The base configuration's whole run was
+  the 34 new flops on the register file gate's leaves, and still positive. One new flop, `mchk_first_tag[7]`, was
+  hung on a leaf 55 um away, because the nearer leaves had reached their share of 14 flops: it sets the block's
+  worst register clock slew (41.3 ps at TT against 21.5 ps) and worst port register arrival (25.7 ps from the mean
+  against 17.2 ps), both within their bars. A bound on the leaf's distance in `flow/eco1.tcl` would have kept it
+  near; it was found after the release run had started and is not applied. The base configuration's whole run was
   not repeated for release 1.2: `make` rebuilds its database byte for byte, and the ECO's frozen check holds the
   layout to it.
 - Sign-off's constraint audits trace every port of every mode twice, and took 133 minutes on the gated block in S13
