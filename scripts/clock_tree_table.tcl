@@ -164,8 +164,17 @@ item "clock power" {
   if {![info exists ::env(CHECK_FINAL_DEF)] || ![file isfile $::env(CHECK_FINAL_DEF)]} {
     error "no final DEF given in CHECK_FINAL_DEF"
   }
-  if {![regexp {"[^"]*6_final\.def":\s*"([0-9a-f]{64})"} $text -> signoff_hash]} {
-    error "no hash of 6_final.def in $report_path"
+  # A run with a frozen start also lists the start's DEF, so the input is the one whose path ends the final DEF's.
+  set signoff_hash ""
+  if {[dict exists $report inputs]} {
+    dict for {input hash} [dict get $report inputs] {
+      if {[string match */6_final.def $input] && [string match */$input $::env(CHECK_FINAL_DEF)]} {
+        set signoff_hash $hash
+      }
+    }
+  }
+  if {$signoff_hash eq ""} {
+    error "no hash of [file tail $::env(CHECK_FINAL_DEF)] under its own path in $report_path"
   }
   if {[lindex [exec sha256sum $::env(CHECK_FINAL_DEF)] 0] ne $signoff_hash} {
     error "the run of $report_path read another layout than $::env(CHECK_FINAL_DEF)"
