@@ -71,8 +71,15 @@ item "extraction" {
     set channel [open [input_file CHECK_SIGNOFF_REPORT]]
     set report [read $channel]
     close $channel
-    if {![regexp {"[^"]*6_final\.def":\s*"([0-9a-f]{64})"} $report -> signoff_hash]} {
-      error "no hash of 6_final.def in $::env(CHECK_SIGNOFF_REPORT)"
+    # A run with a frozen start also lists the start's DEF, so the hash is the one under the final DEF's own path.
+    set signoff_hash ""
+    foreach {match input hash} [regexp -all -inline {"([^"]*6_final\.def)":\s*"([0-9a-f]{64})"} $report] {
+      if {$::env(CHECK_FINAL_DEF) eq $input || [string match */$input $::env(CHECK_FINAL_DEF)]} {
+        set signoff_hash $hash
+      }
+    }
+    if {$signoff_hash eq ""} {
+      error "no hash of $::env(CHECK_FINAL_DEF) under its own path in $::env(CHECK_SIGNOFF_REPORT)"
     }
     set layout_hash [lindex [exec sha256sum [input_file CHECK_FINAL_DEF]] 0]
     if {$layout_hash eq $signoff_hash} {

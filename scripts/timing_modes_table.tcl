@@ -52,8 +52,15 @@ item "sign-off figures" {
     set text [read $channel]
     close $channel
     set def [input_file CHECK_FINAL_DEF]
-    if {![regexp {"[^"]*6_final\.def":\s*"([0-9a-f]{64})"} $text -> signoff_hash]} {
-      error "no hash of 6_final.def in $report_path"
+    # A run with a frozen start also lists the start's DEF, so the hash is the one under the final DEF's own path.
+    set signoff_hash ""
+    foreach {match input hash} [regexp -all -inline {"([^"]*6_final\.def)":\s*"([0-9a-f]{64})"} $text] {
+      if {$def eq $input || [string match */$input $def]} {
+        set signoff_hash $hash
+      }
+    }
+    if {$signoff_hash eq ""} {
+      error "no hash of $def under its own path in $report_path"
     }
     if {[lindex [exec sha256sum $def] 0] ne $signoff_hash} {
       set signoff_text "the run of $report_path read another layout than $def, so no sign-off figures beside"
