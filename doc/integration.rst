@@ -38,7 +38,11 @@ port, pin, budget, clock or reset changes. What integration takes in:
 Scan chain 20 holds the 34 new flops and grows from 411 to 445 flops, so the chains hold 12,828 flops in all. The
 new flops sit on the leaf nets of the register file's clock gate, which hold at most 14 flops each, and add no
 clock pin to the tree's other branches. With the flow's extraction, setup in mode func at SS stays at +15.1 ps
-(release 1.1 +16.9 ps) and hold at FF at +7.0 ps (+10.0 ps); sign-off's figures are in the README. Idle, the cells
+(release 1.1 +16.9 ps) and hold at FF at +7.0 ps (+10.0 ps); sign-off's figures are in the README. The mean
+clock arrival of the ``core_clk`` registers, which the port budgets count from, is 386.0 ps at SS, 271.7 ps at TT and
+207.9 ps at FF in sign-off S15, as in release 1.1. Every port register lies within 25.7 ps of it at SS (release 1.1:
+17.2 ps), against the bar of 42.55 ps; the worst is the new flop ``u_regs.mchk_first_tag[7]``, which hangs on a far
+leaf of the register file's gate and also has the block's worst register clock slew, 41.3 ps at TT. Idle, the cells
 and the clock network take 3.32 mW, as in release 1.1, and 11,720 of the 12,749 ``core_clk`` flops (91.9%) see no
 clock edge (the project's idle power run on the ECO's layout).
 

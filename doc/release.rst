@@ -51,7 +51,17 @@ What was run
   RTL proved them equal.
 - CI (``.ci/run``) in a fresh clone of commit 62fa550, which holds every build input of run 20: it passed in 27
   minutes, with S15's audits running beside it, and rebuilt run 20's DEF byte for byte.
-- The release run S16, ``make signoff`` in a fresh clone of the commit that holds S15's record.
+- The release run S16, ``make signoff`` in a fresh clone of commit 7cf4e54 with an empty environment, 127 minutes:
+  release 1.1 rebuilt and held to run 16's hash (``6_final.def: OK``), run 20 rebuilt byte for byte, the ECO's views
+  equal to the committed ones, and ``SIGNOFF PASS seu-eco1: 32 passed; not applicable: antenna, levels``, with the
+  record check matching all 19 figures. The project's checks after it then stopped in the clock tree table, which
+  took the first DEF hash in the report, the frozen start's, and so found the run to be of another layout. Commits
+  cc8fd3f and the one after it make the table, the clock tree check and the timing mode table take the hash under
+  the final DEF's own path. The remaining steps of ``make signoff`` (the layout checks, the idle power run, the
+  gating faults and the ECO's tests on the routed netlist) were then run in the same clone on the mended commit,
+  and passed; ``make checks-cases`` still fails every check on its bad input.
+
+Release 1.2 is signed off by S16.
 
 What was not run: the whole run of release 1.1's configuration (its database is rebuilt byte for byte and held to
 layout run 16's hash, and the ECO's frozen check compares the layout with it); the clock gating testbench on the

@@ -208,3 +208,31 @@ The sign-off router count of nets routed again (334) is above the script's 285, 
 reroutes a few neighbours of the nets it finishes. The same three mutants as in release 1.1 survive, with none in
 the new registers. Coverage falls by under one point, because the locked testbench never reads or clears the new
 registers; the ECO's own tests do, but sign-off does not count them.
+
+Release run S16
+---------------
+
+S16 ran ``make signoff`` with its default ``--release`` in a fresh clone of commit 7cf4e54, which holds S15's record,
+with an empty environment, alone with the end of S15 on the machine. It rebuilt release 1.1 and checked it
+(``6_final.def: OK``), made run 20 again to the same DEF (``3d2ec83888c1c0d1db3eed46be09636b``) and the same views,
+and ran the whole sign-off of ``seu-eco1`` in 127 minutes::
+
+    PASS  goals        9 of 9 items passed
+    PASS  faults       6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS seu-eco1: 32 passed; not applicable: antenna, levels
+
+The equivalence check, the ECO's tests on the RTL, the scan shift, the four-state reset run, the fault-injection
+run and the clock gating testbench on the patched copy passed after it. Then the clock tree table failed::
+
+    FAIL clock power: could not run: the run of .../build/signoff/seu-eco1/report.json read another layout than
+         .../build/flow/results/asap7/seu/eco1/6_final.def
+
+The ECO's report lists two DEFs among its inputs, the frozen start's first, and the table took the first hash it
+found. The clock tree check and the timing mode table read the report the same way, and had fallen back to the
+flow's extraction and to no sign-off figures without failing. All three now take the hash listed under the final
+DEF's own path. The steps of ``make signoff`` that had not run were run in the same clone on the mended commit and
+passed, the clock tree check now on sign-off's extraction (worst register or macro clock pin slew 58.6 ps at SS, at
+``u_regs.mchk_first_tag[7]``; port registers from -10.7 to +29.0 ps of their mean at SS), and the idle power run
+gave 3.320 mW with 11,720 of 12,749 ``core_clk`` flops (91.9%) without a clock edge. ``make checks-cases`` passed
+afterwards, every check still failing on its bad input.

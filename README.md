@@ -4,9 +4,11 @@
 `ERR_FIRST` and `MCHK_FIRST`, that keep the first failure and the first machine check since they were cleared, and
 the revision in `ID` moved to 0x5E550002. It is made as an ECO on release 1.1's routed database, which make rebuilds
 from the frozen RTL and scripts byte for byte: a patch in `eco/` applied to a copy of the RTL, and a layout script
-that adds 194 cells and moves none (layout run 20). Its figures come from sign-off S15, run in parts on run 20 with
-`--record` (record commit 7243e0c), and from the project's checks on run 20. Its release run is
-S16, `make signoff` in a fresh clone of that commit. What changed, what was run and the known limits are in
+that adds 194 cells and moves none (layout run 20). It is signed off by its release run S16, `make signoff` in a
+fresh clone of commit 7cf4e54, which rebuilt release 1.1 and run 20 byte for byte and ended in `SIGNOFF PASS
+seu-eco1: 32 passed` with the release bars; the project's checks after it passed once the clock tree table's
+reading of the report was mended (commits cc8fd3f and after). Its figures come from sign-off S15, run in parts on
+run 20 with `--record` (record commit 7243e0c), and from the project's checks on run 20. What changed, what was run and the known limits are in
 `doc/release.rst`, and the ECO's runs in *Runs 18 to 20: functional ECO 1 on release 1.1*.
 
 **Release 1.1** is commit 0d3d1c7, the block of layout run 16 with 50 clock gates, signed off by its release run S14
