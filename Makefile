@@ -3,7 +3,6 @@
 SEU_ROOT := $(abspath .)
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/seu.toml
-ECO1_SIGNOFF_CONFIG := signoff/seu_eco1.toml
 SIGNOFF_THREADS ?= 8
 # The whole run's options in make signoff: a release by default, or --record in place of --release after a change
 # that moves the main figures, since a release compares them with the record and cannot write it
@@ -14,20 +13,18 @@ include flow/flow.mk
 -include scripts/fault.mk
 -include scripts/idle_power.mk
 -include scripts/gating.mk
--include eco/eco1.mk
--include flow/eco1.mk
--include scripts/eco1_tests.mk
+-include scripts/gating_gates.mk
+-include scripts/clock_picture.mk
+-include scripts/first_failure.mk
 
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, equivalence,"
-	@echo "                then ECO 1 with its tests and equivalence"
-	@echo "make signoff    clean rebuild of release 1.1 to GDS, ECO 1 on it, views, the whole sign-off run of ECO 1 as a"
-	@echo "                release and the project's own checks"
-	@echo "make eco1-src | eco1-synth | eco1-layout | eco1-views | eco1-tests | eco1-checks | eco1-equivalence"
+	@echo "make ci         what CI runs: testbench, flow to GDS, sign-off in parts, early sign-off, checks, the"
+	@echo "                first-failure and gated clock tests on the RTL and the routed netlist, equivalence"
+	@echo "make signoff    clean rebuild to GDS, views, the whole sign-off run as a release and the project's own checks"
 	@echo "make synth | floorplan | place | cts | route | finish | eco | views | views-commit | fault-inject"
-	@echo "make gating-tests | gating-faults | idle-power"
+	@echo "make gating-tests | gating-faults | gating-gates-tests | first-failure-tests | idle-power"
 
 # Content stamps
 # Each layout stage is redone when the content of its scripts changes, not their dates: the stamp below holds a
@@ -68,7 +65,7 @@ macro-views: $(MACRO_VIEWS)
 
 # What CI runs
 CI_OUT := build/signoff
-ci: ci-function ci-layout ci-early ci-checks ci-equivalence ci-eco1
+ci: ci-function ci-layout ci-early ci-checks ci-equivalence
 
 ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function
@@ -87,44 +84,24 @@ ci-early: $(FLOW_WORK)/placed.def macro-views
 # The clock tree check takes its extraction and the power figure from the layout part's run.
 ci-checks: CHECK_SIGNOFF_RUN = $(SEU_ROOT)/$(CI_OUT)/ci-layout
 ci-checks: checks checks-cases fault-inject fault-inject-case gating-tests gating-faults idle-power idle-power-cases
+	$(MAKE) first-failure-tests
+	$(MAKE) first-failure-tests FIRST_FAILURE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 ci-equivalence: equivalence
 
-# ECO 1 after the frozen flow: its layout, the function part of its sign-off, the timing modes and chains of its
-# layout, the equivalence of its netlist and its own tests on the patched RTL and on the routed netlist
-ci-eco1: macro-views
-	$(MAKE) eco1-layout eco1-synth
-	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_OUT)/ci-eco1
-	$(MAKE) eco1-timing-modes
-	$(MAKE) eco1-equivalence
-	$(MAKE) eco1-tests
-	$(MAKE) eco1-tests ECO1_TEST_NETLIST=$(ECO1_RESULTS)/6_final.v
-
-# Sign-off of release 1.2 from a clean checkout, as a release. Release 1.1's database is rebuilt from the frozen
-# files and must equal layout run 16's, ECO 1 is made on it, and the ECO's views come before its whole sign-off
-# run, since sign-off holds the committed ones equal to them. Release 1.1's own whole run is not repeated: its
-# database is rebuilt byte for byte, and the ECO's frozen check holds the layout to it.
+# Sign-off from a clean checkout, as a release. The views come before the whole run, since sign-off holds the
+# committed ones equal to them.
 signoff:
-	rm -rf $(FLOW_WORK) build/eco1
-	$(MAKE) finish
-	$(MAKE) eco macro-views
-	$(MAKE) eco1-layout eco1-synth
-	$(MAKE) eco1-views
-	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco1-equivalence eco1-tests eco1-checks eco1-checks-layout eco1-idle-power eco1-gating-faults
-	$(MAKE) eco1-tests ECO1_TEST_NETLIST=$(ECO1_RESULTS)/6_final.v
-
-# Release 1.1's sign-off, as its release run made it
-signoff-release-1.1:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) finish
 	$(MAKE) eco macro-views
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks fault-inject gating-tests gating-faults idle-power
+	$(MAKE) first-failure-tests
+	$(MAKE) first-failure-tests FIRST_FAILURE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
-.PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence ci-eco1 signoff \
-  signoff-release-1.1
+.PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
 
 # The README's layout picture, drawn from the final DEF
 picture: $(FINAL_RESULTS)/6_final.odb

@@ -4,6 +4,15 @@ Releases
 Each release is named by its commit. A clone of the repository holds every commit, so ``git checkout COMMIT`` and
 ``make signoff`` rebuild a release and sign it off again.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 folds ECO 1 into the RTL and lays the block out again from RTL on the frozen outline. ``rtl/seu_regs.sv``
+holds the first-failure registers as ECO 1 made them, and ``tb/seu_tb_env.sv`` expects ``ID`` 0x5E550002. Release
+1.2's ECO files (``eco/``, ``flow/eco1.tcl``, ``signoff/seu_eco1.toml`` and their make targets) no longer apply to
+the RTL and are gone from the head of main. Release 1.2 stays in commit 2db85bb: a checkout of that commit and its
+``make signoff`` rebuild release 1.1, make ECO 1 on it and sign it off. Its run records stay in ``runs/``.
+
 Release 1.2
 -----------
 

@@ -51,6 +51,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# Workload power of release 1.3, with the clock network rebuilt for power
+[[goal]]
+figure = "power_mw"
+max = 86.0
+
 # Power: macro figures are the specification's estimates, since the models carry no power
 [power]
 mode = "func"
@@ -156,3 +161,16 @@ name = "scan stage gated for CUSE, SRST and TRT only (DR-26)"
 patch = "tests/faults/gating_dr26.patch"
 command = "make gating-tests GATING_TESTS='srst_tr tr_parity'"
 says = "FAIL srst_tr"
+
+# First-failure registers, each fault planted in the RTL and caught by their tests
+[[fault]]
+name = "register file without the first-failure registers"
+patch = "tests/faults/first_failure_no_regs.patch"
+command = "make first-failure-tests FIRST_FAILURE_TESTS='id two_checks'"
+says = "FAIL two_checks"
+
+[[fault]]
+name = "first-failure registers on a gate without the register access"
+patch = "tests/faults/first_failure_gate.patch"
+command = "make first-failure-tests FIRST_FAILURE_TESTS='idle_clear'"
+says = "FAIL idle_clear"

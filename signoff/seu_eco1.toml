@@ -1,206 +1,0 @@
-# ECO 1 on release 1.1: the first-failure registers, as a functional ECO on release 1.1's routed database
-include = ["signoff/seu.limits.toml", "signoff/seu.power.toml"]
-name = "seu-eco1"
-design = "eco/design.json"
-# The full run searches from each of 2,295 ports in three modes, about an hour a mode on this block.
-patience = 8
-
-# The flow's work folder; -D flow=... judges another
-[vars]
-flow = "build/flow"
-
-# The patched copy's synthesis, which the ECO's layout is proved against, and the ECO's layout
-[files]
-synth = "build/eco1/synth/seu.v"
-def = "$flow/results/asap7/seu/eco1/6_final.def"
-gds = "$flow/results/asap7/seu/eco1/6_final.gds"
-
-# The layout against release 1.1's final database, which make rebuilds from the frozen files
-[frozen]
-start = "$flow/results/asap7/seu/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.err_first_*", "u_regs.mchk_first_*"]
-reason = "the 34 flops of ERR_FIRST (valid, check 4, beat 16) and MCHK_FIRST (valid, check 4, tag 8) are added as sinks of the register file's clock gate; no start cell is removed"
-
-# Targets of the ECO on the frozen figures
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 20
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-# Release 1.1's workload power, which the ECO must not exceed
-[[goal]]
-figure = "power_mw"
-max = 94.96
-
-# SRAM models: the kit's 256x32 model ORs writes into the old word, and its 32x46 model has the wrong ports.
-# Views: the kit's, less their placeholder internal power (flow/macro_views.py), since [power] adds the
-# specification's estimate to each macro.
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-lib = "build/macro_views/fakeram7_256x32.lib"
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.sv"]
-lib = "build/macro_views/fakeregfile_32x46.lib"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/seu_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/seu_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/seu_shift.sdc"]
-
-# Port drivers and loads, as the integration notes state them
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-# Power: macro figures are the specification's estimates, since the models carry no power
-[power]
-mode = "func"
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeregfile_32x46 = 0.9
-
-# Crossings between core_clk and ahb_hclk, all in the AHB slave
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.request", "u_ahb.ack", "u_ahb.core_ready"]
-reason = "request and acknowledge of the register handshake, and the core side's ready flag, each enter a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_ahb.u_core_reset_sync.stage1"]
-reason = "the core reset is synchronized into ahb_hclk, so the slave answers ERROR while the core is in reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["ahb_hresetn"]
-to = ["u_ahb.u_ahb_reset_sync.stage1"]
-reason = "the AHB reset is synchronized into core_clk, so the core side drops a request left open by it"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ahb.u_core_reset_sync.q"]
-reason = "the synchronized core reset clears the AHB side's link state"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.held_addr", "u_ahb.held_write", "u_ahb.held_wdata"]
-to = ["u_ahb.reg_addr", "u_ahb.reg_write", "u_ahb.reg_wdata"]
-reason = "held on ahb_hclk while the request is up, and copied on core_clk only once the synchronized request has risen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.held_rdata"]
-to = ["u_ahb.ahb_hrdata"]
-reason = "held on core_clk while the acknowledge is up, and taken on ahb_hclk only once the synchronized acknowledge has risen"
-
-# Inputs with nothing to read them
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave treats SEQ and NONSEQ alike, and no register has a field in write data bits 2, 3 or 24 to 31"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the clock gates take their test enable from scan_en and need no test mode; the port is kept for the core's test controller"
-
-# Hand-off views of the ECO's block. Its abstract and pin order must equal release 1.1's, and its timing
-# views and constraints are the ones committed for release 1.2.
-[[rebuilt]]
-committed = "views/seu.lef"
-built = "build/eco1/views/seu.lef"
-
-[[rebuilt]]
-committed = "views/seu_pins.csv"
-built = "build/eco1/views/seu_pins.csv"
-
-[[rebuilt]]
-committed = "views/eco1/seu_slow.lib"
-built = "build/eco1/views/seu_slow.lib"
-
-[[rebuilt]]
-committed = "views/eco1/seu_fast.lib"
-built = "build/eco1/views/seu_fast.lib"
-
-[[rebuilt]]
-committed = "views/eco1/seu_func.sdc"
-built = "build/eco1/views/seu_func.sdc"
-
-[[rebuilt]]
-committed = "views/eco1/seu_bist.sdc"
-built = "build/eco1/views/seu_bist.sdc"
-
-[[rebuilt]]
-committed = "views/eco1/seu_shift.sdc"
-built = "build/eco1/views/seu_shift.sdc"
-
-# Faults of the ECO's own tests: the copy without the register change, and the new registers on a gate that
-# the register access does not open
-[[fault]]
-name = "ECO 1 copy without its register change"
-patch = "tests/faults/eco1_no_regs.patch"
-command = "make eco1-tests ECO1_TESTS='id two_checks'"
-says = "FAIL two_checks"
-
-[[fault]]
-name = "first-failure registers on a gate without the register access"
-patch = "tests/faults/eco1_gate.patch"
-command = "make eco1-tests ECO1_TESTS='idle_clear'"
-says = "FAIL idle_clear"
-
-# Clock gating faults of the design review, each planted in the RTL before the ECO's patches and caught by the
-# gating testbench on the patched copy
-[[fault]]
-name = "edge 3 registers on a compare gate (DR-21)"
-patch = "tests/faults/gating_dr21.patch"
-command = "make eco1-checks-gating GATING_TESTS='srst_tr trt_tr tr_parity'"
-says = "FAIL srst_tr"
-
-[[fault]]
-name = "store front on the head gate (DR-22)"
-patch = "tests/faults/gating_dr22.patch"
-command = "make eco1-checks-gating GATING_TESTS='tr_first tr_idle'"
-says = "FAIL tr_first"
-
-[[fault]]
-name = "iss_ready on the control gate (DR-23)"
-patch = "tests/faults/gating_dr23.patch"
-command = "make eco1-checks-gating GATING_TESTS='issue_reset issue_b2b'"
-says = "FAIL issue_reset"
-
-[[fault]]
-name = "scan stage gated for CUSE, SRST and TRT only (DR-26)"
-patch = "tests/faults/gating_dr26.patch"
-command = "make eco1-checks-gating GATING_TESTS='srst_tr tr_parity'"
-says = "FAIL srst_tr"
