@@ -108,6 +108,21 @@ flow-clock-report: $(FINAL_RESULTS)/6_final.odb
 	  grep -E "^==|^macro clock|^core_clk|^hold|worst slack" $(FLOW_WORK)/clock_$$corner.txt; \
 	done
 
+# Clock tree after the tree stage (placement parasitics) or of the final layout (its extraction), at TT and SS,
+# for judging a tree before it is routed
+TREE_STAGE ?= cts
+tree_odb = $(if $(filter cts,$(TREE_STAGE)),$(FLOW_RESULTS)/4_cts.odb,$(FINAL_RESULTS)/6_final.odb)
+tree_spef = $(if $(filter cts,$(TREE_STAGE)),,$(FINAL_RESULTS)/6_final.spef)
+flow-tree-report:
+	@test -f $(tree_odb) || { echo "FAIL flow-tree-report: no $(tree_odb)"; exit 1; }
+	@for corner in TT SS; do \
+	  FLOW_CORNER=$$corner FLOW_ODB=$(tree_odb) FLOW_SPEF=$(tree_spef) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_TCL) $(SEU_ROOT)/flow/report_tree.tcl > $(FLOW_WORK)/tree_$(TREE_STAGE)_$$corner.txt 2>&1 || \
+	    { echo "FAIL flow-tree-report: see $(FLOW_WORK)/tree_$(TREE_STAGE)_$$corner.txt"; exit 1; }; \
+	  echo "== $(TREE_STAGE) $$corner"; \
+	  grep -E "^tree:|^worst slew|^free part|^Clock |^Total " $(FLOW_WORK)/tree_$(TREE_STAGE)_$$corner.txt; \
+	done
+
 # Static IR drop of the placed layout, from the bumps
 flow-ir: place
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORTS=$(FLOW_REPORTS) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -239,4 +254,5 @@ views: $(FINAL_RESULTS)/6_final.odb
 	ls -l $(VIEWS_DIR)
 
 .PHONY: eco power-sources views equivalence synth flow-netlist floorplan place cts route finish flow-placed-report \
+  flow-tree-report \
   flow-routed-report flow-clock-report flow-ir flow-picture
