@@ -85,11 +85,12 @@ check-macro-slack:
 	@$(call check_run,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
 	  CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF=$(CHECK_SPEF) $(CHECK_TCL) $(CHECKS)/macro_slack.tcl)
 
-# Clock trees of the final layout, one session a corner, then both tables with the sign-off run's power figures.
+# Clock trees of the final layout, one session a corner, then the tables with the sign-off run's power figures.
 # The cell views are the ones that the kit's flow settings list, so the kit's newer FF view of the simple RVT
-# cells stays out.
+# cells stays out. The slew limit at the clock pins is judged at TT, as sign-off judges it.
 CHECK_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CHECK_SIGNOFF_RUN ?= $(SEU_ROOT)/build/signoff/seu
+CHECK_CLOCK_SLEW_PS ?= 60
 clock_tree_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
@@ -98,15 +99,16 @@ clock_tree_session = env CHECK_CORNER=$(1) CHECK_LIBS="$(call clock_tree_libs,$(
   CHECK_SDC="$(CHECK_SDC)" CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_SIGNOFF_REPORT=$(CHECK_SIGNOFF_RUN)/report.json \
   CHECK_SIGNOFF_SPEF=$(CHECK_SIGNOFF_RUN)/parasitics/$(1).spef CHECK_SPEF=$(CHECK_SPEF) \
   CHECK_FINAL_DEF=$(CHECK_FINAL_DEF) CHECK_TABLE=$(CHECK_WORK)/clock_tree_$(1).txt \
-  $(CHECK_TCL) $(CHECKS)/clock_tree.tcl
+  CHECK_CLOCK_SLEW_PS=$(CHECK_CLOCK_SLEW_PS) $(CHECK_TCL) $(CHECKS)/clock_tree.tcl
 
 check-clock-tree:
 	@rm -f $(CHECK_WORK)/clock_tree*.txt
+	@$(call check_run,clock_tree_TT,$(call clock_tree_session,TT))
 	@$(call check_run,clock_tree_SS,$(call clock_tree_session,SS))
 	@$(call check_run,clock_tree_FF,$(call clock_tree_session,FF))
 	@$(call check_run,clock_tree,env CHECK_FINAL_DEF=$(CHECK_FINAL_DEF) tclsh $(CHECKS)/clock_tree_table.tcl \
-	  $(CHECK_WORK)/clock_tree.txt \
-	  $(CHECK_SIGNOFF_RUN)/report.json $(CHECK_WORK)/clock_tree_SS.txt $(CHECK_WORK)/clock_tree_FF.txt)
+	  $(CHECK_WORK)/clock_tree.txt $(CHECK_SIGNOFF_RUN)/report.json \
+	  $(foreach corner,TT SS FF,$(CHECK_WORK)/clock_tree_$(corner).txt))
 
 # Slack, clock gating checks and untimed endpoints of each mode on the final netlist, one session a mode and
 # corner, then one table beside the sign-off run's figures
@@ -176,10 +178,16 @@ checks-cases: $(CHECK_CELLS)
 	  CHECK_SDC=$(CASES)/clock_tree_bad.sdc CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_SPEF=$(CASES)/clock_tree_bad.spef \
 	  CHECK_TABLE=$(CHECK_WORK)/cases/clock_tree_bad_SS.txt $(CHECK_TCL) $(CHECKS)/clock_tree.tcl,\
 	  'ahb_hclk registers' 'macro clock pins' 'clock parasitics' clock_tree_SS)
-	@$(call check_case,clock_tree,env CHECK_FINAL_DEF=$(CASES)/floorplan_bad.def tclsh $(CHECKS)/clock_tree_table.tcl \
-	  $(CHECK_WORK)/cases/clock_tree_bad.txt \
-	  $(CASES)/clock_tree_bad_report.json $(CASES)/clock_tree_bad_table.txt,'table rows' corners 'gate rows' 'clock power' \
-	  clock_tree)
+	@$(call check_case,clock_tree_TT,env CHECK_CORNER=TT CHECK_LIBS="$(call clock_tree_libs,TT)" \
+	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=seu CHECK_DESIGN=$(CASES)/clock_tree_bad_slew.v \
+	  CHECK_SDC=$(CASES)/clock_tree_bad.sdc CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_SPEF=$(CASES)/clock_tree_bad_slew.spef \
+	  CHECK_CLOCK_SLEW_PS=$(CHECK_CLOCK_SLEW_PS) CHECK_TABLE=$(CHECK_WORK)/cases/clock_tree_bad_TT.txt \
+	  $(CHECK_TCL) $(CHECKS)/clock_tree.tcl,'clock pin slew limit' clock_tree_TT)
+	@mkdir -p $(CHECK_WORK)/cases && cp $(CASES)/floorplan_bad.def $(CHECK_WORK)/cases/6_final.def
+	@$(call check_case,clock_tree,env CHECK_FINAL_DEF=$(CHECK_WORK)/cases/6_final.def \
+	  tclsh $(CHECKS)/clock_tree_table.tcl $(CHECK_WORK)/cases/clock_tree_bad.txt \
+	  $(CASES)/clock_tree_bad_report.json $(CASES)/clock_tree_bad_table.txt,'table rows' corners 'clock pin slew' \
+	  'gate rows' 'clock power' clock_tree)
 	@$(call check_case,timing_modes_shift_SS,env CHECK_CORNER=SS CHECK_MODE=shift CHECK_LIBS="$(call clock_tree_libs,SS)" \
 	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=seu CHECK_NETLIST=$(CASES)/timing_modes_bad.v \
 	  CHECK_MODE_SDC=$(CASES)/timing_modes_bad.sdc CHECK_SPEF=$(CASES)/timing_modes_bad.spef \

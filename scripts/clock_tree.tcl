@@ -1,9 +1,9 @@
-# Insertion delay, skew and cells of each clock tree of the final layout, at one corner
+# Insertion delay, skew, slew and cells of each clock tree of the final layout, at one corner
 
 source [file join [file dirname [info script]] layout_common.tcl]
 
-if {![info exists ::env(CHECK_CORNER)] || $::env(CHECK_CORNER) ni {SS FF}} {
-  puts "FAIL clock_tree: CHECK_CORNER must be SS or FF"
+if {![info exists ::env(CHECK_CORNER)] || $::env(CHECK_CORNER) ni {TT SS FF}} {
+  puts "FAIL clock_tree: CHECK_CORNER must be TT, SS or FF"
   exit 1
 }
 set corner $::env(CHECK_CORNER)
@@ -178,6 +178,16 @@ proc arrival {pin} {
   return [expr {$value * $ps}]
 }
 
+# Worst transition in ps
+proc slew {pin} {
+  global ps
+  set value [get_property $pin slew_max]
+  if {![string is double -strict $value] || $value < 0 || $value * $ps > 1e6} {
+    error "no slew at [get_full_name $pin]: $value"
+  }
+  return [expr {$value * $ps}]
+}
+
 proc spread {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
@@ -241,10 +251,12 @@ proc mean {values} {
 set columns {clock corner parasitics driver_ps registers reg_min_ps reg_max_ps reg_mean_ps reg_skew_ps late_group
   skew_without_late_ps macro_pins macros macro_min_ps macro_max_ps macro_mean_ps buffers inverters gates
   gated_registers port_registers port_mean_ps port_min_offset_ps port_max_offset_ps gated_port_registers
-  gated_port_mean_ps free_port_mean_ps gated_less_free_ps}
-set gate_columns {gate clock corner clk_ps registers macro_pins below_min_ps below_mean_ps below_max_ps tree_cells
-  port_registers}
+  gated_port_mean_ps free_port_mean_ps gated_less_free_ps reg_slew_ps reg_slew_pin gate_slew_ps gate_slew_pin
+  macro_slew_ps macro_slew_pin}
+set gate_columns {gate clock corner clk_ps below_min_ps below_max_ps below_mean_ps below_skew_ps registers macro_pins
+  port_registers buffers inverters reg_slew_ps gate_slew_ps macro_slew_ps}
 set gate_rows {}
+set slew_pins {}
 set reached_registers [dict create]
 set reached_macro_pins [dict create]
 set network_drivers {}
@@ -293,7 +305,7 @@ foreach clock $clocks {
     foreach pin [dict get $tree sinks] {
       set cell [get_full_name [get_cells -of_objects $pin]]
       set entry [list $cell [expr {[arrival $pin] - $driver_ps}] [get_full_name $pin] \
-                   [dict get $tree owners [get_full_name $pin]]]
+                   [dict get $tree owners [get_full_name $pin]] [slew $pin]]
       if {[dict exists $macros $cell]} {
         lappend macro_sinks $entry
         dict set reached_macro_pins [get_full_name $pin] $clock
@@ -350,61 +362,90 @@ foreach clock $clocks {
   }
 
   # Clock gates: insertion to each gate's clock pin, then from the gate to the registers and macro clock
-  # pins below it
+  # pins below it. The part of the tree above every gate has a row of its own, named "ungated", whose figures
+  # count from the block's clock pin.
   item "$clock gates" {
     set gates [dict get $tree gates]
     dict set row gates [llength $gates]
     set below_gate [dict create]
     foreach entry [concat $register_sinks $macro_sinks] {
-      if {[lindex $entry 3] ne ""} {
-        dict lappend below_gate [lindex $entry 3] $entry
-      }
+      dict lappend below_gate [lindex $entry 3] $entry
     }
     set cells_below [dict create]
-    foreach cell [concat [dict get $tree buffers] [dict get $tree inverters] $gates] {
-      set owner [dict get $tree owners [get_full_name $cell]]
-      if {$owner ne ""} {
-        dict incr cells_below $owner
+    foreach kind {buffers inverters} {
+      foreach cell [dict get $tree $kind] {
+        set owner [dict get $tree owners [get_full_name $cell]]
+        set count [expr {[dict exists $cells_below $owner $kind] ? [dict get $cells_below $owner $kind] : 0}]
+        dict set cells_below $owner $kind [incr count]
       }
     }
     set gated_registers 0
     set empty {}
     set insertions {}
     set delays_below {}
-    foreach gate $gates {
-      set name [get_full_name $gate]
-      set insertion [expr {[arrival [get_pins -of_objects $gate -filter "is_clock == 1"]] - $driver_ps}]
-      set gate_row [dict create gate $name clock $clock corner $corner clk_ps [format %.1f $insertion] registers 0 \
-                      macro_pins 0 below_min_ps - below_mean_ps - below_max_ps - port_registers 0 \
-                      tree_cells [expr {[dict exists $cells_below $name] ? [dict get $cells_below $name] : 0}]]
-      lappend insertions $insertion
+    foreach gate [concat [list ""] $gates] {
+      if {$gate eq ""} {
+        set name ""
+        set insertion 0.0
+        set gate_slew -
+      } else {
+        set name [get_full_name $gate]
+        set clock_pin [get_pins -of_objects $gate -filter "is_clock == 1"]
+        set insertion [expr {[arrival $clock_pin] - $driver_ps}]
+        set gate_slew [format %.1f [slew $clock_pin]]
+        lappend insertions $insertion
+      }
+      set gate_row [dict create gate [expr {$gate eq "" ? "ungated" : $name}] clock $clock corner $corner \
+                      clk_ps [format %.1f $insertion] below_min_ps - below_max_ps - below_mean_ps - below_skew_ps - \
+                      registers 0 macro_pins 0 port_registers 0 reg_slew_ps - gate_slew_ps $gate_slew macro_slew_ps -]
+      foreach kind {buffers inverters} {
+        dict set gate_row $kind [expr {[dict exists $cells_below $name $kind] ? [dict get $cells_below $name $kind] : 0}]
+      }
       set entries [expr {[dict exists $below_gate $name] ? [dict get $below_gate $name] : {}}]
       if {[llength $entries] == 0} {
-        lappend empty $name
+        if {$gate ne ""} {
+          lappend empty $name
+        }
       } else {
         set delays [lmap entry $entries {expr {[lindex $entry 1] - $insertion}}]
-        lappend delays_below {*}$delays
-        lassign [spread $delays] low high average
+        if {$gate ne ""} {
+          lappend delays_below {*}$delays
+        }
+        lassign [spread $delays] low high average skew
         dict set gate_row below_min_ps [format %.1f $low]
-        dict set gate_row below_mean_ps [format %.1f $average]
         dict set gate_row below_max_ps [format %.1f $high]
+        dict set gate_row below_mean_ps [format %.1f $average]
+        dict set gate_row below_skew_ps [format %.1f $skew]
+        set slews [dict create reg_slew_ps {} macro_slew_ps {}]
         foreach entry $entries {
           if {[dict exists $macros [lindex $entry 0]]} {
             dict incr gate_row macro_pins
+            dict lappend slews macro_slew_ps [lindex $entry 4]
           } else {
             dict incr gate_row registers
-            incr gated_registers
+            dict lappend slews reg_slew_ps [lindex $entry 4]
+            if {$gate ne ""} {
+              incr gated_registers
+            }
             if {[dict exists $port_registers [lindex $entry 0]]} {
               dict incr gate_row port_registers
             }
           }
         }
+        dict for {column values} $slews {
+          if {[llength $values] > 0} {
+            dict set gate_row $column [format %.1f [tcl::mathfunc::max {*}$values]]
+          }
+        }
       }
       lappend gate_rows $gate_row
-      puts [format "  gate %-32s clock pin %6.1f ps, %5d registers, %2d macro pins, below %s to %s ps (mean %s),\
-        %3d tree cells" $name $insertion [dict get $gate_row registers] [dict get $gate_row macro_pins] \
-        [dict get $gate_row below_min_ps] [dict get $gate_row below_max_ps] [dict get $gate_row below_mean_ps] \
-        [dict get $gate_row tree_cells]]
+      puts [format "  %-37s clock pin %6.1f ps, %5d registers, %2d macro pins, below %s to %s ps (mean %s,\
+        skew %s), %3d buffers, slew at registers %s, gate %s, macros %s ps" \
+        [expr {$gate eq "" ? "ungated part" : "gate $name"}] $insertion \
+        [dict get $gate_row registers] [dict get $gate_row macro_pins] [dict get $gate_row below_min_ps] \
+        [dict get $gate_row below_max_ps] [dict get $gate_row below_mean_ps] [dict get $gate_row below_skew_ps] \
+        [expr {[dict get $gate_row buffers] + [dict get $gate_row inverters]}] [dict get $gate_row reg_slew_ps] \
+        [dict get $gate_row gate_slew_ps] [dict get $gate_row macro_slew_ps]]
     }
     dict set row gated_registers $gated_registers
     if {[llength $gates] == 0} {
@@ -414,41 +455,68 @@ foreach clock $clocks {
       if {[llength $delays_below] > 0} {
         append text "; gate to its registers and macros [figures $delays_below]"
       }
-      set tree_cells [tcl::mathop::+ 0 {*}[dict values $cells_below]]
-      append text "; $tree_cells tree cells below the gates"
+      set buffers_below 0
+      dict for {owner counts} $cells_below {
+        if {$owner ne ""} {
+          incr buffers_below [tcl::mathop::+ {*}[dict values $counts]]
+        }
+      }
+      append text "; $buffers_below buffers and inverters below the gates"
       verdict [expr {[llength $empty] == 0}] "$clock gates" \
         "$text[expr {[llength $empty] ? ", gates that clock nothing[listing $empty]" : ""}]"
     }
   }
 
-  # Slew at the clock pins: the registers' and macros', and the gates', each with its net and driver. The
-  # useful-skew nets are named apart, since release 1.0's worst clock slew lay on one.
+  # Slew at the clock pins of registers, macros and gates, each worst with its net and driver. The useful-skew
+  # nets are named apart, since release 1.0's worst clock slew lay on one.
   item "$clock clock pin slew" {
     set worst [dict create]
-    foreach {kind pins} [list sinks [dict get $tree sinks] \
-                           gates [lmap gate [dict get $tree gates] {get_pins -of_objects $gate -filter "is_clock == 1"}]] {
-      foreach pin $pins {
-        set slew [expr {[get_property $pin slew_max] * $ps}]
-        set net [get_nets -of_objects $pin]
-        set group [expr {$kind eq "gates" ? "gates" : ([string match *skew* [get_full_name $net]] ? "skew" : "sinks")}]
-        if {![dict exists $worst $group] || $slew > [lindex [dict get $worst $group] 0]} {
-          dict set worst $group [list $slew $pin $net]
+    set pins [concat [dict get $tree sinks] \
+                [lmap gate [dict get $tree gates] {get_pins -of_objects $gate -filter "is_clock == 1"}]]
+    foreach pin $pins {
+      set value [slew $pin]
+      set net [get_nets -of_objects $pin]
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $macros [get_full_name $cell]]} {
+        set kind macro
+      } elseif {[string match ICG* [get_property $cell ref_name]]} {
+        set kind gate
+      } else {
+        set kind reg
+      }
+      lappend slew_pins [list $kind $value [get_full_name $pin] $clock]
+      set groups [list $kind]
+      if {$kind eq "reg" && [string match *skew* [get_full_name $net]]} {
+        lappend groups skew
+      }
+      foreach group $groups {
+        if {![dict exists $worst $group] || $value > [lindex [dict get $worst $group] 0]} {
+          dict set worst $group [list $value $pin $net]
         }
       }
     }
     set parts {}
-    foreach {group label} {sinks "register and macro clock pins" skew "registers on useful-skew nets" gates "gate clock pins"} {
+    foreach {group label} {reg "register clock pins" skew "registers on useful-skew nets" macro "macro clock pins"
+                           gate "gate clock pins"} {
       if {![dict exists $worst $group]} {
         continue
       }
-      lassign [dict get $worst $group] slew pin net
+      lassign [dict get $worst $group] value pin net
+      if {$group ne "skew"} {
+        dict set row ${group}_slew_ps [format %.1f $value]
+        dict set row ${group}_slew_pin [get_full_name $pin]
+      }
       set driver [get_pins -of_objects $net -filter "direction == output"]
       set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
       set driver_text [expr {$driver eq "" ? "a port" : "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"}]
-      lappend parts [format "%s %.1f ps at %s, net %s driven by %s to %d pins" $label $slew [get_full_name $pin] \
+      lappend parts [format "%s %.1f ps at %s, net %s driven by %s to %d pins" $label $value [get_full_name $pin] \
                        [get_full_name $net] $driver_text $fanout]
     }
-    verdict [expr {[llength $parts] > 0}] "$clock clock pin slew" [join $parts "; "]
+    if {[llength $parts] == 0} {
+      verdict 0 "$clock clock pin slew" "no clock pin on $clock"
+    } else {
+      verdict 1 "$clock clock pin slew" [join $parts "; "]
+    }
   }
 
   # Port registers against their mean arrival, those behind a gate apart from the free ones
@@ -513,6 +581,39 @@ foreach clock $clocks {
   lappend rows $row
 }
 
+# Slew limit at every register, gate and macro clock pin of both clocks
+# The limit is judged at TT alone, where sign-off holds its own clock slew to it. SS and FF are only reported.
+if {$corner eq "TT"} {
+  item "clock pin slew limit" {
+    set limit $::env(CHECK_CLOCK_SLEW_PS)
+    if {![string is double -strict $limit] || $limit <= 0} {
+      error "CHECK_CLOCK_SLEW_PS is '$limit'"
+    }
+    if {[llength $slew_pins] == 0} {
+      error "no clock pin was measured"
+    }
+    set over {}
+    set worst [dict create]
+    foreach entry [lsort -real -decreasing -index 1 $slew_pins] {
+      lassign $entry kind value pin
+      if {$value > $limit} {
+        lappend over [format "%s %.1f ps" $pin $value]
+      }
+      if {![dict exists $worst $kind]} {
+        dict set worst $kind [format "%.1f ps at %s" $value $pin]
+      }
+    }
+    set parts {}
+    foreach {kind label} {reg registers gate gates macro macros} {
+      if {[dict exists $worst $kind]} {
+        lappend parts "$label [dict get $worst $kind]"
+      }
+    }
+    verdict [expr {[llength $over] == 0}] "clock pin slew limit" \
+      "[llength $over] of [llength $slew_pins] clock pins over $limit ps at $corner; worst [join $parts {, }][listing $over]"
+  }
+}
+
 # Every sink reached, and every driver of the trees annotated
 item "registers" {
   set unclocked [lmap name [dict keys $registers] {
@@ -565,7 +666,7 @@ item "table" {
   file mkdir [file dirname $path]
   set channel [open $path w]
   puts $channel "# Generated by scripts/clock_tree.tcl from $design at $corner, with the $extraction extraction."
-  puts $channel "# Late rising arrival at the clock pins less the port driver's delay, in ps."
+  puts $channel "# Late rising arrival at the clock pins less the port driver's delay, and worst slew, in ps."
   puts $channel [join $columns " "]
   foreach row $rows {
     puts $channel [join [lmap column $columns {dict get $row $column}] " "]
@@ -577,9 +678,7 @@ item "table" {
   set channel [open $gate_path w]
   puts $channel "# Generated by scripts/clock_tree.tcl from $design at $corner, with the $extraction extraction."
   puts $channel "# Insertion to each gate's clock pin, and from that pin to the clock pins below it, in ps."
-  if {[llength $gate_rows] == 0} {
-    puts $channel "# No clock gate in the design."
-  }
+  puts $channel "# The ungated rows count from the block's clock pin."
   puts $channel [join $gate_columns " "]
   foreach row $gate_rows {
     puts $channel [join [lmap column $gate_columns {dict get $row $column}] " "]

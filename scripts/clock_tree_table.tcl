@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Clock tree tables of both corners in one, with the clock network's share of the sign-off power figure
+# Clock tree tables of the corners in one, with the clock network's share of the sign-off power figure
 
 package require json
 source [file join [file dirname [info script]] layout_common.tcl]
@@ -10,9 +10,11 @@ if {$argc < 3} {
 }
 set tables [lassign $argv output report_path]
 set clocks {core_clk ahb_hclk}
-set corners {SS FF}
-set words {clock corner parasitics}
-set macro_fields {macro_min_ps macro_max_ps macro_mean_ps}
+set corners {TT SS FF}
+set gate_corners {TT SS}
+set words {clock corner parasitics reg_slew_pin}
+set macro_fields {macro_min_ps macro_max_ps macro_mean_ps macro_slew_ps macro_slew_pin}
+set gate_fields {gate_slew_ps gate_slew_pin}
 # Figures that a clock without port registers, or without any behind a gate or free, leaves as "-"
 set port_fields {port_mean_ps port_min_offset_ps port_max_offset_ps}
 set gated_fields {gated_port_mean_ps gated_less_free_ps}
@@ -61,7 +63,11 @@ item "table rows" {
         if {$column in $words || [string is double -strict $value]} {
           continue
         }
+        if {$column in {macro_slew_pin gate_slew_pin} && $value ne "-"} {
+          continue
+        }
         if {$value eq "-" && (($column in $macro_fields && [dict get $row macro_pins] eq "0")
+            || ($column in $gate_fields && [dict get $row gates] eq "0")
             || ($column in $port_fields && [dict get $row port_registers] eq "0")
             || ($column in $gated_fields && [dict get $row gated_port_registers] eq "0")
             || ($column in $free_fields && [dict get $row gated_port_registers] eq [dict get $row port_registers]))} {
@@ -91,13 +97,50 @@ item "corners" {
   verdict [expr {[llength $missing] == 0}] "corners" "rows for $clocks at $corners[listing $missing]"
 }
 
-# Rows of the gates' tables, which stand beside the corner tables
-# A gate with nothing below it leaves its figures below as "-", which fails.
-set gate_header {}
-set gate_rows {}
+# Worst slew by pin kind at each corner, over both clocks
+set slew_kinds {reg "register clock pins" gate "gate clock pins" macro "macro clock pins"}
+set slew_lines {}
+item "clock pin slew" {
+  set problems {}
+  set texts {}
+  foreach corner $corners {
+    set parts {}
+    foreach {kind label} $slew_kinds {
+      set worst {}
+      foreach clock $clocks {
+        if {![dict exists $rows "$clock $corner" ${kind}_slew_ps]} {
+          lappend problems "no ${kind}_slew_ps of $clock at $corner"
+          continue
+        }
+        set row [dict get $rows "$clock $corner"]
+        set value [dict get $row ${kind}_slew_ps]
+        if {[string is double -strict $value] && ($worst eq "" || $value > [lindex $worst 0])} {
+          set worst [list $value [dict get $row ${kind}_slew_pin] $clock]
+        }
+      }
+      if {$worst eq ""} {
+        lappend problems "no $label measured at $corner"
+        continue
+      }
+      lappend slew_lines [format "# %s %-20s %6.1f  %s (%s)" $corner $label {*}$worst]
+      lappend parts [format "%s %.1f ps" $label [lindex $worst 0]]
+    }
+    if {[llength $parts] > 0} {
+      lappend texts "$corner [join $parts {, }]"
+    }
+  }
+  verdict [expr {[llength $problems] == 0}] "clock pin slew" "[join $texts {; }][listing $problems]"
+}
+
+# Rows of the gates' tables, which stand beside the corner tables, one row a gate and one for the ungated part
+# of each clock. Figures below a gate that clocks nothing are "-", which fails.
+set gate_columns {gate clock corner clk_ps below_min_ps below_max_ps below_mean_ps below_skew_ps registers macro_pins
+  port_registers buffers inverters reg_slew_ps gate_slew_ps macro_slew_ps}
+set gate_counts {registers macro_pins port_registers buffers inverters}
+set gate_figures {clk_ps below_min_ps below_max_ps below_mean_ps below_skew_ps reg_slew_ps gate_slew_ps macro_slew_ps}
+set gate_rows [dict create]
 item "gate rows" {
   set problems {}
-  set gates_at [dict create]
   foreach table $tables {
     set path "[file rootname $table]_gates.txt"
     if {![file isfile $path]} {
@@ -114,10 +157,8 @@ item "gate rows" {
       }
       if {$header eq ""} {
         set header $line
-        if {$gate_header eq ""} {
-          set gate_header $header
-        } elseif {$header ne $gate_header} {
-          lappend problems "$path has other columns than the first gate table"
+        if {[lrange $header 0 end] ne [lrange $gate_columns 0 end]} {
+          lappend problems "$path has the columns '$header', not '[lrange $gate_columns 0 end]'"
           break
         }
         continue
@@ -130,26 +171,70 @@ item "gate rows" {
       foreach column $header value $line {
         dict set row $column $value
       }
-      foreach column $header {
-        if {$column ni {gate clock corner} && ![string is double -strict [dict get $row $column]]} {
-          lappend problems "$path, [dict get $row gate]: $column is '[dict get $row $column]'"
+      set name [dict get $row gate]
+      set ungated [expr {$name eq "ungated"}]
+      set clocks_nothing [expr {[dict get $row registers] eq "0" && [dict get $row macro_pins] eq "0"}]
+      foreach column [concat $gate_counts $gate_figures] {
+        set value [dict get $row $column]
+        if {[string is double -strict $value]} {
+          continue
         }
+        if {$value eq "-" && (($column eq "gate_slew_ps" && $ungated)
+            || ($column eq "reg_slew_ps" && [dict get $row registers] == 0)
+            || ($column eq "macro_slew_ps" && [dict get $row macro_pins] == 0)
+            || ([string match below_* $column] && $ungated && $clocks_nothing))} {
+          continue
+        }
+        lappend problems "$path, $name: $column is '$value'"
       }
-      dict lappend gates_at [dict get $row corner] [dict get $row gate]
-      lappend gate_rows $row
+      set corner [dict get $row corner]
+      set key [list [dict get $row clock] $name]
+      if {[dict exists $gate_rows $corner $key]} {
+        lappend problems "$path lists $name of [dict get $row clock] twice"
+      }
+      dict set gate_rows $corner $key $row
     }
     if {$header eq ""} {
       lappend problems "$path holds no header"
     }
   }
-  set counts [lsort -unique [lmap corner $corners {
-    expr {[dict exists $gates_at $corner] ? [llength [lsort -unique [dict get $gates_at $corner]]] : 0}
-  }]]
-  if {[llength $counts] > 1} {
-    lappend problems "the corners list different numbers of gates ([join $counts {, }])"
+
+  # Every corner lists the same gates, with the same cells below each
+  set present {}
+  foreach corner $corners {
+    if {[dict exists $gate_rows $corner]} {
+      lappend present $corner
+    } else {
+      lappend problems "no gate rows at $corner"
+    }
+  }
+  set first [lindex $present 0]
+  if {$first ne ""} {
+    foreach corner [lrange $present 1 end] {
+      if {[lsort [dict keys [dict get $gate_rows $corner]]] ne [lsort [dict keys [dict get $gate_rows $first]]]} {
+        lappend problems "$corner lists other gates than $first"
+        continue
+      }
+      dict for {key row} [dict get $gate_rows $corner] {
+        foreach column $gate_counts {
+          if {[dict get $row $column] ne [dict get $gate_rows $first $key $column]} {
+            lappend problems "[lindex $key 1] of [lindex $key 0]: $column is [dict get $row $column] at $corner and\
+              [dict get $gate_rows $first $key $column] at $first"
+          }
+        }
+      }
+    }
+  }
+  set gates 0
+  if {$first ne ""} {
+    foreach key [dict keys [dict get $gate_rows $first]] {
+      if {[lindex $key 1] ne "ungated"} {
+        incr gates
+      }
+    }
   }
   verdict [expr {[llength $problems] == 0}] "gate rows" \
-    "[llength $gate_rows] gate rows from [llength $tables] gate tables[listing $problems]"
+    "$gates gates and the ungated parts of [llength $clocks] clocks at [join [dict keys $gate_rows] {, }][listing $problems]"
 }
 
 # The sign-off run's power figures, from the whole run's report
@@ -214,7 +299,7 @@ item "clock power" {
 item "table" {
   set channel [open $output w]
   puts $channel "# Generated by scripts/clock_tree_table.tcl from [join $tables {, }] and $report_path."
-  puts $channel "# Late rising arrival at the clock pins less the port driver's delay, in ps."
+  puts $channel "# Late rising arrival at the clock pins less the port driver's delay, and worst slew, in ps."
   puts $channel [join $columns " "]
   foreach corner $corners {
     foreach clock $clocks {
@@ -226,17 +311,67 @@ item "table" {
   }
   puts $channel "# Sign-off power: $power_text"
   puts $channel ""
-  puts $channel "# Clock gates: insertion to each gate's clock pin, and from that pin to the clock pins below it, in ps."
-  if {[llength $gate_rows] == 0} {
-    puts $channel "# No clock gate in the design."
+  puts $channel "# Worst slew by pin kind over both clocks, in ps"
+  foreach line $slew_lines {
+    puts $channel $line
   }
-  if {$gate_header ne ""} {
-    puts $channel $gate_header
-    foreach row [lsort -command {apply {{a b} {
-      string compare "[dict get $a corner] [dict get $a gate]" "[dict get $b corner] [dict get $b gate]"
-    }}} $gate_rows] {
-      puts $channel [join [lmap column $gate_header {dict get $row $column}] " "]
+
+  # Gates of the corners side by side. The ungated rows count from the block's clock pin.
+  foreach corner $gate_corners {
+    if {![dict exists $gate_rows $corner]} {
+      close $channel
+      error "no gate rows at $corner"
     }
+  }
+  puts $channel ""
+  puts $channel "# Clock gates at [join $gate_corners { and }]: insertion to each gate's clock pin, from that pin to the clock\
+    pins below it, and the worst slew at its registers, its own clock pin and its macros, in ps."
+  set merged_columns [concat {gate clock} $gate_counts]
+  foreach corner $gate_corners {
+    foreach column $gate_figures {
+      lappend merged_columns ${column}_$corner
+    }
+  }
+  set merged [list $merged_columns]
+  set first [lindex $gate_corners 0]
+  foreach clock $clocks {
+    set names {}
+    foreach key [dict keys [dict get $gate_rows $first]] {
+      if {[lindex $key 0] eq $clock && [lindex $key 1] ne "ungated"} {
+        lappend names [lindex $key 1]
+      }
+    }
+    foreach name [concat ungated [lsort -dictionary $names]] {
+      set key [list $clock $name]
+      if {![dict exists $gate_rows $first $key]} {
+        continue
+      }
+      set line [list $name $clock]
+      foreach column $gate_counts {
+        lappend line [dict get $gate_rows $first $key $column]
+      }
+      foreach corner $gate_corners {
+        foreach column $gate_figures {
+          lappend line [dict get $gate_rows $corner $key $column]
+        }
+      }
+      lappend merged $line
+    }
+  }
+  set widths [lrepeat [llength $merged_columns] 0]
+  foreach line $merged {
+    set index 0
+    foreach value $line {
+      lset widths $index [expr {max([lindex $widths $index], [string length $value])}]
+      incr index
+    }
+  }
+  foreach line $merged {
+    set cells {}
+    foreach value $line width $widths {
+      lappend cells [format "%-*s" $width $value]
+    }
+    puts $channel [string trimright [join $cells "  "]]
   }
   close $channel
   verdict 1 "table" "written to $output"
