@@ -83,7 +83,8 @@ ci-early: $(FLOW_WORK)/placed.def macro-views
 
 # The clock tree check takes its extraction and the power figure from the layout part's run.
 ci-checks: CHECK_SIGNOFF_RUN = $(SEU_ROOT)/$(CI_OUT)/ci-layout
-ci-checks: checks checks-cases fault-inject fault-inject-case gating-tests gating-faults idle-power idle-power-cases
+ci-checks: checks checks-cases fault-inject fault-inject-case gating-tests gating-faults idle-power idle-power-cases \
+  gating-gates-tests gating-gates-fault
 	$(MAKE) first-failure-tests
 	$(MAKE) first-failure-tests FIRST_FAILURE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
@@ -97,7 +98,7 @@ signoff:
 	$(MAKE) eco macro-views
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks fault-inject gating-tests gating-faults idle-power
+	$(MAKE) checks fault-inject gating-tests gating-faults idle-power gating-gates-tests gating-gates-fault
 	$(MAKE) first-failure-tests
 	$(MAKE) first-failure-tests FIRST_FAILURE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
