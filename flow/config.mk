@@ -55,11 +55,14 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree builder aims its leaves at the libraries' slew, but not the clock pins of the gates, which hang on the
-# tree's upper levels: one leaf net of 128 um fed eight gates, and reached the progress gate at 61 ps. A limit at
-# every sink takes in the gates' clock pins; the stock arguments stay.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew $(CTS_MAX_SINK_SLEW_PS)
-export CTS_MAX_SINK_SLEW_PS ?= 30
+# Leaves are clusters of at most 40 um across, in place of a slew limit at every sink, which tripled the tree's
+# buffers (runs 14 to 16). Each lane gate clocks 55 registers spread over 50 to 120 um by 30 to 72 um, so a 40 um
+# cluster takes a third to a quarter of a lane and its leaf wire stays short enough for a strong leaf buffer at
+# about 30 ps; at 60 um a cluster spans a lane and the leaves slow down (runs 14 to 17). The groups that span
+# the die are split by the cluster size first. The upper tree is left to the tree builder: its gates stand 16 to
+# 166 um from the clock port, within one strong buffer's reach on the clock layers, and their clock pins came
+# out at 34 ps at most at TT in run 21.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 40
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_pre.tcl
 # The macro clock pins stay on their gates' nets for the tree builder, which balances them with the registers
 # below the same gate. Hung on a copy of a leaf buffer after the tree, a lane macro far from its gate came up to
@@ -73,15 +76,17 @@ export USEFUL_SKEW_TCL = $(FLOW_HOOKS)/cts_skew.tcl
 export SKEW_REGISTERS = *u_lane.op1_byte* *u_lane.op2_byte*
 export SKEW_PS ?= 40
 # One buffer, or two joined by +, the last driving the registers; the slew bound is at the flow's slow-corner
-# estimate, that of the tree's sinks (CTS_MAX_SINK_SLEW_PS)
+# estimate, the clock slew that the leaves are built for
 export SKEW_CHOICES = BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R \
   BUFx2_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R+BUFx6f_ASAP7_75t_R
 export SKEW_MAX_SLEW_PS ?= 30
 # Setup margin on the macro paths for repair: the specification's 43 ps, and more after the tree, where the
-# macro clock wires are only estimated
+# macro clock wires are only estimated. The ECO repairs on the start's wires, and routing the changed nets again
+# cost a staging macro's read path 7 ps in run 17 (repaired to 50.2 ps, 43.0 on the final extraction), so its
+# margin covers that loss.
 export MACRO_MARGIN_TCL = $(FLOW_HOOKS)/cts_margin.tcl
 export MACRO_MARGIN_CTS_PS ?= 70
-export MACRO_MARGIN_ECO_PS ?= 50
+export MACRO_MARGIN_ECO_PS ?= 57
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -80,6 +80,26 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max
 }
 puts "hold patches: $patches"
 
+# Input ports at the fast corner
+# With both corners loaded, the port budgets count from the register whose arrival suits both corners best,
+# which at FF stood 4.4 ps after that corner's own mean arrival (run 25), and sign-off's extraction and port
+# drivers read the same paths about 3 ps shorter again. Sign-off times one corner a session, so paths from
+# inputs are held to a margin of their own, each by a hold buffer in front of its load.
+set port_patches 0
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 \
+                -slack_max $::env(ECO_PORT_HOLD_PS)] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0 || [info exists port_patched($name)]} {
+    continue
+  }
+  set port_patched($name) 1
+  incr port_patches
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
+    -buffer_name eco_port_hold_$port_patches -net_name eco_port_hold_net_$port_patches
+}
+puts "input port hold patches: $port_patches"
+
 # Input port buffers
 # Repair may take the buffer off an input that a critical path starts from, which leaves the port driving logic
 # straight; each such port gets a buffer of its own again.

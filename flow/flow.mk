@@ -157,9 +157,13 @@ equivalence: $(FINAL_RESULTS)/6_final.odb
 # Timing repair on the routed database, then the flow's final report and GDS merge on its result. The run
 # step of the flow pipes its log, so the result's presence tells whether the ECO passed.
 # The ECO times the extracted wires of each corner, so its hold margin is small. The flow's 10 ps would pad
-# paths that already meet hold at sign-off.
+# paths that already meet hold at sign-off. Paths from input ports are held to ECO_PORT_HOLD_PS (flow/eco.tcl),
+# because sign-off read them up to 7.3 ps shorter at FF than the ECO does (run 26: an input to a station at
+# 8.0 ps in the ECO, 0.7 ps at sign-off); the margin leaves them about 3 ps at sign-off. With the general
+# margin of 2 ps five of them missed by 1.2 ps (run 21).
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_HOLD_MARGIN ?= 2
+ECO_PORT_HOLD_PS ?= 11
 
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -170,7 +174,7 @@ $(ECO_SOURCE)/6_final.odb:
 $(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl $(SEU_ROOT)/flow/cts_margin.tcl $(SEU_ROOT)/flow/config.mk
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(ECO_SOURCE) ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R ECO_PORT_HOLD_PS=$(ECO_PORT_HOLD_PS) ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(SEU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > $(FLOW_WORK)/eco.log 2>&1
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	grep -E "^==|worst slack|tns|eco:|hold patches|router violations" $(FLOW_WORK)/eco.log
