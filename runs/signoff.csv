@@ -3,19 +3,19 @@ seu,bench_bist_cycles,2567
 seu,bench_bytes_per_cycle,32
 seu,bench_result_latency_cycles,7
 seu,bench_retry_latency_cycles,15
-seu,cell_area_um2,11586.7
+seu,cell_area_um2,11385.1
 seu,core_area_um2,35995.4
 seu,die_area_um2,37605.3
 seu,excepted_endpoints,426
 seu,exceptions,17
-seu,hold_slack_ns,0.00996
+seu,hold_slack_ns,0.004692
 seu,max_delays_ns,5.302
 seu,period_ns,0.851
-seu,power_mw,88.4318
-seu,setup_slack_ns,0.027533
-seu,synth_cells,62717
+seu,power_mw,84.7481
+seu,setup_slack_ns,0.039315
+seu,synth_cells,62951
 seu,timed_endpoints,99602
-seu,wire_length_um,871171
+seu,wire_length_um,855908
 seu-eco1,bench_bist_cycles,2567
 seu-eco1,bench_bytes_per_cycle,32
 seu-eco1,bench_result_latency_cycles,7
