@@ -1,50 +1,39 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 20, release 1.2). It runs on ``core_clk`` at
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 28, release 1.3). It runs on ``core_clk`` at
 851 ps, has an AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2
 return path straight across from its south edge to its north edge. The chip holds eight copies, one in each core.
-These notes give what a copy assumes of the core around it. Release 1.2 is release 1.1 (layout run 16, signed off
-by S14) with functional ECO 1, made on run 16's routed database (*Runs 18 to 20: functional ECO 1 on release 1.1*).
-Release 1.0, layout run 10, was signed off by S5 (*Sign-off S5: whole run on run 10*). The outline and the pins are
-the same in all three. Ports, transfers and registers are defined in *Interface of the SEU*, and the floorplan in
-*SEU specification*, section "Floorplan". The figures below are release 1.1's, except where the next section gives
-release 1.2's.
+These notes give what a copy assumes of the core around it. Release 1.3 builds release 1.2's function from the RTL
+and lays the block out again with a new clock tree (*Runs 21 to 28: release 1.3, the clock tree built for power*).
+The outline and the pins are the same in every release. Ports, transfers and registers are defined in *Interface of
+the SEU*, and the floorplan in *SEU specification*, section "Floorplan".
 
-Release 1.2
+Release 1.3
 -----------
 
-ECO 1 adds the registers ``ERR_FIRST`` (0x028) and ``MCHK_FIRST`` (0x02C) and moves ``ID`` to 0x5E550002
-(*Interface of the SEU*, section "First-failure registers"). Firmware can tell the releases apart by ``ID``. No
-port, pin, budget, clock or reset changes. What integration takes in:
+Release 1.3 has release 1.2's registers, ``ID`` 0x5E550002 included, and no port, pin, budget, clock or reset
+changes. What integration takes in:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.2
+     - Release 1.3
    * - LEF abstract and pin order
-     - Unchanged: ``views/seu.lef`` and ``views/seu_pins.csv``. The ECO's sign-off holds the ones rebuilt from run
-       20 equal to them.
+     - Unchanged: ``views/seu.lef`` and ``views/seu_pins.csv``, rebuilt from run 28 byte for byte.
    * - Liberty, slow and fast
-     - New: ``views/eco1/seu_slow.lib`` and ``views/eco1/seu_fast.lib``. Arcs move by fractions of a picosecond
-       where the mean clock arrival moved.
+     - New: ``views/seu_slow.lib`` and ``views/seu_fast.lib``, from run 28. The clock tree is shorter, so the arcs
+       that count a register's clock move with the insertion delays below.
    * - SDC of each mode
-     - New: ``views/eco1/seu_func.sdc``, ``seu_bist.sdc`` and ``seu_shift.sdc``. The budgets are the same, and each
-       budget's reference register is chosen again from run 20's mean arrival (385.7 ps at SS against 385.6).
+     - New: ``views/seu_func.sdc``, ``seu_bist.sdc`` and ``seu_shift.sdc``. The budgets are the same, and each
+       budget's reference register is chosen again from run 28's mean arrival (350.9 ps at SS, 184.7 ps at FF).
    * - GDS, netlist and SPEF
-     - ``make eco1-views`` writes them into ``build/eco1/views``, as ``make views`` does for release 1.1.
+     - ``make views`` writes them into ``build/views``.
 
-Scan chain 20 holds the 34 new flops and grows from 411 to 445 flops, so the chains hold 12,828 flops in all. The
-new flops sit on the leaf nets of the register file's clock gate, which hold at most 14 flops each, and add no
-clock pin to the tree's other branches. With the flow's extraction, setup in mode func at SS stays at +15.1 ps
-(release 1.1 +16.9 ps) and hold at FF at +7.0 ps (+10.0 ps); sign-off's figures are in the README. The mean
-clock arrival of the ``core_clk`` registers, which the port budgets count from, is 386.0 ps at SS, 271.7 ps at TT and
-207.9 ps at FF in sign-off S15, as in release 1.1. Every port register lies within 25.7 ps of it at SS (release 1.1:
-17.2 ps), against the bar of 42.55 ps; the worst is the new flop ``u_regs.mchk_first_tag[7]``, which hangs on a far
-leaf of the register file's gate and also has the block's worst register clock slew, 41.3 ps at TT. Idle, the cells
-and the clock network take 3.32 mW, as in release 1.1, and 11,720 of the 12,749 ``core_clk`` flops (91.9%) see no
-clock edge (the project's idle power run on the ECO's layout).
+The 34 first-failure flops are placed and clocked like every other register, and the 30 first chains now hold
+412 flops each. The clock tree and its insertion delays are new (see `Clock tree`_), and so are the power figures
+(see `Power`_).
 
 Pins
 ----
@@ -248,11 +237,11 @@ Each clock enters on one pin and is buffered inside the block, so the core's tre
 Since release 1.1 the ``core_clk`` tree holds 50 integrated clock gates (*SEU specification*, section "Clock
 gating"). Each gate stands at the centre of the registers that it clocks, the tree builder builds a tree below each
 gate, and it balances the gated branches against the free ones, so the insertion delays below count from the clock
-pin through the gates. The table gives them as measured on layout run 16 with sign-off S8's extraction by the
-project's clock tree check (``make check-clock-tree``, record *Runs 12 to 17: the gated layout, and the clock slew*).
-The figures are late rising arrivals with the constraints' 5% derate, counted from the block's clock pin, so the
-delay of the core's driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints) is not included. Times
-are in ps.
+pin through the gates. The table gives them as measured on layout run 28 with the extraction of sign-off's layout
+part in CI (commit 10c79d0, which rebuilds run 28 byte for byte) by the project's clock tree check (``make
+check-clock-tree``, record *Runs 21 to 28: release 1.3, the clock tree built for power*). The figures are late
+rising arrivals with the constraints' 5% derate, counted from the block's clock pin, so the delay of the core's
+driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints) is not included. Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -263,43 +252,45 @@ are in ps.
      - Skew, all registers
      - Skew without the late group
    * - ``core_clk``, SS
-     - 383.3 / 466.0 / 399.9
-     - 396.2 / 427.0 / 411.6
-     - 82.7
-     - 35.7
+     - 322.9 / 407.2 / 341.7
+     - 336.1 / 359.3 / 347.2
+     - 84.2
+     - 36.5
+   * - ``core_clk``, TT
+     - 223.4 / 283.2 / 238.5
+     - 233.7 / 251.9 / 242.8
+     - 59.7
+     - 33.7
    * - ``core_clk``, FF
-     - 201.4 / 251.3 / 215.7
-     - 215.1 / 237.1 / 223.0
-     - 49.8
-     - 30.1
+     - 164.0 / 213.3 / 180.5
+     - 176.3 / 192.8 / 184.1
+     - 49.3
+     - 35.3
    * - ``ahb_hclk``, SS
-     - 89.2 / 90.4 / 89.8
+     - 47.2 / 48.9 / 48.1
      - no macro
-     - 1.2
-     - 1.2
+     - 1.6
+     - 1.6
    * - ``ahb_hclk``, FF
-     - 47.0 / 48.3 / 47.6
+     - 22.3 / 24.5 / 23.6
      - no macro
-     - 1.3
-     - 1.3
+     - 2.2
+     - 2.2
 
-The late group is the 576 aligned-byte registers of the lanes, which the tree clocks later on purpose (on average
-52.8 ps after the other registers at SS and 24.0 ps at FF) for the staging macros' read paths (*SEU specification*,
-section "Clocks, power and budgets"). They sit behind the lane gates, and the delay is built below each gate. The
-group holds no port register. ``core_clk`` has 2,149 buffers and 50 gates, ``ahb_hclk`` 4 buffers, and neither has an
-inverter. The gates' clock pins are reached 124.8 to 293.4 ps after the clock pin at SS: a gate with a large, spread
-group early, a small one late. The tree builder holds the slew at every sink, the gates' clock pins included, to 30
-ps at its slow-corner estimate. At SS the worst clock pin of a register or macro read 25.6 ps, of a useful-skew
-register 31.8 ps and of a gate 42.6 ps.
+Release 1.3's tree is about 60 ps shorter at SS than release 1.1's (mean 341.7 against 399.9), because its leaves
+are clusters of at most 40 um instead of leaves held to 30 ps of slew. The late group is the 576 aligned-byte
+registers of the lanes, which the tree clocks later on purpose (on average 51.5 ps after the other registers at SS
+and 23.7 ps at FF) for the staging macros' read paths (*SEU specification*, section "Clocks, power and budgets").
+They sit behind the lane gates, and the delay is built below each gate. The group holds no port register.
+``core_clk`` has 1,265 buffers and 50 gates, ``ahb_hclk`` 3 buffers, and neither has an inverter. The gates' clock
+pins are reached 100.9 to 225.5 ps after the clock pin at SS. At TT the worst clock pin slew is 30.5 ps at a
+register, 34.5 ps at a gate and 24.4 ps at a macro, against 60 ps, and at SS 44.5, 45.8 and 34.9 ps.
 
 The port registers lie within 5% of the period of the mean clock arrival, so the core can balance its tree to the
-block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,540 port registers lie from -10.5 to
-+21.6 ps of their mean, against the specification's 42 ps, and the 2,602 of them behind gates average 4.3 ps after
-the 938 free ones. Sign-off S13, which counts from the mean arrival of all ``core_clk`` registers (385.9 ps at SS, 271.7
-ps at TT, 207.9 ps at FF, the reference of the port budgets), found every port register within 17.2 ps of it at SS,
-14.8 ps at TT and 14.5 ps at FF, against its bar of 42.55 ps, and the worst register clock slew at TT 21.5 ps,
-against 60 ps. The gates add nothing that the core must time: their enables are timed inside the block, and
-``scan_en`` reaches their test enables through the block's own scan enable tree.
+block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,575 port registers lie from -13.6 to
++17.8 ps of their mean, against the specification's 42 ps, and the 2,634 of them behind gates average 8.3 ps after
+the 941 free ones. The gates add nothing that the core must time: their enables are timed inside
+the block, and ``scan_en`` reaches their test enables through the block's own scan enable tree.
 
 Clocks and resets
 -----------------
@@ -351,47 +342,54 @@ data.
 Power
 -----
 
-Sign-off run S8 put the block at 88.4 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
-0.7 V), against release 1.0's 95.0 mW (S5). Activity came from a simulation without cell delays, so glitch power is
-not included.
+Sign-off run S17 put the block at 84.7 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
+0.7 V), against release 1.2's 88.5 mW (S15) and release 1.0's 95.0 mW (S5). Activity came from a simulation
+without cell delays, so glitch power is not included.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
+     - Release 1.3 (S17)
      - Release 1.1 (S8)
      - Release 1.0 (S5)
    * - SRAM macros
      - 59.1 mW
      - 59.1 mW
+     - 59.1 mW
    * - Registers
+     - 11.4 mW
      - 11.4 mW
      - 19.2 mW
    * - Clock tree
+     - 7.6 mW
      - 11.3 mW
      - 9.8 mW
    * - Combinational logic
+     - 6.6 mW
      - 6.7 mW
      - 6.8 mW
    * - Total
+     - 84.7 mW
      - 88.4 mW
      - 95.0 mW
 
-The gates close groups during the workload too, which takes 7.8 mW off the registers. The tree has more than three
-times release 1.0's buffers, because each gate has a tree of its own and the tree builder holds every sink, the
-gates included, to a sharp edge, and it takes 1.5 mW more.
+The gates close groups during the workload, which takes 7.8 mW off the registers against release 1.0. Release 1.3's
+tree has 1,265 buffers where release 1.1's had 2,149, because its leaves are bounded in size rather than held to a
+sharp edge at every sink, and it takes 3.7 mW less than release 1.1's and 2.2 mW less than release 1.0's.
 
-Idle, the cells and the clock network take 3.32 mW, against release 1.0's 26.12 mW, and 11,686 of the 12,715
-``core_clk`` flops (91.9%) see no clock edge (the project's idle power run: 2,000 idle cycles from reset at TT with
-S8's extraction, ``make idle-power``). What still runs idle is the free group (the pass-through stations, the issue
-port's capture registers, the handshake outputs and the synchronizers), the ``ahb_hclk`` domain, and the tree up to
-the gates. The macros' share is apart: 6.2 mW in the views, nearly all leakage, or 52.8 mW with the specification's
+Idle, the cells and the clock network take 2.74 mW (clock network 1.07 mW), against release 1.2's 3.32 mW and
+release 1.0's 26.12 mW, and 11,720 of the 12,749 ``core_clk`` flops (91.9%) see no clock edge (the project's idle
+power run: 2,000 idle cycles from reset at TT with the extraction of sign-off's layout part, ``make idle-power``,
+in CI on commit 10c79d0). What still runs idle is the free group (the pass-through stations, the issue port's
+capture registers, the handshake outputs and the synchronizers), the ``ahb_hclk`` domain, and the tree up to the
+gates. The macros' share is apart: 6.2 mW in the views, nearly all leakage, or 52.8 mW with the specification's
 estimate, which assumes them active.
 
 The SRAM models carry no power of their own, so 52.8 mW of the macros' 59.1 mW is the specification's estimate of
 1.2 mW for each 256x32 macro and 0.9 mW for each 32x46 macro. The other 6.3 mW comes from the kit's macro views,
 nearly all of it leakage, and their power figures are placeholders. The whole macro share, and the drop that follows
-from it, therefore rests on estimates. Leakage makes up 6.3 mW of S8's total, and 6.2 mW of that is the macros'.
+from it, therefore rests on estimates. Leakage makes up 6.3 mW of S17's total, and 6.2 mW of that is the macros'.
 
 The grid has rails on M1 and M2 and pairs of VDD and VSS straps above, the M5 straps also picking up the macros' M4
 supply pins. Pitch is from one strap of a net to the next of the same net.
@@ -444,7 +442,7 @@ Test
 
 Every flop is on one of 32 scan chains, stitched by location after global placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` high selects shift on every chain. The lengths below come from
-``make check-chains`` on the routed netlist of layout run 16, 12,794 flops in all. Every chain has an odd number of
+``make check-chains`` on the routed netlist of layout run 28, 12,828 flops in all. Every chain has an odd number of
 inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
 
 .. list-table::
@@ -455,10 +453,10 @@ inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
      - Flops each
    * - 0 to 29
      - ``core_clk``
-     - 411
+     - 412
    * - 30
      - ``core_clk``
-     - 385
+     - 389
    * - 31
      - ``ahb_hclk``
      - 79, every ``ahb_hclk`` flop

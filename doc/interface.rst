@@ -14,6 +14,9 @@ opens them all (see `Test ports`_).
 Release 1.2 adds two registers that keep the first failure and the first machine check, and moves the revision in
 ``ID`` (see `First-failure registers`_). Every other port and register behaves as in release 1.1.
 
+Release 1.3 keeps release 1.2's registers, fields and rules exactly, ``ID`` 0x5E550002 included. It builds them
+from the RTL instead of an ECO and lays the block out again, so only the timing views change (*Integration notes*).
+
 Conventions
 -----------
 

@@ -4,14 +4,76 @@ Releases
 Each release is named by its commit. A clone of the repository holds every commit, so ``git checkout COMMIT`` and
 ``make signoff`` rebuild a release and sign it off again.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 folds ECO 1 into the RTL and lays the block out again from RTL on the frozen outline. ``rtl/seu_regs.sv``
-holds the first-failure registers as ECO 1 made them, and ``tb/seu_tb_env.sv`` expects ``ID`` 0x5E550002. Release
-1.2's ECO files (``eco/``, ``flow/eco1.tcl``, ``signoff/seu_eco1.toml`` and their make targets) no longer apply to
-the RTL and are gone from the head of main. Release 1.2 stays in commit 2db85bb: a checkout of that commit and its
-``make signoff`` rebuild release 1.1, make ECO 1 on it and sign it off. Its run records stay in ``runs/``.
+Release 1.3 is release 1.2's function built from the RTL and laid out again on the frozen outline, with a clock
+tree built for power: the block of layout run 28. ECO 1's registers are in ``rtl/seu_regs.sv`` exactly as the ECO
+made them, so the registers, their rules and ``ID`` 0x5E550002 are release 1.2's (*Interface of the SEU*).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL and testbench: ``rtl/seu_regs.sv`` takes ECO 1's change, and ``tb/seu_tb_env.sv`` is the locked copy, which
+  expects ``ID`` 0x5E550002. Nothing else in the RTL changes.
+- Release 1.2's ECO files (``eco/``, ``flow/eco1.tcl``, ``flow/eco1.mk``, ``signoff/seu_eco1.toml``, ``views/eco1/``
+  and their make targets and CI part) no longer apply to the RTL and are gone from the head of main (commit
+  a54008a). Release 1.2 stays in commit 2db85bb: a checkout of that commit and its ``make signoff`` rebuild release
+  1.1, make ECO 1 on it and sign it off.
+- Clock tree: leaf clusters of at most 40 um across in place of a 30 ps slew limit at every sink. The tree holds
+  1,265 buffers on ``core_clk`` where release 1.2's held 2,149, and the clock network takes 7.59 mW of the workload
+  where it took 11.31 mW (*Runs 21 to 28: release 1.3, the clock tree built for power*).
+- ECO: the macro paths are repaired to 57 ps instead of 50, because rerouting the repaired nets cost run 17's
+  staging macro read path 7 ps; paths from input ports are held to 11 ps, because the ECO's two-corner session reads
+  them up to 7.3 ps longer at FF than sign-off does.
+- Checks: the first-failure tests run on the RTL and on the final netlist in CI and ``make signoff``, and their two
+  faults are in ``signoff/seu.toml``. The clock gating checks run on the routed netlist beside the RTL (``make
+  gating-gates-tests``), and fail on a netlist with one control flop hung on a store entry's leaf (``make
+  gating-gates-fault``). The clock tree check runs at TT, SS and FF, judges the 60 ps slew limit at TT at every
+  register, gate and macro clock pin, and writes a table per gate. The flow reports a tree before it is routed
+  (``make flow-tree-report``).
+- Views: Liberty at both corners and the three mode SDCs rebuilt from run 28. The LEF and the pin order came out
+  byte for byte as before.
+
+What was run
+~~~~~~~~~~~~
+
+- Layout runs 21 to 28, each judged at the tree stage by the flow's tree report and after routing by sign-off's
+  checks of the layout (``--only`` bench, power, slack, electrical, size, placement, routing, corners,
+  parasitics) and the project's macro path check; run 17 rebuilt from release 1.1's commit to read its macro path
+  (*Runs 21 to 28: release 1.3, the clock tree built for power*). A clean rebuild from the committed files gave
+  run 28's DEF byte for byte (``c17ec578...``).
+- Sign-off S17 on run 28 with ``--record``: first the checks that give the main figures (12 minutes), whose record
+  was committed (10c79d0), then the whole run (the whole run had passed its first 24 checks and was in its constraint audits when this record was made).
+- The project's checks on run 28: the clock tree check at TT, SS and FF, the timing of every mode with its gating
+  checks and untimed endpoints, the scan shift through all 32 chains, the four-state reset run, the chain lengths,
+  the comparator copies, the SLVT share, the macro path slack and the outline; the idle power run; the clock gating
+  checks on the routed netlist and their fault; the first-failure tests on the RTL and the routed netlist, and both
+  of their faults by hand; ``make equivalence``, which proved the routed netlist equal to the RTL in 24 s.
+- The release run S18, ``make signoff`` in a fresh clone of commit 10c79d0 with an empty environment, beside S17:
+  it rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for want of memory after 53 minutes, with CI and S17 running beside it. Its sign-off was started again in the same clone as S19 (``signoff run signoff/seu.toml --release``), which had not ended when this record was made. The project's checks that ``make signoff`` runs after sign-off ran in CI on the same commit instead.
+- CI (``.ci/run``) in a fresh clone of commit 10c79d0: it passed in 24 minutes, beside S17 and S18, with an empty ``HOME``. It rebuilt run 28 and ran the testbench, coverage and mutants, sign-off's layout part and early part, the project's checks and their bad cases, the fault-injection run, the clock gating tests and faults on the RTL and the netlist, the idle power run, the first-failure tests on the RTL and the netlist, and the equivalence check.
+
+Release 1.3 is not yet signed off by a release run. Commits after 10c79d0 add documents and records only.
+
+What was not run: a sweep of tree settings (the cluster diameter was set once, from the sinks' spread); the clock
+gating checks on the netlist with more than one seed; an ATPG, as in earlier releases.
+
+Known limits
+~~~~~~~~~~~~
+
+- Every limit of release 1.1 below still holds, except the clock network's power.
+- Hold at the fast corner is +4.7 ps, against release 1.2's +7.2 ps. The worst paths run from the L2 return inputs
+  into the first station, whose clock arrives about 25 ps after the mean that the input budgets count from. The ECO
+  holds paths from inputs to 11 ps in its own view, a margin set from the 7.3 ps gap that run 26 showed between the
+  ECO's two-corner session and sign-off, not a cure of that gap.
+- Run 17's macro read path was mended by the ECO's repair margin (57 ps). The cause that we read in the path, the
+  18 ps by which the read clock of a staging macro on the intake gate's die-wide tree reaches the macro after its
+  capture register's clock in the setup check, is still there.
+- The clock gating checks on the netlist tell the lane gates, the control gate and the scan gate apart only by
+  name, because they share one enable, and leave ``scan_out`` and the macro clock pins unchecked.
+- The layout tool's clock power after the tree stage uses its default activity, which ignores the gates' enables.
+  It served to compare trees (12.9 mW against run 16's 19.1 mW); the clock network's figure is sign-off's.
 
 Release 1.2
 -----------

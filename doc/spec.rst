@@ -174,10 +174,9 @@ The new flops are clocked by the register file's gate, as the logs are, and rese
 needs no new enable term. A failure or machine check is reported only while the control group runs, and a clear
 is a register access, so each already opens the gate, also when the unit was idle before it.
 
-Release 1.2 is made as a functional ECO on release 1.1's routed database, so release 1.1's RTL and layout scripts
-stay as they are. The change is a patch to ``seu_regs`` that make applies to a copy of the RTL, and a layout
-script adds the flops and their logic beside the cells they connect. The new flops join scan chain 20, which grows
-from 411 to 445 flops, and the leaf nets of the register file's gate, which then hold at most 14 flops each.
+Release 1.2 was made as a functional ECO on release 1.1's routed database, with the change as a patch to a copy
+of ``seu_regs``. Release 1.3 takes that change into ``rtl/seu_regs.sv`` exactly and lays the block out again from
+the RTL, so that the 34 flops are placed, clocked and chained like every other register.
 
 Size
 ----
@@ -327,6 +326,13 @@ arrival. The lanes' aligned-byte registers are the one planned exception: each l
 of its own that clocks it 30 to 43 ps later, because the staging macro read through the window and the rotator is
 the longest path in the block, while the paths leaving those registers have over 200 ps to spare. ``ahb_hclk``
 clocks the AHB slave and its synchronizers in the east strip.
+
+The tree is built for power. Its leaves are clusters of at most 40 um across, which splits a lane gate's 55
+registers into three or four leaves, and each gate's clock pin is kept sharp by the upper tree rather than by a
+limit on every leaf. Release 1.3 holds the clock network to 8.5 mW and the workload to 86.0 mW at TT, the idle
+cells and clock network to release 1.2's 3.32 mW with at least 90% of the core flops without an idle edge, every
+macro path to its 43 ps and no less than release 1.2's +50.1 ps in and +46.3 ps out, and every register, gate and
+macro clock pin to 60 ps of slew at TT.
 
 The grid uses M1 and M2 rails, M5 and M6 straps including straps over every macro, and M8 and M9 top straps. Signals
 stay on M1 to M7. The macros are taken at 1.2 mW each (256x32) and 0.9 mW each (32x46), 52.8 mW in all. These are

@@ -172,3 +172,25 @@ Run 27 repeated run 26 with the input paths searched from the inputs alone; it p
 is left out of the table. Run 23 also carried a useful-skew aim at the staging macros' read clocks, which never
 moved any aim off 40 ps at the tree stage's estimate and was taken out; its result equals run 21's with the same
 ECO.
+
+Sign-off
+--------
+
+A clean rebuild from the committed files gave run 28's DEF byte for byte (``c17ec578e2b00254deef00c5f1c4b25b``),
+and its views came out with the LEF and the pin order unchanged. Sign-off S17 then ran on it with ``--record``:
+first the checks that give the main figures, in 12 minutes, whose record was committed as 10c79d0, and then the
+whole run with ``--record``, so that the release run could start on the committed record beside it::
+
+    PASS  slack        54 of 54 items passed
+    PASS  power        4 of 4 items passed
+    PASS  goals        5 of 5 items passed
+    figures: power_mw=84.748 setup_slack_ns=0.039315 hold_slack_ns=0.004692 synth_cells=62951 wire_length_um=8.5591e+05
+
+The release run S18, ``make signoff`` in a fresh clone of 10c79d0 with an empty environment, started beside
+S17's whole run. It rebuilt run 28 byte for byte and passed every check that ended (lvs, equiv, macros, bench,
+crossings, coverage, power, rtl, parasitics, electrical, slack, corners, ir, routing, gatesim, drc, mutants), but
+CI was started beside both 40 minutes later, and the kernel killed S18's sign-off process for want of memory
+after 53 minutes (``Out of memory: Killed process ... (python3) ... anon-rss:6842320kB``). Three whole-size runs
+do not fit in this machine's 47 GB. CI itself passed in 24 minutes.
+
+S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, and the rest of S17's whole run had not ended when this record was made.

@@ -191,3 +191,68 @@ beside this table.
      - 0 router, DRC pass
      - 11,612 cells + 12,870 macros
      - r18_eco1
+   * - 21
+     - route, ECO, GDS: ECO 1 in the RTL; leaf clusters of 40 um in place of the slew limit at every sink; sign-off
+       checks of the layout in a part of their own
+     - +39.3 (func, bist)
+     - 0
+     - -1.2 (FF, five input ports)
+     - 0
+     - 0 router
+     - 11,381 cells + 12,870 macros
+     - r21_clock_power
+   * - 22
+     - route, ECO, GDS: each staging macro's read clock leaf sized before repair (dropped)
+     - +31.5 (flow extraction)
+     - 
+     - 
+     - 0
+     - 0 router
+     - 
+     - r21_clock_power
+   * - 23
+     - route, ECO, GDS: ECO hold margin 6 ps; sign-off checks of the layout
+     - +39.2 (func, bist)
+     - 0
+     - -0.04 (FF, one input port)
+     - 0
+     - 0 router
+     - 11,406 cells + 12,870 macros
+     - r21_clock_power
+   * - 24
+     - ECO on run 23: macro margin 57 ps
+     - +39.3 (func, bist)
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router
+     - 11,407 cells + 12,870 macros
+     - r21_clock_power
+   * - 25
+     - ECO on run 23: macro margin 57 ps, hold margin 8 ps
+     - +39.3 (func, bist)
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0 router
+     - 11,418 cells + 12,870 macros
+     - r21_clock_power
+   * - 26, 27
+     - ECO on run 23: hold margin 2 ps, input ports held to 8 ps
+     - +39.3 (func, bist)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0 router
+     - 11,383 cells + 12,870 macros
+     - r21_clock_power
+   * - 28
+     - ECO on run 23: input ports held to 11 ps; rebuilt from a clean folder byte for byte; sign-off S17 with
+       ``--record``; release run S18 from a fresh clone
+     - +39.3 (func, bist); +32.6 (flow extraction)
+     - 0
+     - +4.7 (FF); +9.6 (flow extraction)
+     - 0
+     - 0 router
+     - 11,385 cells + 12,870 macros
+     - r21_clock_power

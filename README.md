@@ -1,20 +1,27 @@
 # kilbirnie-seu
 
-**Release 1.2: first-failure registers.** Release 1.2 is release 1.1 with functional ECO 1: two read-only registers,
-`ERR_FIRST` and `MCHK_FIRST`, that keep the first failure and the first machine check since they were cleared, and
-the revision in `ID` moved to 0x5E550002. It is made as an ECO on release 1.1's routed database, which make rebuilds
-from the frozen RTL and scripts byte for byte: a patch in `eco/` applied to a copy of the RTL, and a layout script
-that adds 194 cells and moves none (layout run 20). It is signed off by its release run S16, `make signoff` in a
-fresh clone of commit 7cf4e54, which rebuilt release 1.1 and run 20 byte for byte and ended in `SIGNOFF PASS
-seu-eco1: 32 passed` with the release bars; the project's checks after it passed once the clock tree table's
-reading of the report was mended (commits cc8fd3f and after). Its figures come from sign-off S15, run in parts on
-run 20 with `--record` (record commit 7243e0c), and from the project's checks on run 20. What changed, what was run and the known limits are in
-`doc/release.rst`, and the ECO's runs in *Runs 18 to 20: functional ECO 1 on release 1.1*.
+**Release 1.3: ECO 1 in the RTL, and the clock network's power recovered.** Release 1.3 holds release 1.2's
+function, the first-failure registers `ERR_FIRST` and `MCHK_FIRST` and `ID` 0x5E550002, built from the RTL instead
+of an ECO, and lays the block out again on the frozen outline with a clock tree built for power: leaf clusters of
+at most 40 um in place of a slew limit at every sink. The tree holds 1,265 buffers where release 1.2's held 2,149,
+and the clock network takes 7.59 mW of the workload's 84.75 mW where it took 11.31 mW of 88.51 mW. Its figures
+come from layout run 28, which `make` rebuilds byte for byte from commit 10c79d0, from sign-off S17 on that layout
+(with `--record`) and from the project's checks. What changed, what was run and the known limits are in
+`doc/release.rst`, and the layout runs in *Runs 21 to 28: release 1.3, the clock tree built for power*.
 
-**Release 1.1** is commit 0d3d1c7, the block of layout run 16 with 50 clock gates, signed off by its release run S14
-(`make signoff` in a fresh clone of that commit, `SIGNOFF PASS seu: 31 passed`). `make signoff-release-1.1` runs its
-sign-off again on `signoff/seu.toml`. **Release 1.0** is commit 07ce339, the block of layout run 10, signed off by
-its release run S6 (`SIGNOFF PASS seu: 30 passed`).
+**Not yet signed off by a release run.** The release run S18, `make signoff` in a fresh clone of commit 10c79d0,
+rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for want of
+memory after 53 minutes, with S17 and CI beside it. Its sign-off was started again in the same clone as S19
+(`signoff run signoff/seu.toml --release`), which had not ended when this record was made.
+
+| Release | Commit | What it holds | Signed off by |
+|---|---|---|---|
+| 1.3 | 10c79d0 | ECO 1 in the RTL, the block laid out again with a clock tree built for power (layout run 28) | not yet: S18 was killed, S19 had not ended |
+| 1.2 | 2db85bb | release 1.1 with functional ECO 1, the first-failure registers, made on run 16's routed database (run 20) | S16, `make signoff` in a fresh clone of 7cf4e54 |
+| 1.1 | 0d3d1c7 | idle clock gating, 50 gates (layout run 16) | S14, `make signoff` in a fresh clone of that commit |
+| 1.0 | 07ce339 | the first release (layout run 10) | S6 |
+
+A release is rebuilt and signed off again by a checkout of its commit and its own `make signoff`.
 
 The SEU is the string and translate execution unit of our mainframe core. It runs compare until substring equal,
 translate, translate and test, and search string on operands streamed from the load/store unit at 32 bytes a cycle,
@@ -23,53 +30,62 @@ checkpoint. It is one flat ASAP7 block at 1.175 GHz (851 ps) with 48 SRAM macros
 (fakeram7_256x32) and 16 staging macros (fakeregfile_32x46), each under a March C- BIST collar. The chip holds eight
 copies.
 
-![Layout of the SEU](doc/images/seu_eco1_layout.png)
+![Layout of the SEU](doc/images/seu_layout.png)
 
-*The routed block of layout run 20 (standard cells grey, wires and grid left out): staging macros in two columns on
+*The routed block of layout run 28 (standard cells grey, wires and grid left out): staging macros in two columns on
 the west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
-strips along the north and south edges. The 194 cells of ECO 1 are marked in magenta, in the east strip beside the
-register file. Drawn by `make eco1-picture` from the final DEF.*
+strips along the north and south edges. Drawn by `make picture` from the final DEF.*
+
+![Clock tree of the SEU](doc/images/seu_clock_tree.png)
+
+*The clock tree of run 28: each of the 1,268 buffers coloured by the clock gate above it, the gates framed, the
+macros grey. The 32 lane gates sit in the spine with their short trees, and the intake, store, BIST and progress
+groups spread over the die. Drawn by `make clock-picture` from the final DEF.*
 
 ## Targets and results
 
-Figures of release 1.2 come from sign-off S15 on layout run 20, run in three parts with `--record`, and from the
-project's own checks on run 20; those of release 1.1 from the whole sign-off run S13 on run 16 and its checks, as
-recorded in `runs/`. `runs/signoff.csv` holds the 17 main figures of each, as the command wrote them. Slack on paths
-through an SRAM is an estimate, because the macros have typical timing views only.
+Figures of release 1.3 come from sign-off S17 on layout run 28, whose first part wrote the main figures with
+`--record` and whose whole run with `--record` followed, and from the project's own checks on run 28; those of
+release 1.2 from sign-off S15 on run 20 and its checks, as recorded in `runs/`. `runs/signoff.csv` holds the 17
+main figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because the macros have
+typical timing views only.
 
-| Target | Specification | Release 1.2 (run 20) | Release 1.1 (run 16) | Run (release 1.2) |
+The targets of release 1.3 (*SEU specification*, section "Clocks, power and budgets"):
+
+| Figure | Target | Release 1.3 (run 28) | Release 1.2 (run 20) | Release 1.0 (run 10) | Run (release 1.3) |
+|---|---|---|---|---|---|
+| Clock network power, workload, TT | at most 8.5 mW | 7.59 mW | 11.31 mW | 9.84 mW | S17 (power) |
+| Workload power | at most 86.0 mW (goal) | 84.75 mW | 88.51 mW | 94.96 mW | S17 (power, goals) |
+| Idle power, cells and clock network | at most 3.32 mW, at least 90% of core flops without an idle edge | 2.74 mW (clock network 1.07 mW), 11,720 of 12,749 flops (91.9%) without an edge | 3.32 mW, 91.9% | 26.12 mW | idle power run, CI on 10c79d0 |
+| Macro paths | at least 43 ps, and no lower than +50.1 ps into and +46.3 ps out of a macro | +63.8 ps into, +54.7 ps out of a macro | +50.1, +46.3 | +56.8, +55.4 | own check, flow extraction |
+| Clock slew | at most 60 ps at TT at every register, gate and macro clock pin; SS reported | TT: registers 30.5 ps, gates 34.5 ps, macros 24.4 ps; SS: 44.5, 45.8, 34.9 ps | 41.3 ps (one far ECO flop) | 55.6 ps | own clock tree check, sign-off's extraction (CI on 10c79d0) |
+
+Every other target of release 1.2 is held with the same limits:
+
+| Target | Specification | Release 1.3 (run 28) | Release 1.2 (run 20) | Run (release 1.3) |
 |---|---|---|---|---|
-| Start cells moved | 0 | 0 | | S15 (frozen) |
-| Start cells removed | at most 20 | 0 | | S15 (frozen) |
-| Cells added | at most 400 | 194 (34 flops) | | S15 (frozen) |
-| Nets routed again | at most 1,000 | 334 | | S15 (frozen) |
-| Start database | release 1.1's, rebuilt by make | DEF equal to run 16's (`0602aeb6...`) | | make, `eco/start.md5` |
-| Idle power, cells and clock network | at most 25% of release 1.0's (6.53 mW) | 3.32 mW, 12.7% of release 1.0's (clock network 1.64 mW) | 3.32 mW (clock network 1.64 mW) | idle power run on S15's extraction |
-| Core flops without a clock edge when idle | at least 90% | 11,720 of 12,749 (91.9%) | 11,686 of 12,715 (91.9%) | idle power run |
-| Workload power | at most 94.96 mW | 88.51 mW, clock network 11.31 mW | 88.43 mW, clock network 11.28 mW | S15 |
-| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +25.5 ps | +27.5 ps | S15 |
-| Scan shift | 100 MHz | +569.4 ps setup at SS | +569.6 ps setup at SS | S15 |
-| Hold | SS and FF, 8 ps uncertainty | +7.2 ps (FF), +24.3 ps (SS) | +10.0 ps (FF), +24.9 ps (SS) | S15 |
-| Port registers | within 5% of the period of the mean clock arrival | 25.7 ps at most from the mean (SS), at the new flop `u_regs.mchk_first_tag[7]`; 0 of 3,573 over | 17.2 ps at most from the mean (SS); own check -10.5 to +21.6 ps | S15 |
-| Clock slew | at most 60 ps at TT | 41.3 ps at TT, at the same flop; 0 of 12,828 register clock pins over | 21.5 ps at TT | S15 |
-| Macro paths | at least 43 ps of setup slack into and out of every macro | +50.1 ps into, +46.3 ps out of a macro | +50.1 ps into, +46.3 ps out of a macro | own check, flow extraction |
-| Throughput | 32 bytes a cycle sustained | 32 | 32.0 | S15 (bench) |
-| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 7 in the workload run, 9 at most over all runs | S15 (bench) |
-| March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | S15 (bench) |
-| Scan chains | at most 600 flops each | 32 chains, longest 445 (chain 20), all 12,828 flops on a chain | 32 chains, longest 411, all 12,794 flops | own check |
-| SLVT share | at most 35% of cells | 11.3% | 11.2% | own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (VDD), 1.84% (VSS) | 1.79% (VDD), 1.84% (VSS) | S15 |
-| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,951 synthesized, 86,104 placed | 62,717 synthesized, 85,910 placed | S15 |
-| Outline | 1.25 aspect, die at most 37,606 um2, frozen | unchanged, 37,605 um2 | 173.448 x 216.810 um (37,605 um2) | S15, own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S15 |
-| Coverage | 90% of lines and branches | 97.8% lines, 97.6% branches | 98.7% lines, 98.3% branches | S15 |
-| Mutants | 85% of all, 70% in control (sign-off's bars) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | S15 |
-| Equivalence | the ECO's netlist equal to the resynthesized patched RTL | proved (sign-off's equiv and the project's check) | | S15, CI |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +39.3 ps | +25.5 ps | S17 |
+| Scan shift | 100 MHz | +555.3 ps setup at SS | +569.4 ps | S17 |
+| Hold | SS and FF, 8 ps uncertainty, every mode | +4.7 ps (FF), +13.8 ps (TT), +24.6 ps (SS) | +7.2 ps (FF), +24.3 ps (SS) | S17 |
+| Port registers | within 5% of the period of the mean clock arrival | -13.6 to +17.8 ps of the mean at SS by the project's check (3,575 port registers, bar 42.55 ps) | 25.7 ps at most from the mean (SS) | S17 (clocks), own check |
+| Throughput | 32 bytes a cycle sustained | 32 | 32 | S17 (bench) |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 7 | S17 (bench) |
+| March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | S17 (bench) |
+| Scan chains | at most 600 flops each | 32 chains, longest 412 (chains 0 to 29), all 12,828 flops on a chain | longest 445 | own check |
+| SLVT share | at most 35% of cells | 10.5% | 11.3% | own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | passed in S17 (figure not yet read) | 1.79% (VDD), 1.84% (VSS) | S17 |
+| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,951 synthesized, 85,544 placed | 62,951 synthesized, 86,104 placed | S17 |
+| Outline | 1.25 aspect, die at most 37,606 um2, frozen, start utilization as frozen | unchanged, 37,605 um2 | unchanged | S17, own check |
+| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S17 |
+| Coverage | 90% of lines and branches | 97.8% lines, 97.6% branches | 97.8% lines, 97.6% branches | CI's function part on 10c79d0; S17 passed |
+| Mutants | 85% of all, 70% in control (sign-off's bars) | 90% of all and 90% in control; the same five survivors as in release 1.2 | 27 of 30, 18 of 20 | CI's function part on 10c79d0; S17 passed |
+| Equivalence | the final netlist equal to the RTL | proved by `make equivalence`; sign-off's equiv passed, and its rtl check rests 35 of 42,569 compare points on random cycles | proved | S17, `make equivalence` |
 | Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist | 5 of 5 on the RTL, 3 of 3 on the routed netlist | fault-injection run |
+| Four-state reset and scan shift | every control output known after reset, every chain shifts | every chain shifts (3,588 bits compared); 11 control outputs known in all 2,086 samples | passed | own checks |
 
 The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 63,000
 cells, so the planned figure is taken as 63,000. The outline was frozen at RTL freeze: die 173.448 x 216.810 um
-(37,605 um2), core 169.398 x 212.490 um (35,995 um2). Releases 1.1 and 1.2 keep it.
+(37,605 um2), core 169.398 x 212.490 um (35,995 um2). Releases 1.1 to 1.3 keep it.
 
 The SEU is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and sign-off's
 `levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate, because the
@@ -77,33 +93,27 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 
 ## Open items and estimates
 
-- Release 1.2's own open items: the clock gating testbench runs on the patched RTL only, not on the ECO's netlist,
-  because it forces and watches registers by their RTL names and its lockstep copy opens the gates with `scan_en`,
-  which in a netlist shifts the chains (the ECO's tests, the scan shift, the four-state reset run and the
-  fault-injection run do run on the netlist). The ECO's hold at the fast corner is 2.8 ps under release 1.1's, from
-  the 34 new flops on the register file gate's leaves, and still positive. One new flop, `mchk_first_tag[7]`, was
-  hung on a leaf 55 um away, because the nearer leaves had reached their share of 14 flops: it sets the block's
-  worst register clock slew (41.3 ps at TT against 21.5 ps) and worst port register arrival (25.7 ps from the mean
-  against 17.2 ps), both within their bars. A bound on the leaf's distance in `flow/eco1.tcl` would have kept it
-  near; it was found after the release run had started and is not applied. The base configuration's whole run was
-  not repeated for release 1.2: `make` rebuilds its database byte for byte, and the ECO's frozen check holds the
-  layout to it.
-- Sign-off's constraint audits trace every port of every mode twice, and took 133 minutes on the gated block in S13
-  against 75 in release 1.0, so a whole run takes about two and a half hours, and `make signoff` about 140 minutes
-  (S14).
-- The clock network takes 11.28 mW of the workload's 88.43 mW, against release 1.0's 9.84 mW: the tree builder's
-  slew limit at every sink, which keeps the gates' clock pins sharp, more than tripled the tree's buffers (record
-  *Runs 12 to 17: the gated layout, and the clock slew*).
-- Sign-off's clock slew judges register clock pins only; the gates' and the macros' clock pins are
-  judged by the project's clock tree check.
+- Hold at the fast corner is +4.7 ps against release 1.2's +7.2 ps. Its worst paths run from the L2 return inputs
+  into the first pass-through station, whose clock arrives about 25 ps after the mean that the input budgets count
+  from. The ECO holds paths from inputs to 11 ps in its own view because sign-off read them up to 7.3 ps shorter
+  (*Runs 21 to 28*, section "Hold at the input ports"), which is a margin set from one run's gap and not a cure of
+  the gap.
+- The clock gating checks on the netlist (`make gating-gates-tests`) tell the 32 lane gates, the control gate and
+  the scan gate apart only by name, because they share one enable. They leave `scan_out` and the 48 macro clock pins
+  unchecked, and they run one seed of a shortened copy of the gating bench's traffic.
+- Sign-off's constraint audits trace every port of every mode twice, so a whole run takes about two and a half
+  hours. Run beside another whole sign-off and CI, the release run S18 was killed by the kernel for want of
+  memory after 53 minutes: a whole run needs the machine to itself or one other run.
+- Sign-off's clock slew judges register clock pins only. The gates' and the macros' clock pins are judged by the
+  project's clock tree check at TT.
 - The lane count is not a parameter. The RTL, the testbench, the reference model and the floorplan and pin scripts
   are written for 32 lanes, and the 16-to-32 range that the statement of work accepts is not carried through them
   (*SEU specification*, section "Size").
 - Slack on paths through an SRAM is an estimate, because the macros have typical timing views only.
 - The SRAM power in the power and drop figures is the specification's estimate, because the macro views carry only
   placeholder power.
-- Five mutants survive the locked testbench in release 1.1; two of them are caught by the clock gating testbench,
-  which sign-off does not count at a release (see Verification).
+- Five mutants survive the locked testbench in releases 1.1 to 1.3 (S17 listed the same five); two of them are
+  caught by the clock gating testbench, which sign-off does not count at a release (see Verification).
 - The fault-injection run forces its adder and carry network faults on the RTL only, because those nets have
   generated names in the routed netlist, and faults inside the synthesized adders are not simulated at all.
 - Both clocks must run while either reset is asserted (*Integration notes*, section "Clocks and resets").
@@ -117,11 +127,9 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: what the block assumes of the core around it
 - `doc/bist_map.rst`: the BIST memory map for the test team
-- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 hold, how each was signed off and its known limits
-- `views/`: the hand-off views that integration reads: the LEF and pin order of every release, and release 1.1's
-  Liberty and SDCs, written by `make views-commit`; `views/eco1/` holds release 1.2's Liberty and SDCs, written by
-  `make eco1-views-commit`
-- `eco/`: ECO 1's patches, its design file, the start database's hash and its make targets
+- `doc/release.rst`: what releases 1.3, 1.2, 1.1 and 1.0 hold, how each was signed off and its known limits
+- `views/`: the hand-off views that integration reads, written by `make views-commit` from the final layout: the
+  LEF and pin order (the same in every release), and release 1.3's Liberty and SDCs
 - `runs/`: the run table and records of the runs that decided something
 - `tools/README.rst`: which tool runs each step, with versions
 
@@ -153,17 +161,22 @@ caught; sign-off plants the four review faults itself (`[[fault]]` in `signoff/s
 idle-power`) and the timing check of every mode with its clock gating checks (`make check-timing-modes`) are the
 project's own, beside sign-off's.
 
-Release 1.2 runs the locked testbench on the patched copy with one change, the expected `ID`, and adds a testbench
-of the two new registers (`tests/eco1/`, `make eco1-tests`), written from *Interface of the SEU*, section
-"First-failure registers". Its seven runs cover two failures of different checks in one operation, two operations
-that each end on a machine check, a clear of each register while the unit is idle and every clock gate is closed,
-a clear in the same cycle as a failure (a sweep of 14 offsets, which the RTL run proves to include the same cycle,
-and which each netlist run must match step by step), a core reset and an AHB reset alone in mid-traffic with both
-registers valid, and `ID`. They pass on the patched RTL, the ECO's synthesized netlist and its routed netlist, and
-fail on release 1.1's. The ECO's sign-off plants two faults of its own, the copy without the register change and the
-new registers on a gate that the register access does not open, and each fails the tests. The clock gating
-testbench runs on the patched RTL only: it forces and watches registers by their RTL names, and its lockstep copy
-opens the gates with `scan_en`, which in a netlist shifts the chains.
+The first-failure registers of release 1.2 have a testbench of their own (`tests/eco1/`, `make first-failure-tests`),
+written from *Interface of the SEU*, section "First-failure registers". Its seven runs cover two failures of
+different checks in one operation, two operations that each end on a machine check, a clear of each register while
+the unit is idle and every clock gate is closed, a clear in the same cycle as a failure (a sweep of 14 offsets, which
+the RTL run proves to include the same cycle, and which the netlist run must match step by step), a core reset and
+an AHB reset alone in mid-traffic with both registers valid, and `ID`. CI and `make signoff` run it on the RTL and on
+the routed netlist. Sign-off plants two faults in the RTL, the register file without the new registers and the new
+registers on a gate that the register access does not open, and each fails the tests.
+
+Release 1.3 runs the clock gating checks on the routed netlist too (`tests/gating_gates/`, `make gating-gates-tests`).
+The netlist runs beside the RTL with `scan_en` low on the gating bench's traffic and idle stretches, 9,822 cycles:
+TR after SRST and TRT, idle stretches of 1 to 200 cycles, back-to-back batches across a reset, a reset while idle
+with register reads, random traffic with AHB accesses and both resets, the intake parity cases and a BIST run. It
+compares every output each cycle, traces each flop's clock pin in the netlist to its gate, and checks that the flop
+sees an edge in exactly the cycles where the RTL's enable of its group is on. `make gating-gates-fault` hangs a
+control flop on a leaf of store entry 4's gate in a copy of the netlist, and the check fails on it.
 
 ## Building
 
@@ -173,21 +186,19 @@ installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, equivalence of the routed netlist and the RTL; then ECO 1 on that layout, the function part of its sign-off, its timing modes, the equivalence of its netlist with the patched RTL and its tests on the patched RTL and the routed netlist |
+| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
+| `make flow-tree-report` | The clock tree after the tree stage (`TREE_STAGE=final` for the routed layout) at TT and SS: tree cells, worst clock slew by pin kind, each gate's pin, skew, buffers and spread, and the clock power by the layout tool's default activity |
 | `make eco` | Scripted timing repair on the routed database |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode and the pin order; each SDC is read back on the netlist, and a warning fails |
 | `make views-commit` | The small views (LEF, Liberty, SDCs, pin order) copied into `views/`, which sign-off holds equal to the rebuilt ones |
-| `make fault-inject`, `make fault-inject-case` | The fault-injection run on the RTL and the routed netlist, and the same run failing on a lane whose equality cross-check is cut |
-| `make signoff` | Release 1.2's sign-off: a clean rebuild of release 1.1 to GDS, held to layout run 16's hash, ECO 1 on it, the ECO's views, the whole sign-off run of `signoff/seu_eco1.toml` as a release, then the project's own checks, the fault-injection run, the clock gating tests and faults, the idle power run and the ECO's tests on its layout; `SIGNOFF_FLAGS=--record` runs it to write the record instead of a release |
-| `make signoff-release-1.1` | Release 1.1's sign-off as its release run made it, on `signoff/seu.toml` |
-| `make eco1-src`, `make eco1-synth` | The patched copy of the RTL and testbench in `build/eco1/src`, and its synthesis |
-| `make eco1-layout` | ECO 1 on release 1.1's routed database, to `build/flow/results/asap7/seu/eco1` |
-| `make eco1-views`, `make eco1-views-commit` | The ECO's hand-off views in `build/eco1/views`, and its Liberty views and SDCs copied into `views/eco1/` |
-| `make eco1-tests` | The tests of `ERR_FIRST` and `MCHK_FIRST` on the patched RTL, or with `ECO1_TEST_NETLIST=` on a netlist |
-| `make eco1-checks`, `make eco1-checks-layout`, `make eco1-idle-power`, `make eco1-equivalence` | Release 1.1's own checks, the idle power run and the equivalence check, on the ECO's copy and layout |
+| `make signoff` | A clean rebuild to GDS, the views, the whole sign-off run as a release, then the project's own checks, the fault-injection run, the clock gating tests and faults on the RTL and the netlist, the idle power run and the first-failure tests on the RTL and the routed netlist; `SIGNOFF_FLAGS=--record` writes the record instead of a release |
 | `make checks`, `make checks-cases` | The project's own checks on the layout, and each on the bad input that it must fail |
+| `make fault-inject`, `make fault-inject-case` | The fault-injection run on the RTL and the routed netlist, and the same run failing on a lane whose equality cross-check is cut |
 | `make gating-tests`, `make gating-faults` | The clock gating testbench on the RTL, and each planted gating fault or answered mutant against the tests that must catch it |
+| `make gating-gates-tests`, `make gating-gates-fault` | The clock gating checks on the routed netlist beside the RTL, and the same checks failing on a netlist with a flop moved to another gate's leaf |
+| `make first-failure-tests` | The tests of `ERR_FIRST` and `MCHK_FIRST` on the RTL, or with `FIRST_FAILURE_NETLIST=` on a netlist |
 | `make idle-power`, `make idle-power-cases` | The final netlist through 2,000 idle cycles, its power at TT with sign-off's extraction split by gating group and the flops that saw a clock edge, and the run failing on its bad inputs |
+| `make picture`, `make clock-picture` | The layout picture and the clock tree picture in `doc/images/`, from the final DEF |
 
 `build/` is a scratch folder; make it a link to a cache folder if you like.
