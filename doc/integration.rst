@@ -38,11 +38,12 @@ The 34 first-failure flops are placed and clocked like every other register, and
 Pins
 ----
 
-Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 10, the same in run 16,
-``views/seu_pins.csv``, which ``make views-commit`` writes from the final layout with each pin's edge, centre and
-layer (run 8 placed every pin at the same place). Positions are pin centres along the edge in um, counted from the
-die's south-west corner: y on the west and east edges, x on the south and north edges. Pitch is the mean spacing within a group. The pins sit on routing tracks
-(0.048 um on M4 and M5), so a single step differs from the mean by less than one track.
+Every signal pin is on the die edge. The tables below were derived from the pin list of layout run 10, the same in
+run 16, ``views/seu_pins.csv``, which ``make views-commit`` writes from the final layout with each pin's edge,
+centre and layer (run 8 placed every pin at the same place). Positions are pin centres along the edge in um, counted
+from the die's south-west corner: y on the west and east edges, x on the south and north edges. Pitch is the mean
+spacing within a group. The pins sit on routing tracks (0.048 um on M4 and M5), so a single step differs from the
+mean by less than one track.
 
 The west pins run in byte-lane order from south to north, level with the lanes that use them. Lane k takes 28 pins in
 a row: ``ls_op1_data[8k]`` to ``ls_op1_data[8k+7]`` and ``ls_op1_par[k]``, then the same for ``ls_op2`` and ``ls_st``,
@@ -429,13 +430,13 @@ supply pins. Pitch is from one strap of a net to the next of the same net.
 The drop analysis fed the grid as the core will feed it, from VDD and VSS bumps each on a 40 um grid. VDD bumps
 stand at x and y of 20 + 40i um from the die's south-west corner and VSS bumps at 40 + 40i um, 20 of each over the
 die. Each bump's 16 um pad feeds the M9 strap of its net under the pad's centre, at 9 points 2 um apart, where the
-analysis holds the supply ideal. The M9 pitch is a fifth of the bump pitch, so that a strap of the right net runs under
-every bump.
+analysis holds the supply ideal. The M9 pitch is a fifth of the bump pitch, so that a strap of the right net runs
+under every bump.
 
 S12 found a static drop of 1.79% (12.5 mV) on VDD and 1.84% (12.9 mV) on VSS on layout run 16 (S5: 1.45% and 1.93%
-on run 10), against the specification's limit of 3% (21 mV) on each rail. These figures cover the block's grid from the M9 feed points down. Any drop between the supply
-and those points, in the bumps, the package or the core's own grid, is not included, and the core's analysis must add
-it to the block's.
+on run 10), against the specification's limit of 3% (21 mV) on each rail. These figures cover the block's grid from
+the M9 feed points down. Any drop between the supply and those points, in the bumps, the package or the core's own
+grid, is not included, and the core's analysis must add it to the block's.
 
 Test
 ----

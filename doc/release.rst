@@ -39,20 +39,28 @@ What was run
 ~~~~~~~~~~~~
 
 - Layout runs 21 to 28, each judged at the tree stage by the flow's tree report and after routing by sign-off's
-  checks of the layout (``--only`` bench, power, slack, electrical, size, placement, routing, corners,
-  parasitics) and the project's macro path check; run 17 rebuilt from release 1.1's commit to read its macro path
-  (*Runs 21 to 28: release 1.3, the clock tree built for power*). A clean rebuild from the committed files gave
-  run 28's DEF byte for byte (``c17ec578...``).
+  checks of the layout (``--only`` bench, power, slack, electrical, size, placement, routing, corners, parasitics)
+  and the project's macro path check; run 17 rebuilt from release 1.1's commit to read its macro path (*Runs 21 to
+  28: release 1.3, the clock tree built for power*). A clean rebuild from the committed files gave run 28's DEF byte
+  for byte (``c17ec578...``).
 - Sign-off S17 on run 28 with ``--record``: first the checks that give the main figures (12 minutes), whose record
-  was committed (10c79d0), then the whole run (the whole run had passed its first 24 checks and was in its constraint audits when this record was made).
+  was committed (10c79d0), then the whole run (the whole run had passed its first 24 checks and was in its
+  constraint audits when this record was made).
 - The project's checks on run 28: the clock tree check at TT, SS and FF, the timing of every mode with its gating
   checks and untimed endpoints, the scan shift through all 32 chains, the four-state reset run, the chain lengths,
   the comparator copies, the SLVT share, the macro path slack and the outline; the idle power run; the clock gating
   checks on the routed netlist and their fault; the first-failure tests on the RTL and the routed netlist, and both
   of their faults by hand; ``make equivalence``, which proved the routed netlist equal to the RTL in 24 s.
-- The release run S18, ``make signoff`` in a fresh clone of commit 10c79d0 with an empty environment, beside S17:
-  it rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for want of memory after 53 minutes, with CI and S17 running beside it. Its sign-off was started again in the same clone as S19 (``signoff run signoff/seu.toml --release``), which had not ended when this record was made. The project's checks that ``make signoff`` runs after sign-off ran in CI on the same commit instead.
-- CI (``.ci/run``) in a fresh clone of commit 10c79d0: it passed in 24 minutes, beside S17 and S18, with an empty ``HOME``. It rebuilt run 28 and ran the testbench, coverage and mutants, sign-off's layout part and early part, the project's checks and their bad cases, the fault-injection run, the clock gating tests and faults on the RTL and the netlist, the idle power run, the first-failure tests on the RTL and the netlist, and the equivalence check.
+- The release run S18, ``make signoff`` in a fresh clone of commit 10c79d0 with an empty environment, beside S17: it
+  rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for want of
+  memory after 53 minutes, with CI and S17 running beside it. Its sign-off was started again in the same clone as
+  S19 (``signoff run signoff/seu.toml --release``), which had not ended when this record was made. The project's
+  checks that ``make signoff`` runs after sign-off ran in CI on the same commit instead.
+- CI (``.ci/run``) in a fresh clone of commit 10c79d0: it passed in 24 minutes, beside S17 and S18, with an empty
+  ``HOME``. It rebuilt run 28 and ran the testbench, coverage and mutants, sign-off's layout part and early part,
+  the project's checks and their bad cases, the fault-injection run, the clock gating tests and faults on the RTL
+  and the netlist, the idle power run, the first-failure tests on the RTL and the netlist, and the equivalence
+  check.
 
 Release 1.3 is not yet signed off by a release run. Commits after 10c79d0 add documents and records only.
 

@@ -79,19 +79,21 @@ We read the three places the margin can come from:
 - The capture register sits 38 um east and 54 um south of the macro, at the west end of its lane, so the path
   already runs about as short as the floorplan allows. Six of its seven AND-OR levels are drive-1 cells.
 - The read clock comes off the intake gate's tree, which spans the die, and the capture clock off a lane gate's
-  small tree. With the 5% on-chip variation on the 270 ps they do not share, the read clock reaches the macro
-  18 ps after the capture register in the setup check, although by late arrivals alone the capture registers sit
-  after the read clocks (run 23: read clocks at 375 to 382 ps, aligned-byte registers at 413 to 439 ps). Run 22 tried to balance each staging macro's read clock against its own read address and enable
-  paths, by sizing its leaf buffer after the tree. The choice was made before timing repair, where the read
-  address paths were still unrepaired, so it slowed the read clocks with drive-3 and drive-5 buffers: 63.9 ps of
-  slew at macro 5's read clock at TT, and 41.0 ps into macro 4. It was dropped. Aiming the useful skew at the
-  read clocks would take the margin from the paths onward from the aligned-byte registers, and was not tried.
+  small tree. With the 5% on-chip variation on the 270 ps they do not share, the read clock reaches the macro 18 ps
+  after the capture register in the setup check, although by late arrivals alone the capture registers sit after the
+  read clocks (run 23: read clocks at 375 to 382 ps, aligned-byte registers at 413 to 439 ps). Run 22 tried to
+  balance each staging macro's read clock against its own read address and enable paths, by sizing its leaf buffer
+  after the tree. The choice was made before timing repair, where the read address paths were still unrepaired, so
+  it slowed the read clocks with drive-3 and drive-5 buffers: 63.9 ps of slew at macro 5's read clock at TT, and
+  41.0 ps into macro 4. It was dropped. Aiming the useful skew at the read clocks would take the margin from the
+  paths onward from the aligned-byte registers, and was not tried.
 - The repair. The ECO held the macro paths to 50 ps for its repair, on the start's wires, and left this path at
   +0.2 ps over that aim. Routing the 195 resized cells' nets again then cost it 7 ps, to 43.0 ps on the final
   extraction.
 
 The last is the cause that the flow controls without moving slack from other paths: the ECO's macro margin is
-now 57 ps (``MACRO_MARGIN_ECO_PS``), the former 50 ps and the 7 ps that rerouting cost. In run 24 the worst read path came out at +53.2 ps, and the worst write path at +64.9 ps.
+now 57 ps (``MACRO_MARGIN_ECO_PS``), the former 50 ps and the 7 ps that rerouting cost. In run 24 the worst read
+path came out at +53.2 ps, and the worst write path at +64.9 ps.
 
 Hold at the input ports
 -----------------------
@@ -193,4 +195,5 @@ CI was started beside both 40 minutes later, and the kernel killed S18's sign-of
 after 53 minutes (``Out of memory: Killed process ... (python3) ... anon-rss:6842320kB``). Three whole-size runs
 do not fit in this machine's 47 GB. CI itself passed in 24 minutes.
 
-S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, and the rest of S17's whole run had not ended when this record was made.
+S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, and the rest of S17's
+whole run had not ended when this record was made.
