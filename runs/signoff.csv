@@ -14,7 +14,7 @@ seu,period_ns,0.851
 seu,power_mw,84.7481
 seu,setup_slack_ns,0.039315
 seu,synth_cells,62951
-seu,timed_endpoints,99602
+seu,timed_endpoints,99840
 seu,wire_length_um,855908
 seu-eco1,bench_bist_cycles,2567
 seu-eco1,bench_bytes_per_cycle,32
