@@ -290,8 +290,11 @@ register, 34.5 ps at a gate and 24.4 ps at a macro, against 60 ps, and at SS 44.
 The port registers lie within 5% of the period of the mean clock arrival, so the core can balance its tree to the
 block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,575 port registers lie from -13.6 to
 +17.8 ps of their mean, against the specification's 42 ps, and the 2,634 of them behind gates average 8.3 ps after
-the 941 free ones. The gates add nothing that the core must time: their enables are timed inside
-the block, and ``scan_en`` reaches their test enables through the block's own scan enable tree.
+the 941 free ones. Sign-off S17, which counts from the mean arrival of the port registers (350.3 ps at SS, 244.3 ps
+at TT, 185.1 ps at FF), found every port register within 15.0 ps of it at SS, 13.7 ps at TT and 13.8 ps at FF,
+against its bar of 42.55 ps, and the worst register clock slew at TT 30.6 ps, against 60 ps. The gates add nothing
+that the core must time: their enables are timed inside the block, and ``scan_en`` reaches their test enables
+through the block's own scan enable tree.
 
 Clocks and resets
 -----------------

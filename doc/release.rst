@@ -44,8 +44,9 @@ What was run
   28: release 1.3, the clock tree built for power*). A clean rebuild from the committed files gave run 28's DEF byte
   for byte (``c17ec578...``).
 - Sign-off S17 on run 28 with ``--record``: first the checks that give the main figures (12 minutes), whose record
-  was committed (10c79d0), then the whole run (the whole run had passed its first 24 checks and was in its
-  constraint audits when this record was made).
+  was committed (10c79d0), then the whole run (the whole run, in 202 minutes, ended in ``SIGNOFF PASS seu: 30
+  passed; not applicable: frozen, antenna, levels, record``, and renewed ``timed_endpoints`` in the record
+  (99,840)).
 - The project's checks on run 28: the clock tree check at TT, SS and FF, the timing of every mode with its gating
   checks and untimed endpoints, the scan shift through all 32 chains, the four-state reset run, the chain lengths,
   the comparator copies, the SLVT share, the macro path slack and the outline; the idle power run; the clock gating

@@ -195,5 +195,18 @@ CI was started beside both 40 minutes later, and the kernel killed S18's sign-of
 after 53 minutes (``Out of memory: Killed process ... (python3) ... anon-rss:6842320kB``). Three whole-size runs
 do not fit in this machine's 47 GB. CI itself passed in 24 minutes.
 
-S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, and the rest of S17's
-whole run had not ended when this record was made.
+S17's whole run with ``--record`` ended after 202 minutes (its shift mode's audit started last and took 94 minutes)::
+
+    PASS  clocks       24 of 24 items passed, 12098 s
+    PASS  constrained  26 of 26 items passed, 12098 s
+    PASS  sdc          30 of 30 items passed, 12101 s
+    PASS  faults       6 of 6 items passed, 12 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, record
+
+It renewed one of the four audit figures, ``timed_endpoints`` (99,840 against release 1.1's 99,602), and the
+others came out as recorded. Sign-off's clocks check put the port registers within 15.0 ps of their mean at SS and
+the worst register clock slew at 30.6 ps at TT.
+
+S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, had not ended when this
+record was made.

@@ -67,13 +67,13 @@ Every other target of release 1.2 is held with the same limits:
 | Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +39.3 ps | +25.5 ps | S17 |
 | Scan shift | 100 MHz | +555.3 ps setup at SS | +569.4 ps | S17 |
 | Hold | SS and FF, 8 ps uncertainty, every mode | +4.7 ps (FF), +13.8 ps (TT), +24.6 ps (SS) | +7.2 ps (FF), +24.3 ps (SS) | S17 |
-| Port registers | within 5% of the period of the mean clock arrival | -13.6 to +17.8 ps of the mean at SS by the project's check (3,575 port registers, bar 42.55 ps) | 25.7 ps at most from the mean (SS) | S17 (clocks), own check |
+| Port registers | within 5% of the period of the mean clock arrival | 15.0 ps at most from the mean in func and bist at SS (13.7 at TT, 13.8 at FF), 0 of 3,574 over | 25.7 ps at most from the mean (SS) | S17 (clocks), own check |
 | Throughput | 32 bytes a cycle sustained | 32 | 32 | S17 (bench) |
 | Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 7 | S17 (bench) |
 | March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | S17 (bench) |
 | Scan chains | at most 600 flops each | 32 chains, longest 412 (chains 0 to 29), all 12,828 flops on a chain | longest 445 | own check |
 | SLVT share | at most 35% of cells | 10.5% | 11.3% | own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | passed in S17 (figure not yet read) | 1.79% (VDD), 1.84% (VSS) | S17 |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (12.6 mV), worst rail | 1.79% (VDD), 1.84% (VSS) | S17 |
 | Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,951 synthesized, 85,544 placed | 62,951 synthesized, 86,104 placed | S17 |
 | Outline | 1.25 aspect, die at most 37,606 um2, frozen, start utilization as frozen | unchanged, 37,605 um2 | unchanged | S17, own check |
 | DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S17 |
