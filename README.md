@@ -186,7 +186,7 @@ installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL |
+| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL; 24 minutes in a fresh clone of 10c79d0 |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
 | `make flow-tree-report` | The clock tree after the tree stage (`TREE_STAGE=final` for the routed layout) at TT and SS: tree cells, worst clock slew by pin kind, each gate's pin, skew, buffers and spread, and the clock power by the layout tool's default activity |
 | `make eco` | Scripted timing repair on the routed database |
