@@ -54,16 +54,20 @@ What was run
   of their faults by hand; ``make equivalence``, which proved the routed netlist equal to the RTL in 24 s.
 - The release run S18, ``make signoff`` in a fresh clone of commit 10c79d0 with an empty environment, beside S17: it
   rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for want of
-  memory after 53 minutes, with CI and S17 running beside it. Its sign-off was started again in the same clone as
-  S19 (``signoff run signoff/seu.toml --release``), which had not ended when this record was made. The project's
-  checks that ``make signoff`` runs after sign-off ran in CI on the same commit instead.
+  memory after 53 minutes, with CI and S17 running beside it. Its sign-off ran again in the same clone as S19
+  (``signoff run signoff/seu.toml -j 8 --release``, empty environment), in 101 minutes: ``SIGNOFF PASS seu: 30
+  passed; not applicable: lock, frozen, antenna, levels``, the record check at 19 of 19. The project's checks that
+  ``make signoff`` runs after sign-off ran in CI on the same commit instead.
 - CI (``.ci/run``) in a fresh clone of commit 10c79d0: it passed in 24 minutes, beside S17 and S18, with an empty
   ``HOME``. It rebuilt run 28 and ran the testbench, coverage and mutants, sign-off's layout part and early part,
   the project's checks and their bad cases, the fault-injection run, the clock gating tests and faults on the RTL
   and the netlist, the idle power run, the first-failure tests on the RTL and the netlist, and the equivalence
   check.
 
-Release 1.3 is not yet signed off by a release run. Commits after 10c79d0 add documents and records only.
+Release 1.3 is signed off by S19, the release sign-off in the fresh clone of commit 10c79d0 where S18's ``make
+signoff`` had rebuilt run 28. A whole ``make signoff`` was not run to its end. Commits after 10c79d0 add S17's
+renewal of one audit figure in the record (``timed_endpoints``, within 0.3% of the value that S19 compared with),
+documents and records only.
 
 What was not run: a sweep of tree settings (the cluster diameter was set once, from the sinks' spread); the clock
 gating checks on the netlist with more than one seed; an ATPG, as in earlier releases.

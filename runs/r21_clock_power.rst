@@ -208,5 +208,17 @@ It renewed one of the four audit figures, ``timed_endpoints`` (99,840 against re
 others came out as recorded. Sign-off's clocks check put the port registers within 15.0 ps of their mean at SS and
 the worst register clock slew at 30.6 ps at TT.
 
-S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, had not ended when this
-record was made.
+S19, ``signoff run signoff/seu.toml -j 8 --release`` in S18's clone on its rebuilt layout, ran beside it from 01:55
+and ended in 101 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 6066 s
+    PASS  constrained  26 of 26 items passed, 6066 s
+    PASS  sdc          30 of 30 items passed, 6068 s
+    PASS  faults       6 of 6 items passed, 8 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS seu: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Lock is not applicable in the clone, which has no locked files beside it. S19 is the release sign-off of 10c79d0.
+The rest of ``make signoff`` (the project's checks, the fault-injection run, the gating tests on the RTL and the
+netlist, the idle power run and the first-failure tests) was not run in that clone, and CI ran it on the same
+commit.

@@ -9,14 +9,18 @@ come from layout run 28, which `make` rebuilds byte for byte from commit 10c79d0
 (with `--record`) and from the project's checks. What changed, what was run and the known limits are in
 `doc/release.rst`, and the layout runs in *Runs 21 to 28: release 1.3, the clock tree built for power*.
 
-**Not yet signed off by a release run.** The release run S18, `make signoff` in a fresh clone of commit 10c79d0,
-rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for want of
-memory after 53 minutes, with S17 and CI beside it. Its sign-off was started again in the same clone as S19
-(`signoff run signoff/seu.toml --release`), which had not ended when this record was made.
+**Signed off by S19.** The release run S18, `make signoff` in a fresh clone of commit 10c79d0 with an empty
+environment, rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for
+want of memory after 53 minutes, with S17 and CI beside it. Its sign-off then ran again with the release bars in the
+same clone, on that rebuilt layout, as S19 (`signoff run signoff/seu.toml --release`), and ended in `SIGNOFF PASS
+seu: 30 passed; not applicable: lock, frozen, antenna, levels`, with the record check at 19 of 19, in 101 minutes.
+The clone has no locked files beside it, so lock was not applicable there; S17 in the working checkout passed it.
+The steps that `make signoff` runs after sign-off were not run in that clone; CI ran them on the same commit and
+they passed.
 
 | Release | Commit | What it holds | Signed off by |
 |---|---|---|---|
-| 1.3 | 10c79d0 | ECO 1 in the RTL, the block laid out again with a clock tree built for power (layout run 28) | not yet: S18 was killed, S19 had not ended |
+| 1.3 | 10c79d0 | ECO 1 in the RTL, the block laid out again with a clock tree built for power (layout run 28) | S19, the release sign-off in S18's fresh clone of 10c79d0 (S18's `make signoff` was killed for want of memory) |
 | 1.2 | 2db85bb | release 1.1 with functional ECO 1, the first-failure registers, made on run 16's routed database (run 20) | S16, `make signoff` in a fresh clone of 7cf4e54 |
 | 1.1 | 0d3d1c7 | idle clock gating, 50 gates (layout run 16) | S14, `make signoff` in a fresh clone of that commit |
 | 1.0 | 07ce339 | the first release (layout run 10) | S6 |
