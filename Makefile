@@ -2,7 +2,7 @@
 
 SEU_ROOT := $(abspath .)
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/seu.toml
+SIGNOFF_CONFIG = signoff/$(BLOCK).toml
 SIGNOFF_THREADS ?= 8
 # The whole run's options in make signoff: a release by default, or --record in place of --release after a change
 # that moves the main figures, since a release compares them with the record and cannot write it
@@ -16,6 +16,8 @@ include flow/flow.mk
 -include scripts/gating_gates.mk
 -include scripts/clock_picture.mk
 -include scripts/first_failure.mk
+-include scripts/lanes.mk
+-include scripts/bench.mk
 
 .DEFAULT_GOAL := help
 
@@ -31,7 +33,7 @@ help:
 # hash of a stage's inputs, and a changed hash removes that stage's results and all later ones.
 STAMPS := $(FLOW_WORK)/stamps
 STAGE_INPUTS_2 := flow/config.mk flow/floorplan.tcl flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
-  flow/pdn.tcl flow/scan_swap.tcl $(wildcard flow/outline.mk) $(wildcard constraints/*.sdc)
+  flow/pdn.tcl flow/scan_swap.tcl $(wildcard $(OUTLINE_FILE)) $(wildcard constraints/*.sdc)
 STAGE_INPUTS_3 := $(wildcard flow/gates.tcl flow/global_place_post.tcl flow/scan.tcl flow/place_*.tcl)
 STAGE_INPUTS_4 := $(wildcard flow/cts*.tcl)
 STAGE_INPUTS_5 := $(wildcard flow/route*.tcl flow/grt*.tcl)
@@ -63,9 +65,20 @@ build/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.py
 
 macro-views: $(MACRO_VIEWS)
 
-# What CI runs
-CI_OUT := build/signoff
-ci: ci-function ci-layout ci-early ci-checks ci-equivalence
+# What CI runs: both blocks side by side, each into its own log, then the checks that stand for both
+CI_OUT = build/signoff/$(BLOCK)-ci
+ci:
+	$(MAKE) -j 2 $(addprefix ci-,$(BLOCKS))
+	$(MAKE) ci-shared
+
+$(addprefix ci-,$(BLOCKS)): ci-%:
+	@mkdir -p build
+	@$(MAKE) BLOCK=$* ci-block > build/ci-$*.log 2>&1; status=$$?; \
+	  echo "== $* (exit $$status, log in build/ci-$*.log)"; tail -40 build/ci-$*.log; exit $$status
+
+ci-block: ci-function ci-layout ci-early ci-checks ci-equivalence
+
+ci-shared: lanes-cases bench-r13 bench-r13-case clock-picture-cases
 
 ci-function: macro-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function
@@ -90,9 +103,17 @@ ci-checks: checks checks-cases fault-inject fault-inject-case gating-tests gatin
 
 ci-equivalence: equivalence
 
-# Sign-off from a clean checkout, as a release. The views come before the whole run, since sign-off holds the
-# committed ones equal to them.
+# Sign-off from a clean checkout, as a release, of both blocks side by side. The views come before the whole
+# run, since sign-off holds the committed ones equal to them.
 signoff:
+	$(MAKE) -j 2 $(addprefix signoff-,$(BLOCKS))
+
+$(addprefix signoff-,$(BLOCKS)): signoff-%:
+	@mkdir -p build
+	@$(MAKE) BLOCK=$* signoff-block > build/signoff-$*.log 2>&1; status=$$?; \
+	  echo "== $* (exit $$status, log in build/signoff-$*.log)"; tail -40 build/signoff-$*.log; exit $$status
+
+signoff-block:
 	rm -rf $(FLOW_WORK)
 	$(MAKE) finish
 	$(MAKE) eco macro-views
@@ -102,11 +123,12 @@ signoff:
 	$(MAKE) first-failure-tests
 	$(MAKE) first-failure-tests FIRST_FAILURE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
-.PHONY: macro-views help layout-stamps ci ci-function ci-layout ci-early ci-checks ci-equivalence signoff
+.PHONY: macro-views help layout-stamps ci ci-block ci-shared ci-function ci-layout ci-early ci-checks ci-equivalence \
+  signoff signoff-block $(addprefix ci-,$(BLOCKS)) $(addprefix signoff-,$(BLOCKS))
 
 # The README's layout picture, drawn from the final DEF
 picture: $(FINAL_RESULTS)/6_final.odb
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_RESULTS)/6_final.def FLOW_PICTURE=$(SEU_ROOT)/doc/images/seu_layout.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_RESULTS)/6_final.def FLOW_PICTURE=$(SEU_ROOT)/doc/images/$(BLOCK)_layout.png \
 	FLOW_PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(VIEWER_EXE) -exit -no_init $(SEU_ROOT)/flow/picture.tcl > $(FLOW_WORK)/picture_final.log 2>&1
 

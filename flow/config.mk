@@ -4,13 +4,14 @@ SEU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOW_HOOKS := $(SEU_ROOT)/flow
 
 export PLATFORM = asap7
-export DESIGN_NAME = seu
-export DESIGN_NICKNAME = seu
+BLOCK ?= seu
+export DESIGN_NAME = $(BLOCK)
+export DESIGN_NICKNAME = $(BLOCK)
 export NUM_CORES ?= 8
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/seu.v
-export SDC_FILE = $(WORK_HOME)/synth/seu.sdc
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(BLOCK).v
+export SDC_FILE = $(WORK_HOME)/synth/$(BLOCK).sdc
 export SEU_SDC ?= $(SEU_ROOT)/constraints/seu_func.sdc
 
 # Libraries
@@ -27,10 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake(ram7_256x32|regfile_32x46)
 
 # Floorplan
-# The outline comes from flow/floorplan.tcl, which sizes it from the synthesized netlist. Once frozen, the
-# same two lines stand in flow/outline.mk and win over the computed ones.
-ifneq ($(wildcard $(FLOW_HOOKS)/outline.mk),)
-include $(FLOW_HOOKS)/outline.mk
+# The outline comes from flow/floorplan.tcl, which sizes it from the synthesized netlist. Once a block's
+# outline is frozen, the same two lines stand in its own file (flow/outline.mk for seu, flow/outline_BLOCK.mk
+# for the others) and win over the computed ones, so a later change to the shared RTL moves no outline.
+OUTLINE_FILE := $(FLOW_HOOKS)/$(if $(filter seu,$(BLOCK)),outline.mk,outline_$(BLOCK).mk)
+ifneq ($(wildcard $(OUTLINE_FILE)),)
+include $(OUTLINE_FILE)
 else
 -include $(WORK_HOME)/outline.mk
 endif

@@ -1,22 +1,33 @@
 # Synthesis and layout targets of the SEU
 
 SEU_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_WORK ?= $(SEU_ROOT)/build/flow
+
+# Blocks built from the same sources: seu at 32 lanes, and seu16, a top that holds seu at 16 lanes. Each has
+# its own work folder, sign-off configuration and views; seu keeps the folder that its releases used.
+BLOCKS := seu seu16
+BLOCK ?= seu
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK must be one of $(BLOCKS), not $(BLOCK))
+endif
+FLOW_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),flow,flow_$(BLOCK))
+OUTLINE_FILE := $(SEU_ROOT)/flow/$(if $(filter seu,$(BLOCK)),outline.mk,outline_$(BLOCK).mk)
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include $(SEU_ROOT)/tools/flow.mk
 
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/seu/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/seu/base
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/seu/eco
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(BLOCK)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(BLOCK)/base
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(BLOCK)/eco
 # The ECO's result is the layout that sign-off, the views and the equivalence check take.
 FINAL_RESULTS ?= $(ECO_RESULTS)
 FLOW_SDC ?= $(SEU_ROOT)/constraints/seu_func.sdc
 
-RTL_SOURCES ?= $(SEU_ROOT)/rtl/seu_pkg.sv $(filter-out %/seu_pkg.sv,$(wildcard $(SEU_ROOT)/rtl/*.sv))
-SYNTH_NETLIST := $(FLOW_WORK)/synth/seu.v
+# Each block reads the shared sources and its own top, never another block's top.
+OTHER_TOPS := $(foreach top,$(filter-out seu $(BLOCK),$(BLOCKS)),%/$(top).sv)
+RTL_SOURCES ?= $(SEU_ROOT)/rtl/seu_pkg.sv $(filter-out %/seu_pkg.sv $(OTHER_TOPS),$(wildcard $(SEU_ROOT)/rtl/*.sv))
+SYNTH_NETLIST := $(FLOW_WORK)/synth/$(BLOCK).v
 SYNTH_STAGES := $(FLOW_WORK)/synth/stages
 
 # Synthesis at the slow corner, every threshold voltage, macros last
@@ -40,7 +51,7 @@ FORCE:
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(dir $@)
-	SYNTH_TOP=seu SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=$(BLOCK) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
 	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(FLOW_WORK)/synth \
@@ -50,7 +61,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 # The flow copies its SDC into the results, so this one-line file makes it source the real one, whose own
 # sourced files are found next to it.
-$(FLOW_WORK)/synth/seu.sdc: $(FLOW_SDC)
+$(FLOW_WORK)/synth/$(BLOCK).sdc: $(FLOW_SDC)
 	mkdir -p $(dir $@)
 	echo "source $(FLOW_SDC)" > $@
 
@@ -64,18 +75,18 @@ $(FLOW_WORK)/outline.mk: $(SYNTH_NETLIST) $(SEU_ROOT)/flow/floorplan.tcl
 # about a third fewer cells than buffers.
 LAYOUT_DONT_USE := *x1p*_ASAP7* $(foreach initial,A F I M N O X,$(initial)*xp*_ASAP7*) HAxp*_ASAP7* \
   SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SEU_ROOT)/flow/config.mk \
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SEU_ROOT)/flow/config.mk BLOCK=$(BLOCK) \
   WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SEU_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # The flow is told that both synthesis results are old, so a new netlist has to remove the first stage's
 # database to start the stages again.
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_WORK)/synth/seu.sdc $(FLOW_WORK)/outline.mk
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_WORK)/synth/$(BLOCK).sdc $(FLOW_WORK)/outline.mk
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp -p $(FLOW_WORK)/synth/seu.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp -p $(FLOW_WORK)/synth/$(BLOCK).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	touch $@
 
 flow-netlist: $(FLOW_RESULTS)/1_2_yosys.v
@@ -147,8 +158,8 @@ equivalence: $(FINAL_RESULTS)/6_final.odb
 	rm -rf $(EQUIV_WORK)
 	mkdir -p $(EQUIV_WORK)/in
 	cp -r $(SYNTH_STAGES) $(EQUIV_WORK)/in/stages
-	python3 $(SEU_ROOT)/flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_WORK)/in/netlist.v --top seu --port scan_out
-	EQUIV_DIR=$(EQUIV_WORK) EQUIV_TOP=seu EQUIV_SOURCES="$(RTL_SOURCES)" EQUIV_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	python3 $(SEU_ROOT)/flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_WORK)/in/netlist.v --top $(BLOCK) --port scan_out
+	EQUIV_DIR=$(EQUIV_WORK) EQUIV_TOP=$(BLOCK) EQUIV_SOURCES="$(RTL_SOURCES)" EQUIV_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
 	EQUIV_CLOCKS="core_clk ahb_hclk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" EQUIV_REMOVED_PORTS=scan_out \
 	EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BUDGET_S=5400 \
 	$(EQUIV) > $(EQUIV_WORK)/run.log 2>&1 || { tail -20 $(EQUIV_WORK)/run.log; exit 1; }
@@ -184,7 +195,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(SEU_ROOT)/flow/eco.tcl $
 
 # Supply feed points for sign-off's drop analysis, from the bumps over the final layout's M9 straps
 power-sources: $(FINAL_RESULTS)/6_final.odb
-	FLOW_ODB=$< POWER_SOURCES=$(SEU_ROOT)/signoff/seu.power.toml \
+	FLOW_ODB=$< POWER_SOURCES=$(SEU_ROOT)/signoff/$(BLOCK).power.toml \
 	$(LAYOUT_TCL) $(SEU_ROOT)/flow/bumps.tcl > $(FLOW_WORK)/bumps.log 2>&1 || { tail -5 $(FLOW_WORK)/bumps.log; exit 1; }
 	grep -E "feed points" $(FLOW_WORK)/bumps.log
 
@@ -193,13 +204,13 @@ power-sources: $(FINAL_RESULTS)/6_final.odb
 # from a session of its own, on constraints without the input drivers, which would otherwise add the
 # clock port's driver to every arc. Each mode's constraints are written from the slow corner with the
 # budgets' reference registers resolved, then read back on the hand-off netlist, where a warning fails.
-VIEWS_DIR ?= $(SEU_ROOT)/build/views
+VIEWS_DIR ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),views,views_$(BLOCK))
 VIEW_SDC_DIR := $(FLOW_WORK)/views_sdc
 VIEW_RAW_DIR := $(VIEW_SDC_DIR)/raw
 VIEW_COMPARE_DIR := $(VIEW_SDC_DIR)/compare
 VIEW_MODES := func bist shift
 VIEW_THREADS ?= 4
-VIEW_SIGNOFF_REPORT ?= $(SEU_ROOT)/build/signoff/seu/report.json
+VIEW_SIGNOFF_REPORT ?= $(SEU_ROOT)/build/signoff/$(BLOCK)/report.json
 VIEW_LAYOUT_TCL = $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS)
 
 # The libraries that the flow and sign-off time each corner with
@@ -209,7 +220,7 @@ view_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7
 views: export VIEW_LIBS_SLOW = $(call view_libs,SS)
 views: export VIEW_LIBS_FAST = $(call view_libs,FF)
 VIEW_ENV = VIEW_RAW_DIR=$(VIEW_RAW_DIR) FLOW_ODB=$(FINAL_RESULTS)/6_final.odb FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef
-VIEW_FILES := seu.lef seu_slow.lib seu_fast.lib $(foreach mode,$(VIEW_MODES),seu_$(mode).sdc) seu_pins.csv
+VIEW_FILES := $(BLOCK).lef $(BLOCK)_slow.lib $(BLOCK)_fast.lib $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) $(BLOCK)_pins.csv
 
 # One session of the layout tool: script, settings, log
 view_session = env $(VIEW_ENV) $(2) $(VIEW_LAYOUT_TCL) $(SEU_ROOT)/flow/$(1) > $(VIEW_SDC_DIR)/$(3).log 2>&1 \
@@ -218,9 +229,9 @@ view_session = env $(VIEW_ENV) $(2) $(VIEW_LAYOUT_TCL) $(SEU_ROOT)/flow/$(1) > $
 views: $(FINAL_RESULTS)/6_final.odb
 	rm -rf $(VIEWS_DIR) $(VIEW_SDC_DIR)
 	mkdir -p $(VIEWS_DIR) $(VIEW_RAW_DIR) $(VIEW_COMPARE_DIR)
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/seu.gds
-	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/seu.v
-	for corner in slow fast; do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/seu_$$corner.spef; done
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/$(BLOCK).gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/$(BLOCK).v
+	for corner in slow fast; do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/$(BLOCK)_$$corner.spef; done
 	for file in $(SEU_ROOT)/constraints/*.sdc; do \
 	  grep -v "^ *set_driving_cell" $$file > $(VIEW_SDC_DIR)/$$(basename $$file); \
 	done
@@ -241,7 +252,7 @@ views: $(FINAL_RESULTS)/6_final.odb
 	for mode in $(VIEW_MODES); do \
 	  for corner in slow fast; do \
 	    $(call view_session,views_readback.tcl,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	      VIEW_SDC=$(VIEWS_DIR)/seu_$$mode.sdc VIEW_NETLIST=$(VIEWS_DIR)/seu.v VIEW_SPEF=$(VIEWS_DIR)/seu_$$corner.spef \
+	      VIEW_SDC=$(VIEWS_DIR)/$(BLOCK)_$$mode.sdc VIEW_NETLIST=$(VIEWS_DIR)/$(BLOCK).v VIEW_SPEF=$(VIEWS_DIR)/$(BLOCK)_$$corner.spef \
 	      VIEW_SDC_LOG=$(VIEW_SDC_DIR)/read_sdc_$${mode}_$$corner.log \
 	      VIEW_SLACK=$(VIEW_SDC_DIR)/readback_$${mode}_$$corner.slack,readback_$${mode}_$$corner); \
 	    grep -E "^(PASS|FAIL) " $(VIEW_SDC_DIR)/readback_$${mode}_$$corner.log; \

@@ -1,12 +1,13 @@
 # The project's own checks of the targets that the sign-off command does not measure
 
 SEU_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_WORK ?= $(SEU_ROOT)/build/flow
-FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/seu/base
+BLOCK ?= seu
+FLOW_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),flow,flow_$(BLOCK))
+FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/$(BLOCK)/base
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-CHECK_WORK ?= $(SEU_ROOT)/build/checks
+CHECK_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),checks,checks_$(BLOCK))
 CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 1800
 CHECK_TCL = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
@@ -24,8 +25,8 @@ CHECK_KIT = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)"
 
 # Inputs from the flow and the sources
 CHECK_SETTINGS ?= $(SEU_ROOT)/flow/config.mk
-CHECK_OUTLINE ?= $(firstword $(wildcard $(SEU_ROOT)/flow/outline.mk) $(FLOW_WORK)/outline.mk)
-CHECK_SYNTH_NETLIST ?= $(FLOW_WORK)/synth/seu.v
+CHECK_OUTLINE ?= $(firstword $(wildcard $(OUTLINE_FILE)) $(FLOW_WORK)/outline.mk)
+CHECK_SYNTH_NETLIST ?= $(FLOW_WORK)/synth/$(BLOCK).v
 CHECK_PLACED_DEF ?= $(FLOW_WORK)/placed.def
 CHECK_FINAL_DEF ?= $(FINAL_RESULTS)/6_final.def
 CHECK_FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
@@ -72,7 +73,7 @@ check-outline:
 
 check-chains:
 	@mkdir -p $(CHECK_WORK)/scan
-	@$(call check_run,chain_lengths,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
+	@$(call check_run,chain_lengths,env $(CHECK_KIT) CHECK_TOP=$(BLOCK) CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/scan/chains.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl)
 
 check-copies:
@@ -82,14 +83,14 @@ check-slvt:
 	@$(call check_run,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CHECK_FINAL_NETLIST))
 
 check-macro-slack:
-	@$(call check_run,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
+	@$(call check_run,macro_slack,env $(CHECK_KIT) CHECK_TOP=$(BLOCK) CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
 	  CHECK_SDC="$(CHECK_SDC)" CHECK_SPEF=$(CHECK_SPEF) $(CHECK_TCL) $(CHECKS)/macro_slack.tcl)
 
 # Clock trees of the final layout, one session a corner, then the tables with the sign-off run's power figures.
 # The cell views are the ones that the kit's flow settings list, so the kit's newer FF view of the simple RVT
 # cells stays out. The slew limit at the clock pins is judged at TT, as sign-off judges it.
 CHECK_ODB ?= $(FINAL_RESULTS)/6_final.odb
-CHECK_SIGNOFF_RUN ?= $(SEU_ROOT)/build/signoff/seu
+CHECK_SIGNOFF_RUN ?= $(SEU_ROOT)/build/signoff/$(BLOCK)
 CHECK_CLOCK_SLEW_PS ?= 60
 clock_tree_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -114,7 +115,7 @@ check-clock-tree:
 # corner, then one table beside the sign-off run's figures
 TIMING_MODES ?= func bist shift
 timing_mode_session = env CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_LIBS="$(call clock_tree_libs,$(2))" \
-  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=seu CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
+  CHECK_LEFS="$(CHECK_LEFS)" CHECK_TOP=$(BLOCK) CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
   CHECK_MODE_SDC=$(SEU_ROOT)/constraints/seu_$(1).sdc CHECK_RESULT=$(CHECK_WORK)/timing_modes/$(1)-$(2).txt \
   $(CHECK_TCL) $(CHECKS)/timing_modes.tcl
 
