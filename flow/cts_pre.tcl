@@ -1,6 +1,6 @@
 # Macro clock pins off the clock nets before the tree is built
 #
-# The tree builder would put the 48 macros on a tree of their own, clocked well before the registers around
+# The tree builder would put the macros on a tree of their own, clocked well before the registers around
 # them. They are hung on the register tree again after it is built.
 
 set block [ord::get_db_block]

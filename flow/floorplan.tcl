@@ -8,7 +8,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_verilog $::env(SEU_NETLIST)
-link_design seu
+link_design $::env(SEU_TOP)
 
 # Cell and macro area
 # Every flop becomes its scan twin after the floorplan, so it is counted at that size.

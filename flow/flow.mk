@@ -67,7 +67,7 @@ $(FLOW_WORK)/synth/$(BLOCK).sdc: $(FLOW_SDC)
 
 # Outline from the synthesized cell area
 $(FLOW_WORK)/outline.mk: $(SYNTH_NETLIST) $(SEU_ROOT)/flow/floorplan.tcl
-	SEU_NETLIST=$(SYNTH_NETLIST) SEU_OUTLINE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	SEU_NETLIST=$(SYNTH_NETLIST) SEU_TOP=$(BLOCK) SEU_OUTLINE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_TCL) $(SEU_ROOT)/flow/floorplan.tcl > $(FLOW_WORK)/outline.log 2>&1
 
 # The stock flow's stages, from the netlist on

@@ -18,8 +18,12 @@ foreach inst [$block getInsts] {
     fakeregfile_32x46 {lappend stage_macros $inst}
   }
 }
-if {[llength $lane_macros] != 32 || [llength $stage_macros] != 16} {
-  error "expected 32 lane and 16 staging macros, found [llength $lane_macros] and [llength $stage_macros]"
+# A staging macro holds four bytes of one operand.
+set lanes_per_stage 4
+set stages_per_row [expr {$lanes_per_row / $lanes_per_stage}]
+if {[llength $lane_macros] != $lanes || [llength $stage_macros] != 2 * $lanes / $lanes_per_stage} {
+  error "expected $lanes lane and [expr {2 * $lanes / $lanes_per_stage}] staging macros,\
+    found [llength $lane_macros] and [llength $stage_macros]"
 }
 foreach inst $lane_macros {
   set by_name([$inst getName]) $inst
@@ -30,8 +34,8 @@ foreach inst $lane_macros {
 # face the channel between them, which holds the two lanes' logic.
 set lane 0
 foreach name [natural_sort [lmap inst $lane_macros {$inst getName}]] {
-  set row [expr {$lane / 8}]
-  set pair [expr {($lane % 8) / 2}]
+  set row [expr {$lane / $lanes_per_row}]
+  set pair [expr {($lane % $lanes_per_row) / 2}]
   if {$lane % 2 == 0} {
     put_macro $by_name($name) $pair_x($pair) $row_y($row) MY
   } else {
@@ -44,13 +48,13 @@ foreach name [natural_sort [lmap inst $lane_macros {$inst getName}]] {
 # Macro m of an operand holds bytes 4m to 4m+3. Operand and byte are read from the ports that its write
 # data come from, through the input registers. It sits level with lanes 4m to 4m+3, mirrored so that its
 # pins face the rotators to the east.
-proc stage_source {inst} {
+proc stage_source {inst bits} {
   set pin [get_pins "[$inst getName]/wdata_in\[0\]"]
   foreach register [get_fanin -to $pin -startpoints_only -only_cells] {
     set data [get_pins -quiet -of_objects $register -filter "direction == input"]
     foreach source [get_fanin -to $data -startpoints_only] {
       if {[regexp {^ls_op([12])_data\[(\d+)\]$} [get_full_name $source] -> operand bit]} {
-        return [list $operand [expr {$bit / 32}]]
+        return [list $operand [expr {$bit / $bits}]]
       }
     }
   }
@@ -58,9 +62,9 @@ proc stage_source {inst} {
 }
 
 foreach inst $stage_macros {
-  lassign [stage_source $inst] column macro
-  set band_y [expr {$row_y([expr {$macro / 2}]) + ($macro % 2) * $lane_height / 2}]
-  put_macro $inst $stage_x($column) [expr {$band_y + ($lane_height / 2 - $stage_height) / 2}] MY
+  lassign [stage_source $inst [expr {8 * $lanes_per_stage}]] column macro
+  set band_y [expr {$row_y([expr {$macro / $stages_per_row}]) + ($macro % $stages_per_row) * $lane_height / $stages_per_row}]
+  put_macro $inst $stage_x($column) [expr {$band_y + ($lane_height / $stages_per_row - $stage_height) / 2}] MY
 }
 
 # Pass-through stations
@@ -82,8 +86,8 @@ set south_cells [get_fanout -from [get_ports l2r_in*] -endpoints_only -only_cell
 set north_cells [get_fanin -to [get_ports l2r_out*] -startpoints_only -only_cells]
 set south_cells [lsearch -all -inline -not -exact [lmap cell $south_cells {get_full_name $cell}] {}]
 set north_cells [lsearch -all -inline -not -exact [lmap cell $north_cells {get_full_name $cell}] {}]
-if {[llength $south_cells] != 300 || [llength $north_cells] != 300} {
-  error "expected 300 flops in each station, found [llength $south_cells] and [llength $north_cells]"
+if {[llength $south_cells] != $l2r_width || [llength $north_cells] != $l2r_width} {
+  error "expected $l2r_width flops in each station, found [llength $south_cells] and [llength $north_cells]"
 }
 fence $block station_south $south_cells $lanes_x0 $core_y0 $lanes_x1 $row_y(0)
-fence $block station_north $north_cells $lanes_x0 [expr {$row_y(3) + $lane_height}] $lanes_x1 $core_y1
+fence $block station_north $north_cells $lanes_x0 $lanes_y1 $lanes_x1 $core_y1

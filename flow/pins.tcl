@@ -24,8 +24,9 @@ set ports [lmap port [get_ports *] {get_full_name $port}]
 
 # West edge, lane by lane from south to north
 # Lane k carries byte k of operand 1, operand 2 and the store port, each with its parity, and the store
-# byte enable. The handshake, stop and last pins lie in the spine between lanes 15 and 16.
-for {set lane 0} {$lane < 32} {incr lane} {
+# byte enable. The handshake, stop and last pins lie in the spine, between the two halves of the rows.
+set lane_pin_count 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_ports($lane) {}
   foreach stream {op1 op2 st} {
     for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
@@ -34,12 +35,13 @@ for {set lane 0} {$lane < 32} {incr lane} {
     lappend lane_ports($lane) "ls_${stream}_par\[$lane\]"
   }
   lappend lane_ports($lane) "ls_st_be\[$lane\]"
+  incr lane_pin_count [llength $lane_ports($lane)]
 }
 set west_control [lsearch -all -inline -regexp $ports {^ls_} ]
 set west_control [lsearch -all -inline -not -regexp $west_control {^ls_(op1|op2|st)_(data|par|be)\[}]
-for {set row 0} {$row < 4} {incr row} {
+for {set row 0} {$row < $rows} {incr row} {
   set row_ports {}
-  for {set lane [expr {8 * $row}]} {$lane < 8 * $row + 8} {incr lane} {
+  for {set lane [expr {$lanes_per_row * $row}]} {$lane < $lanes_per_row * $row + $lanes_per_row} {incr lane} {
     lappend row_ports {*}$lane_ports($lane)
   }
   place_edge $row_ports west 0 $row_y($row) [expr {$row_y($row) + $lane_height}]
@@ -56,7 +58,7 @@ place_edge $east east $die_x1 $core_y0 $core_y1
 # Pass-through bus straight across the lane array, bit i of l2r_in below bit i of l2r_out
 set l2r_in {}
 set l2r_out {}
-for {set bit 0} {$bit < 300} {incr bit} {
+for {set bit 0} {$bit < $l2r_width} {incr bit} {
   lappend l2r_in "l2r_in\[$bit\]"
   lappend l2r_out "l2r_out\[$bit\]"
 }
@@ -64,7 +66,7 @@ place_edge $l2r_in south 0 $lanes_x0 $lanes_x1
 place_edge $l2r_out north $die_y1 $lanes_x0 $lanes_x1
 
 # Every port must have found its edge.
-set placed [expr {[llength $east] + [llength $west_control] + 32 * 28 + 600}]
+set placed [expr {[llength $east] + [llength $west_control] + $lane_pin_count + 2 * $l2r_width}]
 if {$placed != [llength $ports]} {
   error "pins.tcl placed $placed of [llength $ports] ports"
 }
