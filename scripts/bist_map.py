@@ -28,17 +28,24 @@ places = {}
 for name, master, x, y, orient in re.findall(
         r"^\s*-\s+(\S+)\s+(fakeram7_256x32|fakeregfile_32x46)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
     places[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
-if len(places) != 48:
-    sys.exit(f"FAIL bist_map: expected 48 macros in {def_path}, found {len(places)}")
+# One lane macro a lane, and for each operand one staging macro for every four lanes. A top that holds the
+# SEU one level down gives every name its instance path as a prefix.
+lanes = sum(1 for master, *_ in places.values() if master == "fakeram7_256x32")
+staging = len(places) - lanes
+prefixes = {re.sub(r"g_lane\[\d+\]\..*$", "", name) for name, (master, *_) in places.items() if master == "fakeram7_256x32"}
+if lanes == 0 or staging != 2 * lanes // 4 or lanes % 4 or len(prefixes) != 1:
+    sys.exit(f"FAIL bist_map: {def_path} holds {lanes} lane and {staging} staging macros under {len(prefixes)} prefixes, "
+             f"wanted two staging macros for every four lanes under one")
+prefix = prefixes.pop()
 
 rows = []
-for lane in range(32):
-    name = f"g_lane[{lane}].u_lane.u_collar.u_sram.u_macro"
+for lane in range(lanes):
+    name = f"{prefix}g_lane[{lane}].u_lane.u_collar.u_sram.u_macro"
     rows.append((lane, name, f"translate table of lane {lane}", "256 x 32", f"FAIL_LANE bit {lane}"))
-for macro in range(16):
-    operand, first = 1 + macro // 8, 4 * (macro % 8)
-    name = f"u_stage.g_macro[{macro}].u_collar.u_sram.u_macro"
-    rows.append((32 + macro, name, f"staging ring, operand {operand} bytes {first} to {first + 3}", "32 x 46",
+for macro in range(staging):
+    operand, first = 1 + macro // (staging // 2), 4 * (macro % (staging // 2))
+    name = f"{prefix}u_stage.g_macro[{macro}].u_collar.u_sram.u_macro"
+    rows.append((lanes + macro, name, f"staging ring, operand {operand} bytes {first} to {first + 3}", "32 x 46",
                  f"FAIL_STAGE bit {macro}"))
 
 # Table
@@ -68,4 +75,4 @@ temporary = doc_path + ".tmp"
 with open(temporary, "w") as out:
     out.write("\n".join(doc))
 os.replace(temporary, doc_path)
-print(f"bist_map: 48 macros written to {doc_path}")
+print(f"bist_map: {len(rows)} macros written to {doc_path}")

@@ -30,12 +30,25 @@ foreach {- master path leaf} [regexp -all -inline -line {^\s*(\w+)\s+\\(\S+?)/(\
 
 set failures 0
 
+# Lanes, one operand 1 parity pin each, and the hierarchy above the lanes, empty at the SEU's own top
+if {![regexp -line {^\s*input\s+\[(\d+):0\]\s+ls_op1_par\s*;} $text -> high]} {
+  puts "FAIL check_copies: $netlist declares no ls_op1_par bus"
+  exit 1
+}
+set lane_count [expr {$high + 1}]
+set prefix ""
+foreach path [dict keys $logic] {
+  if {[regexp {^(.*?)g_lane\[\d+\]\.u_lane\.} $path -> prefix]} {
+    break
+  }
+}
+
 # Two copies a lane, each with its three result registers and logic of its own
 set lanes 0
-for {set lane 0} {$lane < 32} {incr lane} {
+for {set lane 0} {$lane < $lane_count} {incr lane} {
   set whole 1
   foreach copy {u_cmp_a u_cmp_b} {
-    set path "g_lane\[$lane\].u_lane.$copy"
+    set path "${prefix}g_lane\[$lane\].u_lane.$copy"
     set held [expr {[dict exists $registers $path] ? [lsort -unique [dict get $registers $path]] : {}}]
     set cells [expr {[dict exists $logic $path] ? [dict get $logic $path] : 0}]
     if {$held ne {equal function_nonzero terminator_hit} || $cells - [llength $held] < 8} {
@@ -45,10 +58,10 @@ for {set lane 0} {$lane < 32} {incr lane} {
   }
   incr lanes $whole
 }
-if {$lanes == 32} {
-  puts "PASS comparator copies: both copies in 32 of 32 lanes, each with its equal, terminator and function registers"
+if {$lanes == $lane_count} {
+  puts "PASS comparator copies: both copies in $lanes of $lane_count lanes, each with its equal, terminator and function registers"
 } else {
-  puts "FAIL comparator copies: both copies whole in $lanes of 32 lanes"
+  puts "FAIL comparator copies: both copies whole in $lanes of $lane_count lanes"
   incr failures
 }
 

@@ -11,6 +11,8 @@ set chain_limit 600
 set top_signal_layer M7
 set lane_macro fakeram7_256x32
 set staging_macro fakeregfile_32x46
+set lanes_per_row 8
+set lanes_per_stage 4
 
 if {[catch {
   read_kit
@@ -51,7 +53,7 @@ item "frozen outline" {
       set equal 0
     }
   }
-  set area [synthesized_area [input_file CHECK_NETLIST] seu]
+  set area [synthesized_area [input_file CHECK_NETLIST] $::env(CHECK_TOP)]
   set core [box_area $core_box]
   set start [expr {([dict get $area cell_area] + [dict get $area macro_area]) / $core}]
   lassign $die_box x0 y0 x1 y1
@@ -198,8 +200,13 @@ proc pin_y {block name} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+set lane_count [design_lanes]
+
 item "west pin order" {
-  for {set lane 0} {$lane < 32} {incr lane} {
+  if {$lane_count == 0 || $lane_count % (2 * $lanes_per_row) != 0} {
+    error "$lane_count operand 1 parity pins, wanted an even number of rows of $lanes_per_row lanes"
+  }
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
     set ys {}
     foreach stream {op1 op2 st} {
       for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
@@ -212,24 +219,26 @@ item "west pin order" {
     set lane_top($lane) [tcl::mathfunc::max {*}$ys]
   }
   set disorder {}
-  for {set lane 1} {$lane < 32} {incr lane} {
+  for {set lane 1} {$lane < $lane_count} {incr lane} {
     if {$lane_bottom($lane) <= $lane_top([expr {$lane - 1}])} {
       lappend disorder "lane $lane reaches below lane [expr {$lane - 1}]"
     }
   }
+  set below [expr {$lane_count / 2 - 1}]
+  set above [expr {$lane_count / 2}]
   set control 0
   foreach bterm $signal_pins {
     set name [$bterm getName]
     if {[regexp {^ls_} $name] && ![regexp {^ls_(op1|op2|st)_(data|par|be)\[} $name]} {
       incr control
       set y [pin_y $block $name]
-      if {$y <= $lane_top(15) || $y >= $lane_bottom(16)} {
-        lappend disorder "$name is not between lanes 15 and 16"
+      if {$y <= $lane_top($below) || $y >= $lane_bottom($above)} {
+        lappend disorder "$name is not between lanes $below and $above"
       }
     }
   }
   verdict [expr {[llength $disorder] == 0 && $control > 0}] "west pin order" \
-    "32 byte lanes south to north, $control handshake and stop pins between lanes 15 and 16[listing $disorder]"
+    "$lane_count byte lanes south to north, $control handshake and stop pins between lanes $below and $above[listing $disorder]"
 }
 
 item "pin layers" {
@@ -266,7 +275,7 @@ item "macro orientation" {
   set rows [lsort -integer -unique [lmap entry $lanes {lindex $entry 2}]]
   foreach y $rows {
     set row [lsort -integer -index 1 [lsearch -all -inline -index 2 -integer $lanes $y]]
-    if {[llength $row] != 8} {
+    if {[llength $row] != $lanes_per_row} {
       lappend wrong "a row of [llength $row] lane macros at y [microns $y]"
     }
     set position 0
@@ -279,8 +288,11 @@ item "macro orientation" {
       incr position
     }
   }
-  if {[llength $lanes] != 32 || [llength $rows] != 4 || $staging != 16} {
-    lappend wrong "[llength $lanes] lane macros in [llength $rows] rows and $staging staging macros, wanted 32 in 4 and 16"
+  set wanted_rows [expr {$lane_count / $lanes_per_row}]
+  set wanted_staging [expr {2 * $lane_count / $lanes_per_stage}]
+  if {$lane_count == 0 || [llength $lanes] != $lane_count || [llength $rows] != $wanted_rows || $staging != $wanted_staging} {
+    lappend wrong "[llength $lanes] lane macros in [llength $rows] rows and $staging staging macros,\
+      wanted $lane_count in $wanted_rows and $wanted_staging"
   }
   verdict [expr {[llength $wrong] == 0}] "macro orientation" \
     "[llength $wrong] faults over [llength $lanes] lane and $staging staging macros[listing $wrong]"

@@ -32,7 +32,7 @@ CHECK_FINAL_DEF ?= $(FINAL_RESULTS)/6_final.def
 CHECK_FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 CHECK_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 CHECK_SDC ?= $(SEU_ROOT)/constraints/seu_func.sdc
-CHECK_RTL ?= $(SEU_ROOT)/rtl/seu_pkg.sv $(filter-out %/seu_pkg.sv,$(wildcard $(SEU_ROOT)/rtl/*.sv))
+CHECK_RTL ?= $(RTL_SOURCES)
 CHECK_MODELS ?= $(wildcard $(SEU_ROOT)/tb/models/*.sv)
 
 # Runs a check into its log and shows its verdict lines. It passes only when the command exits 0 and prints
@@ -62,12 +62,12 @@ check_simulator = test -n '$(value $(1))' || { echo "FAIL $(2): tools/flow.mk de
 
 # Layout checks
 check-floorplan: $(CHECK_PLACED_DEF)
-	@$(call check_run,check_floorplan,env $(CHECK_KIT) CHECK_DEF=$(CHECK_PLACED_DEF) \
+	@$(call check_run,check_floorplan,env $(CHECK_KIT) CHECK_TOP=$(BLOCK) CHECK_DEF=$(CHECK_PLACED_DEF) \
 	  CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) \
 	  $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl)
 
 check-outline:
-	@$(call check_run,outline_util,env $(CHECK_KIT) CHECK_DEF=$(CHECK_FINAL_DEF) \
+	@$(call check_run,outline_util,env $(CHECK_KIT) CHECK_TOP=$(BLOCK) CHECK_DEF=$(CHECK_FINAL_DEF) \
 	  CHECK_OUTLINE=$(CHECK_OUTLINE) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) \
 	  $(CHECK_TCL) $(CHECKS)/outline_util.tcl)
 
@@ -80,7 +80,7 @@ check-copies:
 	@$(call check_run,check_copies,tclsh $(CHECKS)/check_copies.tcl $(CHECK_FINAL_NETLIST))
 
 check-slvt:
-	@$(call check_run,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CHECK_FINAL_NETLIST))
+	@$(call check_run,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CHECK_FINAL_NETLIST) $(BLOCK))
 
 check-macro-slack:
 	@$(call check_run,macro_slack,env $(CHECK_KIT) CHECK_TOP=$(BLOCK) CHECK_NETLIST=$(CHECK_FINAL_NETLIST) \
@@ -141,15 +141,16 @@ $(CHECK_WORK)/cells/cells_%.v: $(CHECK_CELL_MODELS)
 
 check-scan-shift: check-chains $(CHECK_CELLS)
 	@$(call check_simulator,simulate_gates,scan_shift_sim)
-	@printf '%s\n' $(CHECK_CELLS) $(CHECKS)/scan_macro_stubs.sv $(CHECK_FINAL_NETLIST) $(CHECKS)/scan_shift_tb.sv \
-	  > $(CHECK_WORK)/scan/files.f
+	@printf '%s\n' +define+SEU_TOP=$(BLOCK) $(CHECK_CELLS) $(CHECKS)/scan_macro_stubs.sv $(CHECK_FINAL_NETLIST) \
+	  $(CHECKS)/scan_shift_tb.sv > $(CHECK_WORK)/scan/files.f
 	@$(call check_run,scan_shift_sim,$(call simulate_gates,$(CHECK_WORK)/scan/files.f,scan_shift_tb) \
 	  +chains=$(CHECK_WORK)/scan/chains.txt)
 
 check-reset-x: $(CHECK_RTL_CELLS)
 	@$(call check_simulator,simulate,reset_x_sim)
 	@mkdir -p $(CHECK_WORK)/reset
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/reset/files.f
+	@printf '%s\n' +define+SEU_TOP=$(BLOCK) $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv \
+	  > $(CHECK_WORK)/reset/files.f
 	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
 
 checks: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \
@@ -157,18 +158,18 @@ checks: check-floorplan check-outline check-chains check-copies check-slvt check
 
 # Each check on its bad input
 checks-cases: $(CHECK_CELLS)
-	@$(call check_case,check_floorplan,env $(CHECK_KIT) CHECK_DEF=$(CASES)/floorplan_bad.def \
+	@$(call check_case,check_floorplan,env $(CHECK_KIT) CHECK_TOP=seu CHECK_DEF=$(CASES)/floorplan_bad.def \
 	  CHECK_SETTINGS=$(CASES)/floorplan_bad.mk CHECK_OUTLINE=$(CASES)/floorplan_bad_outline.mk \
 	  CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v $(CHECK_TCL) $(CHECKS)/check_floorplan.tcl,\
 	  'outline aspect' 'frozen outline' 'macro keep-out' 'pin sides' 'west pin order' 'pin layers' \
 	  'macro orientation' 'scan settings' 'scan chains' 'scan chain 31' 'routing layers' check_floorplan)
-	@$(call check_case,outline_util,env $(CHECK_KIT) CHECK_DEF=$(CASES)/floorplan_bad.def \
+	@$(call check_case,outline_util,env $(CHECK_KIT) CHECK_TOP=seu CHECK_DEF=$(CASES)/floorplan_bad.def \
 	  CHECK_OUTLINE=$(CASES)/floorplan_bad_outline.mk CHECK_NETLIST=$(CASES)/floorplan_bad_synth.v \
 	  $(CHECK_TCL) $(CHECKS)/outline_util.tcl,outline outline_util)
 	@$(call check_case,chain_lengths,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/chain_lengths_bad.v \
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/chain_lengths_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl,\
 	  'scan chains' 'scan coverage' 'scan chain 31' chain_lengths)
-	@$(call check_case,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CASES)/slvt_bad.v,slvt_share)
+	@$(call check_case,slvt_share,tclsh $(CHECKS)/slvt_share.tcl $(CASES)/slvt_bad.v seu,slvt_share)
 	@$(call check_case,check_copies,tclsh $(CHECKS)/check_copies.tcl $(CASES)/copies_bad.v,\
 	  'comparator copies' 'carry networks' check_copies)
 	@$(call check_case,macro_slack,env $(CHECK_KIT) CHECK_TOP=seu CHECK_NETLIST=$(CASES)/macro_slack_bad.v \
@@ -194,7 +195,7 @@ checks-cases: $(CHECK_CELLS)
 	  CHECK_MODE_SDC=$(CASES)/timing_modes_bad.sdc CHECK_SPEF=$(CASES)/timing_modes_bad.spef \
 	  CHECK_RESULT=$(CHECK_WORK)/cases/timing_modes_bad.txt $(CHECK_TCL) $(CHECKS)/timing_modes.tcl,\
 	  'gate enables' 'untimed endpoints' timing_modes_shift_SS)
-	@$(call check_case,views_readback,env VIEW_SDC=$(CASES)/views_readback_bad.sdc VIEW_CORNER=slow \
+	@$(call check_case,views_readback,env VIEW_TOP=seu VIEW_SDC=$(CASES)/views_readback_bad.sdc VIEW_CORNER=slow \
 	  VIEW_LIBS_SLOW="$(call view_libs,SS)" VIEW_NETLIST=$(CASES)/clock_tree_bad.v VIEW_SPEF=$(CASES)/clock_tree_bad.spef \
 	  VIEW_MODE=func VIEW_SDC_LOG=$(CHECK_WORK)/cases/views_readback_bad_sdc.log \
 	  VIEW_SLACK=$(CHECK_WORK)/cases/views_readback_bad.slack $(CHECK_TCL) $(SEU_ROOT)/flow/views_readback.tcl,\
@@ -207,12 +208,13 @@ checks-cases: $(CHECK_CELLS)
 	  CHECK_CHAIN_FILE=$(CHECK_WORK)/cases/scan_shift_bad.txt $(CHECK_TCL) $(CHECKS)/chain_lengths.tcl \
 	  > $(CHECK_WORK)/cases/scan_shift_bad_chains.log 2>&1 || \
 	  { echo "FAIL case scan_shift_sim: the chains of its netlist do not trace"; exit 1; }
-	@printf '%s\n' $(CHECK_CELLS) $(CASES)/scan_shift_bad.v $(CHECKS)/scan_shift_tb.sv \
+	@printf '%s\n' +define+SEU_TOP=seu $(CHECK_CELLS) $(CASES)/scan_shift_bad.v $(CHECKS)/scan_shift_tb.sv \
 	  > $(CHECK_WORK)/cases/scan_shift_bad.f
 	@$(call check_case,scan_shift_sim,$(call simulate_gates,$(CHECK_WORK)/cases/scan_shift_bad.f,scan_shift_tb) \
 	  +chains=$(CHECK_WORK)/cases/scan_shift_bad.txt,scan_shift_sim)
 	@$(call check_simulator,simulate,reset_x_sim)
-	@printf '%s\n' $(CHECK_MODELS) $(CASES)/reset_x_bad.sv $(CHECKS)/reset_x_tb.sv > $(CHECK_WORK)/cases/reset_x_bad.f
+	@printf '%s\n' +define+SEU_TOP=seu $(CHECK_MODELS) $(CASES)/reset_x_bad.sv $(CHECKS)/reset_x_tb.sv \
+	  > $(CHECK_WORK)/cases/reset_x_bad.f
 	@$(call check_case,reset_x_sim,$(call simulate,$(CHECK_WORK)/cases/reset_x_bad.f,reset_x_tb),reset_x_sim)
 
 .PHONY: check-floorplan check-outline check-chains check-copies check-slvt check-macro-slack check-clock-tree \

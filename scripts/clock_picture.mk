@@ -1,7 +1,7 @@
 # Picture of the clock tree, to stand beside the layout picture, drawn from the final DEF
 
 CLOCK_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
-CLOCK_PICTURE ?= $(SEU_ROOT)/doc/images/seu_clock_tree.png
+CLOCK_PICTURE ?= $(SEU_ROOT)/doc/images/$(BLOCK)_clock_tree.png
 CLOCK_PICTURE_CLOCKS ?= core_clk ahb_hclk
 CLOCK_PICTURE_LEFS ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef

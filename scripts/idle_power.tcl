@@ -7,17 +7,18 @@ set started [clock seconds]
 set edges_script [file join [file dirname [info script]] idle_edges.py]
 
 # Gating groups, first match wins
-# Patterns are regular expressions on instance names without escapes. The clock gates of a gated design
-# (u_gate_* and the u_gate of a generate loop, each holding an ICG cell) belong to the clock network.
-# The collars of both macro kinds run the BIST, so they come before the lanes and the staging ring. A register
-# at the top level has no dot before the $_ suffix of its kind.
+# Patterns are regular expressions on instance names without escapes, taken below the SEU's own instance
+# where a top holds it. The clock gates of a gated design (u_gate_* and the u_gate of a generate loop, each
+# holding an ICG cell) belong to the clock network. The collars of both macro kinds run the BIST, so they come
+# before the lanes and the staging ring. A register at the SEU's top level has no dot before the $_ suffix of its
+# kind. OPERAND1 and OPERAND2 stand for the staging macros of each operand, the first and second half.
 set groups {
   {clock network} {^clkbuf_|^clkload|(^|\.)u_gate[._]}
   BIST            {^u_regs\.u_bist\.|^u_bist\.|\.u_collar\.}
   free            {^u_station[12]\.|_sync\.|^[^.]*\$_}
   control         {^u_ctrl\.}
-  {intake 1}      {^u_intake1\.|^u_align1\.|^u_stage\.g_macro\[[0-7]\]\.}
-  {intake 2}      {^u_intake2\.|^u_align2\.|^u_stage\.g_macro\[([89]|1[0-5])\]\.}
+  {intake 1}      {^u_intake1\.|^u_align1\.|^u_stage\.g_macro\[(OPERAND1)\]\.}
+  {intake 2}      {^u_intake2\.|^u_align2\.|^u_stage\.g_macro\[(OPERAND2)\]\.}
   lanes           {^g_lane\[}
   scan            {^u_scan\.}
   progress        {^u_progress\.}
@@ -82,10 +83,32 @@ set macros [dict create]
 set physical 0
 item "views" {
   set db [ord::get_db]
+
+  # The SEU's instance path, empty where it is the top, from its macros
+  set seu_prefix ""
+  set staging_count 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+    if {[regexp {^(.*?)u_stage\.g_macro\[} [get_full_name $cell] -> seu_prefix]} {
+      incr staging_count
+    } else {
+      regexp {^(.*?)g_lane\[} [get_full_name $cell] -> seu_prefix
+    }
+  }
+  set operand1 {}
+  set operand2 {}
+  for {set macro 0} {$macro < $staging_count} {incr macro} {
+    lappend [expr {$macro < $staging_count / 2 ? "operand1" : "operand2"}] $macro
+  }
+  set groups [string map [list OPERAND1 [join $operand1 |] OPERAND2 [join $operand2 |]] $groups]
+
   set signal_pins [dict create]
   set missing {}
   foreach cell [get_cells *] {
     set name [get_full_name $cell]
+    set local $name
+    if {$seu_prefix ne "" && [string equal -length [string length $seu_prefix] $seu_prefix $name]} {
+      set local [string range $name [string length $seu_prefix] end]
+    }
     set master_name [get_property $cell ref_name]
     set master [$db findMaster $master_name]
     if {$master ne "NULL" && [$master isBlock]} {
@@ -114,7 +137,7 @@ item "views" {
     }
     set group other
     foreach {candidate pattern} $groups {
-      if {[regexp $pattern $name]} {
+      if {[regexp $pattern $local]} {
         set group $candidate
         break
       }

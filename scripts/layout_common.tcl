@@ -151,6 +151,17 @@ proc synthesized_area {netlist top} {
   return [dict create cells $cells cell_area $cell_area macros $macros macro_area $macro_area]
 }
 
+# Byte lanes of the design, one operand 1 parity pin each
+proc design_lanes {} {
+  set lanes 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {ls_op1_par\[*\]} [$bterm getName]]} {
+      incr lanes
+    }
+  }
+  return $lanes
+}
+
 # Core box of the rows, in microns
 proc core_box {} {
   set core [[ord::get_db_block] getCoreArea]

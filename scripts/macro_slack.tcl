@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] layout_common.tcl]
 
 set margin_ps 43.0
-set macro_count 48
 
 if {[catch {
   read_kit
@@ -89,7 +88,11 @@ item "macros" {
       }
     }
   }
-  verdict [expr {$macros == $macro_count}] "macros" "$macros macros in the netlist, wanted $macro_count"
+  # One lane macro a lane, and one staging macro for every four lanes of each operand
+  set lanes [design_lanes]
+  set macro_count [expr {$lanes + 2 * $lanes / 4}]
+  verdict [expr {$lanes > 0 && $macros == $macro_count}] "macros" \
+    "$macros macros in the netlist, wanted $macro_count for $lanes lanes"
 }
 
 foreach direction {input output} text {into "out of"} {

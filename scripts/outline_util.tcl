@@ -21,7 +21,7 @@ set core_box [core_box]
 
 # Utilization at synthesis and in the final layout, reported only, since the outline is frozen
 # Fill, decap and tap cells are left out of the final figure.
-set area [synthesized_area [input_file CHECK_NETLIST] seu]
+set area [synthesized_area [input_file CHECK_NETLIST] $::env(CHECK_TOP)]
 set core [box_area $core_box]
 set start [expr {([dict get $area cell_area] + [dict get $area macro_area]) / $core}]
 set cell_area 0.0

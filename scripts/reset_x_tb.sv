@@ -1,4 +1,5 @@
-// Four-state check that no control output of the SEU is unknown after reset
+// Four-state check that no control output of the SEU is unknown after reset, on the top that the file list
+// names as SEU_TOP
 
 `timescale 1ns/1ps
 
@@ -32,7 +33,7 @@ module reset_x_tb;
   wire ahb_hreadyout;
   wire ahb_hresp;
 
-  seu dut (
+  `SEU_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ahb_hclk       (ahb_hclk),
@@ -52,13 +53,13 @@ module reset_x_tb;
     .ls_op1_valid   (1'b0),
     .ls_op1_ready   (ls_op1_ready),
     .ls_op1_last    (1'b0),
-    .ls_op1_data    (256'd0),
-    .ls_op1_par     (32'd0),
+    .ls_op1_data    ('0),
+    .ls_op1_par     ('0),
     .ls_op2_valid   (1'b0),
     .ls_op2_ready   (ls_op2_ready),
     .ls_op2_last    (1'b0),
-    .ls_op2_data    (256'd0),
-    .ls_op2_par     (32'd0),
+    .ls_op2_data    ('0),
+    .ls_op2_par     ('0),
     .ls_op_stop     (ls_op_stop),
     .ls_op_stop_tag (),
     .res_valid      (res_valid),
@@ -83,7 +84,7 @@ module reset_x_tb;
     .bist_fail      (bist_fail),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (32'd0),
+    .scan_in        ('0),
     .scan_out       (),
     .ahb_hsel       (1'b0),
     .ahb_haddr      (12'd0),
@@ -95,7 +96,7 @@ module reset_x_tb;
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hrdata     (),
     .ahb_hresp      (ahb_hresp),
-    .l2r_in         (300'd0),
+    .l2r_in         ('0),
     .l2r_out        ()
   );
 

@@ -1,4 +1,4 @@
-// Scan shift through every chain of the stitched netlist
+// Scan shift through every chain of the stitched netlist, whose top the file list names as SEU_TOP
 
 `timescale 1ns/1ps
 
@@ -14,7 +14,7 @@ module scan_shift_tb;
   wire  [Chains-1:0] scan_out;
 
   // Shift mode: both clocks at 100 MHz, every clock gate open, resets held
-  seu dut (
+  `SEU_TOP dut (
     .core_clk    (clock),
     .ahb_hclk    (clock),
     .core_rst_n  (1'b0),

@@ -5,14 +5,11 @@ source [file join [file dirname [info script]] netlist_cells.tcl]
 
 set limit 0.35
 
-if {$argc < 1 || $argc > 2} {
-  puts "FAIL slvt_share: usage: slvt_share.tcl NETLIST \[TOP\]"
+if {$argc != 2} {
+  puts "FAIL slvt_share: usage: slvt_share.tcl NETLIST TOP"
   exit 1
 }
 lassign $argv netlist top
-if {$top eq ""} {
-  set top seu
-}
 if {![file isfile $netlist]} {
   puts "FAIL slvt_share: no netlist at $netlist"
   exit 1

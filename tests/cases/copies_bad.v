@@ -1,7 +1,8 @@
 // Bad input of check_copies: lane 3 has lost its second comparator copy, as if synthesis had merged it,
 // and only two carry networks are left.
-module seu (clk);
+module seu (clk, ls_op1_par);
   input clk;
+  input [31:0] ls_op1_par;
   XNOR2xp5_ASAP7_75t_R \g_lane[0].u_lane.u_cmp_a/_0_ (.A(clk), .B(clk));
   XNOR2xp5_ASAP7_75t_R \g_lane[0].u_lane.u_cmp_a/_1_ (.A(clk), .B(clk));
   XNOR2xp5_ASAP7_75t_R \g_lane[0].u_lane.u_cmp_a/_2_ (.A(clk), .B(clk));
