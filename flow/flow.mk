@@ -246,12 +246,12 @@ views: $(FINAL_RESULTS)/6_final.odb
 	  done; \
 	done
 	python3 $(SEU_ROOT)/flow/views_header.py $(VIEW_RAW_DIR) $(VIEWS_DIR) $(VIEW_FILES) \
-	  --forbid "$(notdir $(OPENROAD_EXE))" --forbid "$(SYNTH_EXE)" --forbid "$(SIM_EXE)"
+	  --forbid "$(notdir $(OPENROAD_EXE))" --forbid "$(SYNTH_EXE)" --forbid "$(SIM_EXE)" --top $(BLOCK)
 
 # Read-back of the written constraints, which gates the views
 	for mode in $(VIEW_MODES); do \
 	  for corner in slow fast; do \
-	    $(call view_session,views_readback.tcl,VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    $(call view_session,views_readback.tcl,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TOP=$(BLOCK) \
 	      VIEW_SDC=$(VIEWS_DIR)/$(BLOCK)_$$mode.sdc VIEW_NETLIST=$(VIEWS_DIR)/$(BLOCK).v VIEW_SPEF=$(VIEWS_DIR)/$(BLOCK)_$$corner.spef \
 	      VIEW_SDC_LOG=$(VIEW_SDC_DIR)/read_sdc_$${mode}_$$corner.log \
 	      VIEW_SLACK=$(VIEW_SDC_DIR)/readback_$${mode}_$$corner.slack,readback_$${mode}_$$corner); \
@@ -265,7 +265,7 @@ views: $(FINAL_RESULTS)/6_final.odb
 	  $(call view_session,views_compare.tcl,VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FLOW_SDC)) \
 	    VIEW_COMPARE_DIR=$(VIEW_COMPARE_DIR),compare_$$corner); \
 	done
-	python3 $(SEU_ROOT)/flow/views_compare.py $(VIEWS_DIR) $(VIEW_COMPARE_DIR)
+	python3 $(SEU_ROOT)/flow/views_compare.py $(VIEWS_DIR) $(VIEW_COMPARE_DIR) --top $(BLOCK)
 	ls -l $(VIEWS_DIR)
 
 .PHONY: eco power-sources views equivalence synth flow-netlist floorplan place cts route finish flow-placed-report \

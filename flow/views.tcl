@@ -9,7 +9,8 @@ set corner $::env(VIEW_CORNER)
 
 if {$corner eq ""} {
   read_db $::env(FLOW_ODB)
-  write_abstract_lef -bloat_occupied_layers $out/seu.lef
+  set top [[ord::get_db_block] getName]
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
 
   # Pin order: each signal pin on the die edge that it touches, with its centre and layer
   set block [ord::get_db_block]
@@ -40,7 +41,7 @@ if {$corner eq ""} {
       }
     }
   }
-  set file [open $out/seu_pins.csv w]
+  set file [open $out/${top}_pins.csv w]
   puts $file "pin,direction,edge,position_um,x_um,y_um,layer"
   foreach edge {west east south north} {
     foreach row [lsort -real -index 3 [lsearch -all -inline -index 2 $rows $edge]] {
@@ -58,9 +59,10 @@ foreach lib $::env(VIEW_LIBS_[string toupper $corner]) {
   read_liberty $lib
 }
 read_db $::env(FLOW_ODB)
+set top [[ord::get_db_block] getName]
 read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 # The model carries the tree's own insertion delay, not a latency ahead of the clock port.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name seu_$corner -cell_name seu $out/seu_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib

@@ -228,10 +228,11 @@ def flat_figures(folder, corner, groups):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("views", type=Path, help="folder of seu_slow.lib and seu_fast.lib")
+    parser.add_argument("views", type=Path, help="folder of the timing views TOP_slow.lib and TOP_fast.lib")
     parser.add_argument("reports", type=Path, help="folder of the flat path reports and port groups")
     parser.add_argument("--load", type=float, default=5.0, help="output load of the constraints (fF)")
     parser.add_argument("--rst", action="store_true", help="print the tables for a run record")
+    parser.add_argument("--top", required=True, help="the block whose views these are")
     arguments = parser.parse_args()
 
     largest = (0.0, None)
@@ -245,7 +246,7 @@ def main():
             group, clock, _, port = line.split(maxsplit=3)
             members[port] = (group, clock)
             groups[group] = clock
-        model, crossings = model_figures(arguments.views / f"seu_{corner}.lib", members, arguments.load)
+        model, crossings = model_figures(arguments.views / f"{arguments.top}_{corner}.lib", members, arguments.load)
         flat, skipped = flat_figures(arguments.reports, corner, groups)
 
         for group, clock in groups.items():

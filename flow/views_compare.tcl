@@ -15,16 +15,24 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 # Port groups and their clocks
+# The last scan chain holds the ahb_hclk flops.
+set chain_count 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+set fabric_chain [expr {$chain_count - 1}]
 set chains {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set groups [dict create \
   west [list core_clk {ls_*}] \
   east [list core_clk [list iss_* res_* bist_* test_mode scan_en core_rst_n {*}$chains]] \
   pass [list core_clk {l2r_in* l2r_out*}] \
-  ahb [list ahb_hclk {ahb_haddr* ahb_hrdata* ahb_hready ahb_hreadyout ahb_hresetn ahb_hresp ahb_hsel ahb_hsize*
-    ahb_htrans* ahb_hwdata* ahb_hwrite scan_in[31] scan_out[31]}]]
+  ahb [list ahb_hclk [list ahb_haddr* ahb_hrdata* ahb_hready ahb_hreadyout ahb_hresetn ahb_hresp ahb_hsel ahb_hsize* \
+    ahb_htrans* ahb_hwdata* ahb_hwrite "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"]]]
 
 set members [open $out/groups_$corner.txt w]
 dict for {group setting} $groups {

@@ -19,7 +19,7 @@ foreach lib $::env(VIEW_LIBS_[string toupper $::env(VIEW_CORNER)]) {
   read_liberty $lib
 }
 read_verilog $::env(VIEW_NETLIST)
-link_design seu
+link_design $::env(VIEW_TOP)
 
 # Every message of read_sdc goes to its own log. A name that matches nothing is only a warning there.
 log_begin $::env(VIEW_SDC_LOG)

@@ -11,6 +11,7 @@ foreach lib $::env(VIEW_LIBS_[string toupper $corner]) {
   read_liberty $lib
 }
 read_db $::env(FLOW_ODB)
+set top [[ord::get_db_block] getName]
 
 # The budgets take the register nearest the mean clock arrival as their reference, so the wires have to be
 # in before the constraints are read. Read later, they leave the choice to arrivals without wire delay.
@@ -19,12 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_MODE_SDC)
 
 # Mean arrival and reference register of each clock
-set file [open $out/seu_${mode}_$corner.arrival w]
+set file [open $out/${top}_${mode}_$corner.arrival w]
 foreach clock {core_clk ahb_hclk} {
   set reference [get_full_name [lindex [at_mean_arrival $clock] end]]
   set line [format "%s %.3f %s" $clock [mean_clock_arrival $clock] $reference]
   if {$corner eq "fast"} {
-    set slow [open $out/seu_${mode}_slow.arrival]
+    set slow [open $out/${top}_${mode}_slow.arrival]
     set slow_reference [lindex [lsearch -inline -index 0 [split [read $slow] \n] $clock] 2]
     close $slow
     set pin [get_pins $slow_reference]
@@ -36,5 +37,5 @@ foreach clock {core_clk ahb_hclk} {
 close $file
 
 if {$corner eq "slow"} {
-  write_sdc -no_timestamp $out/seu_$mode.sdc
+  write_sdc -no_timestamp $out/${top}_$mode.sdc
 }
