@@ -1,93 +1,105 @@
 // SEU, the string and translate execution unit
 //
-// Operand beats are staged in a ring per operand, aligned into 32 lanes with a table macro each, and scanned
-// centrally for the first match. The progress unit commits or replays each beat and forms the result, and
-// TR store lines leave through the store queue. The register file, AHB-Lite slave and memory BIST sit
-// beside the core, and the L2 return bus passes through two flop stations.
+// Operand beats are staged in a ring per operand, aligned into byte lanes with a table macro each, and
+// scanned centrally for the first match. The progress unit commits or replays each beat and forms the
+// result, and TR store lines leave through the store queue. The register file, AHB-Lite slave and memory
+// BIST sit beside the core, and the L2 return bus passes through two flop stations. The block is built
+// at 32 lanes, and at 16 lanes as seu16.
 
 module seu
   import seu_pkg::*;
-(
+#(
+  parameter int LANES = 32
+) (
   // clocks and resets
-  input  logic         core_clk,
-  input  logic         core_rst_n,
-  input  logic         ahb_hclk,
-  input  logic         ahb_hresetn,
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+  input  logic                   ahb_hclk,
+  input  logic                   ahb_hresetn,
 
   // issue port
-  input  logic         iss_valid,
-  output logic         iss_ready,
-  input  logic [1:0]   iss_op,
-  input  logic [1:0]   iss_ctx,
-  input  logic         iss_tload,
-  input  logic [7:0]   iss_tag,
-  input  logic [63:0]  iss_op1_addr,
-  input  logic [63:0]  iss_op1_len,
-  input  logic [63:0]  iss_op2_addr,
-  input  logic [63:0]  iss_op2_len,
-  input  logic [7:0]   iss_char,
-  input  logic [32:0]  iss_par,
+  input  logic                   iss_valid,
+  output logic                   iss_ready,
+  input  logic [1:0]             iss_op,
+  input  logic [1:0]             iss_ctx,
+  input  logic                   iss_tload,
+  input  logic [7:0]             iss_tag,
+  input  logic [63:0]            iss_op1_addr,
+  input  logic [63:0]            iss_op1_len,
+  input  logic [63:0]            iss_op2_addr,
+  input  logic [63:0]            iss_op2_len,
+  input  logic [7:0]             iss_char,
+  input  logic [32:0]            iss_par,
 
   // operand streams
-  input  logic         ls_op1_valid,
-  output logic         ls_op1_ready,
-  input  logic         ls_op1_last,
-  input  logic [255:0] ls_op1_data,
-  input  logic [31:0]  ls_op1_par,
-  input  logic         ls_op2_valid,
-  output logic         ls_op2_ready,
-  input  logic         ls_op2_last,
-  input  logic [255:0] ls_op2_data,
-  input  logic [31:0]  ls_op2_par,
-  output logic         ls_op_stop,
-  output logic [7:0]   ls_op_stop_tag,
+  input  logic                   ls_op1_valid,
+  output logic                   ls_op1_ready,
+  input  logic                   ls_op1_last,
+  input  logic [8*LANES-1:0]     ls_op1_data,
+  input  logic [LANES-1:0]       ls_op1_par,
+  input  logic                   ls_op2_valid,
+  output logic                   ls_op2_ready,
+  input  logic                   ls_op2_last,
+  input  logic [8*LANES-1:0]     ls_op2_data,
+  input  logic [LANES-1:0]       ls_op2_par,
+  output logic                   ls_op_stop,
+  output logic [7:0]             ls_op_stop_tag,
 
   // result port
-  output logic         res_valid,
-  output logic [7:0]   res_tag,
-  output logic [1:0]   res_cc,
-  output logic         res_mchk,
-  output logic [63:0]  res_op1_addr,
-  output logic [63:0]  res_op1_len,
-  output logic [63:0]  res_op2_addr,
-  output logic [63:0]  res_op2_len,
-  output logic [7:0]   res_fbyte,
-  output logic [32:0]  res_par,
+  output logic                   res_valid,
+  output logic [7:0]             res_tag,
+  output logic [1:0]             res_cc,
+  output logic                   res_mchk,
+  output logic [63:0]            res_op1_addr,
+  output logic [63:0]            res_op1_len,
+  output logic [63:0]            res_op2_addr,
+  output logic [63:0]            res_op2_len,
+  output logic [7:0]             res_fbyte,
+  output logic [32:0]            res_par,
 
   // store port
-  output logic         ls_st_valid,
-  input  logic         ls_st_ready,
-  output logic         ls_st_last,
-  output logic [255:0] ls_st_data,
-  output logic [31:0]  ls_st_par,
-  output logic [31:0]  ls_st_be,
+  output logic                   ls_st_valid,
+  input  logic                   ls_st_ready,
+  output logic                   ls_st_last,
+  output logic [8*LANES-1:0]     ls_st_data,
+  output logic [LANES-1:0]       ls_st_par,
+  output logic [LANES-1:0]       ls_st_be,
 
   // test
-  input  logic         bist_mode,
-  input  logic         bist_start,
-  output logic         bist_done,
-  output logic         bist_fail,
-  input  logic         scan_en,
-  input  logic         test_mode,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out,
+  input  logic                   bist_mode,
+  input  logic                   bist_start,
+  output logic                   bist_done,
+  output logic                   bist_fail,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [31:0]            scan_in,
+  output logic [31:0]            scan_out,
 
   // AHB-Lite
-  input  logic         ahb_hsel,
-  input  logic [11:0]  ahb_haddr,
-  input  logic [1:0]   ahb_htrans,
-  input  logic         ahb_hwrite,
-  input  logic [2:0]   ahb_hsize,
-  input  logic [31:0]  ahb_hwdata,
-  input  logic         ahb_hready,
-  output logic         ahb_hreadyout,
-  output logic [31:0]  ahb_hrdata,
-  output logic         ahb_hresp,
+  input  logic                   ahb_hsel,
+  input  logic [11:0]            ahb_haddr,
+  input  logic [1:0]             ahb_htrans,
+  input  logic                   ahb_hwrite,
+  input  logic [2:0]             ahb_hsize,
+  input  logic [31:0]            ahb_hwdata,
+  input  logic                   ahb_hready,
+  output logic                   ahb_hreadyout,
+  output logic [31:0]            ahb_hrdata,
+  output logic                   ahb_hresp,
 
   // L2 return pass-through
-  input  logic [299:0] l2r_in,
-  output logic [299:0] l2r_out
+  input  logic [299:0]           l2r_in,
+  output logic [299:0]           l2r_out
 );
+
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int STAGE_MACROS = LANES / 2;
+
+  // The lane offset of an address is taken as its low LANE_BITS bits, and the aligner, the length mask and
+  // the pointer update are bit selects of it, so only powers of two can work. Only 16 and 32 are built.
+  if ((LANES != 16) && (LANES != 32)) begin : g_lanes_illegal
+    $fatal(1, "seu: LANES = %0d is not supported, only 16 and 32 lanes are", LANES);
+  end
 
   // scan chains are stitched after placement
   assign scan_out = 32'd0;
@@ -133,7 +145,7 @@ module seu
   logic [8:0]   store_entry_clk;
   logic         regs_clk;
   logic         bist_clk;
-  logic [31:0]  lane_clk;
+  logic [LANES-1:0] lane_clk;
 
 
   // register file, AHB-Lite slave and BIST
@@ -166,13 +178,13 @@ module seu
   logic              stage_bist_cmd_data;
   logic              stage_bist_clear;
   logic [4:0]        stage_bist_cmd_addr;
-  logic [47:0]       bist_inject;
-  logic [31:0]       lane_fail;
-  logic [31:0][7:0]  lane_fail_count;
-  logic [31:0][7:0]  lane_fail_addr;
-  logic [15:0]       stage_fail;
-  logic [15:0][7:0]  stage_fail_count;
-  logic [15:0][7:0]  stage_fail_addr;
+  logic [LANES+STAGE_MACROS-1:0]  bist_inject;
+  logic [LANES-1:0]               lane_fail;
+  logic [LANES-1:0][7:0]          lane_fail_count;
+  logic [LANES-1:0][7:0]          lane_fail_addr;
+  logic [STAGE_MACROS-1:0]        stage_fail;
+  logic [STAGE_MACROS-1:0][7:0]   stage_fail_count;
+  logic [STAGE_MACROS-1:0][7:0]   stage_fail_addr;
 
   seu_ahb u_ahb (
     .ahb_hclk(ahb_hclk),
@@ -196,7 +208,9 @@ module seu
     .reg_rdata(reg_rdata)
   );
 
-  seu_regs u_regs (
+  seu_regs #(
+    .LANES(LANES)
+  ) u_regs (
     .core_clk(regs_clk),
     .bist_clk(bist_clk),
     .free_clk(core_clk),
@@ -252,14 +266,14 @@ module seu
   logic [31:0]  issue_parity;
   logic [63:0]  issue_remaining;
   logic [7:0]   issue_remaining_parity;
-  logic [4:0]   op1_offset;
+  logic [LANE_BITS-1:0] op1_offset;
   logic         op_start;
   logic         inject_active;
   logic [3:0]   inject_check;
   logic [15:0]  inject_beat;
 
   logic         open1;
-  logic [4:0]   open1_offset;
+  logic [LANE_BITS-1:0] open1_offset;
   logic [63:0]  open1_length;
   logic         hold1;
   logic         finish1;
@@ -269,15 +283,15 @@ module seu
   logic         restart1;
   logic         can_full1;
   logic         can_partial1;
-  logic [5:0]   full_lanes1;
-  logic [5:0]   partial_lanes1;
+  logic [LANE_BITS:0] full_lanes1;
+  logic [LANE_BITS:0] partial_lanes1;
   logic         beat_last1;
   logic         beat_spans1;
   logic         stream_open1;
   logic         last_taken1;
 
   logic         open2;
-  logic [4:0]   open2_offset;
+  logic [LANE_BITS-1:0] open2_offset;
   logic [63:0]  open2_length;
   logic         finish2;
   logic         launch_full2;
@@ -286,8 +300,8 @@ module seu
   logic         restart2;
   logic         can_full2;
   logic         can_partial2;
-  logic [5:0]   full_lanes2;
-  logic [5:0]   partial_lanes2;
+  logic [LANE_BITS:0] full_lanes2;
+  logic [LANE_BITS:0] partial_lanes2;
   logic         beat_last2;
   logic         beat_spans2;
   logic         stream_open2;
@@ -301,21 +315,21 @@ module seu
   logic         table_read;
   logic         table_write;
   logic [8:0]   table_entry;
-  logic [287:0] op2_aligned;
+  logic [9*LANES-1:0] op2_aligned;
 
   logic         flush;
   logic         beat3_valid;
   logic         beat3_partial;
   logic         beat3_virtual;
-  logic [5:0]   beat3_lanes;
-  logic [31:0]  beat3_mask1;
-  logic [31:0]  beat3_mask2;
-  logic [31:0]  beat3_mask;
+  logic [LANE_BITS:0] beat3_lanes;
+  logic [LANES-1:0] beat3_mask1;
+  logic [LANES-1:0] beat3_mask2;
+  logic [LANES-1:0] beat3_mask;
   logic         beat4_valid;
   logic         beat4_partial;
   logic         beat4_virtual;
   logic [15:0]  beat4_index;
-  logic [5:0]   beat4_lanes1;
+  logic [LANE_BITS:0] beat4_lanes1;
   logic         beat4_last1;
   logic         restore;
 
@@ -341,7 +355,9 @@ module seu
   logic         store_last_taken;
   logic         store_fired;
 
-  seu_ctrl u_ctrl (
+  seu_ctrl #(
+    .LANES(LANES)
+  ) u_ctrl (
     .clk(core_clk),
     .control_clk(control_clk),
     .rst_n(core_rst_n),
@@ -471,27 +487,29 @@ module seu
   logic [4:0]   ring_write_address1;
   logic         ring_read1;
   logic [4:0]   ring_read_address1;
-  logic [287:0] input_beat1;
-  logic [287:0] ring_beat1;
+  logic [9*LANES-1:0] input_beat1;
+  logic [9*LANES-1:0] ring_beat1;
   logic [7:0]   from_ring1;
   logic [7:0]   use_held1;
   logic         load_held1;
-  logic [39:0]  offset_select1;
-  logic [287:0] aligned1;
+  logic [8*LANE_BITS-1:0] offset_select1;
+  logic [9*LANES-1:0] aligned1;
 
   logic         ring_write2;
   logic [4:0]   ring_write_address2;
   logic         ring_read2;
   logic [4:0]   ring_read_address2;
-  logic [287:0] input_beat2;
-  logic [287:0] ring_beat2;
+  logic [9*LANES-1:0] input_beat2;
+  logic [9*LANES-1:0] ring_beat2;
   logic [7:0]   from_ring2;
   logic [7:0]   use_held2;
   logic         load_held2;
-  logic [39:0]  offset_select2;
-  logic [287:0] aligned2;
+  logic [8*LANE_BITS-1:0] offset_select2;
+  logic [9*LANES-1:0] aligned2;
 
-  seu_intake u_intake1 (
+  seu_intake #(
+    .LANES(LANES)
+  ) u_intake1 (
     .clk(intake1_clk),
     .free_clk(core_clk),
     .rst_n(core_rst_n),
@@ -533,7 +551,9 @@ module seu
     .offset_select(offset_select1)
   );
 
-  seu_intake u_intake2 (
+  seu_intake #(
+    .LANES(LANES)
+  ) u_intake2 (
     .clk(intake2_clk),
     .free_clk(core_clk),
     .rst_n(core_rst_n),
@@ -575,7 +595,9 @@ module seu
     .offset_select(offset_select2)
   );
 
-  seu_stage u_stage (
+  seu_stage #(
+    .LANES(LANES)
+  ) u_stage (
     .op1_clk(intake1_clk),
     .op2_clk(intake2_clk),
     .bist_clk(bist_clk),
@@ -598,13 +620,15 @@ module seu
     .bist_cmd_data(stage_bist_cmd_data),
     .bist_clear(stage_bist_clear),
     .bist_cmd_addr(stage_bist_cmd_addr),
-    .bist_inject(bist_inject[47:32]),
+    .bist_inject(bist_inject[LANES +: STAGE_MACROS]),
     .bist_fail(stage_fail),
     .bist_fail_count(stage_fail_count),
     .bist_fail_addr(stage_fail_addr)
   );
 
-  seu_align u_align1 (
+  seu_align #(
+    .LANES(LANES)
+  ) u_align1 (
     .clk(intake1_clk),
     .input_beat(input_beat1),
     .ring_beat(ring_beat1),
@@ -615,7 +639,9 @@ module seu
     .aligned(aligned1)
   );
 
-  seu_align u_align2 (
+  seu_align #(
+    .LANES(LANES)
+  ) u_align2 (
     .clk(intake2_clk),
     .input_beat(input_beat2),
     .ring_beat(ring_beat2),
@@ -628,18 +654,18 @@ module seu
 
   // lanes
 
-  logic [31:0]  equal_a;
-  logic [31:0]  equal_b;
-  logic [31:0]  terminator_a;
-  logic [31:0]  terminator_b;
-  logic [31:0]  function_a;
-  logic [31:0]  function_b;
-  logic [31:0]  op1_parity_error;
-  logic [31:0]  op2_parity_error;
-  logic [31:0]  stored_parity_error;
-  logic [287:0] function_bytes;
+  logic [LANES-1:0]   equal_a;
+  logic [LANES-1:0]   equal_b;
+  logic [LANES-1:0]   terminator_a;
+  logic [LANES-1:0]   terminator_b;
+  logic [LANES-1:0]   function_a;
+  logic [LANES-1:0]   function_b;
+  logic [LANES-1:0]   op1_parity_error;
+  logic [LANES-1:0]   op2_parity_error;
+  logic [LANES-1:0]   stored_parity_error;
+  logic [9*LANES-1:0] function_bytes;
 
-  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     // the lane's macro clock and every register of the lane, edge 3 included, are on this gate
     seu_clock_gate u_gate (
       .clk(core_clk), .enable(control_active), .open(gates_open), .scan_en(scan_en), .gated_clk(lane_clk[lane])
@@ -687,13 +713,15 @@ module seu
 
   // scan, progress and store
 
-  logic [31:0]  match;
-  logic [31:0]  length_mask;
-  logic [7:0]   run_out;
-  logic [5:0]   check_fail;
-  logic [287:0] scan_function_bytes;
+  logic [LANES-1:0]   match;
+  logic [LANES-1:0]   length_mask;
+  logic [7:0]         run_out;
+  logic [5:0]         check_fail;
+  logic [9*LANES-1:0] scan_function_bytes;
 
-  seu_scan u_scan (
+  seu_scan #(
+    .LANES(LANES)
+  ) u_scan (
     .clk(scan_clk),
     .rst_n(core_rst_n),
     .op(op),
@@ -726,7 +754,9 @@ module seu
     .scan_function_bytes(scan_function_bytes)
   );
 
-  seu_progress u_progress (
+  seu_progress #(
+    .LANES(LANES)
+  ) u_progress (
     .clk(progress_clk),
     .free_clk(core_clk),
     .rst_n(core_rst_n),
@@ -775,7 +805,9 @@ module seu
     .res_par(res_par)
   );
 
-  seu_store u_store (
+  seu_store #(
+    .LANES(LANES)
+  ) u_store (
     .clk(store_front_clk),
     .free_clk(core_clk),
     .head_clk(store_head_clk),

@@ -9,7 +9,11 @@
 // load only when the gate passes an edge (clocked, the gate's own enable), except that a core reset clears them
 // at its first edge, whatever the gate does.
 
-module seu_bist_top (
+module seu_bist_top #(
+  parameter int LANES = 32,
+  localparam int STAGE_MACROS = LANES / 2,
+  localparam int MACROS = LANES + STAGE_MACROS
+) (
   input  logic              clk,
   input  logic              free_clk,
   input  logic              clocked,
@@ -35,10 +39,10 @@ module seu_bist_top (
   output logic              stage_bist_cmd_data,
   output logic              stage_bist_clear,
   output logic [4:0]        stage_bist_cmd_addr,
-  output logic [47:0]       bist_inject,
+  output logic [MACROS-1:0]       bist_inject,
 
-  input  logic [31:0]       lane_fail,
-  input  logic [15:0]       stage_fail
+  input  logic [LANES-1:0]        lane_fail,
+  input  logic [STAGE_MACROS-1:0] stage_fail
 );
 
   logic start_pin;
@@ -141,14 +145,14 @@ module seu_bist_top (
         bist_fail <= 1'b0;
       end else if (busy && run_end) begin
         bist_done <= 1'b1;
-        bist_fail <= (lane_fail != 32'd0) || (stage_fail != 16'd0);
+        bist_fail <= (lane_fail != '0) || (stage_fail != '0);
       end
     end
   end
 
-  // injection select, lanes 0 to 31 then staging 32 to 47
+  // injection select, the lanes first and then the staging macros
   always_comb begin
-    for (int m = 0; m < 48; m++) begin
+    for (int m = 0; m < MACROS; m++) begin
       bist_inject[m] = inj_en && (inj_macro == 6'(m));
     end
   end

@@ -7,7 +7,10 @@
 
 module seu_ctrl
   import seu_pkg::*;
-(
+#(
+  parameter int LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
   input  logic          clk,
   input  logic          control_clk,
   input  logic          rst_n,
@@ -61,7 +64,7 @@ module seu_ctrl
   output logic [31:0]   issue_parity,
   output logic [63:0]   issue_remaining,
   output logic [7:0]    issue_remaining_parity,
-  output logic [4:0]    op1_offset,
+  output logic [LANE_BITS-1:0] op1_offset,
   output logic          op_start,
   output logic          inject_active,
   output logic [3:0]    inject_check,
@@ -69,7 +72,7 @@ module seu_ctrl
 
   // intake of operand 1
   output logic          open1,
-  output logic [4:0]    open1_offset,
+  output logic [LANE_BITS-1:0] open1_offset,
   output logic [63:0]   open1_length,
   output logic          hold1,
   output logic          finish1,
@@ -79,8 +82,8 @@ module seu_ctrl
   output logic          restart1,
   input  logic          can_full1,
   input  logic          can_partial1,
-  input  logic [5:0]    full_lanes1,
-  input  logic [5:0]    partial_lanes1,
+  input  logic [LANE_BITS:0] full_lanes1,
+  input  logic [LANE_BITS:0] partial_lanes1,
   input  logic          beat_last1,
   input  logic          beat_spans1,
   input  logic          stream_open1,
@@ -88,7 +91,7 @@ module seu_ctrl
 
   // intake of operand 2
   output logic          open2,
-  output logic [4:0]    open2_offset,
+  output logic [LANE_BITS-1:0] open2_offset,
   output logic [63:0]   open2_length,
   output logic          finish2,
   output logic          launch_full2,
@@ -97,8 +100,8 @@ module seu_ctrl
   output logic          restart2,
   input  logic          can_full2,
   input  logic          can_partial2,
-  input  logic [5:0]    full_lanes2,
-  input  logic [5:0]    partial_lanes2,
+  input  logic [LANE_BITS:0] full_lanes2,
+  input  logic [LANE_BITS:0] partial_lanes2,
   input  logic          stream_open2,
   input  logic          last_taken2,
 
@@ -111,22 +114,22 @@ module seu_ctrl
   output logic          table_read,
   output logic          table_write,
   output logic [8:0]    table_entry,
-  input  logic [287:0]  op2_aligned,
+  input  logic [9*LANES-1:0] op2_aligned,
 
   // token to the scan stage (edge 3) and beyond (edge 4)
   output logic          flush,
   output logic          beat3_valid,
   output logic          beat3_partial,
   output logic          beat3_virtual,
-  output logic [5:0]    beat3_lanes,
-  output logic [31:0]   beat3_mask1,
-  output logic [31:0]   beat3_mask2,
-  output logic [31:0]   beat3_mask,
+  output logic [LANE_BITS:0] beat3_lanes,
+  output logic [LANES-1:0] beat3_mask1,
+  output logic [LANES-1:0] beat3_mask2,
+  output logic [LANES-1:0] beat3_mask,
   output logic          beat4_valid,
   output logic          beat4_partial,
   output logic          beat4_virtual,
   output logic [15:0]   beat4_index,
-  output logic [5:0]    beat4_lanes1,
+  output logic [LANE_BITS:0] beat4_lanes1,
   output logic          beat4_last1,
   output logic          restore,
 
@@ -273,14 +276,14 @@ module seu_ctrl
     end
   end
 
-  assign op1_offset = issue_fields[4:0];
+  assign op1_offset = issue_fields[LANE_BITS-1:0];
   assign op_start = setup;
   assign open1 = setup && beats1;
-  assign open1_offset = issue_fields[4:0];
+  assign open1_offset = issue_fields[LANE_BITS-1:0];
   // a CUSE window stops at the shorter operand, which also decides whether it needs the next raw beat
   assign open1_length = is_cuse ? issue_remaining : length1;
   assign open2 = setup && beats2;
-  assign open2_offset = issue_fields[132:128];
+  assign open2_offset = issue_fields[128 +: LANE_BITS];
   assign open2_length = is_cuse ? issue_remaining : length2;
   assign hold1 = table_pending;
 
@@ -302,6 +305,9 @@ module seu_ctrl
   logic       table_injected;
   logic [8:0] broadcast_next;
 
+  // a beat carries LANES table entries, and its last lane ends the beat's entries
+  localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES - 1);
+
   localparam logic [1:0] PHASE_IDLE = 2'd0;
   localparam logic [1:0] PHASE_READ = 2'd1;
   localparam logic [1:0] PHASE_WRITE = 2'd2;
@@ -312,9 +318,9 @@ module seu_ctrl
   assign table_done = entry_written && (entry[7:0] == 8'd255);
   assign table_machine_check = entry_failed && (table_retry == LAST_RETRY);
   assign entry_start = (state == TABLE) && entry_beat_ready &&
-                       ((phase == PHASE_IDLE) || (entry_written && (entry[4:0] != 5'd31)));
+                       ((phase == PHASE_IDLE) || (entry_written && (entry[LANE_BITS-1:0] != LAST_LANE)));
   assign entry_start_index = (phase == PHASE_WRITE) ? entry_after : entry[7:0];
-  assign broadcast_next = op2_aligned[9*entry_start_index[4:0] +: 9];
+  assign broadcast_next = op2_aligned[9*entry_start_index[LANE_BITS-1:0] +: 9];
   assign table_injected = inject_active && (inject_check == CHECK_TABLE) && (inject_beat == {8'd0, entry[7:0]});
 
   always_ff @(posedge control_clk) begin
@@ -343,7 +349,7 @@ module seu_ctrl
             entry <= entry + 9'd1;
             entry_after <= entry_after + 8'd1;
             table_retry <= 3'd0;
-            if (entry[4:0] == 5'd31) begin
+            if (entry[LANE_BITS-1:0] == LAST_LANE) begin
               entry_beat_ready <= 1'b0;
               phase <= PHASE_IDLE;
             end else begin
@@ -391,9 +397,9 @@ module seu_ctrl
   logic        launch_any;
   logic        full_now;
   logic        partial_now;
-  logic [5:0]  lanes1_now;
-  logic [5:0]  lanes2_now;
-  logic [5:0]  lanes_now;
+  logic [LANE_BITS:0] lanes1_now;
+  logic [LANE_BITS:0] lanes2_now;
+  logic [LANE_BITS:0] lanes_now;
   logic [15:0] beat_index;
   logic [15:0] beat_commit_index;
 
@@ -428,8 +434,8 @@ module seu_ctrl
   end
 
   assign launch_any = full_now || partial_now;
-  assign lanes1_now = (!reads1) ? 6'd0 : ((full_now || can_full1) ? full_lanes1 : partial_lanes1);
-  assign lanes2_now = (!reads2) ? 6'd0 : ((full_now || can_full2) ? full_lanes2 : partial_lanes2);
+  assign lanes1_now = (!reads1) ? '0 : ((full_now || can_full1) ? full_lanes1 : partial_lanes1);
+  assign lanes2_now = (!reads2) ? '0 : ((full_now || can_full2) ? full_lanes2 : partial_lanes2);
   assign lanes_now = !is_cuse ? (reads1 ? lanes1_now : lanes2_now) : ((lanes1_now < lanes2_now) ? lanes1_now : lanes2_now);
 
   assign launch_full1 = full_now && reads1;
@@ -441,31 +447,41 @@ module seu_ctrl
   assign hold_op2 = (state == TABLE) && entry_beat_ready;
 
   assign commit1 = beat_commit && reads1;
-  assign commit2 = (beat_commit && reads2) || (entry_written && (entry[4:0] == 5'd31));
+  assign commit2 = (beat_commit && reads2) || (entry_written && (entry[LANE_BITS-1:0] == LAST_LANE));
   assign restart1 = replay && reads1;
   assign restart2 = (replay && reads2) || (entry_failed && !table_machine_check);
   assign restore = replay;
 
   // token pipeline
+
+  // lanes below count, count from 0 to LANES
+  function automatic logic [LANES-1:0] lane_mask(input logic [LANE_BITS:0] count);
+    logic [LANES-1:0] result;
+    for (int i = 0; i < LANES; i++) begin
+      result[i] = ((LANE_BITS+1)'(i) < count);
+    end
+    return result;
+  endfunction
+
   logic        beat1_valid;
   logic        beat1_partial;
   logic        beat1_virtual;
   logic [15:0] beat1_index;
-  logic [5:0]  beat1_lanes1;
-  logic [5:0]  beat1_lanes2;
-  logic [5:0]  beat1_lanes;
+  logic [LANE_BITS:0] beat1_lanes1;
+  logic [LANE_BITS:0] beat1_lanes2;
+  logic [LANE_BITS:0] beat1_lanes;
   logic        beat1_last1;
   logic        beat2_valid;
   logic        beat2_partial;
   logic        beat2_virtual;
   logic [15:0] beat2_index;
-  logic [5:0]  beat2_lanes1;
-  logic [5:0]  beat2_lanes2;
-  logic [5:0]  beat2_lanes;
+  logic [LANE_BITS:0] beat2_lanes1;
+  logic [LANE_BITS:0] beat2_lanes2;
+  logic [LANE_BITS:0] beat2_lanes;
   logic        beat2_last1;
   logic [15:0] beat3_index;
   logic        beat3_last1;
-  logic [5:0]  beat3_lanes1;
+  logic [LANE_BITS:0] beat3_lanes1;
   logic        inject_virtual;
 
   assign inject_virtual = virtual_pending && !flush;
@@ -488,9 +504,9 @@ module seu_ctrl
     beat1_partial <= !full_now && !inject_virtual;
     beat1_virtual <= inject_virtual;
     beat1_index <= beat_index;
-    beat1_lanes1 <= inject_virtual ? 6'd0 : lanes1_now;
-    beat1_lanes2 <= inject_virtual ? 6'd0 : lanes2_now;
-    beat1_lanes <= inject_virtual ? 6'd0 : lanes_now;
+    beat1_lanes1 <= inject_virtual ? '0 : lanes1_now;
+    beat1_lanes2 <= inject_virtual ? '0 : lanes2_now;
+    beat1_lanes <= inject_virtual ? '0 : lanes_now;
     beat1_last1 <= beat_last1;
     beat2_partial <= beat1_partial;
     beat2_virtual <= beat1_virtual;

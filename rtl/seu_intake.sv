@@ -5,7 +5,10 @@
 // Ring entries are freed on commit or when the operation ends, and a replay restarts the window at the
 // oldest uncommitted beat. Ready keeps at most two beats waiting between the pins and the window.
 
-module seu_intake (
+module seu_intake #(
+  parameter int LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
   input  logic         clk,
   input  logic         free_clk,
   input  logic         rst_n,
@@ -15,13 +18,13 @@ module seu_intake (
   // stream pins
   input  logic         stream_valid,
   input  logic         stream_last,
-  input  logic [255:0] stream_data,
-  input  logic [31:0]  stream_parity,
+  input  logic [8*LANES-1:0] stream_data,
+  input  logic [LANES-1:0] stream_parity,
   output logic         stream_ready,
 
   // operation control
   input  logic         open,
-  input  logic [4:0]   open_offset,
+  input  logic [LANE_BITS-1:0] open_offset,
   input  logic [63:0]  open_length,
   input  logic         hold,
   input  logic         store_limit,
@@ -36,8 +39,8 @@ module seu_intake (
   // window status
   output logic         can_full,
   output logic         can_partial,
-  output logic [5:0]   full_lanes,
-  output logic [5:0]   partial_lanes,
+  output logic [LANE_BITS:0] full_lanes,
+  output logic [LANE_BITS:0] partial_lanes,
   output logic         beat_last,
   output logic         beat_spans,
   output logic         stream_open,
@@ -50,12 +53,16 @@ module seu_intake (
   output logic [4:0]   ring_read_address,
 
   // window data path
-  output logic [287:0] input_beat,
+  output logic [9*LANES-1:0] input_beat,
   output logic [7:0]   from_ring,
   output logic [7:0]   use_held,
   output logic         load_held,
-  output logic [39:0]  offset_select
+  output logic [8*LANE_BITS-1:0] offset_select
 );
+
+  // A beat holds LANES bytes. above_32 and the registers named after it compare with one beat, and keep
+  // their names from the 32-lane block, whose netlist must not move.
+  localparam logic [LANE_BITS:0] BEAT = (LANE_BITS+1)'(LANES);
 
   logic        input_valid;
   logic        input_wanted;
@@ -69,7 +76,7 @@ module seu_intake (
   logic        read_valid;
   logic [5:0]  read_pointer;
   logic        held_valid;
-  logic [4:0]  offset;
+  logic [LANE_BITS-1:0] offset;
   logic        partial_done;
   logic        beats_left;
   logic        active;
@@ -107,7 +114,7 @@ module seu_intake (
   // longer reads
   always_ff @(posedge clk) begin
     if (take) begin
-      for (int lane = 0; lane < 32; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         input_beat[9*lane +: 9] <= {stream_parity[lane], stream_data[8*lane +: 8]};
       end
     end
@@ -142,8 +149,8 @@ module seu_intake (
   assign from_ring = ~input_wanted_copy;
   assign use_held = held_copy;
 
-  assign full_lanes = above_32 ? 6'd32 : remaining[5:0];
-  assign partial_lanes = 6'd32 - {1'b0, offset};
+  assign full_lanes = above_32 ? BEAT : remaining[LANE_BITS:0];
+  assign partial_lanes = BEAT - {1'b0, offset};
   assign beat_last = !above_32;
   assign beat_spans = need_next;
 
@@ -197,8 +204,8 @@ module seu_intake (
       partial_done <= 1'b0;
       beats_left <= 1'b0;
       active <= 1'b0;
-      offset <= 5'd0;
-      offset_select <= 40'd0;
+      offset <= '0;
+      offset_select <= '0;
     end else begin
       held_valid <= held_next;
       held_copy <= {8{held_next}};
@@ -244,8 +251,8 @@ module seu_intake (
   // remaining operand bytes from the window's beat and from the oldest uncommitted beat. Whether more than
   // one beat is left and whether the beat reaches into the next raw beat are kept in registers, worked out
   // for each value the count can take next, so that the window decision starts from flops.
-  function automatic logic more_than(input logic [63:0] value, input logic [5:0] limit);
-    return (|value[63:6]) || (value[5:0] > limit);
+  function automatic logic more_than(input logic [63:0] value, input logic [LANE_BITS:0] limit);
+    return (|value[63:LANE_BITS+1]) || (value[LANE_BITS:0] > limit);
   endfunction
 
   logic [63:0] remaining_step;
@@ -253,17 +260,17 @@ module seu_intake (
   logic        above_32_commit;
   logic        need_next_commit;
 
-  assign remaining_step = remaining - 64'd32;
-  assign commit_step = remaining_commit - 64'd32;
+  assign remaining_step = remaining - 64'(LANES);
+  assign commit_step = remaining_commit - 64'(LANES);
 
   always_ff @(posedge clk) begin
     if (open) begin
       remaining <= open_length;
       remaining_commit <= open_length;
-      above_32 <= more_than(open_length, 6'd32);
-      need_next <= (open_offset != 5'd0) && more_than(open_length, 6'd32 - {1'b0, open_offset});
-      above_32_commit <= more_than(open_length, 6'd32);
-      need_next_commit <= (open_offset != 5'd0) && more_than(open_length, 6'd32 - {1'b0, open_offset});
+      above_32 <= more_than(open_length, BEAT);
+      need_next <= (open_offset != '0) && more_than(open_length, BEAT - {1'b0, open_offset});
+      above_32_commit <= more_than(open_length, BEAT);
+      need_next_commit <= (open_offset != '0) && more_than(open_length, BEAT - {1'b0, open_offset});
     end else begin
       if (restart) begin
         remaining <= remaining_commit;
@@ -271,13 +278,13 @@ module seu_intake (
         need_next <= need_next_commit;
       end else if (launch_full) begin
         remaining <= remaining_step;
-        above_32 <= more_than(remaining_step, 6'd32);
-        need_next <= (offset != 5'd0) && more_than(remaining_step, 6'd32 - {1'b0, offset});
+        above_32 <= more_than(remaining_step, BEAT);
+        need_next <= (offset != '0) && more_than(remaining_step, BEAT - {1'b0, offset});
       end
       if (commit) begin
         remaining_commit <= commit_step;
-        above_32_commit <= more_than(commit_step, 6'd32);
-        need_next_commit <= (offset != 5'd0) && more_than(commit_step, 6'd32 - {1'b0, offset});
+        above_32_commit <= more_than(commit_step, BEAT);
+        need_next_commit <= (offset != '0) && more_than(commit_step, BEAT - {1'b0, offset});
       end
     end
   end

@@ -30,13 +30,4 @@ package seu_pkg;
     return result;
   endfunction
 
-  // lanes below count, count from 0 to 32
-  function automatic logic [31:0] lane_mask(input logic [5:0] count);
-    logic [31:0] result;
-    for (int i = 0; i < 32; i++) begin
-      result[i] = (6'(i) < count);
-    end
-    return result;
-  endfunction
-
 endpackage

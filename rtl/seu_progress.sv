@@ -1,13 +1,16 @@
 // Progress unit: first-match find, pointer and length updates, checking, checkpoint and result register
 //
-// The working fields step by 32 bytes with every full beat, so the match vector only feeds the deciding
+// The working fields step by a beat of LANES bytes with every full beat, so the match vector only feeds the deciding
 // update: the first match, already masked by the remaining length, gives the offset that every updated
 // field moves by. Updates carry parity predicted through separate carry networks and are checked one edge
 // later, where a beat commits, replays from the checkpoint or, on its eighth failure, ends in a machine check.
 
 module seu_progress
   import seu_pkg::*;
-(
+#(
+  parameter int LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
   input  logic          clk,
   input  logic          free_clk,
   input  logic          rst_n,
@@ -24,17 +27,17 @@ module seu_progress
   input  logic [7:0]    issue_remaining_parity,
 
   // lane mask of the remaining length for the beat entering edge 4
-  output logic [31:0]   length_mask,
+  output logic [LANES-1:0] length_mask,
 
   // beat at edge 4
   input  logic          beat_valid,
   input  logic          beat_partial,
   input  logic          beat_virtual,
   input  logic [15:0]   beat_index,
-  input  logic [31:0]   match,
+  input  logic [LANES-1:0] match,
   input  logic [7:0]    run_out,
   input  logic [5:0]    check_fail,
-  input  logic [287:0]  function_bytes,
+  input  logic [9*LANES-1:0] function_bytes,
   input  logic          flush,
 
   // error injection
@@ -73,6 +76,9 @@ module seu_progress
   localparam int FIELDS = 5;
   localparam int REMAINING = 4;
 
+  // The *_32 flags compare the remaining length with one beat and the *_64 terms with two. They keep their
+  // names from the 32-lane block, whose netlist must not move.
+
   logic [63:0] work [FIELDS];
   logic [7:0]  work_parity [FIELDS];
   logic        work_below_32;
@@ -109,13 +115,22 @@ module seu_progress
   // fields that the operation moves: op1 address and length, op2 address and length, remaining length
   assign field_used = {1'b1, {2{is_cuse || is_srst}}, {2{!is_srst}}};
 
-  // first match inside the remaining length. The low five bits of the remaining length never change while
-  // it steps by 32, so its lane mask and last lane are set once at the start of the operation.
-  logic [31:0] tail_mask;
-  logic [31:0] last_lane;
+  // lanes below count, count from 0 to LANES
+  function automatic logic [LANES-1:0] lane_mask(input logic [LANE_BITS:0] count);
+    logic [LANES-1:0] result;
+    for (int i = 0; i < LANES; i++) begin
+      result[i] = ((LANE_BITS+1)'(i) < count);
+    end
+    return result;
+  endfunction
+
+  // first match inside the remaining length. The low LANE_BITS bits of the remaining length never change
+  // while it steps by a beat, so its lane mask and last lane are set once at the start of the operation.
+  logic [LANES-1:0] tail_mask;
+  logic [LANES-1:0] last_lane;
   logic        work_below_32_next;
-  logic [31:0] masked_match;
-  logic [31:0] leading_match;
+  logic [LANES-1:0] masked_match;
+  logic [LANES-1:0] leading_match;
   logic        found;
   logic        end_beat;
   logic        decided_now;
@@ -130,30 +145,30 @@ module seu_progress
 
   always_ff @(posedge clk) begin
     if (op_start) begin
-      tail_mask <= lane_mask({1'b0, issue_remaining[4:0]});
-      for (int lane = 0; lane < 32; lane++) begin
-        last_lane[lane] <= (issue_remaining[4:0] - 5'd1 == 5'(lane));
+      tail_mask <= lane_mask({1'b0, issue_remaining[LANE_BITS-1:0]});
+      for (int lane = 0; lane < LANES; lane++) begin
+        last_lane[lane] <= (issue_remaining[LANE_BITS-1:0] - LANE_BITS'(1) == LANE_BITS'(lane));
       end
     end
   end
 
   // the scan stage applies the mask that this stage will see with the beat: the one after the update of
   // the beat ahead of it
-  assign length_mask = work_below_32_next ? tail_mask : 32'hFFFF_FFFF;
+  assign length_mask = work_below_32_next ? tail_mask : '1;
   assign masked_match = match;
 
   // lanes below each lane with a match, as a prefix OR
-  for (genvar level = 0; level <= 5; level++) begin : g_before
-    logic [31:0] any;
+  for (genvar level = 0; level <= LANE_BITS; level++) begin : g_before
+    logic [LANES-1:0] any;
     if (level == 0) begin : g_seed
-      assign any = {masked_match[30:0], 1'b0};
+      assign any = {masked_match[LANES-2:0], 1'b0};
     end else begin : g_combine
       localparam int SPAN = 1 << (level - 1);
       assign any = g_before[level-1].any | (g_before[level-1].any << SPAN);
     end
   end
 
-  assign leading_match = masked_match & ~g_before[5].any;
+  assign leading_match = masked_match & ~g_before[LANE_BITS].any;
   assign found = |masked_match;
 
   assign end_beat = !beat_partial && work_upto_32;
@@ -168,7 +183,7 @@ module seu_progress
   always_comb begin
     found_offset = 10'd0;
     found_fbyte = 9'd0;
-    for (int lane = 0; lane < 32; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (leading_match[lane]) begin
         found_offset = found_offset | (is_cuse ? (10'(lane) + cuse_bias) : 10'(lane));
         found_fbyte = found_fbyte | function_bytes[9*lane +: 9];
@@ -177,7 +192,7 @@ module seu_progress
   end
 
   assign found_last = |(leading_match & last_lane);
-  assign end_offset = is_cuse ? ({4'd0, work[REMAINING][5:0]} - {2'b00, run_out}) : {4'd0, work[REMAINING][5:0]};
+  assign end_offset = is_cuse ? (10'(work[REMAINING][LANE_BITS:0]) - {2'b00, run_out}) : 10'(work[REMAINING][LANE_BITS:0]);
 
   always_comb begin
     if (beat_virtual) begin
@@ -231,11 +246,11 @@ module seu_progress
     end
   end
 
-  // field updates: a full beat moves by 32, the deciding beat by the offset
+  // field updates: a full beat moves by LANES, the deciding beat by the offset
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_field
     localparam bit IS_LENGTH = (f % 2 == 1) || (f == REMAINING);
-    localparam logic [63:0] STEP = IS_LENGTH ? 64'hFFFF_FFFF_FFFF_FFE0 : 64'd32;
+    localparam logic [63:0] STEP = IS_LENGTH ? -64'(LANES) : 64'(LANES);
 
     seu_field_update u_step (
       .value(work[f]),
@@ -365,9 +380,9 @@ module seu_progress
   logic        below_64;
 
   assign step_now = beat_valid && !beat_partial && !beat_virtual;
-  assign below_64 = ~|work[REMAINING][63:6];
+  assign below_64 = ~|work[REMAINING][63:LANE_BITS+1];
   assign work_below_32_next = step_now ? below_64 : work_below_32;
-  assign upto_64 = below_64 || (work[REMAINING] == 64'd64);
+  assign upto_64 = below_64 || (work[REMAINING] == 64'(2 * LANES));
 
   always_ff @(posedge clk) begin
     if (op_start) begin
@@ -381,10 +396,10 @@ module seu_progress
       work_parity[REMAINING] <= issue_remaining_parity;
       checkpoint[REMAINING] <= issue_remaining;
       checkpoint_parity[REMAINING] <= issue_remaining_parity;
-      work_below_32 <= (issue_remaining < 64'd32);
-      work_upto_32 <= (issue_remaining <= 64'd32);
-      checkpoint_below_32 <= (issue_remaining < 64'd32);
-      checkpoint_upto_32 <= (issue_remaining <= 64'd32);
+      work_below_32 <= (issue_remaining < 64'(LANES));
+      work_upto_32 <= (issue_remaining <= 64'(LANES));
+      checkpoint_below_32 <= (issue_remaining < 64'(LANES));
+      checkpoint_upto_32 <= (issue_remaining <= 64'(LANES));
       run_commit <= 8'd0;
     end else begin
       if (beat_fail) begin

@@ -5,7 +5,12 @@
 // and a failure in the same cycle as the clear is kept as the first one logged after it. ERR_FIRST and
 // MCHK_FIRST keep the first failure and machine check since their own clear, with the same rule.
 
-module seu_regs (
+module seu_regs #(
+  parameter int LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES),
+  localparam int STAGE_MACROS = LANES / 2,
+  localparam int MACROS = LANES + STAGE_MACROS
+) (
   input  logic                  core_clk,
   input  logic                  bist_clk,
   input  logic                  free_clk,
@@ -47,16 +52,17 @@ module seu_regs (
   output logic                  stage_bist_cmd_data,
   output logic                  stage_bist_clear,
   output logic [4:0]            stage_bist_cmd_addr,
-  output logic [47:0]           bist_inject,
-  input  logic [31:0]           lane_fail,
-  input  logic [31:0][7:0]      lane_fail_count,
-  input  logic [31:0][7:0]      lane_fail_addr,
-  input  logic [15:0]           stage_fail,
-  input  logic [15:0][7:0]      stage_fail_count,
-  input  logic [15:0][7:0]      stage_fail_addr
+  output logic [MACROS-1:0]           bist_inject,
+  input  logic [LANES-1:0]            lane_fail,
+  input  logic [LANES-1:0][7:0]       lane_fail_count,
+  input  logic [LANES-1:0][7:0]       lane_fail_addr,
+  input  logic [STAGE_MACROS-1:0]     stage_fail,
+  input  logic [STAGE_MACROS-1:0][7:0] stage_fail_count,
+  input  logic [STAGE_MACROS-1:0][7:0] stage_fail_addr
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5E55_0002;
+  // ID[15:8] is 32 less the lanes: 0x5E550002 at 32 lanes, 0x5E551002 at 16
+  localparam logic [31:0] ID_VALUE = {16'h5E55, 8'(32 - LANES), 8'h02};
 
   // word addresses
   localparam logic [9:0] ADDR_ID          = 10'h000;
@@ -217,7 +223,9 @@ module seu_regs (
   end
 
   // BIST run control
-  seu_bist_top u_bist (
+  seu_bist_top #(
+    .LANES(LANES)
+  ) u_bist (
     .clk(bist_clk),
     .free_clk(free_clk),
     .clocked(bist_clocked),
@@ -246,20 +254,20 @@ module seu_regs (
     .stage_fail(stage_fail)
   );
 
-  // FAIL_REC[m] at 0x100 + 4m, lanes 0 to 31 then staging 32 to 47
-  assign fail_rec_hit = (reg_addr[11:8] == 4'h1) && (reg_addr[7:2] < 6'd48);
+  // FAIL_REC[m] at 0x100 + 4m, the lanes first and then the staging macros
+  assign fail_rec_hit = (reg_addr[11:8] == 4'h1) && (reg_addr[7:2] < 6'(MACROS));
   assign fail_rec_index = reg_addr[7:2];
 
   always_comb begin
     fail_rec = 32'd0;
-    if (fail_rec_index < 6'd32) begin
-      fail_rec[31] = lane_fail[fail_rec_index[4:0]];
-      fail_rec[23:16] = lane_fail_count[fail_rec_index[4:0]];
-      fail_rec[7:0] = lane_fail_addr[fail_rec_index[4:0]];
+    if (fail_rec_index < 6'(LANES)) begin
+      fail_rec[31] = lane_fail[fail_rec_index[LANE_BITS-1:0]];
+      fail_rec[23:16] = lane_fail_count[fail_rec_index[LANE_BITS-1:0]];
+      fail_rec[7:0] = lane_fail_addr[fail_rec_index[LANE_BITS-1:0]];
     end else begin
-      fail_rec[31] = stage_fail[fail_rec_index[3:0]];
-      fail_rec[23:16] = stage_fail_count[fail_rec_index[3:0]];
-      fail_rec[7:0] = stage_fail_addr[fail_rec_index[3:0]];
+      fail_rec[31] = stage_fail[fail_rec_index[LANE_BITS-2:0]];
+      fail_rec[23:16] = stage_fail_count[fail_rec_index[LANE_BITS-2:0]];
+      fail_rec[7:0] = stage_fail_addr[fail_rec_index[LANE_BITS-2:0]];
     end
   end
 
@@ -270,8 +278,8 @@ module seu_regs (
       ADDR_ID: reg_rdata = ID_VALUE;
       ADDR_BIST_CTRL: reg_rdata = {16'd0, inj_en, 1'b0, inj_macro, 8'd0};
       ADDR_BIST_STATUS: reg_rdata = {bist_cycles, 13'd0, bist_fail, bist_done, bist_busy};
-      ADDR_FAIL_LANE: reg_rdata = lane_fail;
-      ADDR_FAIL_STAGE: reg_rdata = {16'd0, stage_fail};
+      ADDR_FAIL_LANE: reg_rdata = 32'(lane_fail);
+      ADDR_FAIL_STAGE: reg_rdata = 32'(stage_fail);
       ADDR_ERR_INJ: reg_rdata = {8'd0, inj_beat, inj_check, 2'b00, inj_sticky, inj_arm};
       ADDR_ERR_LOG: reg_rdata = {err_log_valid, 3'd0, err_log_check, err_log_beat, err_log_count};
       ADDR_MCHK_LOG: reg_rdata = {mchk_log_valid, 3'd0, mchk_log_check, 16'd0, mchk_log_tag};

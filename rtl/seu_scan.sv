@@ -7,7 +7,10 @@
 
 module seu_scan
   import seu_pkg::*;
-(
+#(
+  parameter int LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
   input  logic          clk,
   input  logic          rst_n,
 
@@ -23,44 +26,44 @@ module seu_scan
   input  logic          beat_valid,
   input  logic          beat_partial,
   input  logic          beat_virtual,
-  input  logic [5:0]    beat_lanes,
-  input  logic [31:0]   beat_mask1,
-  input  logic [31:0]   beat_mask2,
-  input  logic [31:0]   beat_mask,
-  input  logic [31:0]   length_mask,
+  input  logic [LANE_BITS:0] beat_lanes,
+  input  logic [LANES-1:0] beat_mask1,
+  input  logic [LANES-1:0] beat_mask2,
+  input  logic [LANES-1:0] beat_mask,
+  input  logic [LANES-1:0] length_mask,
 
   // lane results at edge 3
-  input  logic [31:0]   equal_a,
-  input  logic [31:0]   equal_b,
-  input  logic [31:0]   terminator_a,
-  input  logic [31:0]   terminator_b,
-  input  logic [31:0]   function_a,
-  input  logic [31:0]   function_b,
-  input  logic [31:0]   op1_parity_error,
-  input  logic [31:0]   op2_parity_error,
-  input  logic [31:0]   stored_parity_error,
-  input  logic [287:0]  function_bytes,
+  input  logic [LANES-1:0] equal_a,
+  input  logic [LANES-1:0] equal_b,
+  input  logic [LANES-1:0] terminator_a,
+  input  logic [LANES-1:0] terminator_b,
+  input  logic [LANES-1:0] function_a,
+  input  logic [LANES-1:0] function_b,
+  input  logic [LANES-1:0] op1_parity_error,
+  input  logic [LANES-1:0] op2_parity_error,
+  input  logic [LANES-1:0] stored_parity_error,
+  input  logic [9*LANES-1:0] function_bytes,
 
   // edge 4 registers
-  output logic [31:0]   match,
+  output logic [LANES-1:0] match,
   output logic [7:0]    run_out,
   output logic [5:0]    check_fail,
-  output logic [287:0]  scan_function_bytes
+  output logic [9*LANES-1:0] scan_function_bytes
 );
 
-  logic [31:0] mask1;
-  logic [31:0] mask2;
-  logic [31:0] mask_both;
-  logic [31:0] equal_lanes;
-  logic [31:0] cuse_match;
-  logic [31:0] match_next;
+  logic [LANES-1:0] mask1;
+  logic [LANES-1:0] mask2;
+  logic [LANES-1:0] mask_both;
+  logic [LANES-1:0] equal_lanes;
+  logic [LANES-1:0] cuse_match;
+  logic [LANES-1:0] match_next;
   logic [5:0]  fail_next;
   logic [7:0]  run_in;
   logic [7:0]  run_end;
   logic [8:0]  run_sum;
 
-  logic [31:0] zero_seen;
-  logic [4:0]  zero_lane [32];
+  logic [LANES-1:0]     zero_seen;
+  logic [LANE_BITS-1:0] zero_lane [LANES];
 
   logic        is_cuse;
   logic        is_tr;
@@ -76,18 +79,18 @@ module seu_scan
   assign mask2 = beat_mask2;
   assign mask_both = beat_mask;
 
-  // last unequal lane at or below each lane. Lanes past the beat count as equal here, so the run at lane 31
-  // less those lanes is the run through the beat's last lane, and a match found there is masked off below.
+  // last unequal lane at or below each lane. Lanes past the beat count as equal here, so the run at the top
+  // lane less those lanes is the run through the beat's last lane, and a match found there is masked off below.
   assign equal_lanes = equal_a | ~mask_both;
 
-  for (genvar level = 0; level <= 5; level++) begin : g_prefix
+  for (genvar level = 0; level <= LANE_BITS; level++) begin : g_prefix
     localparam int SPAN = (level == 0) ? 0 : (1 << (level - 1));
-    logic [31:0] seen;
-    logic [4:0]  where [32];
-    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    logic [LANES-1:0]     seen;
+    logic [LANE_BITS-1:0] where [LANES];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       if (level == 0) begin : g_seed
         assign seen[lane] = !equal_lanes[lane];
-        assign where[lane] = 5'(lane);
+        assign where[lane] = LANE_BITS'(lane);
       end else if (lane >= SPAN) begin : g_combine
         assign seen[lane] = g_prefix[level-1].seen[lane] || g_prefix[level-1].seen[lane-SPAN];
         assign where[lane] = g_prefix[level-1].seen[lane] ? g_prefix[level-1].where[lane] : g_prefix[level-1].where[lane-SPAN];
@@ -98,28 +101,28 @@ module seu_scan
     end
   end
 
-  assign zero_seen = g_prefix[5].seen;
-  assign zero_lane = g_prefix[5].where;
+  assign zero_seen = g_prefix[LANE_BITS].seen;
+  assign zero_lane = g_prefix[LANE_BITS].where;
 
   // a run of S ends in the lane: the last unequal lane lies at least S below it, or the carried run and the
   // lanes below make S. Both thresholds depend on S alone.
-  for (genvar lane = 0; lane < 32; lane++) begin : g_run
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_run
     logic signed [9:0] local_limit;
     logic signed [9:0] carried_limit;
     assign local_limit = 10'(lane) - {2'b00, substring};
     assign carried_limit = {2'b00, substring} - 10'(lane + 1);
-    assign cuse_match[lane] = zero_seen[lane] ? ($signed({5'd0, zero_lane[lane]}) <= local_limit)
+    assign cuse_match[lane] = zero_seen[lane] ? ($signed(10'(zero_lane[lane])) <= local_limit)
                                               : ($signed({2'b00, run_in}) >= carried_limit);
   end
 
   // run through the last lane of the beat
-  logic [5:0] last_run;
-  assign run_sum = {1'b0, run_in} + {3'b000, beat_lanes};
-  assign last_run = beat_lanes - 6'd1 - {1'b0, zero_lane[31]};
+  logic [LANE_BITS:0] last_run;
+  assign run_sum = {1'b0, run_in} + 9'(beat_lanes);
+  assign last_run = beat_lanes - (LANE_BITS+1)'(1) - {1'b0, zero_lane[LANES-1]};
 
   always_comb begin
-    if (zero_seen[31]) begin
-      run_end = {2'b00, last_run};
+    if (zero_seen[LANES-1]) begin
+      run_end = 8'(last_run);
     end else if (run_sum[8]) begin
       run_end = 8'hFF;
     end else begin
@@ -143,7 +146,7 @@ module seu_scan
       OP_SRST: match_next = terminator_a & mask2;
       OP_TRT: match_next = function_a & mask1;
       OP_CUSE: match_next = cuse_match & mask_both;
-      default: match_next = 32'd0;
+      default: match_next = '0;
     endcase
   end
 

@@ -1,9 +1,13 @@
-// Staging rings of both operands, eight two-port macros each
+// Staging rings of both operands, one two-port macro for every four lanes of each
 //
 // Macro m of an operand holds lanes 4m to 4m+3 of every raw beat, each lane as {parity, byte}, in the low
-// 36 bits of a word. The upper 10 bits are written as 0.
+// 36 bits of a word. The upper 10 bits are written as 0. Macros 0 to LANES/4-1 hold operand 1, the rest
+// operand 2.
 
-module seu_stage (
+module seu_stage #(
+  parameter int LANES = 32,
+  localparam int MACROS = LANES / 2
+) (
   input  logic              op1_clk,
   input  logic              op2_clk,
   input  logic              bist_clk,
@@ -12,34 +16,34 @@ module seu_stage (
 
   input  logic              op1_write,
   input  logic [4:0]        op1_write_address,
-  input  logic [287:0]      op1_write_data,
+  input  logic [9*LANES-1:0] op1_write_data,
   input  logic              op1_read,
   input  logic [4:0]        op1_read_address,
-  output logic [287:0]      op1_read_data,
+  output logic [9*LANES-1:0] op1_read_data,
 
   input  logic              op2_write,
   input  logic [4:0]        op2_write_address,
-  input  logic [287:0]      op2_write_data,
+  input  logic [9*LANES-1:0] op2_write_data,
   input  logic              op2_read,
   input  logic [4:0]        op2_read_address,
-  output logic [287:0]      op2_read_data,
+  output logic [9*LANES-1:0] op2_read_data,
 
   input  logic              bist_cmd_valid,
   input  logic              bist_cmd_write,
   input  logic              bist_cmd_data,
   input  logic              bist_clear,
   input  logic [4:0]        bist_cmd_addr,
-  input  logic [15:0]       bist_inject,
-  output logic [15:0]       bist_fail,
-  output logic [15:0][7:0]  bist_fail_count,
-  output logic [15:0][7:0]  bist_fail_addr
+  input  logic [MACROS-1:0]      bist_inject,
+  output logic [MACROS-1:0]      bist_fail,
+  output logic [MACROS-1:0][7:0] bist_fail_count,
+  output logic [MACROS-1:0][7:0] bist_fail_addr
 );
 
-  logic [45:0] read_word [16];
+  logic [45:0] read_word [MACROS];
 
-  for (genvar m = 0; m < 16; m++) begin : g_macro
-    localparam int SLICE = m % 8;
-    localparam bit OPERAND2 = (m >= 8);
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    localparam int SLICE = m % (MACROS / 2);
+    localparam bit OPERAND2 = (m >= MACROS / 2);
 
     logic        macro_clk;
     logic        write;

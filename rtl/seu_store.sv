@@ -7,7 +7,10 @@
 
 module seu_store
   import seu_pkg::*;
-(
+#(
+  parameter int LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
   input  logic          clk,
   input  logic          free_clk,
   input  logic          head_clk,
@@ -21,13 +24,13 @@ module seu_store
 
   // operation
   input  logic          op_start,
-  input  logic [4:0]    offset,
+  input  logic [LANE_BITS-1:0] offset,
 
   // beat at edge 4
   input  logic          beat_valid,
   input  logic          flush,
-  input  logic [287:0]  function_bytes,
-  input  logic [5:0]    beat_lanes,
+  input  logic [9*LANES-1:0] function_bytes,
+  input  logic [LANE_BITS:0] beat_lanes,
   input  logic          beat_last,
   input  logic          beat_virtual,
 
@@ -53,36 +56,48 @@ module seu_store
   output logic          ls_st_valid,
   input  logic          ls_st_ready,
   output logic          ls_st_last,
-  output logic [255:0]  ls_st_data,
-  output logic [31:0]   ls_st_par,
-  output logic [31:0]   ls_st_be
+  output logic [8*LANES-1:0] ls_st_data,
+  output logic [LANES-1:0] ls_st_par,
+  output logic [LANES-1:0] ls_st_be
 );
+
+  localparam int TOP = 9 * LANES - 1;
+
+  // lanes below count, count from 0 to LANES
+  function automatic logic [LANES-1:0] lane_mask(input logic [LANE_BITS:0] count);
+    logic [LANES-1:0] result;
+    for (int i = 0; i < LANES; i++) begin
+      result[i] = ((LANE_BITS+1)'(i) < count);
+    end
+    return result;
+  endfunction
 
   // eight lines and one more, so that an unaligned TR keeps one beat a cycle while room is reserved for
   // every raw beat taken (seven in flight, the one taken now, and the line waiting for the output register)
   localparam int DEPTH = 9;
 
   // rotate up by the offset (edge 5)
-  logic [287:0] rotated;
-  logic [31:0]  rotated_enable;
+  logic [TOP:0]     rotated;
+  logic [LANES-1:0] rotated_enable;
   logic         rotated_valid;
   logic         rotated_last;
   logic         rotated_virtual;
 
-  for (genvar step = 0; step <= 5; step++) begin : g_rotate
-    logic [287:0] bytes;
-    logic [31:0]  enables;
+  for (genvar step = 0; step <= LANE_BITS; step++) begin : g_rotate
+    logic [TOP:0]     bytes;
+    logic [LANES-1:0] enables;
     if (step == 0) begin : g_seed
       assign bytes = function_bytes;
       assign enables = lane_mask(beat_lanes);
     end else begin : g_step
       localparam int SPAN = 1 << (step - 1);
-      logic [287:0] previous_bytes;
-      logic [31:0]  previous_enables;
+      logic [TOP:0]     previous_bytes;
+      logic [LANES-1:0] previous_enables;
       assign previous_bytes = g_rotate[step-1].bytes;
       assign previous_enables = g_rotate[step-1].enables;
-      assign bytes = offset[step-1] ? {previous_bytes[287-9*SPAN:0], previous_bytes[287 -: 9*SPAN]} : previous_bytes;
-      assign enables = offset[step-1] ? {previous_enables[31-SPAN:0], previous_enables[31 -: SPAN]} : previous_enables;
+      assign bytes = offset[step-1] ? {previous_bytes[TOP-9*SPAN:0], previous_bytes[TOP -: 9*SPAN]} : previous_bytes;
+      assign enables = offset[step-1] ? {previous_enables[LANES-1-SPAN:0], previous_enables[LANES-1 -: SPAN]}
+                                      : previous_enables;
     end
   end
 
@@ -95,8 +110,8 @@ module seu_store
   end
 
   always_ff @(posedge clk) begin
-    rotated <= g_rotate[5].bytes;
-    rotated_enable <= g_rotate[5].enables;
+    rotated <= g_rotate[LANE_BITS].bytes;
+    rotated_enable <= g_rotate[LANE_BITS].enables;
     rotated_last <= beat_last;
     rotated_virtual <= beat_virtual;
   end
@@ -106,18 +121,18 @@ module seu_store
   // The lanes below the offset wait for the next beat. They are kept for the newest beat and for the one
   // before it, and a flag picks the one that committed, so that the late commit decision only steers a flag
   // and the queue pointer, not the wide registers.
-  logic [31:0]  low_lanes;
-  logic [287:0] newest;
-  logic [31:0]  newest_enable;
-  logic [287:0] previous;
-  logic [31:0]  previous_enable;
-  logic         use_previous;
-  logic [287:0] pending;
-  logic [31:0]  pending_enable;
-  logic [287:0] line_data;
-  logic [31:0]  line_enable;
-  logic [287:0] next_data;
-  logic [31:0]  next_enable;
+  logic [LANES-1:0] low_lanes;
+  logic [TOP:0]     newest;
+  logic [LANES-1:0] newest_enable;
+  logic [TOP:0]     previous;
+  logic [LANES-1:0] previous_enable;
+  logic             use_previous;
+  logic [TOP:0]     pending;
+  logic [LANES-1:0] pending_enable;
+  logic [TOP:0]     line_data;
+  logic [LANES-1:0] line_enable;
+  logic [TOP:0]     next_data;
+  logic [LANES-1:0] next_enable;
   logic         second_line;
   logic [15:0]  line_count;
 
@@ -126,7 +141,7 @@ module seu_store
   assign pending_enable = use_previous ? previous_enable : newest_enable;
 
   always_comb begin
-    for (int lane = 0; lane < 32; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (low_lanes[lane]) begin
         line_enable[lane] = pending_enable[lane];
         line_data[9*lane +: 9] = pending_enable[lane] ? pending[9*lane +: 9] : 9'h100;
@@ -145,8 +160,8 @@ module seu_store
 
   always_ff @(posedge clk) begin
     if (op_start) begin
-      newest_enable <= 32'd0;
-      previous_enable <= 32'd0;
+      newest_enable <= '0;
+      previous_enable <= '0;
       use_previous <= 1'b0;
     end else if (rotated_valid && !rotated_virtual) begin
       newest <= next_data;
@@ -158,8 +173,8 @@ module seu_store
   end
 
   // queue: the free slots are written every cycle, and a push only moves the write pointer
-  logic [287:0] queue_data [DEPTH];
-  logic [31:0]  queue_enable [DEPTH];
+  logic [TOP:0]     queue_data [DEPTH];
+  logic [LANES-1:0] queue_enable [DEPTH];
   logic         queue_last [DEPTH];
   logic         queue_closing [DEPTH];
   logic [15:0]  queue_line [DEPTH];
@@ -181,8 +196,8 @@ module seu_store
 
   // Each entry has its own gate, open while the entry is one of the two that a push can write.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic [287:0] data;
-    logic [31:0]  enables;
+    logic [TOP:0]     data;
+    logic [LANES-1:0] enables;
     logic         last;
     logic         closing_line;
     logic [15:0]  line;
@@ -232,12 +247,12 @@ module seu_store
   end
 
   // head check into the output register (edge 7)
-  logic [287:0] head_data;
-  logic [31:0]  head_enable;
+  logic [TOP:0]     head_data;
+  logic [LANES-1:0] head_enable;
   logic         head_last;
   logic         head_closing;
   logic [15:0]  head_line;
-  logic [31:0]  lane_bad;
+  logic [LANES-1:0] lane_bad;
   logic         head_injected;
   logic         head_bad;
   logic         output_free;
@@ -246,17 +261,17 @@ module seu_store
 
   assign head_data = queue_data[read_slot];
   assign head_closing = queue_closing[read_slot];
-  assign head_enable = head_closing ? 32'd0 : queue_enable[read_slot];
+  assign head_enable = head_closing ? '0 : queue_enable[read_slot];
   assign head_last = queue_last[read_slot];
   assign head_line = queue_line[read_slot];
 
-  for (genvar lane = 0; lane < 32; lane++) begin : g_check
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     assign lane_bad[lane] = head_enable[lane] && !(^head_data[9*lane +: 9]);
   end
 
   assign output_free = !ls_st_valid || ls_st_ready;
   assign pop = output_free && (queue_count != 4'd0);
-  assign head_injected = inject_active && (inject_check == CHECK_STORE) && (inject_beat == head_line) && (head_enable != 32'd0);
+  assign head_injected = inject_active && (inject_check == CHECK_STORE) && (inject_beat == head_line) && (head_enable != '0);
   assign head_bad = (|lane_bad) || head_injected;
   assign discard = store_failed || head_bad;
   assign send_closing = discard || head_closing;
@@ -296,21 +311,21 @@ module seu_store
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
       ls_st_last <= 1'b0;
-      ls_st_data <= 256'd0;
-      ls_st_par <= 32'd0;
-      ls_st_be <= 32'd0;
+      ls_st_data <= '0;
+      ls_st_par <= '0;
+      ls_st_be <= '0;
     end else if (pop && (!discard || head_last)) begin
       ls_st_last <= head_last;
-      for (int lane = 0; lane < 32; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         ls_st_data[8*lane +: 8] <= send_closing ? 8'd0 : head_data[9*lane +: 8];
         ls_st_par[lane] <= send_closing ? 1'b1 : head_data[9*lane + 8];
       end
-      ls_st_be <= send_closing ? 32'd0 : head_enable;
+      ls_st_be <= send_closing ? '0 : head_enable;
     end else if (output_free) begin
       ls_st_last <= 1'b0;
-      ls_st_data <= 256'd0;
-      ls_st_par <= 32'd0;
-      ls_st_be <= 32'd0;
+      ls_st_data <= '0;
+      ls_st_par <= '0;
+      ls_st_be <= '0;
     end
   end
 
