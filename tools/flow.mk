@@ -20,3 +20,6 @@ SIM_EXE ?= poppy
 SIM_THREADS ?= 3
 simulate = $(SIM_EXE) sim --threads $(SIM_THREADS) --seed 1 -f $(1) --top $(2)
 simulate_gates = $(SIM_EXE) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f $(1) --top $(2)
+
+# Elaboration alone, of the top $(2) from the file list $(1), which exits non-zero on an error the design raises
+elaborate = $(SIM_EXE) elab --threads 1 --top $(2) -f $(1)
