@@ -98,7 +98,7 @@ module seu
   // The lane offset of an address is taken as its low LANE_BITS bits, and the aligner, the length mask and
   // the pointer update are bit selects of it, so only powers of two can work. Only 16 and 32 are built.
   if ((LANES != 16) && (LANES != 32)) begin : g_lanes_illegal
-    $fatal(1, "seu: LANES = %0d is not supported, only 16 and 32 lanes are", LANES);
+    $fatal(1, "seu: LANES is %0d, but only 16 and 32 lanes are supported", LANES);
   end
 
   // scan chains are stitched after placement
