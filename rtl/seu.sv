@@ -12,84 +12,84 @@ module seu
   parameter int LANES = 32
 ) (
   // clocks and resets
-  input  logic                   core_clk,
-  input  logic                   core_rst_n,
-  input  logic                   ahb_hclk,
-  input  logic                   ahb_hresetn,
+  input  logic               core_clk,
+  input  logic               core_rst_n,
+  input  logic               ahb_hclk,
+  input  logic               ahb_hresetn,
 
   // issue port
-  input  logic                   iss_valid,
-  output logic                   iss_ready,
-  input  logic [1:0]             iss_op,
-  input  logic [1:0]             iss_ctx,
-  input  logic                   iss_tload,
-  input  logic [7:0]             iss_tag,
-  input  logic [63:0]            iss_op1_addr,
-  input  logic [63:0]            iss_op1_len,
-  input  logic [63:0]            iss_op2_addr,
-  input  logic [63:0]            iss_op2_len,
-  input  logic [7:0]             iss_char,
-  input  logic [32:0]            iss_par,
+  input  logic               iss_valid,
+  output logic               iss_ready,
+  input  logic [1:0]         iss_op,
+  input  logic [1:0]         iss_ctx,
+  input  logic               iss_tload,
+  input  logic [7:0]         iss_tag,
+  input  logic [63:0]        iss_op1_addr,
+  input  logic [63:0]        iss_op1_len,
+  input  logic [63:0]        iss_op2_addr,
+  input  logic [63:0]        iss_op2_len,
+  input  logic [7:0]         iss_char,
+  input  logic [32:0]        iss_par,
 
   // operand streams
-  input  logic                   ls_op1_valid,
-  output logic                   ls_op1_ready,
-  input  logic                   ls_op1_last,
-  input  logic [8*LANES-1:0]     ls_op1_data,
-  input  logic [LANES-1:0]       ls_op1_par,
-  input  logic                   ls_op2_valid,
-  output logic                   ls_op2_ready,
-  input  logic                   ls_op2_last,
-  input  logic [8*LANES-1:0]     ls_op2_data,
-  input  logic [LANES-1:0]       ls_op2_par,
-  output logic                   ls_op_stop,
-  output logic [7:0]             ls_op_stop_tag,
+  input  logic               ls_op1_valid,
+  output logic               ls_op1_ready,
+  input  logic               ls_op1_last,
+  input  logic [8*LANES-1:0] ls_op1_data,
+  input  logic [LANES-1:0]   ls_op1_par,
+  input  logic               ls_op2_valid,
+  output logic               ls_op2_ready,
+  input  logic               ls_op2_last,
+  input  logic [8*LANES-1:0] ls_op2_data,
+  input  logic [LANES-1:0]   ls_op2_par,
+  output logic               ls_op_stop,
+  output logic [7:0]         ls_op_stop_tag,
 
   // result port
-  output logic                   res_valid,
-  output logic [7:0]             res_tag,
-  output logic [1:0]             res_cc,
-  output logic                   res_mchk,
-  output logic [63:0]            res_op1_addr,
-  output logic [63:0]            res_op1_len,
-  output logic [63:0]            res_op2_addr,
-  output logic [63:0]            res_op2_len,
-  output logic [7:0]             res_fbyte,
-  output logic [32:0]            res_par,
+  output logic               res_valid,
+  output logic [7:0]         res_tag,
+  output logic [1:0]         res_cc,
+  output logic               res_mchk,
+  output logic [63:0]        res_op1_addr,
+  output logic [63:0]        res_op1_len,
+  output logic [63:0]        res_op2_addr,
+  output logic [63:0]        res_op2_len,
+  output logic [7:0]         res_fbyte,
+  output logic [32:0]        res_par,
 
   // store port
-  output logic                   ls_st_valid,
-  input  logic                   ls_st_ready,
-  output logic                   ls_st_last,
-  output logic [8*LANES-1:0]     ls_st_data,
-  output logic [LANES-1:0]       ls_st_par,
-  output logic [LANES-1:0]       ls_st_be,
+  output logic               ls_st_valid,
+  input  logic               ls_st_ready,
+  output logic               ls_st_last,
+  output logic [8*LANES-1:0] ls_st_data,
+  output logic [LANES-1:0]   ls_st_par,
+  output logic [LANES-1:0]   ls_st_be,
 
   // test
-  input  logic                   bist_mode,
-  input  logic                   bist_start,
-  output logic                   bist_done,
-  output logic                   bist_fail,
-  input  logic                   scan_en,
-  input  logic                   test_mode,
-  input  logic [31:0]            scan_in,
-  output logic [31:0]            scan_out,
+  input  logic               bist_mode,
+  input  logic               bist_start,
+  output logic               bist_done,
+  output logic               bist_fail,
+  input  logic               scan_en,
+  input  logic               test_mode,
+  input  logic [31:0]        scan_in,
+  output logic [31:0]        scan_out,
 
   // AHB-Lite
-  input  logic                   ahb_hsel,
-  input  logic [11:0]            ahb_haddr,
-  input  logic [1:0]             ahb_htrans,
-  input  logic                   ahb_hwrite,
-  input  logic [2:0]             ahb_hsize,
-  input  logic [31:0]            ahb_hwdata,
-  input  logic                   ahb_hready,
-  output logic                   ahb_hreadyout,
-  output logic [31:0]            ahb_hrdata,
-  output logic                   ahb_hresp,
+  input  logic               ahb_hsel,
+  input  logic [11:0]        ahb_haddr,
+  input  logic [1:0]         ahb_htrans,
+  input  logic               ahb_hwrite,
+  input  logic [2:0]         ahb_hsize,
+  input  logic [31:0]        ahb_hwdata,
+  input  logic               ahb_hready,
+  output logic               ahb_hreadyout,
+  output logic [31:0]        ahb_hrdata,
+  output logic               ahb_hresp,
 
   // L2 return pass-through
-  input  logic [299:0]           l2r_in,
-  output logic [299:0]           l2r_out
+  input  logic [299:0]       l2r_in,
+  output logic [299:0]       l2r_out
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -135,16 +135,16 @@ module seu
   logic [8:0]   entry_enable;
   logic         head_busy;
 
-  logic         control_clk;
-  logic         intake1_clk;
-  logic         intake2_clk;
-  logic         scan_clk;
-  logic         progress_clk;
-  logic         store_front_clk;
-  logic         store_head_clk;
-  logic [8:0]   store_entry_clk;
-  logic         regs_clk;
-  logic         bist_clk;
+  logic             control_clk;
+  logic             intake1_clk;
+  logic             intake2_clk;
+  logic             scan_clk;
+  logic             progress_clk;
+  logic             store_front_clk;
+  logic             store_head_clk;
+  logic [8:0]       store_entry_clk;
+  logic             regs_clk;
+  logic             bist_clk;
   logic [LANES-1:0] lane_clk;
 
 
@@ -168,23 +168,23 @@ module seu
   logic [31:0]       reg_wdata;
   logic [31:0]       reg_rdata;
 
-  logic              lane_bist_cmd_valid;
-  logic              lane_bist_cmd_write;
-  logic              lane_bist_cmd_data;
-  logic              lane_bist_clear;
-  logic [7:0]        lane_bist_cmd_addr;
-  logic              stage_bist_cmd_valid;
-  logic              stage_bist_cmd_write;
-  logic              stage_bist_cmd_data;
-  logic              stage_bist_clear;
-  logic [4:0]        stage_bist_cmd_addr;
-  logic [LANES+STAGE_MACROS-1:0]  bist_inject;
-  logic [LANES-1:0]               lane_fail;
-  logic [LANES-1:0][7:0]          lane_fail_count;
-  logic [LANES-1:0][7:0]          lane_fail_addr;
-  logic [STAGE_MACROS-1:0]        stage_fail;
-  logic [STAGE_MACROS-1:0][7:0]   stage_fail_count;
-  logic [STAGE_MACROS-1:0][7:0]   stage_fail_addr;
+  logic                          lane_bist_cmd_valid;
+  logic                          lane_bist_cmd_write;
+  logic                          lane_bist_cmd_data;
+  logic                          lane_bist_clear;
+  logic [7:0]                    lane_bist_cmd_addr;
+  logic                          stage_bist_cmd_valid;
+  logic                          stage_bist_cmd_write;
+  logic                          stage_bist_cmd_data;
+  logic                          stage_bist_clear;
+  logic [4:0]                    stage_bist_cmd_addr;
+  logic [LANES+STAGE_MACROS-1:0] bist_inject;
+  logic [LANES-1:0]              lane_fail;
+  logic [LANES-1:0][7:0]         lane_fail_count;
+  logic [LANES-1:0][7:0]         lane_fail_addr;
+  logic [STAGE_MACROS-1:0]       stage_fail;
+  logic [STAGE_MACROS-1:0][7:0]  stage_fail_count;
+  logic [STAGE_MACROS-1:0][7:0]  stage_fail_addr;
 
   seu_ahb u_ahb (
     .ahb_hclk(ahb_hclk),
@@ -257,81 +257,81 @@ module seu
 
   // control
 
-  logic [1:0]   op;
-  logic [1:0]   table_context;
-  logic [7:0]   tag;
-  logic [7:0]   character;
-  logic         character_parity;
-  logic [255:0] issue_fields;
-  logic [31:0]  issue_parity;
-  logic [63:0]  issue_remaining;
-  logic [7:0]   issue_remaining_parity;
+  logic [1:0]           op;
+  logic [1:0]           table_context;
+  logic [7:0]           tag;
+  logic [7:0]           character;
+  logic                 character_parity;
+  logic [255:0]         issue_fields;
+  logic [31:0]          issue_parity;
+  logic [63:0]          issue_remaining;
+  logic [7:0]           issue_remaining_parity;
   logic [LANE_BITS-1:0] op1_offset;
-  logic         op_start;
-  logic         inject_active;
-  logic [3:0]   inject_check;
-  logic [15:0]  inject_beat;
+  logic                 op_start;
+  logic                 inject_active;
+  logic [3:0]           inject_check;
+  logic [15:0]          inject_beat;
 
-  logic         open1;
+  logic                 open1;
   logic [LANE_BITS-1:0] open1_offset;
-  logic [63:0]  open1_length;
-  logic         hold1;
-  logic         finish1;
-  logic         launch_full1;
-  logic         launch_partial1;
-  logic         commit1;
-  logic         restart1;
-  logic         can_full1;
-  logic         can_partial1;
-  logic [LANE_BITS:0] full_lanes1;
-  logic [LANE_BITS:0] partial_lanes1;
-  logic         beat_last1;
-  logic         beat_spans1;
-  logic         stream_open1;
-  logic         last_taken1;
+  logic [63:0]          open1_length;
+  logic                 hold1;
+  logic                 finish1;
+  logic                 launch_full1;
+  logic                 launch_partial1;
+  logic                 commit1;
+  logic                 restart1;
+  logic                 can_full1;
+  logic                 can_partial1;
+  logic [LANE_BITS:0]   full_lanes1;
+  logic [LANE_BITS:0]   partial_lanes1;
+  logic                 beat_last1;
+  logic                 beat_spans1;
+  logic                 stream_open1;
+  logic                 last_taken1;
 
-  logic         open2;
+  logic                 open2;
   logic [LANE_BITS-1:0] open2_offset;
-  logic [63:0]  open2_length;
-  logic         finish2;
-  logic         launch_full2;
-  logic         launch_partial2;
-  logic         commit2;
-  logic         restart2;
-  logic         can_full2;
-  logic         can_partial2;
-  logic [LANE_BITS:0] full_lanes2;
-  logic [LANE_BITS:0] partial_lanes2;
-  logic         beat_last2;
-  logic         beat_spans2;
-  logic         stream_open2;
-  logic         last_taken2;
+  logic [63:0]          open2_length;
+  logic                 finish2;
+  logic                 launch_full2;
+  logic                 launch_partial2;
+  logic                 commit2;
+  logic                 restart2;
+  logic                 can_full2;
+  logic                 can_partial2;
+  logic [LANE_BITS:0]   full_lanes2;
+  logic [LANE_BITS:0]   partial_lanes2;
+  logic                 beat_last2;
+  logic                 beat_spans2;
+  logic                 stream_open2;
+  logic                 last_taken2;
 
-  logic         hold_op1;
-  logic         hold_op2;
-  logic         load_table_address;
-  logic [7:0]   table_address;
-  logic         lookup;
-  logic         table_read;
-  logic         table_write;
-  logic [8:0]   table_entry;
+  logic               hold_op1;
+  logic               hold_op2;
+  logic               load_table_address;
+  logic [7:0]         table_address;
+  logic               lookup;
+  logic               table_read;
+  logic               table_write;
+  logic [8:0]         table_entry;
   logic [9*LANES-1:0] op2_aligned;
 
-  logic         flush;
-  logic         beat3_valid;
-  logic         beat3_partial;
-  logic         beat3_virtual;
+  logic               flush;
+  logic               beat3_valid;
+  logic               beat3_partial;
+  logic               beat3_virtual;
   logic [LANE_BITS:0] beat3_lanes;
-  logic [LANES-1:0] beat3_mask1;
-  logic [LANES-1:0] beat3_mask2;
-  logic [LANES-1:0] beat3_mask;
-  logic         beat4_valid;
-  logic         beat4_partial;
-  logic         beat4_virtual;
-  logic [15:0]  beat4_index;
+  logic [LANES-1:0]   beat3_mask1;
+  logic [LANES-1:0]   beat3_mask2;
+  logic [LANES-1:0]   beat3_mask;
+  logic               beat4_valid;
+  logic               beat4_partial;
+  logic               beat4_virtual;
+  logic [15:0]        beat4_index;
   logic [LANE_BITS:0] beat4_lanes1;
-  logic         beat4_last1;
-  logic         restore;
+  logic               beat4_last1;
+  logic               restore;
 
   logic         outcome_virtual;
   logic         beat_fail;
@@ -483,29 +483,29 @@ module seu
 
   // intake, staging rings and window
 
-  logic         ring_write1;
-  logic [4:0]   ring_write_address1;
-  logic         ring_read1;
-  logic [4:0]   ring_read_address1;
-  logic [9*LANES-1:0] input_beat1;
-  logic [9*LANES-1:0] ring_beat1;
-  logic [7:0]   from_ring1;
-  logic [7:0]   use_held1;
-  logic         load_held1;
+  logic                   ring_write1;
+  logic [4:0]             ring_write_address1;
+  logic                   ring_read1;
+  logic [4:0]             ring_read_address1;
+  logic [9*LANES-1:0]     input_beat1;
+  logic [9*LANES-1:0]     ring_beat1;
+  logic [7:0]             from_ring1;
+  logic [7:0]             use_held1;
+  logic                   load_held1;
   logic [8*LANE_BITS-1:0] offset_select1;
-  logic [9*LANES-1:0] aligned1;
+  logic [9*LANES-1:0]     aligned1;
 
-  logic         ring_write2;
-  logic [4:0]   ring_write_address2;
-  logic         ring_read2;
-  logic [4:0]   ring_read_address2;
-  logic [9*LANES-1:0] input_beat2;
-  logic [9*LANES-1:0] ring_beat2;
-  logic [7:0]   from_ring2;
-  logic [7:0]   use_held2;
-  logic         load_held2;
+  logic                   ring_write2;
+  logic [4:0]             ring_write_address2;
+  logic                   ring_read2;
+  logic [4:0]             ring_read_address2;
+  logic [9*LANES-1:0]     input_beat2;
+  logic [9*LANES-1:0]     ring_beat2;
+  logic [7:0]             from_ring2;
+  logic [7:0]             use_held2;
+  logic                   load_held2;
   logic [8*LANE_BITS-1:0] offset_select2;
-  logic [9*LANES-1:0] aligned2;
+  logic [9*LANES-1:0]     aligned2;
 
   seu_intake #(
     .LANES(LANES)

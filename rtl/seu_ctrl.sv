@@ -11,149 +11,149 @@ module seu_ctrl
   parameter int LANES = 32,
   localparam int LANE_BITS = $clog2(LANES)
 ) (
-  input  logic          clk,
-  input  logic          control_clk,
-  input  logic          rst_n,
-  input  logic          bist_mode,
+  input  logic                 clk,
+  input  logic                 control_clk,
+  input  logic                 rst_n,
+  input  logic                 bist_mode,
 
   // clock gate enables
-  output logic          setup,
-  output logic          active,
-  output logic          tr_active,
-  output logic          wake1,
-  output logic          wake2,
+  output logic                 setup,
+  output logic                 active,
+  output logic                 tr_active,
+  output logic                 wake1,
+  output logic                 wake2,
 
   // issue port
-  input  logic          iss_valid,
-  output logic          iss_ready,
-  input  logic [1:0]    iss_op,
-  input  logic [1:0]    iss_ctx,
-  input  logic          iss_tload,
-  input  logic [7:0]    iss_tag,
-  input  logic [63:0]   iss_op1_addr,
-  input  logic [63:0]   iss_op1_len,
-  input  logic [63:0]   iss_op2_addr,
-  input  logic [63:0]   iss_op2_len,
-  input  logic [7:0]    iss_char,
-  input  logic [32:0]   iss_par,
+  input  logic                 iss_valid,
+  output logic                 iss_ready,
+  input  logic [1:0]           iss_op,
+  input  logic [1:0]           iss_ctx,
+  input  logic                 iss_tload,
+  input  logic [7:0]           iss_tag,
+  input  logic [63:0]          iss_op1_addr,
+  input  logic [63:0]          iss_op1_len,
+  input  logic [63:0]          iss_op2_addr,
+  input  logic [63:0]          iss_op2_len,
+  input  logic [7:0]           iss_char,
+  input  logic [32:0]          iss_par,
 
   // stream stop
-  output logic          ls_op_stop,
-  output logic [7:0]    ls_op_stop_tag,
+  output logic                 ls_op_stop,
+  output logic [7:0]           ls_op_stop_tag,
 
   // register file
-  input  logic          inj_arm,
-  input  logic          inj_sticky,
-  input  logic [3:0]    inj_check,
-  input  logic [15:0]   inj_beat,
-  output logic          inj_fired,
-  output logic          err_valid,
-  output logic [3:0]    err_check,
-  output logic [15:0]   err_beat,
-  output logic          mchk_valid,
-  output logic [3:0]    mchk_check,
-  output logic [7:0]    mchk_tag,
+  input  logic                 inj_arm,
+  input  logic                 inj_sticky,
+  input  logic [3:0]           inj_check,
+  input  logic [15:0]          inj_beat,
+  output logic                 inj_fired,
+  output logic                 err_valid,
+  output logic [3:0]           err_check,
+  output logic [15:0]          err_beat,
+  output logic                 mchk_valid,
+  output logic [3:0]           mchk_check,
+  output logic [7:0]           mchk_tag,
 
   // operation
-  output logic [1:0]    op,
-  output logic [1:0]    table_context,
-  output logic [7:0]    tag,
-  output logic [7:0]    character,
-  output logic          character_parity,
-  output logic [255:0]  issue_fields,
-  output logic [31:0]   issue_parity,
-  output logic [63:0]   issue_remaining,
-  output logic [7:0]    issue_remaining_parity,
+  output logic [1:0]           op,
+  output logic [1:0]           table_context,
+  output logic [7:0]           tag,
+  output logic [7:0]           character,
+  output logic                 character_parity,
+  output logic [255:0]         issue_fields,
+  output logic [31:0]          issue_parity,
+  output logic [63:0]          issue_remaining,
+  output logic [7:0]           issue_remaining_parity,
   output logic [LANE_BITS-1:0] op1_offset,
-  output logic          op_start,
-  output logic          inject_active,
-  output logic [3:0]    inject_check,
-  output logic [15:0]   inject_beat,
+  output logic                 op_start,
+  output logic                 inject_active,
+  output logic [3:0]           inject_check,
+  output logic [15:0]          inject_beat,
 
   // intake of operand 1
-  output logic          open1,
+  output logic                 open1,
   output logic [LANE_BITS-1:0] open1_offset,
-  output logic [63:0]   open1_length,
-  output logic          hold1,
-  output logic          finish1,
-  output logic          launch_full1,
-  output logic          launch_partial1,
-  output logic          commit1,
-  output logic          restart1,
-  input  logic          can_full1,
-  input  logic          can_partial1,
-  input  logic [LANE_BITS:0] full_lanes1,
-  input  logic [LANE_BITS:0] partial_lanes1,
-  input  logic          beat_last1,
-  input  logic          beat_spans1,
-  input  logic          stream_open1,
-  input  logic          last_taken1,
+  output logic [63:0]          open1_length,
+  output logic                 hold1,
+  output logic                 finish1,
+  output logic                 launch_full1,
+  output logic                 launch_partial1,
+  output logic                 commit1,
+  output logic                 restart1,
+  input  logic                 can_full1,
+  input  logic                 can_partial1,
+  input  logic [LANE_BITS:0]   full_lanes1,
+  input  logic [LANE_BITS:0]   partial_lanes1,
+  input  logic                 beat_last1,
+  input  logic                 beat_spans1,
+  input  logic                 stream_open1,
+  input  logic                 last_taken1,
 
   // intake of operand 2
-  output logic          open2,
+  output logic                 open2,
   output logic [LANE_BITS-1:0] open2_offset,
-  output logic [63:0]   open2_length,
-  output logic          finish2,
-  output logic          launch_full2,
-  output logic          launch_partial2,
-  output logic          commit2,
-  output logic          restart2,
-  input  logic          can_full2,
-  input  logic          can_partial2,
-  input  logic [LANE_BITS:0] full_lanes2,
-  input  logic [LANE_BITS:0] partial_lanes2,
-  input  logic          stream_open2,
-  input  logic          last_taken2,
+  output logic [63:0]          open2_length,
+  output logic                 finish2,
+  output logic                 launch_full2,
+  output logic                 launch_partial2,
+  output logic                 commit2,
+  output logic                 restart2,
+  input  logic                 can_full2,
+  input  logic                 can_partial2,
+  input  logic [LANE_BITS:0]   full_lanes2,
+  input  logic [LANE_BITS:0]   partial_lanes2,
+  input  logic                 stream_open2,
+  input  logic                 last_taken2,
 
   // lanes
-  output logic          hold_op1,
-  output logic          hold_op2,
-  output logic          load_table_address,
-  output logic [7:0]    table_address,
-  output logic          lookup,
-  output logic          table_read,
-  output logic          table_write,
-  output logic [8:0]    table_entry,
-  input  logic [9*LANES-1:0] op2_aligned,
+  output logic                 hold_op1,
+  output logic                 hold_op2,
+  output logic                 load_table_address,
+  output logic [7:0]           table_address,
+  output logic                 lookup,
+  output logic                 table_read,
+  output logic                 table_write,
+  output logic [8:0]           table_entry,
+  input  logic [9*LANES-1:0]   op2_aligned,
 
   // token to the scan stage (edge 3) and beyond (edge 4)
-  output logic          flush,
-  output logic          beat3_valid,
-  output logic          beat3_partial,
-  output logic          beat3_virtual,
-  output logic [LANE_BITS:0] beat3_lanes,
-  output logic [LANES-1:0] beat3_mask1,
-  output logic [LANES-1:0] beat3_mask2,
-  output logic [LANES-1:0] beat3_mask,
-  output logic          beat4_valid,
-  output logic          beat4_partial,
-  output logic          beat4_virtual,
-  output logic [15:0]   beat4_index,
-  output logic [LANE_BITS:0] beat4_lanes1,
-  output logic          beat4_last1,
-  output logic          restore,
+  output logic                 flush,
+  output logic                 beat3_valid,
+  output logic                 beat3_partial,
+  output logic                 beat3_virtual,
+  output logic [LANE_BITS:0]   beat3_lanes,
+  output logic [LANES-1:0]     beat3_mask1,
+  output logic [LANES-1:0]     beat3_mask2,
+  output logic [LANES-1:0]     beat3_mask,
+  output logic                 beat4_valid,
+  output logic                 beat4_partial,
+  output logic                 beat4_virtual,
+  output logic [15:0]          beat4_index,
+  output logic [LANE_BITS:0]   beat4_lanes1,
+  output logic                 beat4_last1,
+  output logic                 restore,
 
   // beat outcome from the progress unit
-  input  logic          outcome_virtual,
-  input  logic          beat_fail,
-  input  logic [3:0]    fail_check,
-  input  logic [15:0]   fail_beat,
-  input  logic          beat_machine_check,
-  input  logic          beat_commit,
-  input  logic          beat_decided,
-  input  logic          progress_fired,
-  output logic          machine_check_result,
-  output logic          store_machine_check_result,
+  input  logic                 outcome_virtual,
+  input  logic                 beat_fail,
+  input  logic [3:0]           fail_check,
+  input  logic [15:0]          fail_beat,
+  input  logic                 beat_machine_check,
+  input  logic                 beat_commit,
+  input  logic                 beat_decided,
+  input  logic                 progress_fired,
+  output logic                 machine_check_result,
+  output logic                 store_machine_check_result,
 
   // store path
-  output logic          commit_line,
-  output logic          closing,
-  input  logic [3:0]    queue_count,
-  input  logic          store_error,
-  input  logic [15:0]   store_error_line,
-  input  logic          store_failed,
-  input  logic          store_last_taken,
-  input  logic          store_fired
+  output logic                 commit_line,
+  output logic                 closing,
+  input  logic [3:0]           queue_count,
+  input  logic                 store_error,
+  input  logic [15:0]          store_error_line,
+  input  logic                 store_failed,
+  input  logic                 store_last_taken,
+  input  logic                 store_fired
 );
 
   typedef enum logic [2:0] {
@@ -389,19 +389,19 @@ module seu_ctrl
 
   // beat launch
 
-  logic        ending;
-  logic        replay;
-  logic        virtual_pending;
-  logic [3:0]  in_flight;
-  logic        store_room;
-  logic        launch_any;
-  logic        full_now;
-  logic        partial_now;
+  logic               ending;
+  logic               replay;
+  logic               virtual_pending;
+  logic [3:0]         in_flight;
+  logic               store_room;
+  logic               launch_any;
+  logic               full_now;
+  logic               partial_now;
   logic [LANE_BITS:0] lanes1_now;
   logic [LANE_BITS:0] lanes2_now;
   logic [LANE_BITS:0] lanes_now;
-  logic [15:0] beat_index;
-  logic [15:0] beat_commit_index;
+  logic [15:0]        beat_index;
+  logic [15:0]        beat_commit_index;
 
   assign ending = beat_decided || beat_machine_check;
   assign replay = beat_fail && !beat_machine_check;
@@ -463,26 +463,26 @@ module seu_ctrl
     return result;
   endfunction
 
-  logic        beat1_valid;
-  logic        beat1_partial;
-  logic        beat1_virtual;
-  logic [15:0] beat1_index;
+  logic               beat1_valid;
+  logic               beat1_partial;
+  logic               beat1_virtual;
+  logic [15:0]        beat1_index;
   logic [LANE_BITS:0] beat1_lanes1;
   logic [LANE_BITS:0] beat1_lanes2;
   logic [LANE_BITS:0] beat1_lanes;
-  logic        beat1_last1;
-  logic        beat2_valid;
-  logic        beat2_partial;
-  logic        beat2_virtual;
-  logic [15:0] beat2_index;
+  logic               beat1_last1;
+  logic               beat2_valid;
+  logic               beat2_partial;
+  logic               beat2_virtual;
+  logic [15:0]        beat2_index;
   logic [LANE_BITS:0] beat2_lanes1;
   logic [LANE_BITS:0] beat2_lanes2;
   logic [LANE_BITS:0] beat2_lanes;
-  logic        beat2_last1;
-  logic [15:0] beat3_index;
-  logic        beat3_last1;
+  logic               beat2_last1;
+  logic [15:0]        beat3_index;
+  logic               beat3_last1;
   logic [LANE_BITS:0] beat3_lanes1;
-  logic        inject_virtual;
+  logic               inject_virtual;
 
   assign inject_virtual = virtual_pending && !flush;
 

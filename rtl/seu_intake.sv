@@ -9,54 +9,54 @@ module seu_intake #(
   parameter int LANES = 32,
   localparam int LANE_BITS = $clog2(LANES)
 ) (
-  input  logic         clk,
-  input  logic         free_clk,
-  input  logic         rst_n,
-  input  logic         enable,
-  output logic         busy,
+  input  logic                   clk,
+  input  logic                   free_clk,
+  input  logic                   rst_n,
+  input  logic                   enable,
+  output logic                   busy,
 
   // stream pins
-  input  logic         stream_valid,
-  input  logic         stream_last,
-  input  logic [8*LANES-1:0] stream_data,
-  input  logic [LANES-1:0] stream_parity,
-  output logic         stream_ready,
+  input  logic                   stream_valid,
+  input  logic                   stream_last,
+  input  logic [8*LANES-1:0]     stream_data,
+  input  logic [LANES-1:0]       stream_parity,
+  output logic                   stream_ready,
 
   // operation control
-  input  logic         open,
-  input  logic [LANE_BITS-1:0] open_offset,
-  input  logic [63:0]  open_length,
-  input  logic         hold,
-  input  logic         store_limit,
-  input  logic [3:0]   store_lines,
-  input  logic         store_pop,
-  input  logic         finish,
-  input  logic         launch_full,
-  input  logic         launch_partial,
-  input  logic         commit,
-  input  logic         restart,
+  input  logic                   open,
+  input  logic [LANE_BITS-1:0]   open_offset,
+  input  logic [63:0]            open_length,
+  input  logic                   hold,
+  input  logic                   store_limit,
+  input  logic [3:0]             store_lines,
+  input  logic                   store_pop,
+  input  logic                   finish,
+  input  logic                   launch_full,
+  input  logic                   launch_partial,
+  input  logic                   commit,
+  input  logic                   restart,
 
   // window status
-  output logic         can_full,
-  output logic         can_partial,
-  output logic [LANE_BITS:0] full_lanes,
-  output logic [LANE_BITS:0] partial_lanes,
-  output logic         beat_last,
-  output logic         beat_spans,
-  output logic         stream_open,
-  output logic         last_taken,
+  output logic                   can_full,
+  output logic                   can_partial,
+  output logic [LANE_BITS:0]     full_lanes,
+  output logic [LANE_BITS:0]     partial_lanes,
+  output logic                   beat_last,
+  output logic                   beat_spans,
+  output logic                   stream_open,
+  output logic                   last_taken,
 
   // staging ring
-  output logic         ring_write,
-  output logic [4:0]   ring_write_address,
-  output logic         ring_read,
-  output logic [4:0]   ring_read_address,
+  output logic                   ring_write,
+  output logic [4:0]             ring_write_address,
+  output logic                   ring_read,
+  output logic [4:0]             ring_read_address,
 
   // window data path
-  output logic [9*LANES-1:0] input_beat,
-  output logic [7:0]   from_ring,
-  output logic [7:0]   use_held,
-  output logic         load_held,
+  output logic [9*LANES-1:0]     input_beat,
+  output logic [7:0]             from_ring,
+  output logic [7:0]             use_held,
+  output logic                   load_held,
   output logic [8*LANE_BITS-1:0] offset_select
 );
 
@@ -64,26 +64,26 @@ module seu_intake #(
   // their names from the 32-lane block, whose netlist must not move.
   localparam logic [LANE_BITS:0] BEAT = (LANE_BITS+1)'(LANES);
 
-  logic        input_valid;
-  logic        input_wanted;
-  logic [7:0]  input_wanted_copy;
-  logic [7:0]  held_copy;
-  logic        held_next;
-  logic [5:0]  input_pointer;
-  logic [5:0]  take_pointer;
-  logic [5:0]  want_pointer;
-  logic [5:0]  commit_pointer;
-  logic        read_valid;
-  logic [5:0]  read_pointer;
-  logic        held_valid;
+  logic                 input_valid;
+  logic                 input_wanted;
+  logic [7:0]           input_wanted_copy;
+  logic [7:0]           held_copy;
+  logic                 held_next;
+  logic [5:0]           input_pointer;
+  logic [5:0]           take_pointer;
+  logic [5:0]           want_pointer;
+  logic [5:0]           commit_pointer;
+  logic                 read_valid;
+  logic [5:0]           read_pointer;
+  logic                 held_valid;
   logic [LANE_BITS-1:0] offset;
-  logic        partial_done;
-  logic        beats_left;
-  logic        active;
-  logic        open_flag;
-  logic [1:0]  drop_count;
-  logic [63:0] remaining;
-  logic [63:0] remaining_commit;
+  logic                 partial_done;
+  logic                 beats_left;
+  logic                 active;
+  logic                 open_flag;
+  logic [1:0]           drop_count;
+  logic [63:0]          remaining;
+  logic [63:0]          remaining_commit;
 
   logic        take;
   logic        keep;

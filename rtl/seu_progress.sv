@@ -11,66 +11,66 @@ module seu_progress
   parameter int LANES = 32,
   localparam int LANE_BITS = $clog2(LANES)
 ) (
-  input  logic          clk,
-  input  logic          free_clk,
-  input  logic          rst_n,
+  input  logic               clk,
+  input  logic               free_clk,
+  input  logic               rst_n,
 
   // operation
-  input  logic [1:0]    op,
-  input  logic [7:0]    tag,
-  input  logic [7:0]    character,
-  input  logic          character_parity,
-  input  logic          op_start,
-  input  logic [255:0]  issue_fields,
-  input  logic [31:0]   issue_parity,
-  input  logic [63:0]  issue_remaining,
-  input  logic [7:0]    issue_remaining_parity,
+  input  logic [1:0]         op,
+  input  logic [7:0]         tag,
+  input  logic [7:0]         character,
+  input  logic               character_parity,
+  input  logic               op_start,
+  input  logic [255:0]       issue_fields,
+  input  logic [31:0]        issue_parity,
+  input  logic [63:0]        issue_remaining,
+  input  logic [7:0]         issue_remaining_parity,
 
   // lane mask of the remaining length for the beat entering edge 4
-  output logic [LANES-1:0] length_mask,
+  output logic [LANES-1:0]   length_mask,
 
   // beat at edge 4
-  input  logic          beat_valid,
-  input  logic          beat_partial,
-  input  logic          beat_virtual,
-  input  logic [15:0]   beat_index,
-  input  logic [LANES-1:0] match,
-  input  logic [7:0]    run_out,
-  input  logic [5:0]    check_fail,
+  input  logic               beat_valid,
+  input  logic               beat_partial,
+  input  logic               beat_virtual,
+  input  logic [15:0]        beat_index,
+  input  logic [LANES-1:0]   match,
+  input  logic [7:0]         run_out,
+  input  logic [5:0]         check_fail,
   input  logic [9*LANES-1:0] function_bytes,
-  input  logic          flush,
+  input  logic               flush,
 
   // error injection
-  input  logic          inject_active,
-  input  logic [3:0]    inject_check,
-  input  logic [15:0]   inject_beat,
-  output logic          inject_fired,
+  input  logic               inject_active,
+  input  logic [3:0]         inject_check,
+  input  logic [15:0]        inject_beat,
+  output logic               inject_fired,
 
   // outcome of the beat at edge 5, acted on at edge 6
-  output logic          outcome_virtual,
-  output logic          beat_fail,
-  output logic [3:0]    fail_check,
-  output logic [15:0]   fail_beat,
-  output logic          beat_machine_check,
-  output logic          beat_commit,
-  output logic          beat_decided,
-  output logic [7:0]    run_commit,
+  output logic               outcome_virtual,
+  output logic               beat_fail,
+  output logic [3:0]         fail_check,
+  output logic [15:0]        fail_beat,
+  output logic               beat_machine_check,
+  output logic               beat_commit,
+  output logic               beat_decided,
+  output logic [7:0]         run_commit,
 
   // results from other units
-  input  logic          machine_check_result,
-  input  logic          store_machine_check_result,
+  input  logic               machine_check_result,
+  input  logic               store_machine_check_result,
 
   // result port
-  output logic          res_valid,
-  output logic [7:0]    res_tag,
-  output logic [1:0]    res_cc,
-  output logic          res_mchk,
-  output logic [63:0]   res_op1_addr,
-  output logic [63:0]   res_op1_len,
-  output logic [63:0]   res_op2_addr,
-  output logic [63:0]   res_op2_len,
-  output logic [7:0]    res_fbyte,
-  output logic [32:0]   res_par
+  output logic               res_valid,
+  output logic [7:0]         res_tag,
+  output logic [1:0]         res_cc,
+  output logic               res_mchk,
+  output logic [63:0]        res_op1_addr,
+  output logic [63:0]        res_op1_len,
+  output logic [63:0]        res_op2_addr,
+  output logic [63:0]        res_op2_len,
+  output logic [7:0]         res_fbyte,
+  output logic [32:0]        res_par
 );
 
   localparam int FIELDS = 5;
@@ -128,20 +128,20 @@ module seu_progress
   // while it steps by a beat, so its lane mask and last lane are set once at the start of the operation.
   logic [LANES-1:0] tail_mask;
   logic [LANES-1:0] last_lane;
-  logic        work_below_32_next;
+  logic             work_below_32_next;
   logic [LANES-1:0] masked_match;
   logic [LANES-1:0] leading_match;
-  logic        found;
-  logic        end_beat;
-  logic        decided_now;
-  logic [9:0]  offset;
-  logic [9:0]  cuse_bias;
-  logic [9:0]  found_offset;
-  logic [9:0]  end_offset;
-  logic [1:0]  cc_next;
-  logic [8:0]  fbyte_next;
-  logic [8:0]  found_fbyte;
-  logic        found_last;
+  logic             found;
+  logic             end_beat;
+  logic             decided_now;
+  logic [9:0]       offset;
+  logic [9:0]       cuse_bias;
+  logic [9:0]       found_offset;
+  logic [9:0]       end_offset;
+  logic [1:0]       cc_next;
+  logic [8:0]       fbyte_next;
+  logic [8:0]       found_fbyte;
+  logic             found_last;
 
   always_ff @(posedge clk) begin
     if (op_start) begin

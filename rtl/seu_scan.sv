@@ -11,43 +11,43 @@ module seu_scan
   parameter int LANES = 32,
   localparam int LANE_BITS = $clog2(LANES)
 ) (
-  input  logic          clk,
-  input  logic          rst_n,
+  input  logic               clk,
+  input  logic               rst_n,
 
   // operation
-  input  logic [1:0]    op,
-  input  logic [7:0]    substring,
-  input  logic          op_start,
-  input  logic          restore,
-  input  logic [7:0]    restore_run,
-  input  logic          flush,
+  input  logic [1:0]         op,
+  input  logic [7:0]         substring,
+  input  logic               op_start,
+  input  logic               restore,
+  input  logic [7:0]         restore_run,
+  input  logic               flush,
 
   // beat at edge 3
-  input  logic          beat_valid,
-  input  logic          beat_partial,
-  input  logic          beat_virtual,
+  input  logic               beat_valid,
+  input  logic               beat_partial,
+  input  logic               beat_virtual,
   input  logic [LANE_BITS:0] beat_lanes,
-  input  logic [LANES-1:0] beat_mask1,
-  input  logic [LANES-1:0] beat_mask2,
-  input  logic [LANES-1:0] beat_mask,
-  input  logic [LANES-1:0] length_mask,
+  input  logic [LANES-1:0]   beat_mask1,
+  input  logic [LANES-1:0]   beat_mask2,
+  input  logic [LANES-1:0]   beat_mask,
+  input  logic [LANES-1:0]   length_mask,
 
   // lane results at edge 3
-  input  logic [LANES-1:0] equal_a,
-  input  logic [LANES-1:0] equal_b,
-  input  logic [LANES-1:0] terminator_a,
-  input  logic [LANES-1:0] terminator_b,
-  input  logic [LANES-1:0] function_a,
-  input  logic [LANES-1:0] function_b,
-  input  logic [LANES-1:0] op1_parity_error,
-  input  logic [LANES-1:0] op2_parity_error,
-  input  logic [LANES-1:0] stored_parity_error,
+  input  logic [LANES-1:0]   equal_a,
+  input  logic [LANES-1:0]   equal_b,
+  input  logic [LANES-1:0]   terminator_a,
+  input  logic [LANES-1:0]   terminator_b,
+  input  logic [LANES-1:0]   function_a,
+  input  logic [LANES-1:0]   function_b,
+  input  logic [LANES-1:0]   op1_parity_error,
+  input  logic [LANES-1:0]   op2_parity_error,
+  input  logic [LANES-1:0]   stored_parity_error,
   input  logic [9*LANES-1:0] function_bytes,
 
   // edge 4 registers
-  output logic [LANES-1:0] match,
-  output logic [7:0]    run_out,
-  output logic [5:0]    check_fail,
+  output logic [LANES-1:0]   match,
+  output logic [7:0]         run_out,
+  output logic [5:0]         check_fail,
   output logic [9*LANES-1:0] scan_function_bytes
 );
 
@@ -57,10 +57,10 @@ module seu_scan
   logic [LANES-1:0] equal_lanes;
   logic [LANES-1:0] cuse_match;
   logic [LANES-1:0] match_next;
-  logic [5:0]  fail_next;
-  logic [7:0]  run_in;
-  logic [7:0]  run_end;
-  logic [8:0]  run_sum;
+  logic [5:0]       fail_next;
+  logic [7:0]       run_in;
+  logic [7:0]       run_end;
+  logic [8:0]       run_sum;
 
   logic [LANES-1:0]     zero_seen;
   logic [LANE_BITS-1:0] zero_lane [LANES];

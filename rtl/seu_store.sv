@@ -11,54 +11,54 @@ module seu_store
   parameter int LANES = 32,
   localparam int LANE_BITS = $clog2(LANES)
 ) (
-  input  logic          clk,
-  input  logic          free_clk,
-  input  logic          head_clk,
-  input  logic [8:0]    entry_clk,
-  input  logic          rst_n,
+  input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 head_clk,
+  input  logic [8:0]           entry_clk,
+  input  logic                 rst_n,
 
   // clock gate enables
-  input  logic          front_active,
-  output logic [8:0]    entry_enable,
-  output logic          head_busy,
+  input  logic                 front_active,
+  output logic [8:0]           entry_enable,
+  output logic                 head_busy,
 
   // operation
-  input  logic          op_start,
+  input  logic                 op_start,
   input  logic [LANE_BITS-1:0] offset,
 
   // beat at edge 4
-  input  logic          beat_valid,
-  input  logic          flush,
-  input  logic [9*LANES-1:0] function_bytes,
-  input  logic [LANE_BITS:0] beat_lanes,
-  input  logic          beat_last,
-  input  logic          beat_virtual,
+  input  logic                 beat_valid,
+  input  logic                 flush,
+  input  logic [9*LANES-1:0]   function_bytes,
+  input  logic [LANE_BITS:0]   beat_lanes,
+  input  logic                 beat_last,
+  input  logic                 beat_virtual,
 
   // edge 6
-  input  logic          commit_line,
-  input  logic          closing,
+  input  logic                 commit_line,
+  input  logic                 closing,
 
   // error injection
-  input  logic          inject_active,
-  input  logic [3:0]    inject_check,
-  input  logic [15:0]   inject_beat,
-  output logic          inject_fired,
+  input  logic                 inject_active,
+  input  logic [3:0]           inject_check,
+  input  logic [15:0]          inject_beat,
+  output logic                 inject_fired,
 
   // status
-  output logic [3:0]    queue_count,
-  output logic          pop,
-  output logic          store_error,
-  output logic [15:0]   store_error_line,
-  output logic          store_failed,
-  output logic          last_taken,
+  output logic [3:0]           queue_count,
+  output logic                 pop,
+  output logic                 store_error,
+  output logic [15:0]          store_error_line,
+  output logic                 store_failed,
+  output logic                 last_taken,
 
   // store port
-  output logic          ls_st_valid,
-  input  logic          ls_st_ready,
-  output logic          ls_st_last,
-  output logic [8*LANES-1:0] ls_st_data,
-  output logic [LANES-1:0] ls_st_par,
-  output logic [LANES-1:0] ls_st_be
+  output logic                 ls_st_valid,
+  input  logic                 ls_st_ready,
+  output logic                 ls_st_last,
+  output logic [8*LANES-1:0]   ls_st_data,
+  output logic [LANES-1:0]     ls_st_par,
+  output logic [LANES-1:0]     ls_st_be
 );
 
   localparam int TOP = 9 * LANES - 1;
@@ -79,9 +79,9 @@ module seu_store
   // rotate up by the offset (edge 5)
   logic [TOP:0]     rotated;
   logic [LANES-1:0] rotated_enable;
-  logic         rotated_valid;
-  logic         rotated_last;
-  logic         rotated_virtual;
+  logic             rotated_valid;
+  logic             rotated_last;
+  logic             rotated_virtual;
 
   for (genvar step = 0; step <= LANE_BITS; step++) begin : g_rotate
     logic [TOP:0]     bytes;
@@ -133,8 +133,8 @@ module seu_store
   logic [LANES-1:0] line_enable;
   logic [TOP:0]     next_data;
   logic [LANES-1:0] next_enable;
-  logic         second_line;
-  logic [15:0]  line_count;
+  logic             second_line;
+  logic [15:0]      line_count;
 
   assign low_lanes = lane_mask({1'b0, offset});
   assign pending = use_previous ? previous : newest;
@@ -175,13 +175,13 @@ module seu_store
   // queue: the free slots are written every cycle, and a push only moves the write pointer
   logic [TOP:0]     queue_data [DEPTH];
   logic [LANES-1:0] queue_enable [DEPTH];
-  logic         queue_last [DEPTH];
-  logic         queue_closing [DEPTH];
-  logic [15:0]  queue_line [DEPTH];
-  logic [3:0]   write_slot;
-  logic [3:0]   write_slot_next;
-  logic [3:0]   read_slot;
-  logic [1:0]   pushes;
+  logic             queue_last [DEPTH];
+  logic             queue_closing [DEPTH];
+  logic [15:0]      queue_line [DEPTH];
+  logic [3:0]       write_slot;
+  logic [3:0]       write_slot_next;
+  logic [3:0]       read_slot;
+  logic [1:0]       pushes;
 
   assign write_slot_next = (write_slot == 4'(DEPTH - 1)) ? 4'd0 : (write_slot + 4'd1);
 
@@ -198,9 +198,9 @@ module seu_store
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic [TOP:0]     data;
     logic [LANES-1:0] enables;
-    logic         last;
-    logic         closing_line;
-    logic [15:0]  line;
+    logic             last;
+    logic             closing_line;
+    logic [15:0]      line;
 
     always_ff @(posedge entry_clk[entry]) begin
       if ((queue_count < 4'(DEPTH)) && (write_slot == 4'(entry))) begin
@@ -249,15 +249,15 @@ module seu_store
   // head check into the output register (edge 7)
   logic [TOP:0]     head_data;
   logic [LANES-1:0] head_enable;
-  logic         head_last;
-  logic         head_closing;
-  logic [15:0]  head_line;
+  logic             head_last;
+  logic             head_closing;
+  logic [15:0]      head_line;
   logic [LANES-1:0] lane_bad;
-  logic         head_injected;
-  logic         head_bad;
-  logic         output_free;
-  logic         discard;
-  logic         send_closing;
+  logic             head_injected;
+  logic             head_bad;
+  logic             output_free;
+  logic             discard;
+  logic             send_closing;
 
   assign head_data = queue_data[read_slot];
   assign head_closing = queue_closing[read_slot];
