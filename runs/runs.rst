@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run at full size. WNS, TNS and hold are at the slow corner (hold also at the fast corner where
+Each row is a run at full size, of seu unless it is marked seu16, the 16-lane top. WNS, TNS and hold are at the slow corner (hold also at the fast corner where
 routed), in ps; area is the placed cell and macro area in um2. Records of the runs that decided something are
 beside this table.
 
@@ -256,3 +256,12 @@ beside this table.
      - 0 router
      - 11,385 cells + 12,870 macros
      - r21_clock_power
+   * - 29 (seu16)
+     - placement with seu's shares of the core
+     - +33.4; +13.5 (trial global route)
+     - 0
+     -
+     - 2 edges by 2 tracks (trial global route)
+     -
+     - 13,040
+     - r29_seu16_floorplan
