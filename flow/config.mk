@@ -45,6 +45,15 @@ export POST_PDN_TCL = $(FLOW_HOOKS)/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# Shares of the core width beside the macros (flow/geometry.tcl): input registers, the gap between the staging
+# columns, the rotators, each lane channel; the east strip takes the rest
+export FLOOR_SHARES = 0.04 0.03 0.15 0.12
+# At 16 lanes seu's shares leave channels of 4.96 um, which held 7.8% of their lanes' cells, beside a 12.5 um
+# east strip (run 29). The east strip's control, register file and BIST controllers move into the spine, which
+# is three times seu's, and the east end of the rows keeps 4 um for the port registers.
+ifeq ($(BLOCK),seu16)
+export FLOOR_SHARES = 0.04 0.03 0.15 0.17
+endif
 
 # Placement
 export PLACE_DENSITY = 0.68

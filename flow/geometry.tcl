@@ -48,11 +48,14 @@ set spine_y1 $row_y([expr {$rows / 2}])
 set lanes_y1 [expr {$row_y([expr {$rows - 1}]) + $lane_height}]
 
 # Horizontal: input registers, two staging columns, rotators, the lane pairs, east strip
+# FLOOR_SHARES splits the width beside the macros: input registers, the gap between the staging columns, the
+# rotators and each channel. The east strip takes the rest.
+lassign $::env(FLOOR_SHARES) input_share gap_share rotator_share channel_share
 set spare_x [expr {$core_x1 - $core_x0 - $lanes_per_row * $lane_width - 2 * $stage_width - ($pairs_per_row - 1) * $back_gap}]
-set stage_x(1) [expr {$core_x0 + 0.04 * $spare_x}]
-set stage_x(2) [expr {$stage_x(1) + $stage_width + 0.03 * $spare_x}]
-set channel_width [expr {0.12 * $spare_x}]
-set lanes_x0 [expr {$stage_x(2) + $stage_width + 0.15 * $spare_x}]
+set stage_x(1) [expr {$core_x0 + $input_share * $spare_x}]
+set stage_x(2) [expr {$stage_x(1) + $stage_width + $gap_share * $spare_x}]
+set channel_width [expr {$channel_share * $spare_x}]
+set lanes_x0 [expr {$stage_x(2) + $stage_width + $rotator_share * $spare_x}]
 for {set pair 0} {$pair < $pairs_per_row} {incr pair} {
   set pair_x($pair) [expr {$lanes_x0 + $pair * (2 * $lane_width + $channel_width + $back_gap)}]
 }
