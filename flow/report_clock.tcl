@@ -90,3 +90,68 @@ foreach inst [$block getInsts] {
 puts "hold buffers: $hold, rebuffers: $rebuffer"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Staging read clocks against the aligned-byte registers
+# For the worst read path of each staging macro, the tree that the read clock and the capture clock share runs
+# from core_clk to the last driver that both pass. Below it each side has its own cells, on which the on-chip
+# variation counts.
+proc clock_drivers {iterm} {
+  set drivers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend drivers "[$inst getName]/[[$driver getMTerm] getName]"
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return $drivers
+}
+
+puts "== staging read clocks against the aligned-byte registers at $corner, ps"
+puts [format "%-44s %-44s %7s %7s %7s %7s" macro capture shared read capture slack]
+set shares {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+    continue
+  }
+  set name [$inst getName]
+  set path [lindex [find_timing_paths -through [get_pins $name/rdata_out*] -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set endpoint [get_property $path endpoint]
+  set capture [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $endpoint]]]
+  set read_chain [clock_drivers [$inst findITerm rclk]]
+  set capture_chain [clock_drivers [$capture findITerm CLK]]
+  set common ""
+  foreach read_driver [lreverse $read_chain] capture_driver [lreverse $capture_chain] {
+    if {$read_driver ne $capture_driver} {
+      break
+    }
+    set common $read_driver
+  }
+  set shared [expr {$common eq "" ? 0.0 : [get_property [get_pins $common] arrival_max_rise]}]
+  set read [expr {[get_property [get_pins $name/rclk] arrival_max_rise] - $shared}]
+  set late [expr {[get_property [get_pins [$capture getName]/CLK] arrival_max_rise] - $shared}]
+  lappend shares [expr {$shared / ($shared + ($read + $late) / 2)}]
+  puts [format "%-44s %-44s %7.1f %7.1f %7.1f %7.1f" [regsub {\.u_collar.*$} $name {}] \
+    [get_full_name [get_cells -of_objects $endpoint]] $shared $read $late [get_property $path slack]]
+}
+if {[llength $shares] > 0} {
+  puts [format "shared tree: %.0f%% of the read and capture clocks' mean insertion, %.0f%% to %.0f%%" \
+    [expr {100 * [mean $shares]}] [expr {100 * [tcl::mathfunc::min {*}$shares]}] \
+    [expr {100 * [tcl::mathfunc::max {*}$shares]}]]
+}

@@ -30,6 +30,8 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 
 # Where each unit's cells stand
 # Synthesis keeps names for registers and the comparator modules only, so a lane's named cells stand for its
