@@ -92,6 +92,14 @@ export SKEW_PS ?= 40
 export SKEW_CHOICES = BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R \
   BUFx2_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R+BUFx6f_ASAP7_75t_R
 export SKEW_MAX_SLEW_PS ?= 30
+# At 16 lanes the intake gates and the lane gates hang on a branch of their own below the root, so that the staging
+# macros' read clocks and the aligned-byte registers share the tree down to it (flow/cts_share.tcl). In run 30 the
+# tree builder parted them at the root buffer, 91 ps into some 330 ps of insertion.
+ifeq ($(BLOCK),seu16)
+export READ_CLOCK_SHARE_TCL = $(FLOW_HOOKS)/cts_share.tcl
+export READ_CLOCK_MACRO = fakeregfile_32x46
+export READ_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+endif
 # Setup margin on the macro paths for repair: the specification's 43 ps, and more after the tree, where the
 # macro clock wires are only estimated. The ECO repairs on the start's wires, and routing the changed nets again
 # cost a staging macro's read path 7 ps in run 17 (repaired to 50.2 ps, 43.0 on the final extraction), so its

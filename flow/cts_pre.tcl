@@ -5,6 +5,9 @@
 
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
+if {[info exists ::env(READ_CLOCK_SHARE_TCL)]} {
+  source $::env(READ_CLOCK_SHARE_TCL)
+}
 if {[info exists ::env(MACRO_CLOCKS_IN_TREE)] && $::env(MACRO_CLOCKS_IN_TREE)} {
   puts "macro clock pins stay on their nets for the tree builder"
   return
