@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is a run at full size, of seu unless it is marked seu16, the 16-lane top. WNS, TNS and hold are at the slow corner (hold also at the fast corner where
-routed), in ps; area is the placed cell and macro area in um2. Records of the runs that decided something are
-beside this table.
+Each row is a run at full size, of seu unless it is marked seu16, the 16-lane top. WNS, TNS and hold are at the
+slow corner (hold also at the fast corner where routed), in ps; area is the placed cell and macro area in um2.
+Records of the runs that decided something are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,30 @@ beside this table.
      -
      - 13,040
      - r29_seu16_floorplan
+   * - 30 (seu16)
+     - route, ECO, GDS: channels of 7.0 um, the east strip's logic in the spine
+     - +38.8; -10.2 (trial global route); +16.3 (ECO's estimate)
+     - 0
+     - +8.7 (ECO's estimate)
+     - 10 edges by 10 tracks (trial global route)
+     - 0 router
+     - 13,116
+     - r30_seu16_east_strip
+   * - 31 (seu16)
+     - route, ECO, GDS: intake and lane gates moved onto one branch after the tree (dropped)
+     - -0.6 (flow extraction)
+     - -0.6
+     - +10.1 (ECO's estimate)
+     -
+     - 0 router
+     -
+     - r31_seu16_read_clocks
+   * - 32 (seu16)
+     - route, ECO, GDS: intake and lane gates on one branch before the tree
+     - +9.0 (flow extraction)
+     - 0
+     - +26.3 (SS), +10.2 (FF) (flow extraction)
+     - 7 (global route), 2 edges by 2 tracks after repair
+     - 0 router
+     - 6,829 cells + 6,435 macros
+     - r31_seu16_read_clocks
