@@ -280,3 +280,52 @@ findings came up while the gates were built, and sign-off found one more on the 
      - ``bist_done`` and ``bist_fail`` are registers of the free group. A core reset clears them at its first edge,
        and otherwise they load only when the BIST gate passes an edge.
      - sign-off ``gatesim`` (three random starts and all ones on both netlists); the testbench's reset check
+
+Lane count review
+-----------------
+
+Release 1.4 makes the lane count a parameter and adds ``seu16``. The plan for it was reviewed once more, with cases
+worked through the parameterized units, the derived sizes and seu16's floorplan. Two of the four findings rest on
+plan text that had fallen behind the specification, not on the design as specified and built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - Unaligned TR, read against plan text that reserved two store lines for every beat in flight. With a commit
+       five edges after launch, ten lines are reserved at each launch, so an 8-entry queue lets the TR launch in four
+       cycles of five: 25.6 bytes a cycle at 32 lanes and 12.8 at 16.
+     - minor (stale plan text)
+     - None in the design. The specification reserves one line a beat and a second only for a last beat that spans
+       two lines, and sizes the queue at 9 entries (SR-6). The plan's text now follows it.
+     - ``workload`` (TR of 4,200 bytes from offset 13 at ``LANES`` bytes a cycle), run against ``seu`` and ``seu16``
+   * - DR-30
+     - The derived-size table read against the release 1.1 gating table (8 store entries, 17 gates besides the
+       lanes). A table of 50 gates with a 9-entry queue would then add an entry and change when ``ls_op1_ready``
+       falls, and ``seu`` would no longer match release 1.3.
+     - minor (stale plan text)
+     - None in the design, which has had 9 entries and 50 gates since release 1.1. The tables name the 18 other
+       gates and the 9 entries.
+     - ``seu``'s synthesized netlist compared byte for byte with release 1.3's
+   * - DR-31
+     - Shared scripts that size the core from each synthesis at 63% would widen ``seu``'s core by about 0.4 um
+       (release 1.3 has more cells than release 1.0), so every row, pin and macro moves, run 28's layout can no longer
+       be rebuilt, and the frozen die fails. The same rule would move seu16's outline after its freeze.
+     - serious
+     - Each block's outline stands in a file of its own once frozen. The area rule sizes ``seu16`` only before its
+       freeze.
+     - ``seu``'s final DEF compared by hash with run 28's; the floorplan check of each block against its own outline
+   * - DR-32
+     - ``seu16`` read as outside the statement of work, which asks for one flat block at full size and rules out
+       parameter sweeps and reduced stand-ins, and a second signed-off cell lengthens CI and ``make signoff``.
+     - serious (by the review); no change
+     - The statement names the lane count as the sizing parameter with 16 to 32 accepted, so ``seu16`` is a build of
+       the same design within its range. ``seu`` stays the block that the statement signs off, at full size, and
+       ``seu16`` is released beside it, not as a stand-in or a comparison. CI runs the two flows side by side.
+     - CI's time on a fresh clone (README); SIGNOFF PASS of ``seu`` at every target of release 1.3

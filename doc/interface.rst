@@ -17,6 +17,50 @@ Release 1.2 adds two registers that keep the first failure and the first machine
 Release 1.3 keeps release 1.2's registers, fields and rules exactly, ``ID`` 0x5E550002 included. It builds them
 from the RTL instead of an ECO and lays the block out again, so only the timing views change (*Integration notes*).
 
+Release 1.4 builds the unit at two lane counts from the same sources: ``seu`` with 32 byte lanes, which is release
+1.3's block unchanged, and ``seu16`` with 16. Everything below holds for both. ``LANES`` stands for the lane count, which
+sets the width of the operand and store ports, the memory line (``LANES`` bytes) and the number of macros
+(1.5 ``LANES``). The
+table gives every port and field whose size or range follows ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``seu`` (``LANES`` = 32)
+     - ``seu16`` (``LANES`` = 16)
+   * - ``ls_op1_data``, ``ls_op2_data``, ``ls_st_data``
+     - 256 bits each
+     - 128 bits each
+   * - ``ls_op1_par``, ``ls_op2_par``, ``ls_st_par``, ``ls_st_be``
+     - 32 bits each
+     - 16 bits each
+   * - Memory line, lane offset of an address
+     - 32 bytes, address bits [4:0]
+     - 16 bytes, address bits [3:0]
+   * - Lane macros, staging macros, macros in all
+     - 32, 16, 48
+     - 16, 8, 24
+   * - Macro number m in ``INJ_MACRO`` and ``FAIL_REC``
+     - 0 to 31 lanes, 32 to 47 staging
+     - 0 to 15 lanes, 16 to 23 staging
+   * - ``FAIL_LANE`` bits
+     - 0 to 31
+     - 0 to 15, bits 16 to 31 read 0
+   * - ``FAIL_STAGE`` bits
+     - 0 to 7 operand 1, 8 to 15 operand 2
+     - 0 to 3 operand 1, 4 to 7 operand 2, bits 8 to 31 read 0
+   * - ``ID``
+     - 0x5E550002
+     - 0x5E551002
+   * - Bytes a cycle on a long operand
+     - 32
+     - 16
+
+Field widths never change with ``LANES``. A macro number at or above 1.5 ``LANES`` names no macro, so an injection into it has no
+effect, and ``FAIL_REC`` at such an offset reads 0. ``ID[15:8]`` holds 32 - ``LANES``, so software can tell the lane count
+from the register.
+
 Conventions
 -----------
 
@@ -125,8 +169,8 @@ Operand streams
      - 1
      - The beat is the last of the operation's operand 1 stream.
    * - ``ls_op1_data``, ``ls_op1_par``
-     - 256, 32
-     - One 32-byte memory line and its parity.
+     - 8 ``LANES``, ``LANES``
+     - One memory line of ``LANES`` bytes and its parity.
    * - ``ls_op2_*``
      -
      - Operand 2, alike.
@@ -134,8 +178,10 @@ Operand streams
      - 1, 8
      - Stream stop, one cycle, with the operation's tag.
 
-An operand of address A and length L > 0 is sent as the ceil(((A mod 32) + L) / 32) aligned memory lines that hold it,
-in address order. Lane k of beat i holds the byte at address (A - (A mod 32)) + 32i + k. Bytes of the first and last
+An operand of address A and length L > 0 is sent as the ceil(((A mod LANES) + L) / LANES) aligned memory lines that hold it,
+in address order. Lane k of beat i holds the byte at address (A - (A mod LANES)) + LANES i + k. For example, in ``seu16`` an
+operand of 20 bytes at address 0x10C is sent as two lines, 0x100 and 0x110, with its bytes in lanes 12 to 15 and
+0 to 15. Bytes of the first and last
 beat that lie outside the operand are not used and their parity is not checked. An operand of length 0 sends no beat.
 Every other stream ends with exactly one beat that has ``last`` set.
 
@@ -272,10 +318,10 @@ Store port
      - 1
      - The operation's final store beat.
    * - ``ls_st_data``, ``ls_st_par``
-     - 256, 32
+     - 8 ``LANES``, ``LANES``
      - One memory line of translated bytes and its parity.
    * - ``ls_st_be``
-     - 32
+     - ``LANES``
      - Byte enables.
 
 TR sends one beat for each memory line of operand 1, in address order, lane k holding the byte of the line at offset k
@@ -292,7 +338,7 @@ The unit checks, in each lane that lies inside an operand: the parity of each op
 looked-up table byte, and each duplicated comparator against its copy. It checks every pointer and length update
 against its predicted parity and the carries that the update used against a second carry network, every result field
 before the result leaves, and every store line at the head of the store queue. A carry mismatch fails the update
-check (check 6) for a step of 32 bytes and the result field check (check 7) for a deciding update. During a table load
+check (check 6) for a step of ``LANES`` bytes and the result field check (check 7) for a deciding update. During a table load
 it checks each broadcast entry.
 
 A failed check on an operand beat drops that beat and every younger beat, restores the state after the last committed
@@ -343,7 +389,7 @@ Test ports
      - Scan chains. Chain 31 holds the ``ahb_hclk`` flops. ``scan_out`` is 0 in the RTL, before scan insertion.
 
 With ``bist_mode`` = 1, ``iss_ready``, ``ls_op1_ready`` and ``ls_op2_ready`` stay low and no result or store beat
-leaves. A run is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over all 48 macros, with every
+leaves. A run is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over all 1.5 ``LANES`` macros (48 or 24), with every
 lane macro and every staging macro tested at once, and leaves every word at 0. ``bist_start`` and a write of
 ``BIST_CTRL.START`` in the same cycle start one run; a start during a run is ignored.
 
@@ -376,12 +422,12 @@ Every register field is 0 after a core reset, except ``ID``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5E550002 from release 1.2, 0x5E550001 in releases 1.0 and 1.1.
+     - ``seu`` 0x5E550002 from release 1.2, 0x5E550001 in releases 1.0 and 1.1. ``seu16`` 0x5E551002.
    * - 0x004
      - ``BIST_CTRL``
      - RW
      - Bit 0 ``START`` (write 1 to start a run in BIST mode, reads 0). Bits [13:8] ``INJ_MACRO``, bit 15 ``INJ_EN``:
-       the collar of macro ``INJ_MACRO`` (0 to 31 lanes, 32 to 47 staging) compares read data at word 0 against the
+       the collar of macro ``INJ_MACRO`` (lane macros first, then staging) compares read data at word 0 against the
        inverse of bit 0 of the expected data, so that a run fails there.
    * - 0x008
      - ``BIST_STATUS``
@@ -394,7 +440,7 @@ Every register field is 0 after a core reset, except ``ID``.
    * - 0x010
      - ``FAIL_STAGE``
      - RO
-     - Bit m: staging macro m failed (0 to 7 operand 1, 8 to 15 operand 2).
+     - Bit m: staging macro m failed (operand 1's ``LANES``/4 macros, then operand 2's).
    * - 0x014
      - ``ERR_INJ``
      - RW
@@ -422,7 +468,7 @@ Every register field is 0 after a core reset, except ``ID``.
    * - 0x100 + 4m
      - ``FAIL_REC[m]``
      - RO
-     - Fail record of macro m (0 to 31 lanes, 32 to 47 staging): bit 31 ``FAIL``, bits [23:16] ``COUNT`` of failing
+     - Fail record of macro m (lane macros first, then staging): bit 31 ``FAIL``, bits [23:16] ``COUNT`` of failing
        reads saturating at 255, bits [7:0] first failing word.
 
 Check numbers for ``CHECK``, and what ``BEAT`` counts:

@@ -3,9 +3,11 @@ SEU specification
 
 The SEU is the string and translate execution unit of the mainframe core. The issue unit sends it four operations:
 compare until substring equal (CUSE), translate (TR), translate and test (TRT) and search string (SRST). The unit
-streams one or two operands from the load/store unit at 32 bytes a cycle, returns a result to the issue unit and, for
-TR, sends the translated lines back to the load/store unit. It is one flat block in ASAP7 at 1.175 GHz with 48 SRAM
-macros, and the processor chip holds eight copies, one in each core.
+streams one or two operands from the load/store unit at one memory line a cycle, returns a result to the issue unit
+and, for TR, sends the translated lines back to the load/store unit. The number of byte lanes, and with it the line,
+is a parameter. ``seu`` is the block at 32 lanes, 32 bytes a cycle and 48 SRAM macros, one flat block in ASAP7 at
+1.175 GHz, and the processor chip holds eight copies, one in each core. ``seu16`` is the same design at 16 lanes, with
+24 macros, for a core whose load/store port moves 16 bytes a cycle, laid out and signed off on its own outline.
 
 What the unit does at its pins, the result of each operation, the error rules and the register map are given in
 *Interface of the SEU*. This document covers how the unit is built, its timing plan and its floorplan.
@@ -18,8 +20,9 @@ Names
 
    * - Item
      - Name
-   * - Top module and sign-off level
-     - ``seu``, configured by the sign-off configuration ``seu``
+   * - Top modules and sign-off levels
+     - ``seu`` (32 lanes), configured by the sign-off configuration ``seu``, and ``seu16``, a top that holds one
+       ``seu`` with ``LANES`` = 16 and nothing else, configured by ``seu16``
    * - Core clock
      - ``core_clk``, 851 ps
    * - Fabric clock
@@ -29,7 +32,7 @@ Names
    * - Modes
      - ``func``, ``bist`` (memory BIST at 851 ps), ``shift`` (both clocks at 10 ns)
    * - Lanes
-     - 32 byte lanes, 32 bytes a cycle, written as such in the RTL (see `Size`_)
+     - ``LANES`` byte lanes, ``LANES`` bytes a cycle, 32 in ``seu`` and 16 in ``seu16`` (see `Size`_)
 
 Units
 -----
@@ -42,11 +45,11 @@ Units
      - Job
    * - Intake
      - ``seu_intake``, ``seu_stage``, ``seu_align``
-     - Input registers for both streams. A 32-entry ring per operand in eight staging macros (fakeregfile_32x46), macro
-       m holding bytes 4m to 4m+3 of each beat with their parity in 36 of its 46 bits. Write, read and commit
+     - Input registers for both streams. A 32-entry ring per operand in ``LANES``/4 staging macros
+       (fakeregfile_32x46), macro m holding bytes 4m to 4m+3 of each beat with their parity in 36 of its 46 bits. Write, read and commit
        pointers. A two-beat window and byte rotator per operand puts the operand's first byte in lane 0.
    * - Translate lanes
-     - ``seu_lane`` (32)
+     - ``seu_lane`` (one a lane)
      - Aligned-byte registers, BIST collar, one fakeram7_256x32 and the context select. Word bits [8:0], [17:9] and
        [26:18] hold contexts 0, 1 and 2 as parity and byte.
    * - Comparator array
@@ -69,7 +72,8 @@ Units
      - ``seu_ahb``, ``seu_regs``
      - AHB-Lite slave on ``ahb_hclk`` and a request and acknowledge crossing into the register file on ``core_clk``.
    * - BIST
-     - ``seu_bist_top``, ``seu_bist_ctrl`` (two), ``seu_collar_sp`` (32), ``seu_collar_tp`` (16)
+     - ``seu_bist_top``, ``seu_bist_ctrl`` (two), ``seu_collar_sp`` (one a lane), ``seu_collar_tp`` (one a staging
+       macro)
      - March C- controllers for the lane group and the staging group, which run at once. Each collar registers the
        broadcast command, compares read data and keeps its macro's fail record.
    * - Pass-through
@@ -135,7 +139,7 @@ ENA input is the OR of a few registers of the previous cycle and of the open ter
      - an AHB access reaches the register file, or the control group runs (a report or an injection can be logged)
    * - BIST
      - ``seu_bist_top`` with both controllers except ``bist_done`` and ``bist_fail``, and the command, compare and
-       fail-record registers of all 48 collars
+       fail-record registers of every collar
      - ``bist_mode`` is 1
 
 The scan stage is gated with the control group, not with the three operations that use its run length and match
@@ -182,12 +186,85 @@ Size
 ----
 
 The statement of work takes the number of byte lanes as the sizing parameter, planned at 32 and accepted from 16 to
-32. The unit is built at 32 lanes, and the RTL is written for that width rather than for a parameter: the port widths
-(256 data bits and 32 parity bits a stream), the loop bounds, the 32 lane macros and the 16 staging macros all have
-32 lanes written in, and so do the testbench, the reference model and the floorplan and pin scripts. A narrower unit
-would need all of these changed, so the 16-to-32 range is not carried through the design. There was no need for it,
-because 32 lanes synthesize to 63,087 cells in release 1.0 (sign-off run S5) and 62,717 with the clock gates of
-release 1.1 (sign-off run S8), well below what one level fits on this machine.
+32. ``LANES`` is a parameter of ``seu`` and of every unit whose size follows it, and it takes 16 or 32 only.
+Elaboration stops with a message on any other value. Both legal values are powers of two, so the lane offset of an
+address is its low log2(``LANES``) bits, and the aligner, the length mask and the pointer update keep their
+bit-select form. A value such as 24 would need a modulo aligner and a divider in the pointer update, and is not
+offered.
+
+Two blocks are built from the same sources. ``seu`` is the block at 32 lanes, and at that size the sources build
+release 1.3's netlist exactly. ``seu16`` is a top of its own that holds one ``seu`` with ``LANES`` = 16, because
+sign-off's testbench takes the top as it stands and may not override a parameter, and because integration can then
+hold both cells in one library. Each block has its own sign-off configuration (``seu`` and ``seu16``), design
+description, outline, layout and views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - ``seu``
+     - ``seu16``
+   * - Operand beat, each stream
+     - 8 ``LANES`` data bits, ``LANES`` parity bits
+     - 256 + 32
+     - 128 + 16
+   * - Store beat
+     - data, parity and byte enables
+     - 256 + 32 + 32
+     - 128 + 16 + 16
+   * - Memory line
+     - ``LANES`` bytes, aligned
+     - 32 B
+     - 16 B
+   * - Staging macros
+     - ``LANES``/4 per operand, 32 beats deep
+     - 16
+     - 8
+   * - Lane macros and single-port collars
+     - ``LANES``
+     - 32
+     - 16
+   * - Macros in all
+     - 1.5 ``LANES``
+     - 48
+     - 24
+   * - Clock gates
+     - ``LANES`` lane gates and 18 others
+     - 50
+     - 34
+   * - West pins
+     - 28 ``LANES`` + 18
+     - 914
+     - 466
+   * - Length loop mask
+     - low log2(``LANES``) bits of the length and a registered flag that it is under ``LANES``
+     - 5 bits
+     - 4 bits
+   * - Scan chains
+     - 32 at either size, the ``ahb_hclk`` flops on chain 31
+     - 32
+     - 32
+   * - ``ID``
+     - ``ID[15:8]`` = 32 - ``LANES``
+     - 0x5E550002
+     - 0x5E551002
+   * - Throughput
+     - ``LANES`` bytes a cycle
+     - 32
+     - 16
+
+The 18 gates besides the lanes are the two intake gates, the nine store entry gates, the store front, the store
+head, control, progress, registers, scan and BIST. March C- takes about 2,570 cycles at either size, because the lane
+group's 256-word macros bound the run and all macros of a group are tested at once.
+
+Unchanged at either size: the pipeline edges and the 10-cycle result bound, the ring depth of 32 beats, the 9-entry
+store queue (sized in beats, so in lines of either width), checkpoint and seven retries, the 300-bit pass-through with
+its two stations, the AHB-Lite slave and the layout of the register map. Register fields that index a macro or a lane
+keep their width and take values below the macro count (*Interface of the SEU*).
+
+The scan chain count stays at 32 so that the core's test controller drives both blocks through the same ports and
+chain map. ``seu16``'s chains are shorter.
 
 Pipeline
 --------
@@ -290,35 +367,45 @@ Test logic
 ----------
 
 ``bist_mode`` selects every collar and changes only while ``core_rst_n`` is asserted. March C- is 10 operations a
-word, so the lane group takes about 2,560 cycles and the staging group 320, and both run at once, well inside the
-5,000 allowed. Every flop is on one of 32 scan chains of at most 600 flops, stitched by location after global
+word, so the lane group takes about 2,560 cycles and the staging group 320 at either size, and both run at once, well
+inside the 5,000 allowed. Every flop is on one of 32 scan chains of at most 600 flops, stitched by location after global
 placement, with the ``ahb_hclk`` flops on chain 31. ``scan_en`` selects shift.
 
 Floorplan
 ---------
 
 The outline is 1.25 times as tall as it is wide, with the core sized from 63% starting utilization of cells and
-macros. The macros take 32 x 351.1 + 16 x 102.1 = 12,870 um2. The first synthesis gives the cell area, and the
-floorplan script derives the core from it.
+macros. In ``seu`` the macros take 32 x 351.1 + 16 x 102.1 = 12,870 um2. The floorplan script derives the core from
+the first synthesis's cell area, but only until the block's RTL is frozen. From then on the outline stands in a file
+of its own (``seu``'s since release 1.0), so a later change to the shared RTL moves neither block's outline, its rows
+or its pins. The floorplan, pin, macro, grid and scan scripts take the lane count from the netlist and place every
+object by query, and the rules below hold at either size.
 
 - West strip: input and output registers against the pins, then the staging macros in two columns (operand 1 and
   operand 2), one macro per four-lane band and level with its lanes, mirrored so that their pins face the rotators.
 - Lane array: pairs of lane macros, the left one mirrored, with the pins of both facing a channel that holds the two
-  lanes' logic. Four pairs make a row, and row r holds lanes 8r to 8r+7, level with their west pins.
-- Spine: a horizontal channel at mid-height for the scan and progress unit, within two macro heights of every lane.
+  lanes' logic. Four pairs make a row, and row r holds lanes 8r to 8r+7, level with their west pins. ``seu`` has
+  four rows and ``seu16`` two.
+- Spine: a horizontal channel at mid-height for the scan and progress unit, between the lower and upper half of the
+  rows, so within two macro heights of every lane in ``seu`` and one in ``seu16``.
 - East strip: issue and result registers, control, AHB and register file, BIST controllers.
 - Pass-through: the ``l2r`` pins span the lane array's width. Station 1 is a strip along the south edge and station 2
   along the north edge. The bus runs on M5 and M7 over the macros, which block only M1 to M4.
 - Taps: every row lies within 30 um of a tap, including short rows between macros.
 
 The west pins run in byte-lane order from south to north. Lane k holds operand 1 byte k, operand 2 byte k and store
-byte k, each with its parity, and the store byte enable. The handshake, stop and last pins sit between lanes 15 and 16,
-914 west pins in all.
+byte k, each with its parity, and the store byte enable. The handshake, stop and last pins sit in the spine, between
+lanes 15 and 16 in ``seu`` (914 west pins) and between lanes 7 and 8 in ``seu16`` (466).
+
+In ``seu16`` the macros take 16 x 351.1 + 8 x 102.1 = 6,435 um2. The lane macros take 67 um of a row's width, so the
+channels and both strips share what is left, and the floorplan record shows from the first placement where each lane's
+logic and the control went.
 
 Clocks, power and budgets
 -------------------------
 
-One tree from ``core_clk`` on the east edge clocks the registers and the macros, through the 50 clock gates. Each
+One tree from ``core_clk`` on the east edge clocks the registers and the macros, through the clock gates (50 in
+``seu``, 34 in ``seu16``). Each
 gate is placed at the centre of the flops and macro clock pins that it clocks, the tree below it is built with the
 rest, and the gated branches are balanced against the free ones. A macro clock pin is placed on the tree below its
 own gate, next to the registers of that gate that it talks to. The port registers lie within 5% of the period (42 ps) of the mean
@@ -377,8 +464,10 @@ skew of the aligned-byte registers and a repair margin on every macro path make 
 Verification figures
 --------------------
 
-The testbench's workload run prints ``FIGURE bytes_per_cycle``: 32 times the full aligned beats retired by its longest
-operation (at least 4 KB, streams never empty, store port always ready), divided by the cycles from the first of those
-beats to the last, both counted. It also prints ``FIGURE result_latency_cycles``, the most cycles from a deciding beat
-to its result over error-free results. The BIST run prints ``FIGURE bist_cycles`` for one March C- pass over all 48
-macros. The limits hold these to at least 32, at most 10 and at most 5,000.
+The testbench takes the lane count from its design description, which also names the top, so the same testbench runs
+against ``seu`` and ``seu16`` without overriding a parameter. Its workload run prints ``FIGURE bytes_per_cycle``:
+``LANES`` times the full aligned beats retired by its longest operation (at least 4 KB, streams never empty, store port
+always ready), divided by the cycles from the first of those beats to the last, both counted. It also prints
+``FIGURE result_latency_cycles``, the most cycles from a deciding beat to its result over error-free results. The
+BIST run prints ``FIGURE bist_cycles`` for one March C- pass over every macro. The limits hold these to at least
+``LANES`` (32 or 16), at most 10 and at most 5,000.

@@ -180,24 +180,30 @@ clock power item failed as intended::
 The check
 ---------
 
-``make check-clock-tree`` runs ``scripts/clock_tree.tcl`` once a corner and then ``scripts/clock_tree_table.tcl``,
-which joins both tables and adds the power share. It writes ``clock_tree_SS.log``, ``clock_tree_FF.log``,
-``clock_tree.log`` and the table ``clock_tree.txt`` in the checks' work folder. It measures and judges nothing that
-sign-off judges. It fails only when a clock reaches no register, a register or macro clock pin is on no tree, a
-driver of a tree has no parasitics, a tree passes through a cell that is neither a buffer nor an inverter, an input or
-report is missing, or a figure of the table is not a number. The power share item also fails when the sign-off report
-was made on another layout than the one measured, judged by the hash of ``6_final.def`` that the report keeps. The
-corner sessions do not fail in that case, but take the flow's extraction and say so in their extraction line.
+Run 10 measured the trees with the check as it stood then, at SS and FF. The check has since changed, and
+``make check-clock-tree`` now works as follows.
 
-``make checks-cases`` shows both parts failing on bad inputs in ``tests/cases``. A small netlist, in which
-``ahb_hclk`` drives only an output, a lane macro takes its clock from a data port and the extraction leaves the clock
-nets out, failed on ``ahb_hclk registers``, ``macro clock pins`` and ``clock parasitics``. A table with an unparsed
-skew and no FF rows, with a report that lacks ``clock_power_mw`` (its hash of ``6_final.def`` is that of the bad
-case's DEF, so the item gets past the layout test to the missing figure), failed on ``table rows``, ``corners`` and
-``clock power``. The whole target took 4 s::
+It runs ``scripts/clock_tree.tcl`` once a corner, at TT, SS and FF, each in a session of its own with only that
+corner's cell Liberty loaded, and then ``scripts/clock_tree_table.tcl``, which joins the three tables and adds the
+power share from the sign-off report. Besides insertion delay and skew, each corner gives the worst clock slew at the
+register, gate and macro clock pins, and a row for every clock gate with its sinks, buffers and slews. The slew limit
+(``CHECK_CLOCK_SLEW_PS``, 60 ps by default) is judged at TT, the corner at which sign-off judges slew, and SS and FF
+are reported only. It writes ``clock_tree_TT.log``, ``clock_tree_SS.log``, ``clock_tree_FF.log``,
+``clock_tree.log`` and the table ``clock_tree.txt`` in the checks' work folder, which for ``seu16`` is a folder of
+its own.
 
-    PASS case clock_tree_SS: failed as expected (exit 1, named failures found: 4)
-    PASS case clock_tree: failed as expected (exit 1, named failures found: 4)
+It fails when a clock reaches no register, a register, gate or macro clock pin is on no tree, a driver of a tree has
+no parasitics, a tree passes through a cell that is neither a buffer, an inverter nor a clock gate, a clock pin's
+slew at TT is over the limit, an input or report is missing, a corner is missing from the table, or a figure of the
+table is not a number. The power share item also fails when the sign-off report was made on another layout than the
+one measured, judged by the hash of ``6_final.def`` that the report keeps. A corner session in that case takes the
+flow's extraction and says so in its extraction line.
+
+``make checks-cases`` shows the parts failing on bad inputs in ``tests/cases``: a small netlist in which ``ahb_hclk``
+drives only an output, a lane macro takes its clock from a data port and the extraction leaves the clock nets out; a
+second one whose clock net is slow enough to fail the slew limit; and a table with an unparsed skew, missing corners
+and gate rows, and a report that lacks ``clock_power_mw``. Release 1.3's records (``runs/r21_clock_power.rst``)
+give the check's figures on the gated trees.
 
 Not measured
 ------------
@@ -210,5 +216,6 @@ Not measured
   30 to 43 ps. The 46.5 ps between the means at SS also holds the spread between leaves, so it does not show whether
   every group lies in that range.
 - The clock power at SS and FF, and with any activity other than S5's workload run.
-- Slew, duty cycle and the effect of another driver on the clock pin. The root buffer's delay assumes the
-  constraints' BUFx4_ASAP7_75t_R and 5 fF. Slew is judged by sign-off, and S5 reports 55.6 ps at worst at TT.
+- Slew (in run 10), duty cycle and the effect of another driver on the clock pin. The root buffer's delay assumes
+  the constraints' BUFx4_ASAP7_75t_R and 5 fF. S5 reported 55.6 ps of slew at worst at TT. The check has measured
+  slew at every clock pin since release 1.3.
