@@ -1,8 +1,20 @@
 // Reference model of the SEU operations, table contexts and machine checks
 `timescale 1ns/1ps
+
+// Lane count of the design under test, given by the bench's defines
+`ifndef SEU_LANES
+`define SEU_LANES 32
+`endif
+
 package seu_model_pkg;
 
-  localparam int BEAT_BYTES = 32;
+  // A beat and a memory line are both LANES bytes
+  localparam int LANES = `SEU_LANES;
+  localparam int BEAT_BYTES = LANES;
+  localparam int OFFSET_BITS = $clog2(LANES);
+
+  typedef logic [8*LANES-1:0] line_t;
+  typedef logic [LANES-1:0]   lanes_t;
 
   localparam logic [1:0] OP_CUSE = 2'd0;
   localparam logic [1:0] OP_TR   = 2'd1;
@@ -69,16 +81,25 @@ package seu_model_pkg;
     return {byte_parity(last_byte), word_parity(l2), word_parity(a2), word_parity(l1), word_parity(a1)};
   endfunction
 
-  function automatic logic [31:0] line_parity(logic [255:0] data);
-    logic [31:0] p;
+  function automatic lanes_t line_parity(line_t data);
+    lanes_t p;
     for (int k = 0; k < BEAT_BYTES; k++) begin
       p[k] = byte_parity(data[8*k +: 8]);
     end
     return p;
   endfunction
 
+  function automatic longint line_offset(logic [63:0] addr);
+    return longint'(addr & 64'(LANES - 1));
+  endfunction
+
   function automatic logic [63:0] line_base(logic [63:0] addr);
-    return {addr[63:5], 5'd0};
+    return addr & ~64'(LANES - 1);
+  endfunction
+
+  // Aligned beat of an operand position
+  function automatic longint beat_at(longint pos);
+    return pos >>> OFFSET_BITS;
   endfunction
 
   // Beats of a stream of length len starting at addr
@@ -86,12 +107,12 @@ package seu_model_pkg;
     if (len == 0) begin
       return 0;
     end
-    return longint'((len + 64'(addr[4:0]) + 64'd31) >> 5);
+    return longint'((len + 64'(line_offset(addr)) + 64'(LANES - 1)) >> OFFSET_BITS);
   endfunction
 
   // Raw beat that holds position pos of an operand starting at addr
   function automatic longint beat_of(logic [63:0] addr, longint pos);
-    return (longint'(addr[4:0]) + pos) >>> 5;
+    return (line_offset(addr) + pos) >>> OFFSET_BITS;
   endfunction
 
   function automatic logic [1:0] context_index(logic [1:0] ctx);
@@ -136,8 +157,8 @@ package seu_model_pkg;
     bit          unknown_table;
     bit          ambiguous;
     logic [63:0]  line_addr[$];
-    logic [255:0] line_data[$];
-    logic [31:0]  line_be[$];
+    line_t        line_data[$];
+    lanes_t       line_be[$];
 
     function new();
       decide_pos1 = -1;
@@ -188,8 +209,8 @@ package seu_model_pkg;
       mem[addr] = value;
     endfunction
 
-    function logic [255:0] read_line(logic [63:0] line);
-      logic [255:0] d;
+    function line_t read_line(logic [63:0] line);
+      line_t d;
       for (int k = 0; k < BEAT_BYTES; k++) begin
         d[8*k +: 8] = read_byte(line + 64'(k));
       end
@@ -197,7 +218,7 @@ package seu_model_pkg;
     endfunction
 
     // Store beat taken by the load/store unit
-    function void write_line(logic [63:0] line, logic [255:0] data, logic [31:0] be);
+    function void write_line(logic [63:0] line, line_t data, lanes_t be);
       for (int k = 0; k < BEAT_BYTES; k++) begin
         if (be[k]) begin
           write_byte(line + 64'(k), data[8*k +: 8]);
@@ -317,7 +338,7 @@ package seu_model_pkg;
             x.decide_pos2 = l2 - 1;
           end
           x.decided_at_issue = (l2 == 0);
-          decide_beat = x.decide_pos2 >>> 5;
+          decide_beat = beat_at(x.decide_pos2);
           if (!x.decided_at_issue && stop_beat >= 0 && decide_beat >= stop_beat) begin
             x.fail_beat = stop_beat;
             x.fail_check = int'(sticky.check);
@@ -337,7 +358,7 @@ package seu_model_pkg;
               x.unknown_table = 1'b1;
             end
             if (!good && bad_beat < 0) begin
-              bad_beat = int'(p >>> 5);
+              bad_beat = int'(beat_at(p));
             end
             if (good && f != 8'h00) begin
               found = 1'b1;
@@ -350,13 +371,13 @@ package seu_model_pkg;
           end
           // a bad entry later in the deciding beat still fails that beat
           if (found && bad_beat < 0) begin
-            for (longint p = x.decide_pos1 + 1; p < l1 && (p >>> 5) == (x.decide_pos1 >>> 5); p++) begin
+            for (longint p = x.decide_pos1 + 1; p < l1 && beat_at(p) == beat_at(x.decide_pos1); p++) begin
               good = lookup(op.ctx, read_byte(op.op1_addr + 64'(p)), f, known);
               if (!known) begin
                 x.unknown_table = 1'b1;
               end
               if (!good) begin
-                bad_beat = int'(p >>> 5);
+                bad_beat = int'(beat_at(p));
                 break;
               end
             end
@@ -368,7 +389,7 @@ package seu_model_pkg;
             x.decide_pos1 = l1 - 1;
           end
           x.decided_at_issue = (l1 == 0);
-          decide_beat = x.decide_pos1 >>> 5;
+          decide_beat = beat_at(x.decide_pos1);
           if (!x.decided_at_issue) begin
             if (bad_beat >= 0 && bad_beat <= decide_beat && (stop_beat < 0 || bad_beat < stop_beat)) begin
               x.fail_beat = bad_beat;
@@ -392,7 +413,7 @@ package seu_model_pkg;
               x.unknown_table = 1'b1;
             end
             if (!good && bad_beat < 0) begin
-              bad_beat = int'(p >>> 5);
+              bad_beat = int'(beat_at(p));
             end
           end
           x.result.cc = 2'd0;
@@ -404,7 +425,7 @@ package seu_model_pkg;
             if (bad_beat >= 0 && (stop_beat < 0 || bad_beat < stop_beat)) begin
               x.fail_beat = bad_beat;
               x.fail_check = CHK_TABLE_PAR;
-            end else if (stop_beat >= 0 && longint'(stop_beat) <= ((l1 - 1) >>> 5)) begin
+            end else if (stop_beat >= 0 && longint'(stop_beat) <= beat_at(l1 - 1)) begin
               x.fail_beat = stop_beat;
               x.fail_check = int'(sticky.check);
             end
@@ -445,7 +466,7 @@ package seu_model_pkg;
               x.decide_pos1 = l - 1;
               x.decide_pos2 = l - 1;
             end
-            decide_beat = x.decide_pos1 >>> 5;
+            decide_beat = beat_at(x.decide_pos1);
             if (stop_beat >= 0 && decide_beat >= stop_beat) begin
               x.fail_beat = stop_beat;
               x.fail_check = int'(sticky.check);
@@ -505,15 +526,15 @@ package seu_model_pkg;
       logic [63:0] base;
       longint offset;
       longint lines;
-      logic [255:0] d;
-      logic [31:0] be;
+      line_t d;
+      lanes_t be;
       logic [7:0] f;
       bit known;
       longint pos;
       bit good;
 
       base = line_base(op.op1_addr);
-      offset = longint'(op.op1_addr[4:0]);
+      offset = line_offset(op.op1_addr);
       lines = (op.op1_len == 0) ? 1 : beat_count(op.op1_addr, op.op1_len);
       for (longint i = 0; i < lines; i++) begin
         d = '0;

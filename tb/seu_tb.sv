@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of the SEU
 `timescale 1ns/1ps
 
+// Top module under test, given by the bench's defines with the lane count
+`ifndef SEU_TOP
+`define SEU_TOP seu
+`endif
+
 module seu_tb;
 
   import seu_model_pkg::*;
@@ -48,21 +53,21 @@ module seu_tb;
   logic         ls_op1_valid;
   logic         ls_op1_ready;
   logic         ls_op1_last;
-  logic [255:0] ls_op1_data;
-  logic [31:0]  ls_op1_par;
+  line_t        ls_op1_data;
+  lanes_t       ls_op1_par;
   logic         ls_op2_valid;
   logic         ls_op2_ready;
   logic         ls_op2_last;
-  logic [255:0] ls_op2_data;
-  logic [31:0]  ls_op2_par;
+  line_t        ls_op2_data;
+  lanes_t       ls_op2_par;
   logic         ls_op_stop;
   logic [7:0]   ls_op_stop_tag;
   logic         ls_st_valid;
   logic         ls_st_ready;
   logic         ls_st_last;
-  logic [255:0] ls_st_data;
-  logic [31:0]  ls_st_par;
-  logic [31:0]  ls_st_be;
+  line_t        ls_st_data;
+  lanes_t       ls_st_par;
+  lanes_t       ls_st_be;
   logic         res_valid;
   logic [7:0]   res_tag;
   logic [1:0]   res_cc;
@@ -97,7 +102,7 @@ module seu_tb;
   // The register port is the only slave, so the bus ready is its own
   assign ahb_hready = ahb_hreadyout;
 
-  seu dut (.*);
+  `SEU_TOP dut (.*);
 
   seu_tb_env env;
   bit        bench_up = 1'b0;
@@ -377,8 +382,12 @@ module seu_tb;
     store.flush();
     issuer.flush();
     ahb.flush();
+    if (LANES != 16 && LANES != 32) begin
+      fail($sformatf("the bench is set for %0d lanes, and the design takes 16 or 32", LANES));
+      finish_run();
+    end
     bench_up = 1'b1;
-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, %0d lanes, core_clk %0.3f ns", test_name, seed, LANES, period_ns);
     env.run(test_name);
   end
 

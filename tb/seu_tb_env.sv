@@ -18,9 +18,11 @@ package seu_tb_env_pkg;
   localparam logic [11:0] REG_ERR_LOG     = 12'h018;
   localparam logic [11:0] REG_MCHK_LOG    = 12'h01C;
   localparam logic [11:0] REG_FAIL_REC    = 12'h100;
-  localparam logic [31:0] ID_VALUE        = 32'h5E55_0002;
+  localparam logic [31:0] ID_VALUE        = {16'h5E55, 8'(32 - LANES), 8'h02};
 
-  localparam int MACROS = 48;
+  // Lane macros first, then the staging macros of both operands
+  localparam int MACROS = LANES + LANES / 2;
+  localparam int EXAMPLE_MACRO = LANES + 5;
 
   // Bench parts, stepped by the top module
   seu_tb_streams    streams;
@@ -76,12 +78,13 @@ package seu_tb_env_pkg;
       req_ahb_hresetn = 1'b1;
     endtask
 
+    // Limits are set for 32 lanes and grow with the beats of a narrower unit
     task wait_done(int limit = 20000);
       longint start;
       start = cycle;
       while (open_ops() > 0) begin
         tick(1);
-        if (cycle - start > limit) begin
+        if (cycle - start > longint'(limit) * 32 / LANES) begin
           fail($sformatf("%0d operations still open after %0d cycles", open_ops(), limit));
           foreach (plan[i]) begin
             if (!plan[i].finished()) begin
@@ -206,7 +209,7 @@ package seu_tb_env_pkg;
       logic [63:0] t;
       seu_tb_op o;
       make_table(kind, t, table_offset);
-      o = table_load_op(OP_TR, ctx, t, range(0, 31), range(1, 40));
+      o = table_load_op(OP_TR, ctx, t, range(0, LANES - 1), range(1, 40));
       submit(o);
     endtask
 
@@ -316,22 +319,27 @@ package seu_tb_env_pkg;
         0: begin
           len2 = chance(50) ? len : (chance(5) ? 0 : range(1, int'(max_len)));
           s = chance(10) ? 0 : (chance(50) ? range(1, 8) : range(9, 64));
-          return cuse_op(range(0, 31), len, range(0, 31), len2, s, (s < 3) ? 3 : 40,
+          return cuse_op(range(0, LANES - 1), len, range(0, LANES - 1), len2, s, (s < 3) ? 3 : 40,
                          chance(60) ? longint'(range(0, int'(len))) : -1, s);
         end
-        1: return tr_op(2'(range(0, 3)), range(0, 31), len);
-        2: return trt_op(ctx, range(0, 31), len, chance(70) ? longint'(range(0, int'(len))) : -1);
-        default: return srst_op(range(0, 31), len, chance(70) ? longint'(range(0, int'(len))) : -1);
+        1: return tr_op(2'(range(0, 3)), range(0, LANES - 1), len);
+        2: return trt_op(ctx, range(0, LANES - 1), len, chance(70) ? longint'(range(0, int'(len))) : -1);
+        default: return srst_op(range(0, LANES - 1), len, chance(70) ? longint'(range(0, int'(len))) : -1);
       endcase
     endfunction
 
-    // Full aligned beats per cycle over an operand 1 stream, as 32 bytes a beat
+    // Sizes and offsets that are set for 32 lanes
+    function int scaled(int n);
+      return n * LANES / 32;
+    endfunction
+
+    // Full aligned beats per cycle over an operand 1 stream, as LANES bytes a beat
     function real stream_rate(seu_tb_op o);
       longint full;
       longint first;
       longint last;
       full = longint'(o.iss.op1_len) / BEAT_BYTES;
-      if (o.iss.op1_addr[4:0] == 0) begin
+      if (line_offset(o.iss.op1_addr) == 0) begin
         first = o.beat_cycle[0][0];
         last = o.beat_cycle[0][full - 1];
       end else begin
@@ -339,7 +347,7 @@ package seu_tb_env_pkg;
         first = o.beat_cycle[0][1];
         last = o.beat_cycle[0][full];
       end
-      return 32.0 * real'(full) / real'(last - first + 1);
+      return real'(BEAT_BYTES) * real'(full) / real'(last - first + 1);
     endfunction
 
     // ---------------------------------------------------------------------------------------------
@@ -423,7 +431,7 @@ package seu_tb_env_pkg;
       $display("FIGURE bytes_per_cycle %0.3f", rate);
       rate = stream_rate(unaligned);
       $display("unaligned translate: %0.3f bytes per cycle", rate);
-      if (rate < 32.0) begin
+      if (rate < real'(LANES)) begin
         fail($sformatf("unaligned translate of %0d bytes ran at %0.3f bytes per cycle", unaligned.iss.op1_len, rate));
       end
       finish_test();
@@ -434,7 +442,8 @@ package seu_tb_env_pkg;
       longint len;
       longint len2;
       int s;
-      int sizes[7] = '{0, 1, 2, 31, 32, 33, 255};
+      int sizes[7] = '{0, 1, 2, LANES - 1, LANES, LANES + 1, 255};
+      int edge_lengths[3] = '{LANES - 1, LANES, LANES + 1};
       logic [63:0] wrap_addr;
       load_all_tables();
       gap1_percent = 10;
@@ -443,9 +452,9 @@ package seu_tb_env_pkg;
       // Every start offset, and every end offset through four permutations
       for (int kind = 0; kind < 4; kind++) begin
         for (int v = 0; v < 4; v++) begin
-          for (int start = 0; start < 32; start++) begin
-            e = (start * (2 * v + 5) + 7 * v + 3) % 32;
-            len = longint'((e - start + 32) % 32 + 1 + 32 * range(0, 2));
+          for (int start = 0; start < LANES; start++) begin
+            e = (start * (2 * v + 5) + 7 * v + 3) % LANES;
+            len = longint'((e - start + LANES) % LANES + 1 + LANES * range(0, 2));
             case (kind)
               0: submit(srst_op(start, len, chance(30) ? -1 : (chance(30) ? len - 1 : longint'(range(0, int'(len) - 1)))));
               1: submit(trt_op(2'(range(1, 3)), start, len,
@@ -457,7 +466,7 @@ package seu_tb_env_pkg;
                   len2 = 1;
                 end
                 s = chance(50) ? range(1, 3) : range(4, 40);
-                submit(cuse_op(start, len, (start * 7 + 9) % 32, len2, s, (s < 3) ? 4 : 50,
+                submit(cuse_op(start, len, (start * 7 + 9) % LANES, len2, s, (s < 3) ? 4 : 50,
                                chance(50) ? longint'(range(0, int'(len))) : -1, s));
               end
             endcase
@@ -476,8 +485,8 @@ package seu_tb_env_pkg;
       submit(cuse_op(3, 0, 4, 0, 0, 50, -1, 0));
       submit(cuse_op(3, 0, 4, 40, 0, 50, -1, 0));
       submit(cuse_op(3, 100, 4, 90, 0, 50, -1, 0));
-      submit(srst_op(31, 1, 0));
-      submit(trt_op(2'd2, 31, 1, 0));
+      submit(srst_op(LANES - 1, 1, 0));
+      submit(trt_op(2'd2, LANES - 1, 1, 0));
       wait_done();
 
       // Substring lengths with runs that cross beats of both operands
@@ -487,10 +496,10 @@ package seu_tb_env_pkg;
           int off1;
           int off2;
           longint at;
-          off1 = range(0, 31);
-          off2 = range(0, 31);
+          off1 = range(0, LANES - 1);
+          off2 = range(0, LANES - 1);
           len = longint'(s + 80 + range(0, 100));
-          at = longint'(32 - off1 + range(-4, 2));
+          at = longint'(LANES - off1 + range(-4, 2));
           if (at < 0) begin
             at = 0;
           end
@@ -527,6 +536,21 @@ package seu_tb_env_pkg;
         submit(o);
         wait_done();
       end
+
+      // One byte short of a line, a line and one byte over, from every start offset
+      foreach (edge_lengths[i]) begin
+        len = longint'(edge_lengths[i]);
+        for (int start = 0; start < LANES; start++) begin
+          longint where;
+          where = (start % 3 == 0) ? -1 : (start % 3 == 1) ? len - 1 : longint'(range(0, int'(len) - 1));
+          submit(srst_op(start, len, where));
+          submit(trt_op(2'(range(1, 3)), start, len, where));
+          submit(tr_op(2'(range(0, 3)), start, len));
+          submit(cuse_op(start, len, (start * 5 + 3) % LANES, len + longint'(range(-1, 1)), range(1, 4), 60,
+                         (start % 2 == 0) ? len - 2 : -1, 2));
+        end
+        wait_done();
+      end
       finish_test();
     endtask
 
@@ -545,10 +569,10 @@ package seu_tb_env_pkg;
       // Function byte in the first beat, every context, aligned and unaligned tables
       for (int ctx = 0; ctx < 4; ctx++) begin
         make_table(ctx == 0 ? 1 : 2, t, (ctx % 2) ? 19 : 0);
-        submit(tload_op(OP_TRT, 2'(ctx), t, range(0, 26), range(40, 200), range(0, 5)));
+        submit(tload_op(OP_TRT, 2'(ctx), t, range(0, LANES - 6), range(40, 200), range(0, 5)));
         wait_done();
         for (int k = 0; k < 3; k++) begin
-          submit(trt_op(2'(ctx), range(0, 31), range(20, 200), range(0, 8)));
+          submit(trt_op(2'(ctx), range(0, LANES - 1), range(20, 200), range(0, 8)));
         end
         wait_done();
       end
@@ -556,9 +580,9 @@ package seu_tb_env_pkg;
       // Translate with a load, then lookups on the other contexts
       for (int ctx = 0; ctx < 3; ctx++) begin
         make_table(ctx == 0 ? 0 : 2, t, 7 * ctx);
-        submit(tload_op(OP_TR, 2'(ctx), t, range(0, 31), range(1, 100), -1));
-        submit(trt_op(2'((ctx + 1) % 3), range(0, 31), 100, 50));
-        submit(trt_op(2'((ctx + 2) % 3), range(0, 31), 100, 70));
+        submit(tload_op(OP_TR, 2'(ctx), t, range(0, LANES - 1), range(1, 100), -1));
+        submit(trt_op(2'((ctx + 1) % 3), range(0, LANES - 1), 100, 50));
+        submit(trt_op(2'((ctx + 2) % 3), range(0, LANES - 1), 100, 70));
         wait_done();
       end
 
@@ -570,8 +594,8 @@ package seu_tb_env_pkg;
       gap2_percent = 0;
       wait_done();
       for (int k = 0; k < 4; k++) begin
-        submit(tr_op(2'd2, range(0, 31), range(1, 300)));
-        submit(trt_op(2'd1, range(0, 31), range(1, 300), range(0, 300)));
+        submit(tr_op(2'd2, range(0, LANES - 1), range(1, 300)));
+        submit(trt_op(2'd1, range(0, LANES - 1), range(1, 300), range(0, 300)));
       end
       wait_done();
 
@@ -607,21 +631,21 @@ package seu_tb_env_pkg;
 
       // Decided after the stream's natural last, next operations already streaming
       for (int i = 0; i < 12; i++) begin
-        submit(srst_op(range(0, 31), range(2, 60), 0));
-        submit(trt_op(2'd1, range(0, 31), range(2, 60), 0));
-        submit(cuse_op(range(0, 31), 50, range(0, 31), 50, 1, 100, 0, 1));
+        submit(srst_op(range(0, LANES - 1), range(2, 60), 0));
+        submit(trt_op(2'd1, range(0, LANES - 1), range(2, 60), 0));
+        submit(cuse_op(range(0, LANES - 1), 50, range(0, LANES - 1), 50, 1, 100, 0, 1));
       end
       wait_done();
 
       // A stop that meets the stream's own last beat: hold the last beat back by 0 to 15 cycles
       for (int d = 0; d < 16; d++) begin
-        o = srst_op(0, 96, 1);
+        o = srst_op(0, 3 * LANES, 1);
         o.gap[1][2] = d;
         submit(o);
         wait_done();
       end
       for (int d = 0; d < 16; d++) begin
-        o = cuse_op(7, 80, 20, 90, 1, 100, 0, 1);
+        o = cuse_op(scaled(7), scaled(80), scaled(20), scaled(90), 1, 100, 0, 1);
         o.gap[0][2] = d;
         o.gap[1][3] = d + 1;
         submit(o);
@@ -629,15 +653,15 @@ package seu_tb_env_pkg;
       end
       // The same on operand 1: a function byte search, and comparisons whose other operand ended first
       for (int d = 0; d < 16; d++) begin
-        o = trt_op(2'd1, 0, 96, 1);
+        o = trt_op(2'd1, 0, 3 * LANES, 1);
         o.gap[0][2] = d;
         submit(o);
         wait_done();
-        o = cuse_op(5, 80, 9, 40, 1, 100, 0, 1);
+        o = cuse_op(scaled(5), scaled(80), scaled(9), scaled(40), 1, 100, 0, 1);
         o.gap[0][2] = d;
         submit(o);
         wait_done();
-        o = cuse_op(9, 40, 5, 80, 1, 100, 0, 1);
+        o = cuse_op(scaled(9), scaled(40), scaled(5), scaled(80), 1, 100, 0, 1);
         o.gap[1][2] = d;
         submit(o);
         wait_done();
@@ -650,7 +674,7 @@ package seu_tb_env_pkg;
       // One operand held back at each of its first beats while the other streams on
       for (int p = 0; p < 2; p++) begin
         for (int b = 0; b < 6; b++) begin
-          o = cuse_op(range(0, 31), 400, range(0, 31), 400, 40, 90, -1, 0);
+          o = cuse_op(range(0, LANES - 1), 400, range(0, LANES - 1), 400, 40, 90, -1, 0);
           o.gap[p][b] = 30;
           submit(o);
         end
@@ -659,23 +683,23 @@ package seu_tb_env_pkg;
 
       // Empty streams, decided at issue, back to back
       for (int i = 0; i < 6; i++) begin
-        submit(cuse_op(range(0, 31), 0, range(0, 31), range(1, 200), range(1, 5), 50, -1, 0));
-        submit(cuse_op(range(0, 31), range(1, 200), range(0, 31), 0, range(1, 5), 50, -1, 0));
-        submit(cuse_op(range(0, 31), range(1, 200), range(0, 31), range(1, 200), 0, 50, -1, 0));
-        submit(srst_op(range(0, 31), 0, -1));
-        submit(trt_op(2'd1, range(0, 31), 0, -1));
-        submit(tr_op(2'd0, range(0, 31), 0));
+        submit(cuse_op(range(0, LANES - 1), 0, range(0, LANES - 1), range(1, 200), range(1, 5), 50, -1, 0));
+        submit(cuse_op(range(0, LANES - 1), range(1, 200), range(0, LANES - 1), 0, range(1, 5), 50, -1, 0));
+        submit(cuse_op(range(0, LANES - 1), range(1, 200), range(0, LANES - 1), range(1, 200), 0, 50, -1, 0));
+        submit(srst_op(range(0, LANES - 1), 0, -1));
+        submit(trt_op(2'd1, range(0, LANES - 1), 0, -1));
+        submit(tr_op(2'd0, range(0, LANES - 1), 0));
       end
       wait_done();
 
       // Forty early-ending searches back to back
       for (int i = 0; i < 40; i++) begin
-        submit(srst_op(range(0, 31), 2048, range(0, 40)));
+        submit(srst_op(range(0, LANES - 1), 2048, range(0, 40)));
       end
       wait_done();
       gap2_percent = 30;
       for (int i = 0; i < 40; i++) begin
-        submit(srst_op(range(0, 31), range(300, 1500), range(0, 100)));
+        submit(srst_op(range(0, LANES - 1), range(300, 1500), range(0, 100)));
       end
       wait_done();
 
@@ -701,13 +725,13 @@ package seu_tb_env_pkg;
 
       // Odd offsets under backpressure
       for (int i = 0; i < 30; i++) begin
-        submit(tr_op(2'(range(0, 2)), 2 * range(0, 15) + 1, range(1, 700)));
+        submit(tr_op(2'(range(0, 2)), 2 * range(0, LANES / 2 - 1) + 1, range(1, 700)));
       end
       wait_done(40000);
 
       // A search on bytes that a translate has just rewritten
       for (int i = 0; i < 8; i++) begin
-        o = tr_op(2'd0, range(0, 31), range(40, 500));
+        o = tr_op(2'd0, range(0, LANES - 1), range(40, 500));
         submit(o);
         target = 8'((int'(model.read_byte(o.iss.op1_addr + 64'd30)) * 37 + 11)) ^ 8'h5A;
         search = new_op(OP_SRST, rand64(), rand64(), o.iss.op1_addr, o.iss.op1_len, target, 2'd0, 1'b0);
@@ -722,7 +746,7 @@ package seu_tb_env_pkg;
       store_stall_max = 400;
       gap1_percent = 20;
       for (int i = 0; i < 10; i++) begin
-        submit(tr_op(2'(range(0, 2)), range(0, 31), range(100, 900)));
+        submit(tr_op(2'(range(0, 2)), range(0, LANES - 1), range(100, 900)));
         submit(random_op(200));
       end
       wait_done(60000);
@@ -754,10 +778,10 @@ package seu_tb_env_pkg;
       int beat;
       seu_sticky_t st;
       a = (port == 0) ? o.iss.op1_addr : o.iss.op2_addr;
-      raw = (longint'(a[4:0]) + pos) >>> 5;
-      lane = int'((longint'(a[4:0]) + pos) % 32);
-      o.bad_par[port][int'(raw)] = 32'h1 << lane;
-      beat = (check == CHK_ENTRY) ? int'(pos) : int'(pos >>> 5);
+      raw = beat_of(a, pos);
+      lane = int'((line_offset(a) + pos) % LANES);
+      o.bad_par[port][int'(raw)] = lanes_t'(1) << lane;
+      beat = (check == CHK_ENTRY) ? int'(pos) : int'(beat_at(pos));
       st.valid = 1'b1;
       st.check = 4'(check);
       st.beat = 16'(beat);
@@ -797,17 +821,17 @@ package seu_tb_env_pkg;
 
       // Retry latency: the failure on the deciding beat
       for (int k = 0; k < 4; k++) begin
-        inject_once(CHK_TERM, 1, srst_op(k * 8, 200, 32 + 5 * k));
-        inject_once(CHK_OP1_PAR, 2, trt_op(2'd1, k * 3, 200, 70));
+        inject_once(CHK_TERM, 1, srst_op(k * LANES / 4, 200, LANES + 5 * k));
+        inject_once(CHK_OP1_PAR, 2, trt_op(2'd1, k * 3, 200, 2 * LANES + 6));
       end
       $display("FIGURE retry_latency_cycles %0d", worst_retry_latency);
 
-      // DR-4 case: a run of 8 from beat 4 lane 28, failure on beat 5
+      // DR-4 case: a run of 8 from beat 4 lane LANES - 4, failure on beat 5
       for (int check = 0; check < 4; check++) begin
         int c;
         c = (check == 0) ? CHK_EQUAL : (check == 1) ? CHK_OP1_PAR : (check == 2) ? CHK_OP2_PAR : CHK_UPDATE;
-        inject_once(c, 5, cuse_op(0, 300, 0, 300, 8, 15, 156, 8));
-        inject_once(c, 5, cuse_op(11, 300, 26, 300, 8, 15, 156, 8));
+        inject_once(c, 5, cuse_op(0, 300, 0, 300, 8, 15, 5 * LANES - 4, 8));
+        inject_once(c, 5, cuse_op(scaled(11), 300, scaled(26), 300, 8, 15, 5 * LANES - 4, 8));
       end
 
       // Sticky failure: eight tries, then the machine check
@@ -899,7 +923,7 @@ package seu_tb_env_pkg;
       pin_parity_case(trt_op(2'd1, 13, 1500, -1), 0, 70, CHK_OP1_PAR);
       pin_parity_case(srst_op(22, 1500, -1), 1, 5, CHK_OP2_PAR);
       pin_parity_case(cuse_op(4, 200, 29, 200, 30, 10, -1, 0), 1, 100, CHK_OP2_PAR);
-      pin_parity_case(cuse_op(31, 200, 2, 200, 30, 10, -1, 0), 0, 33, CHK_OP1_PAR);
+      pin_parity_case(cuse_op(LANES - 1, 200, 2, 200, 30, 10, -1, 0), 0, LANES + 1, CHK_OP1_PAR);
       make_table(2, t, 9);
       pin_parity_case(table_load_op(OP_TRT, 2'd2, t, 0, 64), 1, 77, CHK_ENTRY);
       model.forget_context(2'd2);
@@ -949,7 +973,7 @@ package seu_tb_env_pkg;
       reg_write(REG_ERR_INJ, err_inj(1'b1, 1'b1, CHK_UPDATE, 0));
       for (int i = 0; i < 12; i++) begin
         seu_sticky_t st;
-        o = srst_op(range(0, 31), 40, -1);
+        o = srst_op(range(0, LANES - 1), 40, -1);
         st.valid = 1'b1;
         st.check = 4'(CHK_UPDATE);
         st.beat = 16'd0;
@@ -971,7 +995,7 @@ package seu_tb_env_pkg;
       reg_write(REG_ERR_INJ, err_inj(1'b1, 1'b1, CHK_UPDATE, 0));
       for (int i = 0; i < 33; i++) begin
         seu_sticky_t st;
-        o = srst_op(range(0, 31), 40, -1);
+        o = srst_op(range(0, LANES - 1), 40, -1);
         st.valid = 1'b1;
         st.check = 4'(CHK_UPDATE);
         st.beat = 16'd0;
@@ -1038,9 +1062,9 @@ package seu_tb_env_pkg;
         end
 
         // Issue and beats ready for the first cycle out of reset
-        first = srst_op(range(0, 31), range(40, 200), range(0, 100));
+        first = srst_op(range(0, LANES - 1), range(40, 200), range(0, 100));
         submit(first);
-        submit(trt_op(2'd1, range(0, 31), range(40, 200), range(0, 100)));
+        submit(trt_op(2'd1, range(0, LANES - 1), range(40, 200), range(0, 100)));
         tick(3);
         req_core_rst_n = 1'b1;
         wait_core_reset_sync();
@@ -1121,7 +1145,8 @@ package seu_tb_env_pkg;
     task test_regs();
       logic [31:0] data;
       bit error;
-      logic [11:0] unmapped[8] = '{12'h020, 12'h024, 12'h0FC, 12'h080, 12'h1C0, 12'h1FC, 12'h800, 12'hFFC};
+      logic [11:0] unmapped[8] = '{12'h020, 12'h024, 12'h0FC, 12'h080, REG_FAIL_REC + 12'(4 * MACROS), 12'h1FC, 12'h800,
+                                   12'hFFC};
       seu_tb_ahb_request r1;
       seu_tb_ahb_request r2;
 
@@ -1284,9 +1309,9 @@ package seu_tb_env_pkg;
       if (int'(data[31:16]) < edges - 3 || int'(data[31:16]) > edges + (by_register ? 80 : 3)) begin
         fail($sformatf("BIST_STATUS.CYCLES %0d, bench counted %0d", data[31:16], edges));
       end
-      want = (inject_macro >= 0 && inject_macro < 32) ? (32'h1 << inject_macro) : 32'h0;
+      want = (inject_macro >= 0 && inject_macro < LANES) ? (32'h1 << inject_macro) : 32'h0;
       reg_expect(REG_FAIL_LANE, want, 32'hFFFF_FFFF, "FAIL_LANE");
-      want = (inject_macro >= 32) ? (32'h1 << (inject_macro - 32)) : 32'h0;
+      want = (inject_macro >= LANES) ? (32'h1 << (inject_macro - LANES)) : 32'h0;
       reg_expect(REG_FAIL_STAGE, want, 32'hFFFF_FFFF, "FAIL_STAGE");
       for (int m = 0; m < MACROS; m++) begin
         if (!all_records && m != inject_macro && m != previous) begin
@@ -1317,8 +1342,8 @@ package seu_tb_env_pkg;
       check_bist_maps(inject_macro, edges, by_register, previous, all_records);
     endtask
 
-    // The worked example of the BIST memory map: the run with the fault injected on macro 37 (staging macro 5),
-    // started by register. Every value that the document quotes is compared in full, so the two stay in step.
+    // The worked example of the BIST memory map: the run with the fault injected on staging macro 5 (macro 37 at
+    // 32 lanes, 21 at 16), started by register. Every value that the document quotes is compared in full, so the two stay in step.
     task check_bist_example();
       int errors_before;
       errors_before = errors;
@@ -1330,10 +1355,11 @@ package seu_tb_env_pkg;
       reg_expect(REG_FAIL_LANE, 32'h0000_0000, 32'hFFFF_FFFF, "worked example, FAIL_LANE");
       reg_expect(REG_FAIL_STAGE, 32'h0000_0020, 32'hFFFF_FFFF, "worked example, FAIL_STAGE");
       for (int m = 0; m < MACROS; m++) begin
-        reg_expect(REG_FAIL_REC + 12'(4 * m), (m == 37) ? 32'h8005_0000 : 32'h0000_0000, 32'hFFFF_FFFF,
+        reg_expect(REG_FAIL_REC + 12'(4 * m), (m == EXAMPLE_MACRO) ? 32'h8005_0000 : 32'h0000_0000, 32'hFFFF_FFFF,
                    $sformatf("worked example, FAIL_REC[%0d]", m));
       end
-      $display("BIST worked example, injection on macro 37: %s", (errors == errors_before) ? "as documented" : "FAILED");
+      $display("BIST worked example, injection on macro %0d: %s", EXAMPLE_MACRO,
+               (errors == errors_before) ? "as documented" : "FAILED");
     endtask
 
     task test_bist();
@@ -1353,7 +1379,7 @@ package seu_tb_env_pkg;
       run_bist_checked(-1, 1'b0);
       for (int m = 0; m < MACROS; m++) begin
         run_bist_checked(m, (m % 3) == 1, m - 1, (m % 16) == 5);
-        if (m == 37) begin
+        if (m == EXAMPLE_MACRO) begin
           check_bist_example();
         end
       end
@@ -1362,7 +1388,7 @@ package seu_tb_env_pkg;
       // Back to functional mode: every context of every lane now holds 0 with bad parity
       set_mode(1'b0);
       model.bist_clear();
-      for (int lane = 0; lane < 32; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int ctx = 0; ctx < 3; ctx++) begin
           o = new_op(OP_TRT, alloc(1, lane), 64'd1, rand64(), rand64(), 8'h00, 2'(ctx), 1'b0);
           fill_random(o.iss.op1_addr, 1);
@@ -1399,7 +1425,7 @@ package seu_tb_env_pkg;
           submit(random_op(chance(20) ? 1200 : 250));
         end
         if (chance(30)) begin
-          load_table(2'(range(1, 2)), range(1, 2), range(0, 31));
+          load_table(2'(range(1, 2)), range(1, 2), range(0, LANES - 1));
         end
         wait_done(40000);
         // one-shot injection on a beat that the operation reaches
@@ -1407,9 +1433,9 @@ package seu_tb_env_pkg;
           int check;
           check = range(0, 6);
           case (check)
-            CHK_OP1_PAR, CHK_TABLE_PAR, CHK_FUNC: o = trt_op(2'd1, range(0, 31), range(100, 300), -1);
-            CHK_EQUAL: o = cuse_op(range(0, 31), 200, range(0, 31), 200, 40, 20, -1, 0);
-            default: o = srst_op(range(0, 31), range(100, 300), -1);
+            CHK_OP1_PAR, CHK_TABLE_PAR, CHK_FUNC: o = trt_op(2'd1, range(0, LANES - 1), range(100, 300), -1);
+            CHK_EQUAL: o = cuse_op(range(0, LANES - 1), 200, range(0, LANES - 1), 200, 40, 20, -1, 0);
+            default: o = srst_op(range(0, LANES - 1), range(100, 300), -1);
           endcase
           inject_once(check, range(0, 2), o);
         end

@@ -8,8 +8,8 @@ package seu_tb_lsu_pkg;
   typedef struct packed {
     logic         valid;
     logic         last;
-    logic [255:0] data;
-    logic [31:0]  par;
+    line_t        data;
+    lanes_t       par;
   } stream_drive_t;
 
   class seu_tb_streams;
@@ -68,7 +68,7 @@ package seu_tb_lsu_pkg;
       addr = o.stream_addr(p);
       len = o.stream_len(p);
       line = line_base(addr) + 64'(i * BEAT_BYTES);
-      offset = longint'(addr[4:0]);
+      offset = line_offset(addr);
       b.valid = 1'b1;
       b.last = (i == o.beats(p) - 1);
       for (int k = 0; k < BEAT_BYTES; k++) begin
@@ -108,12 +108,12 @@ package seu_tb_lsu_pkg;
       if (o.ended[q]) begin
         return o.beats(p);
       end
-      offset = longint'(o.stream_addr(q) & 64'd31);
+      offset = line_offset(o.stream_addr(q));
       sent = BEAT_BYTES * longint'(o.beat_cycle[q].size()) - offset;
       if (sent <= 0) begin
         return 0;
       end
-      offset = longint'(o.stream_addr(p) & 64'd31);
+      offset = line_offset(o.stream_addr(p));
       return (sent - 1 + offset) / BEAT_BYTES + 1;
     endfunction
 
@@ -262,11 +262,11 @@ package seu_tb_lsu_pkg;
       return null;
     endfunction
 
-    function void check_beat(seu_tb_op o, logic last, logic [255:0] data, logic [31:0] par, logic [31:0] be);
+    function void check_beat(seu_tb_op o, logic last, line_t data, lanes_t par, lanes_t be);
       int i;
       seu_expect x;
-      logic [31:0] want_be;
-      logic [31:0] allowed;
+      lanes_t want_be;
+      lanes_t allowed;
       logic [63:0] line;
       longint offset;
       longint pos;
@@ -274,7 +274,7 @@ package seu_tb_lsu_pkg;
       x = o.x;
       i = o.store_beats;
       line = line_base(o.iss.op1_addr) + 64'(i * BEAT_BYTES);
-      offset = longint'(o.iss.op1_addr[4:0]);
+      offset = line_offset(o.iss.op1_addr);
 
       for (int k = 0; k < BEAT_BYTES; k++) begin
         if (be[k] === 1'b1 && par[k] !== byte_parity(data[8*k +: 8])) begin
@@ -329,7 +329,7 @@ package seu_tb_lsu_pkg;
       model.write_line(line, data, be);
     endfunction
 
-    function void step(logic valid, logic last, logic [255:0] data, logic [31:0] par, logic [31:0] be);
+    function void step(logic valid, logic last, line_t data, lanes_t par, lanes_t be);
       if (valid === 1'b1 && ready) begin
         seu_tb_op o;
         o = store_op();

@@ -107,8 +107,12 @@ package seu_tb_pkg;
     return test_rng.chance(percent);
   endfunction
 
-  function automatic logic [255:0] rand256();
-    return {rand64(), rand64(), rand64(), rand64()};
+  function automatic line_t rand_line();
+    line_t d;
+    for (int i = 0; i < LANES / 8; i++) begin
+      d[64*i +: 64] = rand64();
+    end
+    return d;
   endfunction
 
   function automatic void fail(string msg);
@@ -153,7 +157,7 @@ package seu_tb_pkg;
     int          replays;          // injected one-shot failures on it
     int          store_fail_line;  // line that fails at the queue head, or -1
     int          gap[2][int];      // extra idle cycles before a beat, by port and beat
-    logic [31:0] bad_par[2][int];  // lanes whose parity bit is inverted, by port and beat
+    lanes_t      bad_par[2][int];  // lanes whose parity bit is inverted, by port and beat
 
     bit          issued;
     longint      issue_cycle;
