@@ -16,6 +16,7 @@ include flow/flow.mk
 -include scripts/gating_gates.mk
 -include scripts/clock_picture.mk
 -include scripts/first_failure.mk
+-include scripts/bench.mk
 
 .DEFAULT_GOAL := help
 
