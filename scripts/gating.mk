@@ -1,6 +1,6 @@
 # Clock gating testbench: every test on the RTL in the simulator, and each deliberate fault against its tests
 
-GATING_WORK ?= $(SEU_ROOT)/build/gating
+GATING_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),gating,gating_$(BLOCK))
 GATING_TIMEOUT ?= 300
 GATING_TOP := seu_gating_tb
 GATING_TESTS ?= srst_tr trt_tr tr_parity tr_first tr_idle issue_reset issue_b2b lockstep_random reset_idle intake_edge
@@ -9,6 +9,10 @@ GATING_SEEDS ?= 1
 GATING_RTL_DIR ?= $(SEU_ROOT)/rtl
 GATING_CELLS ?= $(CHECK_RTL_CELLS)
 GATING_MODELS ?= $(wildcard $(SEU_ROOT)/tb/models/*.sv)
+# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
+BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
+BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
+  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 GATING_BENCH := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv) \
   $(SEU_ROOT)/tb/gating/seu_gating_tb.sv
@@ -26,12 +30,12 @@ gating_run = log=$(1)/$(2)_seed$(3).log; start=$$(date +%s%N); \
 
 # The package first, then the rest of the RTL folder, which the shell lists, since a patched copy is made in the
 # same recipe
-gating_files = mkdir -p $(1) && printf '%s\n' $(2)/seu_pkg.sv $$(ls $(2)/*.sv | grep -v '/seu_pkg\.sv$$') \
+gating_files = mkdir -p $(1) && printf '%s\n' $(BENCH_DEFINES) $(2)/seu_pkg.sv $$(ls $(2)/*.sv | grep -v '/seu_pkg\.sv$$') \
   $(GATING_CELLS) $(GATING_MODELS) $(GATING_BENCH) > $(1)/files.f
 
 gating-tests: $(GATING_CELLS)
 	@test -n '$(value simulate)' || { echo "FAIL gating-tests: tools/flow.mk defines no simulate"; exit 1; }
-	@test -f $(GATING_RTL_DIR)/seu.sv || { echo "FAIL gating-tests: no seu.sv in $(GATING_RTL_DIR)"; exit 1; }
+	@test -f $(GATING_RTL_DIR)/$(BLOCK).sv || { echo "FAIL gating-tests: no $(BLOCK).sv in $(GATING_RTL_DIR)"; exit 1; }
 	@$(call gating_files,$(GATING_WORK)/tests,$(GATING_RTL_DIR))
 	@failed=0; runs=0; \
 	for test in $(GATING_TESTS); do \

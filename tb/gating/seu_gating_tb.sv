@@ -1,6 +1,16 @@
 // Clock gating testbench of the SEU: the unit against the model, in lockstep with a copy whose gates stay open
 `timescale 1ns/1ps
 
+// Top under test and the path from it to the seu inside, from the bench's defines
+`ifndef SEU_TOP
+`define SEU_TOP seu
+`endif
+`ifdef SEU_CORE
+`define SEU_IN(top) top.`SEU_CORE
+`else
+`define SEU_IN(top) top
+`endif
+
 module seu_gating_tb;
 
   import seu_model_pkg::*;
@@ -47,21 +57,21 @@ module seu_gating_tb;
   logic         ls_op1_valid;
   logic         ls_op1_ready;
   logic         ls_op1_last;
-  logic [255:0] ls_op1_data;
-  logic [31:0]  ls_op1_par;
+  line_t        ls_op1_data;
+  lanes_t       ls_op1_par;
   logic         ls_op2_valid;
   logic         ls_op2_ready;
   logic         ls_op2_last;
-  logic [255:0] ls_op2_data;
-  logic [31:0]  ls_op2_par;
+  line_t        ls_op2_data;
+  lanes_t       ls_op2_par;
   logic         ls_op_stop;
   logic [7:0]   ls_op_stop_tag;
   logic         ls_st_valid;
   logic         ls_st_ready;
   logic         ls_st_last;
-  logic [255:0] ls_st_data;
-  logic [31:0]  ls_st_par;
-  logic [31:0]  ls_st_be;
+  line_t        ls_st_data;
+  lanes_t       ls_st_par;
+  lanes_t       ls_st_be;
   logic         res_valid;
   logic [7:0]   res_tag;
   logic [1:0]   res_cc;
@@ -111,9 +121,9 @@ module seu_gating_tb;
   logic [32:0]  open_res_par;
   logic         open_ls_st_valid;
   logic         open_ls_st_last;
-  logic [255:0] open_ls_st_data;
-  logic [31:0]  open_ls_st_par;
-  logic [31:0]  open_ls_st_be;
+  line_t        open_ls_st_data;
+  lanes_t       open_ls_st_par;
+  lanes_t       open_ls_st_be;
   logic         open_bist_done;
   logic         open_bist_fail;
   logic [31:0]  open_scan_out;
@@ -125,10 +135,10 @@ module seu_gating_tb;
   // The register port is the only slave, so the bus ready is the unit's own, for both copies
   assign ahb_hready = ahb_hreadyout;
 
-  seu dut (.*);
+  `SEU_TOP dut (.*);
 
   // scan_en reaches only the test enable of the clock gates, so this copy runs with every gate open
-  seu open_ref (
+  `SEU_TOP open_ref (
     .*,
     .scan_en(1'b1),
     .iss_ready(open_iss_ready),
@@ -162,7 +172,7 @@ module seu_gating_tb;
 
   seu_tb_env env;
   bit        bench_up = 1'b0;
-  longint    watchdog_cycles = 200000;
+  longint    watchdog_cycles = 200000 * 32 / LANES;
 
   // Core reset as the unit saw it at the last edge
   logic   reset_prev = 1'b1;
@@ -577,8 +587,8 @@ module seu_gating_tb;
   task automatic load_tables_by_trt();
     logic [63:0] t;
     for (int c = 0; c < 3; c++) begin
-      env.make_table(c, t, range(0, 31));
-      submit(env.table_load_op(OP_TRT, 2'(c), t, range(0, 31), range(1, 40)));
+      env.make_table(c, t, range(0, LANES - 1));
+      submit(env.table_load_op(OP_TRT, 2'(c), t, range(0, LANES - 1), range(1, 40)));
     end
     env.wait_done();
   endtask
@@ -587,7 +597,7 @@ module seu_gating_tb;
   task automatic reload_tables();
     for (int c = 0; c < 3; c++) begin
       if (!model.context_loaded(2'(c))) begin
-        env.load_table(2'(c), c, range(0, 31));
+        env.load_table(2'(c), c, range(0, LANES - 1));
       end
     end
     env.wait_done();
@@ -614,10 +624,10 @@ module seu_gating_tb;
   // A short operation of kind k
   function automatic seu_tb_op short_op(int k, longint len);
     case (k % 4)
-      0: return env.srst_op(range(0, 31), len, chance(50) ? longint'(range(0, int'(len))) : -1);
-      1: return env.tr_op(2'(range(0, 2)), range(0, 31), len);
-      2: return env.trt_op(2'(range(1, 2)), range(0, 31), len, chance(50) ? longint'(range(0, int'(len))) : -1);
-      default: return env.cuse_op(range(0, 31), len, range(0, 31), len, range(1, 6), 30, -1, 0);
+      0: return env.srst_op(range(0, LANES - 1), len, chance(50) ? longint'(range(0, int'(len))) : -1);
+      1: return env.tr_op(2'(range(0, 2)), range(0, LANES - 1), len);
+      2: return env.trt_op(2'(range(1, 2)), range(0, LANES - 1), len, chance(50) ? longint'(range(0, int'(len))) : -1);
+      default: return env.cuse_op(range(0, LANES - 1), len, range(0, LANES - 1), len, range(1, 6), 30, -1, 0);
     endcase
   endfunction
 
@@ -637,12 +647,12 @@ module seu_gating_tb;
         // The run leaves every table word at 0 with bad parity, so the tables are loaded again.
         model.bist_clear();
         for (int c = 0; c < 3; c++) begin
-          env.load_table(2'(c), c, range(0, 31));
+          env.load_table(2'(c), c, range(0, LANES - 1));
         end
         env.wait_done();
       end
       // One logged failure, then idle, so that the registers group is closed when the reset comes
-      env.inject_once(CHK_OP2_PAR, 2, env.srst_op(range(0, 31), range(100, 300), -1));
+      env.inject_once(CHK_OP2_PAR, 2, env.srst_op(range(0, LANES - 1), range(100, 300), -1));
       quiet(range(40, 200), "idle before the reset");
       core_reset(4 + round);
       env.reg_expect(REG_ERR_LOG, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a core reset while idle");
@@ -663,9 +673,9 @@ module seu_gating_tb;
 
   task automatic test_intake_edge();
     env.load_all_tables();
-    for (int off = 1; off < 32; off += 2) begin
-      env.inject_once(CHK_OP2_PAR, 0, env.cuse_op(range(0, 31), 200, off, 33 - off, range(1, 6), 0, -1, 0));
-      env.inject_once(CHK_OP2_PAR, 0, env.srst_op(off, 33 - off, -1));
+    for (int off = 1; off < LANES; off += 2) begin
+      env.inject_once(CHK_OP2_PAR, 0, env.cuse_op(range(0, LANES - 1), 200, off, LANES + 1 - off, range(1, 6), 0, -1, 0));
+      env.inject_once(CHK_OP2_PAR, 0, env.srst_op(off, LANES + 1 - off, -1));
     end
     finish_bench();
   endtask
@@ -687,13 +697,13 @@ module seu_gating_tb;
         longint len;
         len = (i % 4 == 0) ? range(1, 40) : range(41, 400);
         if (kind == OP_SRST) begin
-          submit(env.srst_op(range(0, 31), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
+          submit(env.srst_op(range(0, LANES - 1), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
         end else begin
-          submit(env.trt_op(2'(range(1, 3)), range(0, 31), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
+          submit(env.trt_op(2'(range(1, 3)), range(0, LANES - 1), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
         end
-        submit(env.tr_op(2'(i % 3), range(0, 31), len));
+        submit(env.tr_op(2'(i % 3), range(0, LANES - 1), len));
         if (i % 3 == 2) begin
-          submit(env.tr_op(2'((i + 1) % 3), range(0, 31), range(1, 200)));
+          submit(env.tr_op(2'((i + 1) % 3), range(0, LANES - 1), range(1, 200)));
         end
       end
       env.wait_done(40000);
@@ -701,14 +711,14 @@ module seu_gating_tb;
 
     // Whole aligned lines
     dirty_pad = 1'b0;
-    submit(env.trt_op(2'd1, 0, 64, -1));
+    submit(env.trt_op(2'd1, 0, 2 * LANES, -1));
     for (int i = 0; i < 6; i++) begin
       if (kind == OP_SRST) begin
-        submit(env.srst_op(0, 32 * range(1, 4), chance(50) ? longint'(range(0, 31)) : -1));
+        submit(env.srst_op(0, LANES * range(1, 4), chance(50) ? longint'(range(0, LANES - 1)) : -1));
       end else begin
-        submit(env.trt_op(2'(range(1, 3)), 0, 32 * range(1, 4), chance(50) ? longint'(range(0, 31)) : -1));
+        submit(env.trt_op(2'(range(1, 3)), 0, LANES * range(1, 4), chance(50) ? longint'(range(0, LANES - 1)) : -1));
       end
-      submit(env.tr_op(2'(i % 3), 0, 32 * range(1, 6)));
+      submit(env.tr_op(2'(i % 3), 0, LANES * range(1, 6)));
     end
     env.wait_done();
   endtask
@@ -727,37 +737,38 @@ module seu_gating_tb;
   // DR-21: a parity error on the aligned operand 1 byte of a TR beat
 
   // Forced value of each copy's register, held in static variables for the force statements
+  localparam int PARITY_LANE = 20 * LANES / 32;
   logic [8:0] site_dut;
   logic [8:0] site_open;
   int         err_reports = 0;
 
   always @(negedge core_clk) begin
-    if (bench_up && dut.u_ctrl.err_valid === 1'b1) begin
+    if (bench_up && `SEU_IN(dut).u_ctrl.err_valid === 1'b1) begin
       err_reports++;
     end
   end
 
   function automatic logic [8:0] site_value(int site, bit open);
     case (site)
-      0: return open ? open_ref.g_lane[20].u_lane.op1_byte : dut.g_lane[20].u_lane.op1_byte;
-      1: return open ? open_ref.g_lane[7].u_lane.op1_byte : dut.g_lane[7].u_lane.op1_byte;
-      default: return open ? open_ref.g_lane[3].u_lane.op1_byte : dut.g_lane[3].u_lane.op1_byte;
+      0: return open ? `SEU_IN(open_ref).g_lane[PARITY_LANE].u_lane.op1_byte : `SEU_IN(dut).g_lane[PARITY_LANE].u_lane.op1_byte;
+      1: return open ? `SEU_IN(open_ref).g_lane[7].u_lane.op1_byte : `SEU_IN(dut).g_lane[7].u_lane.op1_byte;
+      default: return open ? `SEU_IN(open_ref).g_lane[3].u_lane.op1_byte : `SEU_IN(dut).g_lane[3].u_lane.op1_byte;
     endcase
   endfunction
 
   task automatic site_force(int site);
     case (site)
       0: begin
-        force dut.g_lane[20].u_lane.op1_byte = site_dut;
-        force open_ref.g_lane[20].u_lane.op1_byte = site_open;
+        force `SEU_IN(dut).g_lane[PARITY_LANE].u_lane.op1_byte = site_dut;
+        force `SEU_IN(open_ref).g_lane[PARITY_LANE].u_lane.op1_byte = site_open;
       end
       1: begin
-        force dut.g_lane[7].u_lane.op1_byte = site_dut;
-        force open_ref.g_lane[7].u_lane.op1_byte = site_open;
+        force `SEU_IN(dut).g_lane[7].u_lane.op1_byte = site_dut;
+        force `SEU_IN(open_ref).g_lane[7].u_lane.op1_byte = site_open;
       end
       default: begin
-        force dut.g_lane[3].u_lane.op1_byte = site_dut;
-        force open_ref.g_lane[3].u_lane.op1_byte = site_open;
+        force `SEU_IN(dut).g_lane[3].u_lane.op1_byte = site_dut;
+        force `SEU_IN(open_ref).g_lane[3].u_lane.op1_byte = site_open;
       end
     endcase
   endtask
@@ -765,26 +776,26 @@ module seu_gating_tb;
   task automatic site_release(int site);
     case (site)
       0: begin
-        release dut.g_lane[20].u_lane.op1_byte;
-        release open_ref.g_lane[20].u_lane.op1_byte;
+        release `SEU_IN(dut).g_lane[PARITY_LANE].u_lane.op1_byte;
+        release `SEU_IN(open_ref).g_lane[PARITY_LANE].u_lane.op1_byte;
       end
       1: begin
-        release dut.g_lane[7].u_lane.op1_byte;
-        release open_ref.g_lane[7].u_lane.op1_byte;
+        release `SEU_IN(dut).g_lane[7].u_lane.op1_byte;
+        release `SEU_IN(open_ref).g_lane[7].u_lane.op1_byte;
       end
       default: begin
-        release dut.g_lane[3].u_lane.op1_byte;
-        release open_ref.g_lane[3].u_lane.op1_byte;
+        release `SEU_IN(dut).g_lane[3].u_lane.op1_byte;
+        release `SEU_IN(open_ref).g_lane[3].u_lane.op1_byte;
       end
     endcase
   endtask
 
-  // Lane 20's parity bit on beat 2, lane 7's bit 5 on beat 0 (a wrong table address as well) and lane 3's
-  // bit 0 on beat 6, the last beat of the 200-byte operand
+  // Lane 20's parity bit on beat 2 (lane 10 at 16 lanes), lane 7's bit 5 on beat 0 (a wrong table address as
+  // well) and lane 3's bit 0 on the last beat of the 200-byte operand
   task automatic parity_case(int site);
-    int          lanes[3] = '{20, 7, 3};
+    int          lanes[3] = '{PARITY_LANE, 7, 3};
     int          bits[3] = '{8, 5, 0};
-    int          beats[3] = '{2, 0, 6};
+    int          beats[3] = '{2, 0, 199 / LANES};
     int          lane;
     int          beat;
     seu_tb_op    o;
@@ -806,10 +817,10 @@ module seu_gating_tb;
     reports = err_reports;
 
     // the TR follows a function byte search, and its lane byte differs from beat to beat
-    submit(env.trt_op(2'd1, 0, 32 * range(2, 5), range(0, 60)));
+    submit(env.trt_op(2'd1, 0, LANES * range(2, 5), range(0, 60)));
     o = env.tr_op(2'(site), 0, 200);
-    for (int j = 0; j < 7; j++) begin
-      model.write_byte(o.iss.op1_addr + 64'(32 * j + lane), 8'(8'h21 + 8'(29 * j)));
+    for (int j = 0; j <= 199 / LANES; j++) begin
+      model.write_byte(o.iss.op1_addr + 64'(LANES * j + lane), 8'(8'h21 + 8'(29 * j)));
     end
     o.replays = 1;
     submit(o);
@@ -828,7 +839,7 @@ module seu_gating_tb;
     end
     wait (core_count >= t + 1);
     @(negedge core_clk);
-    b = model.read_byte(o.iss.op1_addr + 64'(32 * beat + lane));
+    b = model.read_byte(o.iss.op1_addr + 64'(LANES * beat + lane));
     want = {byte_parity(b), b};
     seen = site_value(site, 1'b0);
     if (seen !== want || site_value(site, 1'b1) !== want) begin
@@ -882,8 +893,8 @@ module seu_gating_tb;
 
   task automatic test_tr_first();
     logic [63:0] t;
-    int offsets[8] = '{0, 13, 31, 0, 31, 7, 0, 17};
-    int lengths[8] = '{200, 333, 1, 0, 33, 1000, 32, 15};
+    int offsets[8] = '{0, 13, LANES - 1, 0, LANES - 1, 7, 0, 17 % LANES};
+    int lengths[8] = '{200, 333, 1, 0, LANES + 1, 1000, LANES, 15};
 
     // At power-up the tables are unknown, so the first operation is a TR that loads context 0
     env.make_table(0, t, 0);
@@ -891,7 +902,7 @@ module seu_gating_tb;
     for (int c = 1; c < 3; c++) begin
       core_reset(4 + c);
       env.make_table(c, t, 7 * c);
-      first_translate(env.table_load_op(OP_TR, 2'(c), t, range(0, 31), range(1, 300)),
+      first_translate(env.table_load_op(OP_TR, 2'(c), t, range(0, LANES - 1), range(1, 300)),
                       $sformatf("TR loading context %0d, first after reset", c));
     end
 
@@ -912,14 +923,14 @@ module seu_gating_tb;
     foreach (gaps[i]) begin
       seu_tb_op o;
       case (i % 4)
-        1: submit(env.tr_op(2'd0, range(0, 31), range(1, 300)));
-        2: submit(env.srst_op(range(0, 31), range(1, 300), range(0, 300)));
-        3: submit(env.trt_op(2'd1, range(0, 31), range(1, 300), range(0, 300)));
+        1: submit(env.tr_op(2'd0, range(0, LANES - 1), range(1, 300)));
+        2: submit(env.srst_op(range(0, LANES - 1), range(1, 300), range(0, 300)));
+        3: submit(env.trt_op(2'd1, range(0, LANES - 1), range(1, 300), range(0, 300)));
         default: ;
       endcase
       quiet(gaps[i], "TR after idle");
       prefetch = (i % 2 == 1);
-      o = env.tr_op(2'(i % 3), range(0, 31), (i == 2) ? 0 : range(1, 500));
+      o = env.tr_op(2'(i % 3), range(0, LANES - 1), (i == 2) ? 0 : range(1, 500));
       first_translate(o, $sformatf("TR after %0d idle cycles", gaps[i]));
       $display("TR of %0d bytes after %0d idle cycles: issued at edge %0d, %0d store lines", o.iss.op1_len, gaps[i],
                o.issue_cycle, o.store_beats);
@@ -1000,10 +1011,10 @@ module seu_gating_tb;
       for (int i = 0; i < 12; i++) begin
         seu_tb_op o;
         case (i % 6)
-          0: o = env.srst_op(range(0, 31), 0, -1);
-          1: o = env.cuse_op(range(0, 31), range(1, 100), range(0, 31), range(1, 100), 0, 50, -1, 0);
-          2: o = env.trt_op(2'd1, range(0, 31), 0, -1);
-          3: o = env.tr_op(2'(range(0, 2)), range(0, 31), 0);
+          0: o = env.srst_op(range(0, LANES - 1), 0, -1);
+          1: o = env.cuse_op(range(0, LANES - 1), range(1, 100), range(0, LANES - 1), range(1, 100), 0, 50, -1, 0);
+          2: o = env.trt_op(2'd1, range(0, LANES - 1), 0, -1);
+          3: o = env.tr_op(2'(range(0, 2)), range(0, LANES - 1), 0);
           default: o = short_op(i + round, range(1, 64));
         endcase
         batch.push_back(o);
@@ -1128,7 +1139,7 @@ module seu_gating_tb;
       if (chance(25)) begin
         int c;
         c = range(1, 2);
-        env.load_table(2'(c), c, range(0, 31));
+        env.load_table(2'(c), c, range(0, LANES - 1));
       end
 
       // A reset in mid-operation, a reset while idle, an AHB reset and a BIST run come early in the run, the
@@ -1144,7 +1155,7 @@ module seu_gating_tb;
       case (event_kind)
         0: begin
           if (batch == 1) begin
-            submit(env.tr_op(2'd0, range(0, 31), 3000));
+            submit(env.tr_op(2'd0, range(0, LANES - 1), 3000));
           end
           env.tick(range(5, 300));
           if (open_ops() > 0) begin
@@ -1171,8 +1182,8 @@ module seu_gating_tb;
           // a reset in the middle of a table load leaves the context to be loaded again
           logic [63:0] t;
           env.wait_done(60000);
-          env.make_table(2, t, range(0, 31));
-          submit(env.table_load_op(OP_TRT, 2'd2, t, range(0, 31), range(1, 100)));
+          env.make_table(2, t, range(0, LANES - 1));
+          submit(env.table_load_op(OP_TRT, 2'd2, t, range(0, LANES - 1), range(1, 100)));
           env.tick(range(100, 400));
           if (open_ops() > 0) begin
             resets_busy++;
@@ -1193,7 +1204,7 @@ module seu_gating_tb;
           traffic_pause = 1'b0;
           bist_runs++;
           for (int c = 0; c < 3; c++) begin
-            env.load_table(2'(c), c, range(0, 31));
+            env.load_table(2'(c), c, range(0, LANES - 1));
           end
         end
         default: env.wait_done(60000);
@@ -1206,9 +1217,9 @@ module seu_gating_tb;
         seu_tb_op o;
         check = range(0, 6);
         case (check)
-          CHK_OP1_PAR, CHK_TABLE_PAR, CHK_FUNC: o = env.trt_op(2'd1, range(0, 31), range(100, 300), -1);
-          CHK_EQUAL: o = env.cuse_op(range(0, 31), 200, range(0, 31), 200, 40, 20, -1, 0);
-          default: o = env.srst_op(range(0, 31), range(100, 300), -1);
+          CHK_OP1_PAR, CHK_TABLE_PAR, CHK_FUNC: o = env.trt_op(2'd1, range(0, LANES - 1), range(100, 300), -1);
+          CHK_EQUAL: o = env.cuse_op(range(0, LANES - 1), 200, range(0, LANES - 1), 200, 40, 20, -1, 0);
+          default: o = env.srst_op(range(0, LANES - 1), range(100, 300), -1);
         endcase
         env.inject_once(check, range(0, 2), o);
         injections++;
@@ -1258,7 +1269,7 @@ module seu_gating_tb;
     issuer.flush();
     ahb.flush();
     bench_up = 1'b1;
-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, %0d lanes, core_clk %0.3f ns", test_name, seed, LANES, period_ns);
     env.start_up();
     case (test_name)
       "srst_tr":         test_srst_tr();
