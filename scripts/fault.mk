@@ -1,12 +1,16 @@
 # Fault injection into the checked datapath, on the RTL and on the routed netlist
 # Included after scripts/checks.mk, whose check_run, check_case, cell models and file lists it uses.
 
-FAULT_WORK ?= $(SEU_ROOT)/build/fault
+FAULT_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),fault,fault_$(BLOCK))
 FAULT_TIMEOUT ?= 600
 FAULT_NETLIST ?= $(CHECK_FINAL_NETLIST)
 FAULT_TOP := seu_fault_tb
 # Plusargs of the bench, for example +a_length=1224
 FAULT_ARGS ?=
+# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
+BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
+BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
+  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 FAULT_BENCH := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv) \
   $(SEU_ROOT)/tb/fault/seu_fault_tb.sv
@@ -23,7 +27,8 @@ fault-inject-rtl: $(CHECK_RTL_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate,fault_inject)
 	@mkdir -p $(CHECK_WORK)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(FAULT_BENCH) > $(CHECK_WORK)/files.f
+	@printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(FAULT_BENCH) \
+	  > $(CHECK_WORK)/files.f
 	@$(call check_run,fault_inject,$(call simulate,$(CHECK_WORK)/files.f,$(FAULT_TOP)) $(FAULT_ARGS))
 	@grep -E '^FAULT ' $(CHECK_WORK)/fault_inject.log
 
@@ -34,7 +39,7 @@ fault-inject-gates: $(CHECK_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate_gates,fault_inject)
 	@mkdir -p $(CHECK_WORK)
-	@printf '%s\n' +define+FAULT_GATES $(CHECK_CELLS) $(CHECK_MODELS) $(FAULT_NETLIST) $(FAULT_BENCH) \
+	@printf '%s\n' +define+FAULT_GATES $(BENCH_DEFINES) $(CHECK_CELLS) $(CHECK_MODELS) $(FAULT_NETLIST) $(FAULT_BENCH) \
 	  > $(CHECK_WORK)/files.f
 	@$(call check_run,fault_inject,$(call simulate_gates,$(CHECK_WORK)/files.f,$(FAULT_TOP)) $(FAULT_ARGS))
 	@grep -E '^FAULT ' $(CHECK_WORK)/fault_inject.log
@@ -46,7 +51,7 @@ fault-inject-case: $(CHECK_RTL_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate,fault_inject)
 	@mkdir -p $(CHECK_WORK)/cases
-	@printf '%s\n' $(filter-out %/rtl/seu_lane.sv,$(CHECK_RTL)) $(FAULT_BAD_LANE) $(CHECK_RTL_CELLS) $(CHECK_MODELS) \
+	@printf '%s\n' $(BENCH_DEFINES) $(filter-out %/rtl/seu_lane.sv,$(CHECK_RTL)) $(FAULT_BAD_LANE) $(CHECK_RTL_CELLS) $(CHECK_MODELS) \
 	  $(FAULT_BENCH) \
 	  > $(CHECK_WORK)/cases/fault_inject.f
 	@$(call check_case,fault_inject,$(call simulate,$(CHECK_WORK)/cases/fault_inject.f,$(FAULT_TOP)),\

@@ -10,22 +10,41 @@
 // Hierarchical names. With +define+FAULT_GATES the routed netlist's names are used, where every flop is a scan flop
 // with only an inverted output (QN), so a register is forced at its QN pin with the inverted value. The adder and the
 // second carry network are combinational and their nets have generated names there, so cases a and b run on the RTL
-// only, and the netlist run says so.
+// only, and the netlist run says so. Case e takes lane 20 at 32 lanes and lane 10 at 16, and case b the carry into
+// the bit above the lane offset (bit 6 at 32 lanes, bit 5 at 16).
 `timescale 1ns/1ps
 
+`ifndef SEU_TOP
+`define SEU_TOP seu
+`endif
+
 `ifdef FAULT_GATES
+`ifdef SEU_CORE
+  `define FAULT_NETLIST_PREFIX "u_seu."
+  `define FAULT_SITE_C        dut.\u_seu.g_lane[3].u_lane.u_cmp_a/equal$_DFF_P_ .QN
+  `define FAULT_SITE_D        dut.\u_seu.g_lane[9].u_lane.u_cmp_b/terminator_hit$_DFF_P_ .QN
+  `define FAULT_SITE_E        dut.\u_seu.g_lane[10].u_lane.op2_delayed[3]$_DFF_P_ .QN
+  `define FAULT_ERR_REPORT    (~dut.\u_seu.u_ctrl.err_valid$_SDFF_PP0_ .QN)
+`else
+  `define FAULT_NETLIST_PREFIX ""
   `define FAULT_SITE_C        dut.\g_lane[3].u_lane.u_cmp_a/equal$_DFF_P_ .QN
   `define FAULT_SITE_D        dut.\g_lane[9].u_lane.u_cmp_b/terminator_hit$_DFF_P_ .QN
   `define FAULT_SITE_E        dut.\g_lane[20].u_lane.op2_delayed[3]$_DFF_P_ .QN
   `define FAULT_ERR_REPORT    (~dut.\u_ctrl.err_valid$_SDFF_PP0_ .QN)
+`endif
   `define FAULT_LEVEL(v)      (~(v))
 `else
-  `define FAULT_SITE_A        dut.u_progress.g_field[3].g_decided.u_decided.low_sum[10]
-  `define FAULT_SITE_B        dut.u_progress.g_field[3].u_step.u_carry.carry[6]
-  `define FAULT_SITE_C        dut.g_lane[3].u_lane.u_cmp_a.equal
-  `define FAULT_SITE_D        dut.g_lane[9].u_lane.u_cmp_b.terminator_hit
-  `define FAULT_SITE_E        dut.g_lane[20].u_lane.op2_delayed[3]
-  `define FAULT_ERR_REPORT    (dut.u_ctrl.err_valid)
+`ifdef SEU_CORE
+  `define FAULT_CORE          dut.`SEU_CORE
+`else
+  `define FAULT_CORE          dut
+`endif
+  `define FAULT_SITE_A        `FAULT_CORE.u_progress.g_field[3].g_decided.u_decided.low_sum[10]
+  `define FAULT_SITE_B        `FAULT_CORE.u_progress.g_field[3].u_step.u_carry.carry[CARRY_BIT]
+  `define FAULT_SITE_C        `FAULT_CORE.g_lane[3].u_lane.u_cmp_a.equal
+  `define FAULT_SITE_D        `FAULT_CORE.g_lane[9].u_lane.u_cmp_b.terminator_hit
+  `define FAULT_SITE_E        `FAULT_CORE.g_lane[E_LANE].u_lane.op2_delayed[3]
+  `define FAULT_ERR_REPORT    (`FAULT_CORE.u_ctrl.err_valid)
   `define FAULT_LEVEL(v)      (v)
 `endif
 
@@ -79,21 +98,21 @@ module seu_fault_tb;
   logic         ls_op1_valid;
   logic         ls_op1_ready;
   logic         ls_op1_last;
-  logic [255:0] ls_op1_data;
-  logic [31:0]  ls_op1_par;
+  line_t        ls_op1_data;
+  lanes_t       ls_op1_par;
   logic         ls_op2_valid;
   logic         ls_op2_ready;
   logic         ls_op2_last;
-  logic [255:0] ls_op2_data;
-  logic [31:0]  ls_op2_par;
+  line_t        ls_op2_data;
+  lanes_t       ls_op2_par;
   logic         ls_op_stop;
   logic [7:0]   ls_op_stop_tag;
   logic         ls_st_valid;
   logic         ls_st_ready;
   logic         ls_st_last;
-  logic [255:0] ls_st_data;
-  logic [31:0]  ls_st_par;
-  logic [31:0]  ls_st_be;
+  line_t        ls_st_data;
+  lanes_t       ls_st_par;
+  lanes_t       ls_st_be;
   logic         res_valid;
   logic [7:0]   res_tag;
   logic [1:0]   res_cc;
@@ -127,11 +146,11 @@ module seu_fault_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  seu dut (.*);
+  `SEU_TOP dut (.*);
 
   seu_tb_env env;
   bit        bench_up = 1'b0;
-  longint    watchdog_cycles = 200000;
+  longint    watchdog_cycles = 200000 * 32 / LANES;
 
   logic   reset_prev = 1'b1;
   bit     in_reset = 1'b0;
@@ -298,6 +317,9 @@ module seu_fault_tb;
   // ---------------------------------------------------------------------------------------------
   // Fault sites
 
+  localparam int E_LANE = 20 * LANES / 32;
+  localparam int CARRY_BIT = $clog2(LANES) + 1;
+
   localparam int SITE_A = 0;
   localparam int SITE_B = 1;
   localparam int SITE_C = 2;
@@ -327,18 +349,19 @@ module seu_fault_tb;
 `ifdef FAULT_GATES
     case (site)
       SITE_A: return "u_progress.g_field[3].g_decided.u_decided.low_sum[10]: seu_offset_update is flattened and its nets renamed";
-      SITE_B: return "u_progress.g_field[3].u_step.u_carry.carry[6]: the kept seu_carry_net's nets are named u_carry/_NNN_";
-      SITE_C: return "\\g_lane[3].u_lane.u_cmp_a/equal$_DFF_P_ .QN (inverted)";
-      SITE_D: return "\\g_lane[9].u_lane.u_cmp_b/terminator_hit$_DFF_P_ .QN (inverted)";
-      default: return "\\g_lane[20].u_lane.op2_delayed[3]$_DFF_P_ .QN (inverted)";
+      SITE_B: return $sformatf("u_progress.g_field[3].u_step.u_carry.carry[%0d]: the kept seu_carry_net's nets are named u_carry/_NNN_",
+                               CARRY_BIT);
+      SITE_C: return {"\\", `FAULT_NETLIST_PREFIX, "g_lane[3].u_lane.u_cmp_a/equal$_DFF_P_ .QN (inverted)"};
+      SITE_D: return {"\\", `FAULT_NETLIST_PREFIX, "g_lane[9].u_lane.u_cmp_b/terminator_hit$_DFF_P_ .QN (inverted)"};
+      default: return $sformatf("\\%sg_lane[%0d].u_lane.op2_delayed[3]$_DFF_P_ .QN (inverted)", `FAULT_NETLIST_PREFIX, E_LANE);
     endcase
 `else
     case (site)
       SITE_A: return "u_progress.g_field[3].g_decided.u_decided.low_sum[10]";
-      SITE_B: return "u_progress.g_field[3].u_step.u_carry.carry[6]";
+      SITE_B: return $sformatf("u_progress.g_field[3].u_step.u_carry.carry[%0d]", CARRY_BIT);
       SITE_C: return "g_lane[3].u_lane.u_cmp_a.equal";
       SITE_D: return "g_lane[9].u_lane.u_cmp_b.terminator_hit";
-      default: return "g_lane[20].u_lane.op2_delayed[3]";
+      default: return $sformatf("g_lane[%0d].u_lane.op2_delayed[3]", E_LANE);
     endcase
 `endif
   endfunction
@@ -427,13 +450,14 @@ module seu_fault_tb;
     // deciding beat). The model takes the deciding beat's failure as its sticky beat. +a_length=N sets the length
     // (1224, with bit 10 set, flips one bit and is caught by parity as well).
     cases[SITE_A] = '{"a_adder_carry", SITE_A, 1'b0, OP_SRST, 2, 5, CHK_RESULT, 0, CHK_UPDATE};
-    // Operand 2 length step (add -32): the carry into bit 6 is bit 5 of the length, 1 on beat 0 and 0 on beat 1
+    // Operand 2 length step (add -LANES): the carry into bit CARRY_BIT is the length's bit below it, 1 on beat 0
+    // and 0 on beat 1
     cases[SITE_B] = '{"b_carry_net", SITE_B, 1'b1, OP_SRST, 1, 5, CHK_UPDATE, 1, CHK_UPDATE};
     // Lane 3 holds equal bytes in every beat but beat 2, so copy a's equal stuck at 1 first differs there
     cases[SITE_C] = '{"c_equal_copy", SITE_C, 1'b1, OP_CUSE, 2, 4, CHK_EQUAL, 2, CHK_EQUAL};
     // The terminator lies in lane 9 of beat 3 only, so copy b's terminator hit stuck at 0 first differs there
     cases[SITE_D] = '{"d_term_copy", SITE_D, 1'b0, OP_SRST, 3, 4, CHK_TERM, 3, CHK_TERM};
-    // Bit 3 of lane 20's operand 2 byte is 1 in every beat but beat 2
+    // Bit 3 of lane E_LANE's operand 2 byte is 1 in every beat but beat 2
     cases[SITE_E] = '{"e_operand_bit", SITE_E, 1'b1, OP_SRST, 2, 3, CHK_OP2_PAR, 2, CHK_OP2_PAR};
   endfunction
 
@@ -464,21 +488,23 @@ module seu_fault_tb;
         // SRST over an aligned operand 2, the terminator at most once
         case (site)
           SITE_A: begin
-            // L2 - 64 = 136: bits 9:0 136 (no borrow from lane 5), upper bits zero
+            // L2 less two beats (136 at 32 lanes, 168 at 16): no borrow out of bits 9:0 from lane 5, upper bits
+            // zero
             l2 = 200;
             void'($value$plusargs("a_length=%d", l2));
-            where = 2 * 32 + 5;
+            where = 2 * LANES + 5;
           end
-          SITE_B: begin l2 = 300;  where = -1; end             // 300 = 1_0010_1100b: bit 5 set, then clear
-          SITE_D: begin l2 = 400;  where = 3 * 32 + 9; end
-          default: begin l2 = 250; where = 4 * 32 + 11; end
+          // 300 = 1_0010_1100b at 32 lanes (bit 5 set, then clear), 284 = 1_0001_1100b at 16 (bit 4)
+          SITE_B: begin l2 = 268 + LANES; where = -1; end
+          SITE_D: begin l2 = 400;  where = 3 * LANES + 9; end
+          default: begin l2 = 250; where = 4 * LANES + 11; end
         endcase
         a2 = alloc(l2, 0);
         for (longint i = 0; i < l2; i++) begin
           b = other_than(c);
-          if (site == SITE_E && i % 32 == 20) begin
-            // lane 20: bit 3 set in every beat but beat 2
-            b[3] = (i / 32 != 2);
+          if (site == SITE_E && i % LANES == E_LANE) begin
+            // bit 3 set in every beat but beat 2
+            b[3] = (i / LANES != 2);
             if (b == c) begin
               b[7] = ~b[7];
             end
@@ -502,7 +528,7 @@ module seu_fault_tb;
         for (longint i = 0; i < 200; i++) begin
           b = 8'(rand32());
           model.write_byte(a1 + 64'(i), b);
-          if (i % 32 == 3 && i / 32 != 2) begin
+          if (i % LANES == 3 && i / LANES != 2) begin
             model.write_byte(a2 + 64'(i), b);
           end else begin
             model.write_byte(a2 + 64'(i), b ^ 8'(range(1, 255)));
@@ -722,7 +748,7 @@ module seu_fault_tb;
     r.detected = (err_log[7:0] != 8'd0) || (reports != 0);
 
     // Fields as after the last committed beat, the one before the failing beat
-    done = 64'(fc.beat) * 64'd32;
+    done = 64'(fc.beat) * 64'(LANES);
     want_a1 = o.iss.op1_addr;
     want_l1 = o.iss.op1_len;
     want_a2 = o.iss.op2_addr + done;
@@ -794,7 +820,7 @@ module seu_fault_tb;
     design_name = "the RTL";
 `endif
     bench_up = 1'b1;
-    $display("fault_inject on %s, core_clk %0.3f ns", design_name, period_ns);
+    $display("fault_inject on %s, %0d lanes, core_clk %0.3f ns", design_name, LANES, period_ns);
 
     env.start_up();
     // Beats only after the issue and no gaps, so that a beat's stages follow its transfer at fixed edges
