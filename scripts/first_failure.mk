@@ -2,9 +2,13 @@
 
 FIRST_FAILURE_TESTS ?= id two_checks two_mchk idle_clear same_cycle reset_core reset_ahb
 FIRST_FAILURE_NETLIST ?=
-FIRST_FAILURE_WORK ?= $(SEU_ROOT)/build/first_failure
+FIRST_FAILURE_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),first_failure,first_failure_$(BLOCK))
 FIRST_FAILURE_TIMEOUT ?= 120
 FIRST_FAILURE_TOP := seu_eco1_tb
+# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
+BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
+BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
+  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 FIRST_FAILURE_TB_FILES := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv)
 FIRST_FAILURE_BENCH = $(FIRST_FAILURE_TB_FILES) $(SEU_ROOT)/tests/eco1/seu_eco1_tb.sv
@@ -59,7 +63,8 @@ first-failure-tests: $(FIRST_FAILURE_CELLS)
 	  test -f $$file || { echo "FAIL first-failure-tests: no $$file"; exit 1; }; \
 	done
 	@rm -rf $(FIRST_FAILURE_DIR) && mkdir -p $(FIRST_FAILURE_DIR)
-	@printf '%s\n' $(FIRST_FAILURE_CELLS) $(CHECK_MODELS) $(FIRST_FAILURE_DESIGN) $(FIRST_FAILURE_BENCH) > $(FIRST_FAILURE_DIR)/files.f
+	@printf '%s\n' $(BENCH_DEFINES) $(FIRST_FAILURE_CELLS) $(CHECK_MODELS) $(FIRST_FAILURE_DESIGN) $(FIRST_FAILURE_BENCH) \
+	  > $(FIRST_FAILURE_DIR)/files.f
 	@echo "first-failure-tests on the $(FIRST_FAILURE_KIND): $(firstword $(FIRST_FAILURE_DESIGN))"
 	@failed=0; runs=0; \
 	for test in $(FIRST_FAILURE_TESTS); do \

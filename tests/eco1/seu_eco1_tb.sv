@@ -1,6 +1,10 @@
 // Testbench of the first-failure registers of release 1.2 (ERR_FIRST and MCHK_FIRST), on the locked bench's drivers
 `timescale 1ns/1ps
 
+`ifndef SEU_TOP
+`define SEU_TOP seu
+`endif
+
 module seu_eco1_tb;
 
   import seu_model_pkg::*;
@@ -12,7 +16,7 @@ module seu_eco1_tb;
 
   localparam logic [11:0] REG_ERR_FIRST  = 12'h028;
   localparam logic [11:0] REG_MCHK_FIRST = 12'h02C;
-  localparam logic [31:0] ID_RELEASE     = 32'h5E55_0002;
+  localparam logic [31:0] ID_RELEASE     = {16'h5E55, 8'(32 - LANES), 8'h02};
   localparam logic [31:0] ERR_FIRST_MASK = 32'h8FFF_FF00;
   localparam logic [31:0] MCHK_FIRST_MASK = 32'h8F00_00FF;
 
@@ -54,21 +58,21 @@ module seu_eco1_tb;
   logic         ls_op1_valid;
   logic         ls_op1_ready;
   logic         ls_op1_last;
-  logic [255:0] ls_op1_data;
-  logic [31:0]  ls_op1_par;
+  line_t        ls_op1_data;
+  lanes_t       ls_op1_par;
   logic         ls_op2_valid;
   logic         ls_op2_ready;
   logic         ls_op2_last;
-  logic [255:0] ls_op2_data;
-  logic [31:0]  ls_op2_par;
+  line_t        ls_op2_data;
+  lanes_t       ls_op2_par;
   logic         ls_op_stop;
   logic [7:0]   ls_op_stop_tag;
   logic         ls_st_valid;
   logic         ls_st_ready;
   logic         ls_st_last;
-  logic [255:0] ls_st_data;
-  logic [31:0]  ls_st_par;
-  logic [31:0]  ls_st_be;
+  line_t        ls_st_data;
+  lanes_t       ls_st_par;
+  lanes_t       ls_st_be;
   logic         res_valid;
   logic [7:0]   res_tag;
   logic [1:0]   res_cc;
@@ -102,13 +106,13 @@ module seu_eco1_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  seu dut (.*);
+  `SEU_TOP dut (.*);
 
   seu_eco1_probe u_probe (.core_clk(core_clk));
 
   seu_tb_env env;
   bit        bench_up = 1'b0;
-  longint    watchdog_cycles = 200000;
+  longint    watchdog_cycles = 200000 * 32 / LANES;
 
   logic   reset_prev = 1'b1;
   bit     in_reset = 1'b0;
@@ -391,10 +395,10 @@ module seu_eco1_tb;
     int lane;
     int beat;
     a = (port == 0) ? o.iss.op1_addr : o.iss.op2_addr;
-    raw = (longint'(a[4:0]) + pos) >>> 5;
-    lane = int'((longint'(a[4:0]) + pos) % 32);
-    o.bad_par[port][int'(raw)] = 32'h1 << lane;
-    beat = (check == CHK_ENTRY) ? int'(pos) : int'(pos >>> 5);
+    raw = beat_of(a, pos);
+    lane = int'((line_offset(a) + pos) % LANES);
+    o.bad_par[port][int'(raw)] = lanes_t'(1) << lane;
+    beat = (check == CHK_ENTRY) ? int'(pos) : int'(beat_at(pos));
     o.sticky = sticky(check, beat);
     return beat;
   endfunction
@@ -819,9 +823,9 @@ module seu_eco1_tb;
     seu_tb_op o;
     for (int i = 0; i < count; i++) begin
       case (i % 3)
-        0: o = env.srst_op(range(0, 31), range(100, 600), -1);
-        1: o = env.tr_op(2'(range(0, 2)), range(0, 31), range(100, 600));
-        default: o = env.trt_op(2'd1, range(0, 31), range(100, 600), -1);
+        0: o = env.srst_op(range(0, LANES - 1), range(100, 600), -1);
+        1: o = env.tr_op(2'(range(0, 2)), range(0, LANES - 1), range(100, 600));
+        default: o = env.trt_op(2'd1, range(0, LANES - 1), range(100, 600), -1);
       endcase
       o.replays = replays;
       submit(o);
@@ -829,7 +833,9 @@ module seu_eco1_tb;
   endtask
 
   // The core reset ends at the first falling core_clk edge after an ahb_hclk edge, with the reads already
-  // queued, so that the next ahb_hclk edge samples the first read's address phase
+  // queued, so that the next ahb_hclk edge samples the first read's address phase. The reads are queued at the
+  // falling edge itself, because that edge can fall less than the settling step before the ahb_hclk edge, and a
+  // read queued after it would start one ahb_hclk cycle late.
   task automatic release_core_with_reads();
     realtime next_hclk;
     @(posedge ahb_hclk);
@@ -840,9 +846,9 @@ module seu_eco1_tb;
         break;
       end
     end
+    queue_reads();
     #0.05;
     req_core_rst_n = 1'b1;
-    queue_reads();
     wait (core_rst_n === 1'b1);
     #0.01;
   endtask
@@ -939,7 +945,7 @@ module seu_eco1_tb;
     issuer.flush();
     ahb.flush();
     bench_up = 1'b1;
-    $display("test %s, seed %0d, core_clk %0.3f ns, probes %s", test_name, seed, period_ns,
+    $display("test %s, seed %0d, %0d lanes, core_clk %0.3f ns, probes %s", test_name, seed, LANES, period_ns,
              u_probe.available ? "on" : "off");
     env.start_up();
     case (test_name)
