@@ -1,7 +1,7 @@
 # Idle power of the final layout, from a gate-level run of idle cycles
 # Included after scripts/checks.mk, whose check_run, check_case, cell models and kit lists it uses.
 
-IDLE_WORK ?= $(SEU_ROOT)/build/idle
+IDLE_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),idle,idle_$(BLOCK))
 IDLE_TIMEOUT ?= 1800
 IDLE_RESULTS ?= $(FINAL_RESULTS)
 IDLE_NETLIST ?= $(IDLE_RESULTS)/6_final.v
@@ -10,6 +10,7 @@ IDLE_SIGNOFF_RUN ?= $(CHECK_SIGNOFF_RUN)
 IDLE_SPEF ?= $(IDLE_SIGNOFF_RUN)/parasitics/TT.spef
 IDLE_PORTS ?= $(IDLE_SIGNOFF_RUN)/power/ports.sdc
 IDLE_BENCH := $(SEU_ROOT)/tb/idle/seu_idle_tb.sv
+BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
 
 # The TT views that the kit's flow settings list, with the SRAM views whose placeholder power is taken out
 IDLE_LIBS ?= $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
@@ -28,7 +29,8 @@ idle-power: $(CHECK_CELLS) macro-views
 	@$(call check_simulator,simulate_gates,idle_sim)
 	@mkdir -p $(IDLE_WORK)
 	@rm -f $(IDLE_WORK)/idle.vcd
-	@printf '%s\n' $(CHECK_CELLS) $(CHECK_MODELS) $(IDLE_NETLIST) $(IDLE_BENCH) > $(IDLE_WORK)/files.f
+	@printf '%s\n' +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) $(CHECK_CELLS) $(CHECK_MODELS) \
+	  $(IDLE_NETLIST) $(IDLE_BENCH) > $(IDLE_WORK)/files.f
 	@$(call check_run,idle_sim,$(call simulate_gates,$(IDLE_WORK)/files.f,seu_idle_tb) +vcd=$(IDLE_WORK)/idle.vcd)
 	@$(call check_run,idle_power,$(call idle_power_session,IDLE_DESIGN=$(IDLE_DEF) IDLE_SPEF=$(IDLE_SPEF) \
 	  IDLE_SDC=$(IDLE_PORTS) IDLE_VCD=$(IDLE_WORK)/idle.vcd IDLE_TABLE=$(IDLE_WORK)/idle_power.txt))

@@ -2,7 +2,16 @@
 
 `timescale 1ns/1ps
 
+`ifndef SEU_TOP
+`define SEU_TOP seu
+`endif
+`ifndef SEU_LANES
+`define SEU_LANES 32
+`endif
+
 module seu_idle_tb;
+
+  localparam int Lanes = `SEU_LANES;
 
   // The core clock is high for 426 ps and low for 425 ps, because 851 ps does not halve at this precision.
   localparam realtime CoreHigh = 0.426ns;
@@ -41,7 +50,7 @@ module seu_idle_tb;
 
   localparam logic [299:0] PassThrough = {10{30'h2d3c_96a5}};
 
-  seu dut (
+  `SEU_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ahb_hclk       (ahb_hclk),
@@ -61,13 +70,13 @@ module seu_idle_tb;
     .ls_op1_valid   (1'b0),
     .ls_op1_ready   (ls_op1_ready),
     .ls_op1_last    (1'b0),
-    .ls_op1_data    (256'd0),
-    .ls_op1_par     (32'd0),
+    .ls_op1_data    ({8 * Lanes{1'b0}}),
+    .ls_op1_par     ({Lanes{1'b0}}),
     .ls_op2_valid   (1'b0),
     .ls_op2_ready   (ls_op2_ready),
     .ls_op2_last    (1'b0),
-    .ls_op2_data    (256'd0),
-    .ls_op2_par     (32'd0),
+    .ls_op2_data    ({8 * Lanes{1'b0}}),
+    .ls_op2_par     ({Lanes{1'b0}}),
     .ls_op_stop     (ls_op_stop),
     .ls_op_stop_tag (),
     .ls_st_valid    (ls_st_valid),
