@@ -2,20 +2,25 @@
 # Included after scripts/checks.mk, whose cell models it uses.
 
 GATING_GATES_NETLIST ?= $(FINAL_RESULTS)/6_final.v
-GATING_GATES_WORK ?= $(SEU_ROOT)/build/gating_gates
+GATING_GATES_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),gating_gates,gating_gates_$(BLOCK))
 GATING_GATES_TIMEOUT ?= 300
 GATING_GATES_SEED ?= 1
 GATING_GATES_TOP := seu_gating_gates_tb
 GATING_GATES_DIR := $(SEU_ROOT)/tests/gating_gates
 GATING_GATES_RTL_DIR ?= $(SEU_ROOT)/rtl
 GATING_GATES_MODELS ?= $(wildcard $(SEU_ROOT)/tb/models/*.sv)
+# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
+BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
+BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
+  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 GATING_GATES_BENCH := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv) \
   $(GATING_GATES_DIR)/seu_gating_gates_tb.sv
 
 # The planted fault: a flop of the control group hung on a leaf of store entry 4's tree
-GATING_GATES_FAULT_LEAF ?= g_store_entry[4].u_gate
-GATING_GATES_FAULT_FLOP ?= u_gate_control
+GATING_GATES_PREFIX := $(if $(filter-out seu,$(BLOCK)),u_seu.)
+GATING_GATES_FAULT_LEAF ?= $(GATING_GATES_PREFIX)g_store_entry[4].u_gate
+GATING_GATES_FAULT_FLOP ?= $(GATING_GATES_PREFIX)u_gate_control
 
 # Traces the groups of netlist $(1) into folder $(2), then runs the testbench on it into $(2)/bench.log.
 # The status line is the last thing printed, and the recipe's status is the simulator's (or 1 when the
@@ -26,7 +31,7 @@ gating_gates_run = rm -rf $(2) && mkdir -p $(2) && \
     echo "groups of $(1) not traced: $$(tail -n 1 $(2)/map.log)"; false; \
   else \
     tail -n 1 $(2)/map.log; \
-    printf '%s\n' +incdir+$(2) $(CHECK_CELLS) $(GATING_GATES_MODELS) $(GATING_GATES_RTL_DIR)/seu_pkg.sv \
+    printf '%s\n' +incdir+$(2) $(BENCH_DEFINES) $(CHECK_CELLS) $(GATING_GATES_MODELS) $(GATING_GATES_RTL_DIR)/seu_pkg.sv \
       $$(ls $(GATING_GATES_RTL_DIR)/*.sv | grep -v '/seu_pkg\.sv$$') $(2)/routed.v $(GATING_GATES_BENCH) \
       > $(2)/files.f; \
     start=$$(date +%s); \
@@ -38,7 +43,7 @@ gating_gates_run = rm -rf $(2) && mkdir -p $(2) && \
 
 gating_gates_inputs = test -n '$(value simulate_gates)' || { echo "FAIL $(1): tools/flow.mk defines no simulate_gates"; \
     exit 1; }; \
-  for file in $(GATING_GATES_NETLIST) $(GATING_GATES_RTL_DIR)/seu.sv $(CHECK_CELLS) $(GATING_GATES_BENCH); do \
+  for file in $(GATING_GATES_NETLIST) $(GATING_GATES_RTL_DIR)/$(BLOCK).sv $(CHECK_CELLS) $(GATING_GATES_BENCH); do \
     test -f $$file || { echo "FAIL $(1): no $$file"; exit 1; }; \
   done
 

@@ -20,7 +20,7 @@ def main():
         return 1
     netlist, leaf_gate, flop_gate, out = sys.argv[1:]
     try:
-        text, ports, instances, aliases = groups.read_netlist(netlist)
+        _, text, ports, instances, aliases = groups.read_netlist(netlist)
 
         # Output pins of the cells on a clock path, taken from the cell names
         outputs = {}

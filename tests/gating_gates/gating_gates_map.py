@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Clock gate groups of a routed netlist, traced from its clock tree and beside the RTL's registers.
 
+The netlist's one module names the RTL top (seu, or seu16, which holds seu as u_seu with its own lane count).
+
 usage: gating_gates_map.py NETLIST RTL_DIR CELL_MODELS... OUT_DIR
 """
 
@@ -8,7 +10,6 @@ import os
 import re
 import sys
 
-TOP = "seu"
 ROUTED_TOP = "seu_routed"
 FREE_CLOCKS = ("core_clk", "ahb_hclk")
 
@@ -112,9 +113,9 @@ def read_netlist(path):
             instances.append((head, words[1], pins, line))
         else:
             raise MapError(f"netlist line {line}: cannot read the statement starting {' '.join(words[:4])}")
-    if modules != [TOP]:
-        raise MapError(f"the netlist holds the modules {modules}, want only {TOP}")
-    return text, ports, instances, aliases
+    if len(modules) != 1:
+        raise MapError(f"the netlist holds the modules {modules}, want one flat top")
+    return modules[0], text, ports, instances, aliases
 
 
 def read_cell_outputs(paths):
@@ -277,6 +278,8 @@ class Scope:
         self.assigns = {}
         self.registers = {}
         self.parameters = {}
+        self.parameter_items = []
+        self.bound_items = None
 
 
 class Module:
@@ -284,13 +287,26 @@ class Module:
         self.name = name
         self.inputs = set()
         self.parameters = {}
+        self.parameter_items = []
         self.body = Scope(name, "module")
+
+
+def clog2(value):
+    return (value - 1).bit_length()
 
 
 def evaluate(tokens, names):
     words = []
+    tokens = list(tokens)
+    while "$" in tokens:
+        at = tokens.index("$")
+        if tokens[at + 1] != "clog2":
+            raise MapError(f"cannot evaluate {' '.join(tokens)}")
+        tokens[at:at + 2] = ["clog2"]
     for token in tokens:
-        if re.fullmatch(r"[A-Za-z_]\w*", token):
+        if token == "clog2":
+            words.append("clog2")
+        elif re.fullmatch(r"[A-Za-z_]\w*", token):
             if token not in names:
                 raise MapError(f"unknown name {token} in {' '.join(tokens)}")
             words.append(str(names[token]))
@@ -300,7 +316,41 @@ def evaluate(tokens, names):
             words.append("//" if token == "/" else token)
         else:
             raise MapError(f"cannot evaluate {' '.join(tokens)}")
-    return int(eval(" ".join(words), {"__builtins__": {}}))
+    return int(eval(" ".join(words), {"__builtins__": {}, "clog2": clog2}))
+
+
+def bind_parameters(items, names):
+    """Names with the values of parameter items in order; an item that cannot be evaluated is left out."""
+    names = dict(names)
+    for name, tokens in items:
+        if name in names:
+            continue
+        try:
+            names[name] = evaluate(tokens, names)
+        except MapError:
+            pass
+    return names
+
+
+def instance_parameters(module, overrides, names):
+    """Parameters of an instance of module, with its overrides evaluated where it is instantiated."""
+    given = {}
+    for name, tokens in (overrides or {}).items():
+        try:
+            given[name] = evaluate(tokens, names)
+        except MapError:
+            pass
+    return bind_parameters(module.body.parameter_items, bind_parameters(module.parameter_items, given))
+
+
+def loop_bounds(scope, names):
+    if scope.bound_items is None:
+        return scope.bounds
+    first, operator, last = scope.bound_items
+    try:
+        return evaluate(first, names), evaluate(last, names) - (1 if operator == "<" else 0)
+    except MapError:
+        return None
 
 
 def parse_module(tokens, start, path):
@@ -313,6 +363,7 @@ def parse_module(tokens, start, path):
         for item in split_top(tokens[index + 2:stop]):
             if "=" in item:
                 split = item.index("=")
+                module.parameter_items.append((item[split - 1], item[split + 1:]))
                 try:
                     module.parameters[item[split - 1]] = evaluate(item[split + 1:], module.parameters)
                 except MapError:
@@ -359,6 +410,7 @@ def parse_items(tokens, index, scope, module, path):
             except MapError:
                 bounds = None
             child = Scope(tokens[stop + 3], "loop", genvar, bounds)
+            child.bound_items = (header[0][3:], condition[1], condition[2:])
             child.parameters = dict(scope.parameters)
             scope.children[child.name] = child
             end = parse_items(tokens, stop + 4, child, module, path)
@@ -399,6 +451,7 @@ def parse_items(tokens, index, scope, module, path):
             statement = tokens[index:stop]
             if "=" in statement:
                 split = statement.index("=")
+                scope.parameter_items.append((statement[split - 1], statement[split + 1:]))
                 try:
                     scope.parameters[statement[split - 1]] = evaluate(
                         statement[split + 1:], dict(module.parameters, **scope.parameters))
@@ -409,8 +462,13 @@ def parse_items(tokens, index, scope, module, path):
               and (tokens[index + 1] == "#" or (re.fullmatch(r"[A-Za-z_]\w*", tokens[index + 1])
                                                 and tokens[index + 2] == "("))):
             position = index + 1
+            overrides = {}
             if tokens[position] == "#":
-                position = closing(tokens, position + 1, "(", ")") + 1
+                stop = closing(tokens, position + 1, "(", ")")
+                for item in split_top(tokens[position + 2:stop]):
+                    if len(item) >= 4 and item[0] == "." and item[2] == "(" and item[-1] == ")":
+                        overrides[item[1]] = item[3:-1]
+                position = stop + 1
             name = tokens[position]
             stop = closing(tokens, position + 1, "(", ")")
             connections = {}
@@ -420,7 +478,7 @@ def parse_items(tokens, index, scope, module, path):
                 else:
                     connections = None
                     break
-            scope.instances[name] = (word, connections)
+            scope.instances[name] = (word, connections, overrides)
             index = tokens.index(";", stop) + 1
         else:
             depth = 0
@@ -491,7 +549,7 @@ def parse_process(tokens, index, scope, module, path):
     return stop + 1
 
 
-def read_rtl(folder):
+def read_rtl(folder, top):
     modules = {}
     for file_name in sorted(os.listdir(folder)):
         if not file_name.endswith(".sv"):
@@ -508,8 +566,8 @@ def read_rtl(folder):
                 index = tokens.index("endpackage", index) + 1
             else:
                 index += 1
-    if TOP not in modules:
-        raise MapError(f"no module {TOP} in {folder}")
+    if top not in modules:
+        raise MapError(f"no module {top} in {folder}")
     return modules
 
 
@@ -532,20 +590,21 @@ def split_reference(tokens, bindings):
 
 
 class Context:
-    """An instance or generate scope on the way down the RTL hierarchy, with its genvar values."""
+    """An instance or generate scope on the way down the RTL hierarchy, with its parameter and genvar values."""
 
-    def __init__(self, module, scopes, bindings, parent, connections):
+    def __init__(self, module, scopes, bindings, parent, connections, path=""):
         self.module = module
         self.scopes = scopes
         self.bindings = bindings
         self.parent = parent
         self.connections = connections
+        self.path = path
 
 
 def gate_module_name(modules):
     found = []
     for module in modules.values():
-        for kind, _ in module.body.instances.values():
+        for kind, _, _ in module.body.instances.values():
             if kind.startswith("ICGx"):
                 found.append(module.name)
     if len(found) != 1:
@@ -553,34 +612,57 @@ def gate_module_name(modules):
     return found[0]
 
 
-def rtl_gates(modules):
-    """Every clock gate instance of the top, with the net that it drives."""
+def holds(scope, kinds):
+    """Whether the scope or a generate scope below it instantiates one of kinds."""
+    return (any(kind in kinds for kind, _, _ in scope.instances.values())
+            or any(holds(child, kinds) for child in scope.children.values()))
+
+
+def rtl_gates(modules, top):
+    """Every clock gate instance under the top, with the instance path and the net that it drives."""
     gate_module = gate_module_name(modules)
-    cell_names = [name for name, (kind, _) in modules[gate_module].body.instances.items() if kind.startswith("ICGx")]
+    cell_names = [name for name, (kind, _, _) in modules[gate_module].body.instances.items()
+                  if kind.startswith("ICGx")]
     output = None
-    for name, (kind, connections) in modules[gate_module].body.instances.items():
+    for name, (kind, connections, _) in modules[gate_module].body.instances.items():
         if kind.startswith("ICGx"):
             output = connections["GCLK"][0]
+
+    # Modules that hold a gate at any depth, so that a top holding the SEU one level down is walked into
+    holders = {gate_module}
+    while True:
+        more = {module.name for module in modules.values() if module.name not in holders and holds(module.body, holders)}
+        if not more:
+            break
+        holders |= more
+
     gates = {}
 
-    def walk(scope, prefix, bindings):
-        for name, (kind, connections) in scope.instances.items():
-            if kind != gate_module:
-                continue
-            if connections is None or output not in connections:
-                raise MapError(f"gate {prefix}{name} has no named connection of {output}")
-            net = split_reference(connections[output], bindings)
-            gates[net] = f"{prefix}{name}"
+    def walk(scope, path, prefix, bindings):
+        for name, (kind, connections, overrides) in scope.instances.items():
+            if kind == gate_module:
+                if connections is None or output not in connections:
+                    raise MapError(f"gate {prefix}{name} has no named connection of {output}")
+                net, indices = split_reference(connections[output], bindings)
+                gates[(path, net, indices)] = f"{prefix}{name}"
+            elif kind in holders and kind in modules:
+                inner = modules[kind]
+                walk(inner.body, f"{prefix}{name}.", f"{prefix}{name}.",
+                     instance_parameters(inner, overrides, bindings))
         for child in scope.children.values():
+            if not holds(child, holders):
+                continue
             if child.kind == "loop":
-                if child.bounds is None:
+                bounds = loop_bounds(child, bindings)
+                if bounds is None:
                     raise MapError(f"the bounds of the generate loop {child.name} are not numbers")
-                for value in range(child.bounds[0], child.bounds[1] + 1):
-                    walk(child, f"{prefix}{child.name}[{value}].", dict(bindings, **{child.genvar: value}))
+                for value in range(bounds[0], bounds[1] + 1):
+                    names = bind_parameters(child.parameter_items, dict(bindings, **{child.genvar: value}))
+                    walk(child, path, f"{prefix}{child.name}[{value}].", names)
             else:
                 raise MapError(f"a clock gate under the branch {child.name} is not supported")
 
-    walk(modules[TOP].body, "", {})
+    walk(modules[top].body, "", "", instance_parameters(modules[top], {}, {}))
     return gates, cell_names[0]
 
 
@@ -596,13 +678,13 @@ def resolve_clock(context, reference, gates):
                 name, indices = inner, extra + indices
                 break
         else:
+            if (context.path, name, indices) in gates:
+                return ("gate", gates[(context.path, name, indices)])
             if context.parent is None:
                 if name in context.module.inputs:
                     if name not in FREE_CLOCKS or indices:
                         raise MapError(f"a register is clocked from the top port {name}")
                     return ("port", name)
-                if (name, indices) in gates:
-                    return ("gate", gates[(name, indices)])
                 raise MapError(f"the top net {name}{list(indices) or ''} is neither a gate output nor a clock port")
             if name not in context.module.inputs:
                 raise MapError(f"the clock {name} of {context.module.name} is not an input or a simple assign")
@@ -614,12 +696,13 @@ def resolve_clock(context, reference, gates):
     raise MapError(f"the clock {name} does not resolve within 64 steps")
 
 
-def rtl_group(modules, gates, flop_name):
+def rtl_group(modules, top, gates, flop_name):
     """Gate or free clock of the RTL register that a netlist flop holds, from the flop's name."""
     path = plain(flop_name).split("$")[0]
     segments = re.split(r"[./]", path)
-    module = modules[TOP]
-    context = Context(module, [module.body], {}, None, None)
+    module = modules[top]
+    context = Context(module, [module.body], instance_parameters(module, {}, {}), None, None)
+    prefix = ""
     for segment in segments[:-1]:
         match = re.fullmatch(r"([A-Za-z_]\w*)((?:\[\d+\])*)", segment)
         if not match:
@@ -631,19 +714,23 @@ def rtl_group(modules, gates, flop_name):
             child = scope.children[name]
             bindings = dict(context.bindings)
             if child.kind == "loop":
-                if len(indices) != 1 or (child.bounds and not child.bounds[0] <= indices[0] <= child.bounds[1]):
+                bounds = loop_bounds(child, context.bindings)
+                if len(indices) != 1 or (bounds and not bounds[0] <= indices[0] <= bounds[1]):
                     raise MapError(f"flop {path}: {segment} is outside its generate loop")
                 bindings[child.genvar] = indices[0]
+            bindings = bind_parameters(child.parameter_items, bindings)
             context = Context(context.module, context.scopes + [child], bindings, context.parent,
-                              context.connections)
+                              context.connections, context.path)
         elif name in scope.instances and not indices:
-            kind, connections = scope.instances[name]
+            kind, connections, overrides = scope.instances[name]
             if kind not in modules:
                 raise MapError(f"flop {path}: {name} is an instance of {kind}, which the RTL does not define")
             inner = modules[kind]
-            context = Context(inner, [inner.body], dict(inner.parameters), context, connections)
+            context = Context(inner, [inner.body], instance_parameters(inner, overrides, context.bindings), context,
+                              connections, f"{prefix}{name}.")
         else:
             raise MapError(f"flop {path}: no scope or instance {segment} in {context.module.name}")
+        prefix = f"{prefix}{segment}."
     register = re.sub(r"\[\d+\]", "", segments[-1])
     clock = context.scopes[-1].registers.get(register)
     if clock is None:
@@ -657,8 +744,8 @@ def sv_name(name):
     return name if name.startswith("\\") else "\\" + name
 
 
-def write_outputs(out_dir, netlist_path, text, gate_names, gate_cell, flops, rtl_groups):
-    routed, count = re.subn(rf"^(\s*)module\s+{TOP}\b", rf"\1module {ROUTED_TOP}", text, count=1, flags=re.M)
+def write_outputs(out_dir, netlist_path, top, text, gate_names, gate_cell, flops, rtl_groups):
+    routed, count = re.subn(rf"^(\s*)module\s+{top}\b", rf"\1module {ROUTED_TOP}", text, count=1, flags=re.M)
     if count != 1:
         raise MapError("cannot rename the netlist's module")
     with open(os.path.join(out_dir, "routed.v"), "w") as stream:
@@ -719,11 +806,11 @@ def main():
     netlist_path, rtl_dir = sys.argv[1], sys.argv[2]
     cell_paths, out_dir = sys.argv[3:-1], sys.argv[-1]
     try:
-        text, ports, instances, aliases = read_netlist(netlist_path)
+        top, text, ports, instances, aliases = read_netlist(netlist_path)
         cell_outputs = read_cell_outputs(cell_paths)
         netlist_gates, flops = trace_netlist(ports, instances, aliases, cell_outputs)
-        modules = read_rtl(rtl_dir)
-        gates, gate_cell = rtl_gates(modules)
+        modules = read_rtl(rtl_dir, top)
+        gates, gate_cell = rtl_gates(modules, top)
 
         # Netlist gates by name
         gate_names = sorted(gates.values(), key=lambda name: [int(part) if part.isdigit() else part
@@ -735,11 +822,11 @@ def main():
             raise MapError(f"clock gates not matched by name: RTL only {missing[:5]}, netlist only {extra[:5]}")
         flops = [(name, ("gate", source[1][:-len(gate_cell) - 1]) if source[0] == "gate" else source, buffers)
                  for name, source, buffers in flops]
-        rtl_groups = [rtl_group(modules, gates, name) for name, _, _ in flops]
+        rtl_groups = [rtl_group(modules, top, gates, name) for name, _, _ in flops]
         if not flops:
             raise MapError("the netlist has no flops")
         os.makedirs(out_dir, exist_ok=True)
-        write_outputs(out_dir, netlist_path, text, gate_names, gate_cell, flops, rtl_groups)
+        write_outputs(out_dir, netlist_path, top, text, gate_names, gate_cell, flops, rtl_groups)
     except (MapError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"gating_gates_map: {error}", file=sys.stderr)
         return 1

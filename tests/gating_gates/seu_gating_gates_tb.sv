@@ -1,6 +1,10 @@
 // Clock gating testbench on the routed netlist: netlist and RTL in lockstep, with the edges of every flop
 `timescale 1ns/1ps
 
+`ifndef SEU_TOP
+`define SEU_TOP seu
+`endif
+
 module seu_gating_gates_tb;
 
   import seu_model_pkg::*;
@@ -47,21 +51,21 @@ module seu_gating_gates_tb;
   logic         ls_op1_valid;
   logic         ls_op1_ready;
   logic         ls_op1_last;
-  logic [255:0] ls_op1_data;
-  logic [31:0]  ls_op1_par;
+  line_t        ls_op1_data;
+  lanes_t       ls_op1_par;
   logic         ls_op2_valid;
   logic         ls_op2_ready;
   logic         ls_op2_last;
-  logic [255:0] ls_op2_data;
-  logic [31:0]  ls_op2_par;
+  line_t        ls_op2_data;
+  lanes_t       ls_op2_par;
   logic         ls_op_stop;
   logic [7:0]   ls_op_stop_tag;
   logic         ls_st_valid;
   logic         ls_st_ready;
   logic         ls_st_last;
-  logic [255:0] ls_st_data;
-  logic [31:0]  ls_st_par;
-  logic [31:0]  ls_st_be;
+  line_t        ls_st_data;
+  lanes_t       ls_st_par;
+  lanes_t       ls_st_be;
   logic         res_valid;
   logic [7:0]   res_tag;
   logic [1:0]   res_cc;
@@ -111,9 +115,9 @@ module seu_gating_gates_tb;
   logic [32:0]  rtl_res_par;
   logic         rtl_ls_st_valid;
   logic         rtl_ls_st_last;
-  logic [255:0] rtl_ls_st_data;
-  logic [31:0]  rtl_ls_st_par;
-  logic [31:0]  rtl_ls_st_be;
+  line_t        rtl_ls_st_data;
+  lanes_t       rtl_ls_st_par;
+  lanes_t       rtl_ls_st_be;
   logic         rtl_bist_done;
   logic         rtl_bist_fail;
   logic [31:0]  rtl_scan_out;
@@ -127,7 +131,7 @@ module seu_gating_gates_tb;
   seu_routed dut (.*);
 
   // The RTL as it is, with scan_en low like the netlist, so its gates close and open on their own enables
-  seu rtl (
+  `SEU_TOP rtl (
     .*,
     .iss_ready(rtl_iss_ready),
     .ls_op1_ready(rtl_ls_op1_ready),
@@ -163,7 +167,7 @@ module seu_gating_gates_tb;
 
   seu_tb_env env;
   bit        bench_up = 1'b0;
-  longint    watchdog_cycles = 40000;
+  longint    watchdog_cycles = 40000 * 32 / LANES;
 
   logic   reset_prev = 1'b1;
   bit     in_reset = 1'b0;
@@ -746,8 +750,8 @@ module seu_gating_gates_tb;
   task automatic load_tables_by_trt();
     logic [63:0] t;
     for (int c = 0; c < 3; c++) begin
-      env.make_table(c, t, range(0, 31));
-      submit(env.table_load_op(OP_TRT, 2'(c), t, range(0, 31), range(1, 40)));
+      env.make_table(c, t, range(0, LANES - 1));
+      submit(env.table_load_op(OP_TRT, 2'(c), t, range(0, LANES - 1), range(1, 40)));
     end
     env.wait_done();
   endtask
@@ -755,7 +759,7 @@ module seu_gating_gates_tb;
   task automatic reload_tables();
     for (int c = 0; c < 3; c++) begin
       if (!model.context_loaded(2'(c))) begin
-        env.load_table(2'(c), c, range(0, 31));
+        env.load_table(2'(c), c, range(0, LANES - 1));
       end
     end
     env.wait_done();
@@ -781,10 +785,10 @@ module seu_gating_gates_tb;
 
   function automatic seu_tb_op short_op(int k, longint len);
     case (k % 4)
-      0: return env.srst_op(range(0, 31), len, chance(50) ? longint'(range(0, int'(len))) : -1);
-      1: return env.tr_op(2'(range(0, 2)), range(0, 31), len);
-      2: return env.trt_op(2'(range(1, 2)), range(0, 31), len, chance(50) ? longint'(range(0, int'(len))) : -1);
-      default: return env.cuse_op(range(0, 31), len, range(0, 31), len, range(1, 6), 30, -1, 0);
+      0: return env.srst_op(range(0, LANES - 1), len, chance(50) ? longint'(range(0, int'(len))) : -1);
+      1: return env.tr_op(2'(range(0, 2)), range(0, LANES - 1), len);
+      2: return env.trt_op(2'(range(1, 2)), range(0, LANES - 1), len, chance(50) ? longint'(range(0, int'(len))) : -1);
+      default: return env.cuse_op(range(0, LANES - 1), len, range(0, LANES - 1), len, range(1, 6), 30, -1, 0);
     endcase
   endfunction
 
@@ -807,11 +811,11 @@ module seu_gating_gates_tb;
       prefetch = (round == 0);
       for (int i = 0; i < 6; i++) begin
         if (i % 2 == 0) begin
-          submit(env.srst_op(range(0, 31), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
+          submit(env.srst_op(range(0, LANES - 1), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
         end else begin
-          submit(env.trt_op(2'(range(1, 2)), range(0, 31), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
+          submit(env.trt_op(2'(range(1, 2)), range(0, LANES - 1), range(1, 300), chance(60) ? longint'(range(0, 200)) : -1));
         end
-        submit(env.tr_op(2'(i % 3), range(0, 31), (i % 3 == 0) ? range(1, 40) : range(41, 400)));
+        submit(env.tr_op(2'(i % 3), range(0, LANES - 1), (i % 3 == 0) ? range(1, 40) : range(41, 400)));
       end
       env.wait_done(40000);
     end
@@ -827,13 +831,13 @@ module seu_gating_gates_tb;
     foreach (gaps[i]) begin
       seu_tb_op o;
       case (i % 3)
-        1: submit(env.srst_op(range(0, 31), range(1, 300), range(0, 300)));
-        2: submit(env.trt_op(2'd1, range(0, 31), range(1, 300), range(0, 300)));
+        1: submit(env.srst_op(range(0, LANES - 1), range(1, 300), range(0, 300)));
+        2: submit(env.trt_op(2'd1, range(0, LANES - 1), range(1, 300), range(0, 300)));
         default: ;
       endcase
       quiet(gaps[i], "TR after idle");
       prefetch = (i % 2 == 1);
-      o = env.tr_op(2'(i % 3), range(0, 31), range(1, 500));
+      o = env.tr_op(2'(i % 3), range(0, LANES - 1), range(1, 500));
       submit(o);
       env.wait_done(4000);
       check_one(o, $sformatf("TR after %0d idle cycles", gaps[i]));
@@ -858,10 +862,10 @@ module seu_gating_gates_tb;
       for (int i = 0; i < 12; i++) begin
         seu_tb_op o;
         case (i % 6)
-          0: o = env.srst_op(range(0, 31), 0, -1);
-          1: o = env.cuse_op(range(0, 31), range(1, 100), range(0, 31), range(1, 100), 0, 50, -1, 0);
-          2: o = env.trt_op(2'd1, range(0, 31), 0, -1);
-          3: o = env.tr_op(2'(range(0, 2)), range(0, 31), 0);
+          0: o = env.srst_op(range(0, LANES - 1), 0, -1);
+          1: o = env.cuse_op(range(0, LANES - 1), range(1, 100), range(0, LANES - 1), range(1, 100), 0, 50, -1, 0);
+          2: o = env.trt_op(2'd1, range(0, LANES - 1), 0, -1);
+          3: o = env.tr_op(2'(range(0, 2)), range(0, LANES - 1), 0);
           default: o = short_op(i + round, range(1, 64));
         endcase
         batch.push_back(o);
@@ -880,7 +884,7 @@ module seu_gating_gates_tb;
   // A logged failure, idle with the registers group closed, a core reset, then register reads while the core
   // stays idle
   task automatic reset_while_idle();
-    env.inject_once(CHK_OP2_PAR, 2, env.srst_op(range(0, 31), range(100, 300), -1));
+    env.inject_once(CHK_OP2_PAR, 2, env.srst_op(range(0, LANES - 1), range(100, 300), -1));
     quiet(range(40, 200), "idle before the reset");
     core_reset(4);
     env.reg_expect(REG_ERR_LOG, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a core reset while idle");
@@ -902,7 +906,7 @@ module seu_gating_gates_tb;
     env.set_mode(1'b0);
     model.bist_clear();
     for (int c = 0; c < 3; c++) begin
-      env.load_table(2'(c), c, range(0, 31));
+      env.load_table(2'(c), c, range(0, LANES - 1));
     end
     env.wait_done();
     $display("BIST run of %0d edges", edges);
@@ -994,9 +998,9 @@ module seu_gating_gates_tb;
 
   // Operand 2 ending one byte into its second beat, with a parity failure on beat 0
   task automatic intake_edges();
-    for (int off = 1; off < 32; off += 10) begin
-      env.inject_once(CHK_OP2_PAR, 0, env.cuse_op(range(0, 31), 200, off, 33 - off, range(1, 6), 0, -1, 0));
-      env.inject_once(CHK_OP2_PAR, 0, env.srst_op(off, 33 - off, -1));
+    for (int off = 1; off < LANES; off += 10) begin
+      env.inject_once(CHK_OP2_PAR, 0, env.cuse_op(range(0, LANES - 1), 200, off, LANES + 1 - off, range(1, 6), 0, -1, 0));
+      env.inject_once(CHK_OP2_PAR, 0, env.srst_op(off, LANES + 1 - off, -1));
     end
   endtask
 
@@ -1026,8 +1030,8 @@ module seu_gating_gates_tb;
     issuer.flush();
     ahb.flush();
     bench_up = 1'b1;
-    $display("test %s, seed %0d, core_clk %0.3f ns, %0d flops in %0d gate groups", test_name, seed, period_ns,
-             FLOPS, GATES);
+    $display("test %s, seed %0d, %0d lanes, core_clk %0.3f ns, %0d flops in %0d gate groups", test_name, seed, LANES,
+             period_ns, FLOPS, GATES);
     env.start_up();
 
     phase("tables");
