@@ -17,6 +17,8 @@ package seu_tb_env_pkg;
   localparam logic [11:0] REG_ERR_INJ     = 12'h014;
   localparam logic [11:0] REG_ERR_LOG     = 12'h018;
   localparam logic [11:0] REG_MCHK_LOG    = 12'h01C;
+  localparam logic [11:0] REG_ERR_FIRST   = 12'h028;
+  localparam logic [11:0] REG_MCHK_FIRST  = 12'h02C;
   localparam logic [11:0] REG_FAIL_REC    = 12'h100;
   localparam logic [31:0] ID_VALUE        = {16'h5E55, 8'(32 - LANES), 8'h02};
 
@@ -1011,6 +1013,21 @@ package seu_tb_env_pkg;
       reg_expect(REG_ERR_LOG, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after clear");
       reg_write(REG_MCHK_LOG, 32'h0);
       reg_expect(REG_MCHK_LOG, 32'h0, 32'hFFFF_FFFF, "MCHK_LOG after clear");
+
+      // Replays from a checkpoint with more than one beat and less than two left, which the intake restores on
+      // the replay, and from the open values of an operand that ends one byte into its second raw beat
+      for (int k = 0; k < 4; k++) begin
+        int beat;
+        longint len;
+        beat = 2 * (k % 2);
+        len = longint'(beat * LANES + LANES + range(1, LANES - 1));
+        inject_once(CHK_OP1_PAR, beat, trt_op(2'd1, range(0, LANES - 1), len, -1));
+        inject_once(CHK_OP2_PAR, beat, srst_op(range(0, LANES - 1), len, -1));
+      end
+      for (int off = 1; off < LANES; off += 2) begin
+        inject_once(CHK_OP1_PAR, 0, trt_op(2'd1, off, LANES + 1 - off, -1));
+        inject_once(CHK_OP2_PAR, 0, srst_op(off, LANES + 1 - off, -1));
+      end
       finish_test();
     endtask
 
@@ -1090,6 +1107,38 @@ package seu_tb_env_pkg;
         for (int i = 0; i < 10; i++) begin
           submit(random_op(300));
         end
+        wait_done();
+      end
+
+      // A core reset while idle. The register file's gate is closed by then, and only the registered reset
+      // opens it, so the logs, the first-failure registers and an armed injection must still be cleared.
+      gap1_percent = 0;
+      for (int round = 0; round < 2; round++) begin
+        seu_sticky_t st;
+        inject_once(CHK_OP2_PAR, 2, srst_op(range(0, LANES - 1), range(100, 300), -1));
+        reg_write(REG_ERR_INJ, err_inj(1'b1, 1'b1, CHK_TERM, 1));
+        o = srst_op(range(0, LANES - 1), range(100, 300), -1);
+        st.valid = 1'b1;
+        st.check = 4'(CHK_TERM);
+        st.beat = 16'd1;
+        o.sticky = st;
+        submit(o);
+        wait_done();
+        reg_write(REG_ERR_INJ, err_inj(1'b1, 1'b0, CHK_STORE, 40));
+        reg_expect(REG_MCHK_FIRST, {1'b1, 3'b000, 4'(CHK_TERM), 16'h0000, o.iss.tag}, 32'h8F00_00FF,
+                   "MCHK_FIRST before a core reset while idle");
+        tick(range(40, 200));
+        reset_core(4 + round);
+        wait_core_reset_sync();
+        reg_expect(REG_ERR_LOG, 32'h0, 32'hFFFF_FFFF, "ERR_LOG after a core reset while idle");
+        reg_expect(REG_MCHK_LOG, 32'h0, 32'hFFFF_FFFF, "MCHK_LOG after a core reset while idle");
+        reg_expect(REG_ERR_FIRST, 32'h0, 32'hFFFF_FFFF, "ERR_FIRST after a core reset while idle");
+        reg_expect(REG_MCHK_FIRST, 32'h0, 32'hFFFF_FFFF, "MCHK_FIRST after a core reset while idle");
+        reg_expect(REG_ERR_INJ, 32'h0, 32'hFFFF_FFFF, "ERR_INJ after a core reset while idle");
+        for (int i = 0; i < 6; i++) begin
+          submit(random_op(200));
+        end
+        wait_done();
       end
       finish_test();
     endtask
@@ -1343,7 +1392,8 @@ package seu_tb_env_pkg;
     endtask
 
     // The worked example of the BIST memory map: the run with the fault injected on staging macro 5 (macro 37 at
-    // 32 lanes, 21 at 16), started by register. Every value that the document quotes is compared in full, so the two stay in step.
+    // 32 lanes, 21 at 16), started by register. Every value that the document quotes is compared in full, so the
+    // two stay in step.
     task check_bist_example();
       int errors_before;
       errors_before = errors;
