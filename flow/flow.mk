@@ -11,6 +11,10 @@ $(error BLOCK must be one of $(BLOCKS), not $(BLOCK))
 endif
 FLOW_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),flow,flow_$(BLOCK))
 OUTLINE_FILE := $(SEU_ROOT)/flow/$(if $(filter seu,$(BLOCK)),outline.mk,outline_$(BLOCK).mk)
+# The block's lane count, and the defines that give it to the project's benches with the top and, in seu16, the
+# instance that holds seu
+LANES := $(if $(filter seu16,$(BLOCK)),16,32)
+BENCH_DEFINES := +define+SEU_LANES=$(LANES) +define+SEU_TOP=$(BLOCK) $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -5,10 +5,6 @@ FIRST_FAILURE_NETLIST ?=
 FIRST_FAILURE_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),first_failure,first_failure_$(BLOCK))
 FIRST_FAILURE_TIMEOUT ?= 120
 FIRST_FAILURE_TOP := seu_eco1_tb
-# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
-BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
-BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
-  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 FIRST_FAILURE_TB_FILES := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv)
 FIRST_FAILURE_BENCH = $(FIRST_FAILURE_TB_FILES) $(SEU_ROOT)/tests/eco1/seu_eco1_tb.sv

@@ -9,10 +9,6 @@ GATING_SEEDS ?= 1
 GATING_RTL_DIR ?= $(SEU_ROOT)/rtl
 GATING_CELLS ?= $(CHECK_RTL_CELLS)
 GATING_MODELS ?= $(wildcard $(SEU_ROOT)/tb/models/*.sv)
-# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
-BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
-BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
-  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 GATING_BENCH := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv) \
   $(SEU_ROOT)/tb/gating/seu_gating_tb.sv

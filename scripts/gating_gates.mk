@@ -9,10 +9,6 @@ GATING_GATES_TOP := seu_gating_gates_tb
 GATING_GATES_DIR := $(SEU_ROOT)/tests/gating_gates
 GATING_GATES_RTL_DIR ?= $(SEU_ROOT)/rtl
 GATING_GATES_MODELS ?= $(wildcard $(SEU_ROOT)/tb/models/*.sv)
-# Lane count and top of the block. A top other than seu holds it as u_seu, which the bench's probes go through.
-BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
-BENCH_DEFINES ?= +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) \
-  $(if $(filter-out seu,$(BLOCK)),+define+SEU_CORE=u_seu)
 GATING_GATES_BENCH := $(SEU_ROOT)/model/seu_model_pkg.sv \
   $(addprefix $(SEU_ROOT)/tb/,seu_tb_pkg.sv seu_tb_lsu.sv seu_tb_issue.sv seu_tb_ahb.sv seu_tb_env.sv) \
   $(GATING_GATES_DIR)/seu_gating_gates_tb.sv

@@ -10,7 +10,6 @@ IDLE_SIGNOFF_RUN ?= $(CHECK_SIGNOFF_RUN)
 IDLE_SPEF ?= $(IDLE_SIGNOFF_RUN)/parasitics/TT.spef
 IDLE_PORTS ?= $(IDLE_SIGNOFF_RUN)/power/ports.sdc
 IDLE_BENCH := $(SEU_ROOT)/tb/idle/seu_idle_tb.sv
-BENCH_LANES ?= $(if $(filter seu16,$(BLOCK)),16,32)
 
 # The TT views that the kit's flow settings list, with the SRAM views whose placeholder power is taken out
 IDLE_LIBS ?= $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
@@ -29,7 +28,7 @@ idle-power: $(CHECK_CELLS) macro-views
 	@$(call check_simulator,simulate_gates,idle_sim)
 	@mkdir -p $(IDLE_WORK)
 	@rm -f $(IDLE_WORK)/idle.vcd
-	@printf '%s\n' +define+SEU_LANES=$(BENCH_LANES) +define+SEU_TOP=$(BLOCK) $(CHECK_CELLS) $(CHECK_MODELS) \
+	@printf '%s\n' +define+SEU_LANES=$(LANES) +define+SEU_TOP=$(BLOCK) $(CHECK_CELLS) $(CHECK_MODELS) \
 	  $(IDLE_NETLIST) $(IDLE_BENCH) > $(IDLE_WORK)/files.f
 	@$(call check_run,idle_sim,$(call simulate_gates,$(IDLE_WORK)/files.f,seu_idle_tb) +vcd=$(IDLE_WORK)/idle.vcd)
 	@$(call check_run,idle_power,$(call idle_power_session,IDLE_DESIGN=$(IDLE_DEF) IDLE_SPEF=$(IDLE_SPEF) \
