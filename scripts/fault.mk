@@ -1,7 +1,7 @@
 # Fault injection into the checked datapath, on the RTL and on the routed netlist
 # Included after scripts/checks.mk, whose check_run, check_case, cell models and file lists it uses.
 
-FAULT_WORK ?= $(SEU_ROOT)/build/fault
+FAULT_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),fault,fault_$(BLOCK))
 FAULT_TIMEOUT ?= 600
 FAULT_NETLIST ?= $(CHECK_FINAL_NETLIST)
 FAULT_TOP := seu_fault_tb
@@ -23,7 +23,8 @@ fault-inject-rtl: $(CHECK_RTL_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate,fault_inject)
 	@mkdir -p $(CHECK_WORK)
-	@printf '%s\n' $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(FAULT_BENCH) > $(CHECK_WORK)/files.f
+	@printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(FAULT_BENCH) \
+	  > $(CHECK_WORK)/files.f
 	@$(call check_run,fault_inject,$(call simulate,$(CHECK_WORK)/files.f,$(FAULT_TOP)) $(FAULT_ARGS))
 	@grep -E '^FAULT ' $(CHECK_WORK)/fault_inject.log
 
@@ -34,7 +35,7 @@ fault-inject-gates: $(CHECK_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate_gates,fault_inject)
 	@mkdir -p $(CHECK_WORK)
-	@printf '%s\n' +define+FAULT_GATES $(CHECK_CELLS) $(CHECK_MODELS) $(FAULT_NETLIST) $(FAULT_BENCH) \
+	@printf '%s\n' +define+FAULT_GATES $(BENCH_DEFINES) $(CHECK_CELLS) $(CHECK_MODELS) $(FAULT_NETLIST) $(FAULT_BENCH) \
 	  > $(CHECK_WORK)/files.f
 	@$(call check_run,fault_inject,$(call simulate_gates,$(CHECK_WORK)/files.f,$(FAULT_TOP)) $(FAULT_ARGS))
 	@grep -E '^FAULT ' $(CHECK_WORK)/fault_inject.log
@@ -46,7 +47,7 @@ fault-inject-case: $(CHECK_RTL_CELLS)
 	@$(call fault_needs_checks,fault_inject)
 	@$(call check_simulator,simulate,fault_inject)
 	@mkdir -p $(CHECK_WORK)/cases
-	@printf '%s\n' $(filter-out %/rtl/seu_lane.sv,$(CHECK_RTL)) $(FAULT_BAD_LANE) $(CHECK_RTL_CELLS) $(CHECK_MODELS) \
+	@printf '%s\n' $(BENCH_DEFINES) $(filter-out %/rtl/seu_lane.sv,$(CHECK_RTL)) $(FAULT_BAD_LANE) $(CHECK_RTL_CELLS) $(CHECK_MODELS) \
 	  $(FAULT_BENCH) \
 	  > $(CHECK_WORK)/cases/fault_inject.f
 	@$(call check_case,fault_inject,$(call simulate,$(CHECK_WORK)/cases/fault_inject.f,$(FAULT_TOP)),\

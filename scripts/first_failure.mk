@@ -2,7 +2,7 @@
 
 FIRST_FAILURE_TESTS ?= id two_checks two_mchk idle_clear same_cycle reset_core reset_ahb
 FIRST_FAILURE_NETLIST ?=
-FIRST_FAILURE_WORK ?= $(SEU_ROOT)/build/first_failure
+FIRST_FAILURE_WORK ?= $(SEU_ROOT)/build/$(if $(filter seu,$(BLOCK)),first_failure,first_failure_$(BLOCK))
 FIRST_FAILURE_TIMEOUT ?= 120
 FIRST_FAILURE_TOP := seu_eco1_tb
 FIRST_FAILURE_TB_FILES := $(SEU_ROOT)/model/seu_model_pkg.sv \
@@ -59,7 +59,8 @@ first-failure-tests: $(FIRST_FAILURE_CELLS)
 	  test -f $$file || { echo "FAIL first-failure-tests: no $$file"; exit 1; }; \
 	done
 	@rm -rf $(FIRST_FAILURE_DIR) && mkdir -p $(FIRST_FAILURE_DIR)
-	@printf '%s\n' $(FIRST_FAILURE_CELLS) $(CHECK_MODELS) $(FIRST_FAILURE_DESIGN) $(FIRST_FAILURE_BENCH) > $(FIRST_FAILURE_DIR)/files.f
+	@printf '%s\n' $(BENCH_DEFINES) $(FIRST_FAILURE_CELLS) $(CHECK_MODELS) $(FIRST_FAILURE_DESIGN) $(FIRST_FAILURE_BENCH) \
+	  > $(FIRST_FAILURE_DIR)/files.f
 	@echo "first-failure-tests on the $(FIRST_FAILURE_KIND): $(firstword $(FIRST_FAILURE_DESIGN))"
 	@failed=0; runs=0; \
 	for test in $(FIRST_FAILURE_TESTS); do \
