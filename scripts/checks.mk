@@ -141,7 +141,7 @@ $(CHECK_WORK)/cells/cells_%.v: $(CHECK_CELL_MODELS)
 
 check-scan-shift: check-chains $(CHECK_CELLS)
 	@$(call check_simulator,simulate_gates,scan_shift_sim)
-	@printf '%s\n' +define+SEU_TOP=$(BLOCK) $(CHECK_CELLS) $(CHECKS)/scan_macro_stubs.sv $(CHECK_FINAL_NETLIST) \
+	@printf '%s\n' $(BENCH_DEFINES) $(CHECK_CELLS) $(CHECKS)/scan_macro_stubs.sv $(CHECK_FINAL_NETLIST) \
 	  $(CHECKS)/scan_shift_tb.sv > $(CHECK_WORK)/scan/files.f
 	@$(call check_run,scan_shift_sim,$(call simulate_gates,$(CHECK_WORK)/scan/files.f,scan_shift_tb) \
 	  +chains=$(CHECK_WORK)/scan/chains.txt)
@@ -149,7 +149,7 @@ check-scan-shift: check-chains $(CHECK_CELLS)
 check-reset-x: $(CHECK_RTL_CELLS)
 	@$(call check_simulator,simulate,reset_x_sim)
 	@mkdir -p $(CHECK_WORK)/reset
-	@printf '%s\n' +define+SEU_TOP=$(BLOCK) $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv \
+	@printf '%s\n' $(BENCH_DEFINES) $(CHECK_RTL) $(CHECK_RTL_CELLS) $(CHECK_MODELS) $(CHECKS)/reset_x_tb.sv \
 	  > $(CHECK_WORK)/reset/files.f
 	@$(call check_run,reset_x_sim,$(call simulate,$(CHECK_WORK)/reset/files.f,reset_x_tb))
 
