@@ -100,6 +100,7 @@ export READ_CLOCK_SHARE_TCL = $(FLOW_HOOKS)/cts_share.tcl
 export READ_CLOCK_MACRO = fakeregfile_32x46
 export READ_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 endif
+
 # Setup margin on the macro paths for repair: the specification's 43 ps, and more after the tree, where the
 # macro clock wires are only estimated. The ECO repairs on the start's wires, and routing the changed nets again
 # cost a staging macro's read path 7 ps in run 17 (repaired to 50.2 ps, 43.0 on the final extraction), so its
