@@ -1,4 +1,4 @@
-include = ["signoff/seu16.limits.toml"]
+include = ["signoff/seu16.limits.toml", "signoff/seu16.power.toml"]
 design = "designs/seu16.json"
 # The full run searches from each of 1,847 ports in three modes; seu's 2,295 took about an hour a mode.
 patience = 8
@@ -103,3 +103,71 @@ reason = "the slave treats SEQ and NONSEQ alike, and no register has a field in 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the clock gates take their test enable from scan_en and need no test mode; the port is kept for the core's test controller"
+
+# Hand-off views that integration reads, each equal to the one that make views has just built
+[[rebuilt]]
+committed = "views/seu16.lef"
+built = "build/views_seu16/seu16.lef"
+
+[[rebuilt]]
+committed = "views/seu16_slow.lib"
+built = "build/views_seu16/seu16_slow.lib"
+
+[[rebuilt]]
+committed = "views/seu16_fast.lib"
+built = "build/views_seu16/seu16_fast.lib"
+
+[[rebuilt]]
+committed = "views/seu16_func.sdc"
+built = "build/views_seu16/seu16_func.sdc"
+
+[[rebuilt]]
+committed = "views/seu16_bist.sdc"
+built = "build/views_seu16/seu16_bist.sdc"
+
+[[rebuilt]]
+committed = "views/seu16_shift.sdc"
+built = "build/views_seu16/seu16_shift.sdc"
+
+[[rebuilt]]
+committed = "views/seu16_pins.csv"
+built = "build/views_seu16/seu16_pins.csv"
+
+# Clock gating faults of the design review, each planted in the shared RTL and caught by the gating testbench at
+# 16 lanes
+[[fault]]
+name = "edge 3 registers on a compare gate (DR-21)"
+patch = "tests/faults/gating_dr21.patch"
+command = "make gating-tests BLOCK=seu16 GATING_TESTS='srst_tr trt_tr tr_parity'"
+says = "FAIL srst_tr"
+
+[[fault]]
+name = "store front on the head gate (DR-22)"
+patch = "tests/faults/gating_dr22.patch"
+command = "make gating-tests BLOCK=seu16 GATING_TESTS='tr_first tr_idle'"
+says = "FAIL tr_first"
+
+[[fault]]
+name = "iss_ready on the control gate (DR-23)"
+patch = "tests/faults/gating_dr23.patch"
+command = "make gating-tests BLOCK=seu16 GATING_TESTS='issue_reset issue_b2b'"
+says = "FAIL issue_reset"
+
+[[fault]]
+name = "scan stage gated for CUSE, SRST and TRT only (DR-26)"
+patch = "tests/faults/gating_dr26.patch"
+command = "make gating-tests BLOCK=seu16 GATING_TESTS='srst_tr tr_parity'"
+says = "FAIL srst_tr"
+
+# First-failure registers, each fault planted in the RTL and caught by their tests
+[[fault]]
+name = "register file without the first-failure registers"
+patch = "tests/faults/first_failure_no_regs.patch"
+command = "make first-failure-tests BLOCK=seu16 FIRST_FAILURE_TESTS='id two_checks'"
+says = "FAIL two_checks"
+
+[[fault]]
+name = "first-failure registers on a gate without the register access"
+patch = "tests/faults/first_failure_gate.patch"
+command = "make first-failure-tests BLOCK=seu16 FIRST_FAILURE_TESTS='idle_clear'"
+says = "FAIL idle_clear"
