@@ -292,3 +292,12 @@ Records of the runs that decided something are beside this table.
      - 0 router
      - 6,829 cells + 6,435 macros
      - r31_seu16_read_clocks
+   * - 33 (seu)
+     - release 1.3's layout rebuilt from the lane count parameter: netlist and final DEF byte for byte as run 28
+     - as run 28
+     - 0
+     - as run 28
+     - as run 28
+     - 0 router
+     - as run 28
+     - r33_seu_rebuilt
