@@ -1,8 +1,10 @@
 BIST memory map
 ===============
 
-The SEU holds 48 SRAM macros: the 32 translate tables of the lanes (fakeram7_256x32, 256 words of 32 bits) and the
-16 staging macros of the operand rings (fakeregfile_32x46, 32 words of 46 bits). Every macro sits behind a BIST
+``seu`` holds 48 SRAM macros: the 32 translate tables of the lanes (fakeram7_256x32, 256 words of 32 bits) and the
+16 staging macros of the operand rings (fakeregfile_32x46, 32 words of 46 bits). ``seu16`` holds 24, 16 translate
+tables and 8 staging macros. Both blocks are tested the same way, and only the macro count and the map at the end of
+this document differ. Every macro sits behind a BIST
 collar. Two March C- controllers, one for the lane group and one for the staging group, send one command a cycle to
 the collars of their group, and both groups are tested at once. Each collar compares what its macro reads back and
 keeps a fail record, which is read over the AHB-Lite port. The test ports and registers are specified in *Interface
@@ -181,9 +183,12 @@ column. The compare is made on the whole word, and the record does not tell whic
 Worked example
 --------------
 
-Here a failure is injected on macro 37 (staging macro 5, operand 1 bytes 20 to 23) and the run is started through
-the register. The testbench's bist run does exactly this, with the block already in BIST mode, and compares every
-value below in full (task ``check_bist_example``, called after the run with the injection on macro 37):
+Here a failure is injected on macro 37 of ``seu`` (staging macro 5, operand 1 bytes 20 to 23) and the run is started
+through the register. The testbench's bist run does exactly this, with the block already in BIST mode, and compares
+every value below in full (task ``check_bist_example``, called after the run with the injection on macro 37). In
+``seu16`` the same run injects on macro 21, which is staging macro 5 there (operand 2 bytes 4 to 7). It writes
+0x00009500 and 0x00009501, and reads ``FAIL_REC[21]`` = 0x80050000 at 0x154 and 0 in the other 23 records. Every other
+value is as below.
 
 1. Write ``BIST_CTRL`` = 0x0000A500 (``INJ_EN``, ``INJ_MACRO`` = 37).
 2. Write ``BIST_CTRL`` = 0x0000A501, the same with ``START``.
@@ -233,9 +238,12 @@ Macro map
 
 The index selects a macro in ``BIST_CTRL.INJ_MACRO`` and names its record ``FAIL_REC`` at 0x100 + 4 x index, and the
 last column gives its bit in the fail map. Places are the lower left corner of the macro in the block, in um, with its
-orientation in the final layout.
+orientation in the final layout. An index at or above the block's macro count names no macro.
 
-.. generated table: begin
+seu
+~~~
+
+.. generated table seu: begin
    Written by scripts/bist_map.py from the final DEF (make bist-map), up to the end marker. Do not edit.
 
 .. list-table::
@@ -536,4 +544,167 @@ orientation in the final layout.
      - (14.040, 190.416), FN
      - FAIL_STAGE bit 15
 
-.. generated table: end
+.. generated table seu: end
+
+seu16
+~~~~~
+
+.. generated table seu16: begin
+   Written by scripts/bist_map.py from the final DEF (make bist-map), up to the end marker. Do not edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Instance
+     - Contents
+     - Words x bits
+     - Place (x, y), orientation
+     - Fail map
+   * - 0
+     - ``u_seu.g_lane[0].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 0
+     - 256 x 32
+     - (23.328, 11.136), FN
+     - FAIL_LANE bit 0
+   * - 1
+     - ``u_seu.g_lane[1].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 1
+     - 256 x 32
+     - (38.664, 11.136), N
+     - FAIL_LANE bit 1
+   * - 2
+     - ``u_seu.g_lane[2].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 2
+     - 256 x 32
+     - (49.032, 11.136), FN
+     - FAIL_LANE bit 2
+   * - 3
+     - ``u_seu.g_lane[3].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 3
+     - 256 x 32
+     - (64.476, 11.136), N
+     - FAIL_LANE bit 3
+   * - 4
+     - ``u_seu.g_lane[4].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 4
+     - 256 x 32
+     - (74.844, 11.136), FN
+     - FAIL_LANE bit 4
+   * - 5
+     - ``u_seu.g_lane[5].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 5
+     - 256 x 32
+     - (90.180, 11.136), N
+     - FAIL_LANE bit 5
+   * - 6
+     - ``u_seu.g_lane[6].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 6
+     - 256 x 32
+     - (100.548, 11.136), FN
+     - FAIL_LANE bit 6
+   * - 7
+     - ``u_seu.g_lane[7].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 7
+     - 256 x 32
+     - (115.992, 11.136), N
+     - FAIL_LANE bit 7
+   * - 8
+     - ``u_seu.g_lane[8].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 8
+     - 256 x 32
+     - (23.328, 109.968), FN
+     - FAIL_LANE bit 8
+   * - 9
+     - ``u_seu.g_lane[9].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 9
+     - 256 x 32
+     - (38.664, 109.968), N
+     - FAIL_LANE bit 9
+   * - 10
+     - ``u_seu.g_lane[10].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 10
+     - 256 x 32
+     - (49.032, 109.968), FN
+     - FAIL_LANE bit 10
+   * - 11
+     - ``u_seu.g_lane[11].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 11
+     - 256 x 32
+     - (64.476, 109.968), N
+     - FAIL_LANE bit 11
+   * - 12
+     - ``u_seu.g_lane[12].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 12
+     - 256 x 32
+     - (74.844, 109.968), FN
+     - FAIL_LANE bit 12
+   * - 13
+     - ``u_seu.g_lane[13].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 13
+     - 256 x 32
+     - (90.180, 109.968), N
+     - FAIL_LANE bit 13
+   * - 14
+     - ``u_seu.g_lane[14].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 14
+     - 256 x 32
+     - (100.548, 109.968), FN
+     - FAIL_LANE bit 14
+   * - 15
+     - ``u_seu.g_lane[15].u_lane.u_collar.u_sram.u_macro``
+     - translate table of lane 15
+     - 256 x 32
+     - (115.992, 109.968), N
+     - FAIL_LANE bit 15
+   * - 16
+     - ``u_seu.u_stage.g_macro[0].u_collar.u_sram.u_macro``
+     - staging ring, operand 1 bytes 0 to 3
+     - 32 x 46
+     - (3.672, 13.248), FN
+     - FAIL_STAGE bit 0
+   * - 17
+     - ``u_seu.u_stage.g_macro[1].u_collar.u_sram.u_macro``
+     - staging ring, operand 1 bytes 4 to 7
+     - 32 x 46
+     - (3.672, 34.224), FN
+     - FAIL_STAGE bit 1
+   * - 18
+     - ``u_seu.u_stage.g_macro[2].u_collar.u_sram.u_macro``
+     - staging ring, operand 1 bytes 8 to 11
+     - 32 x 46
+     - (3.672, 112.032), FN
+     - FAIL_STAGE bit 2
+   * - 19
+     - ``u_seu.u_stage.g_macro[3].u_collar.u_sram.u_macro``
+     - staging ring, operand 1 bytes 12 to 15
+     - 32 x 46
+     - (3.672, 133.056), FN
+     - FAIL_STAGE bit 3
+   * - 20
+     - ``u_seu.u_stage.g_macro[4].u_collar.u_sram.u_macro``
+     - staging ring, operand 2 bytes 0 to 3
+     - 32 x 46
+     - (11.016, 13.248), FN
+     - FAIL_STAGE bit 4
+   * - 21
+     - ``u_seu.u_stage.g_macro[5].u_collar.u_sram.u_macro``
+     - staging ring, operand 2 bytes 4 to 7
+     - 32 x 46
+     - (11.016, 34.224), FN
+     - FAIL_STAGE bit 5
+   * - 22
+     - ``u_seu.u_stage.g_macro[6].u_collar.u_sram.u_macro``
+     - staging ring, operand 2 bytes 8 to 11
+     - 32 x 46
+     - (11.016, 112.032), FN
+     - FAIL_STAGE bit 6
+   * - 23
+     - ``u_seu.u_stage.g_macro[7].u_collar.u_sram.u_macro``
+     - staging ring, operand 2 bytes 12 to 15
+     - 32 x 46
+     - (11.016, 133.056), FN
+     - FAIL_STAGE bit 7
+
+.. generated table seu16: end
+

@@ -5,12 +5,17 @@ import os
 import re
 import sys
 
-BEGIN = ".. generated table: begin"
-END = ".. generated table: end"
-
 if len(sys.argv) != 3:
     sys.exit("FAIL bist_map: usage: bist_map.py FINAL_DEF BIST_MAP_RST")
 def_path, doc_path = sys.argv[1], sys.argv[2]
+text = open(def_path).read()
+
+# Each block's table stands between markers that carry the DEF's design name.
+design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+if not design:
+    sys.exit(f"FAIL bist_map: {def_path} names no design")
+BEGIN = f".. generated table {design.group(1)}: begin"
+END = f".. generated table {design.group(1)}: end"
 
 # Markers
 # The hand-written text around the table is kept, so the markers must be there exactly once each and in order.
@@ -22,7 +27,6 @@ if len(begins) != 1 or len(ends) != 1 or begins[0] > ends[0]:
              f"(found {len(begins)} and {len(ends)})")
 
 # Macro places
-text = open(def_path).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 places = {}
 for name, master, x, y, orient in re.findall(
