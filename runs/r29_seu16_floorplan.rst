@@ -40,8 +40,9 @@ uncertainty in)::
 
     Design area 13040 um^2 65% utilization.
     worst slack max 33.4          (placement)
-    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
     worst slack max 13.5          (trial global route)
+
+The trial global route left 2 gcell edges over capacity by 2 tracks, each with free tracks beside it.
 
 The worst path is the progress unit's carry check (``u_progress.decided_carry_error``), the same length loop as
 at 32 lanes. The two congested edges lie at the north-west corner of lane 8's macro, where the rotators meet the

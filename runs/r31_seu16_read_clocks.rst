@@ -34,7 +34,8 @@ The cause in run 31 is that the tree was already balanced when the branch came i
 the tree (``flow/cts_share.tcl``, from the hook before the tree for seu16 only): one BUFx16f that the tree builder
 may not touch takes the clock pins of both intake gates and all sixteen lane gates. The tree builder builds and
 balances the branch like a gate's: the intake gates hang on it directly at 140 ps, and the lane gates two levels
-below at 190 to 219 ps, about where they were. ``CTS-0901`` gives 291.6 to 316.9 ps of latency and 25.3 ps of skew.
+below at 190 to 219 ps, about where they were. The tree builder reports 291.6 to 316.9 ps of latency and 25.3 ps of
+skew.
 
 On the final layout at SS, from ``make flow-clock-report``:
 
