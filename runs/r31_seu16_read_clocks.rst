@@ -100,9 +100,25 @@ The figures below are from the flow's extraction, one corner a session:
 The tree has 660 buffers and 34 gates. The layout holds 6,829 um2 of cells (7,373 repair buffers among them) beside
 6,435 um2 of macros. The scan shift run passes on the routed netlist, and the reset run on seu16's RTL.
 
-So run 32 is the first seu16 layout that routes with every target met by the flow's figures, and its outline (die
-130.464 x 163.080 um) can now be frozen.
+Sign-off then judged the layout in parts with its own extraction (``signoff run signoff/seu16.toml --only
+slack,electrical,clocks,routing,placement,macros,grid``, 34 minutes, most of it the clocks check's audits)::
 
-Unchecked: sign-off, because there is no sign-off configuration for seu16 yet, and with it DRC and LVS, the
-equivalence check, the views, the idle power and the gating runs. The drop is the flow's analysis of the placed
-layout, not sign-off's of the final one.
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       24 of 24 items passed
+    figures: ... setup_slack_ns=0.018035 hold_slack_ns=0.009806
+
+Its setup slack at SS is +18.0 ps against the flow's +9.0, and its hold slack +9.8 ps at FF, +26.1 ps at SS and
++15.9 ps at TT. The worst clock pin slew is 33.3 ps at TT. The hand-off views also build (``make views
+BLOCK=seu16``), and each mode's constraints read back on the hand-off netlist without a warning.
+
+So run 32 is the first seu16 layout that routes with every target met, by the flow's figures and by the parts of
+sign-off that judge them, and its outline (die 130.464 x 163.080 um) can now be frozen.
+
+Unchecked: the rest of sign-off, among it DRC, LVS, the equivalence check, power and the drop, and the idle power,
+gating and first-failure runs. The drop above is the flow's analysis of the placed layout, not sign-off's of the
+final one, whose configuration does not yet include ``signoff/seu16.power.toml``.

@@ -284,10 +284,11 @@ Records of the runs that decided something are beside this table.
      -
      - r31_seu16_read_clocks
    * - 32 (seu16)
-     - route, ECO, GDS: intake and lane gates on one branch before the tree
-     - +9.0 (flow extraction)
+     - route, ECO, GDS: intake and lane gates on one branch before the tree; sign-off in parts (placement, grid,
+       macros, routing, electrical, slack, clocks), PASS
+     - +18.0 (func, bist); +9.0 (flow extraction)
      - 0
-     - +26.3 (SS), +10.2 (FF) (flow extraction)
+     - +9.8 (FF); +10.2 (flow extraction)
      - 7 (global route), 2 edges by 2 tracks after repair
      - 0 router
      - 6,829 cells + 6,435 macros
