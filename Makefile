@@ -67,13 +67,14 @@ macro-views: $(MACRO_VIEWS)
 
 # What CI runs: both blocks side by side, each into its own log, then the checks that stand for both
 CI_OUT = build/signoff/$(BLOCK)-ci
-ci:
+# Each block's own steps run in order, one make each; the SRAM views that both read are made first.
+ci: macro-views
 	$(MAKE) -j 2 $(addprefix ci-,$(BLOCKS))
 	$(MAKE) ci-shared
 
 $(addprefix ci-,$(BLOCKS)): ci-%:
 	@mkdir -p build
-	@$(MAKE) BLOCK=$* ci-block > build/ci-$*.log 2>&1; status=$$?; \
+	@$(MAKE) -j 1 BLOCK=$* ci-block > build/ci-$*.log 2>&1; status=$$?; \
 	  echo "== $* (exit $$status, log in build/ci-$*.log)"; tail -40 build/ci-$*.log; exit $$status
 
 ci-block: ci-function ci-layout ci-early ci-checks ci-equivalence
@@ -105,12 +106,12 @@ ci-equivalence: equivalence
 
 # Sign-off from a clean checkout, as a release, of both blocks side by side. The views come before the whole
 # run, since sign-off holds the committed ones equal to them.
-signoff:
+signoff: macro-views
 	$(MAKE) -j 2 $(addprefix signoff-,$(BLOCKS))
 
 $(addprefix signoff-,$(BLOCKS)): signoff-%:
 	@mkdir -p build
-	@$(MAKE) BLOCK=$* signoff-block > build/signoff-$*.log 2>&1; status=$$?; \
+	@$(MAKE) -j 1 BLOCK=$* signoff-block > build/signoff-$*.log 2>&1; status=$$?; \
 	  echo "== $* (exit $$status, log in build/signoff-$*.log)"; tail -40 build/signoff-$*.log; exit $$status
 
 signoff-block:
