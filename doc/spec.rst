@@ -397,9 +397,19 @@ The west pins run in byte-lane order from south to north. Lane k holds operand 1
 byte k, each with its parity, and the store byte enable. The handshake, stop and last pins sit in the spine, between
 lanes 15 and 16 in ``seu`` (914 west pins) and between lanes 7 and 8 in ``seu16`` (466).
 
-In ``seu16`` the macros take 16 x 351.1 + 8 x 102.1 = 6,435 um2. The lane macros take 67 um of a row's width, so the
-channels and both strips share what is left, and the floorplan record shows from the first placement where each lane's
-logic and the control went.
+In ``seu16`` the macros take 16 x 351.1 + 8 x 102.1 = 6,435 um2 and the first synthesis's cells 6,210 um2 with the
+flops counted as scan flops, so the core is 20,070 um2 at 63% (126.414 x 158.760 um, die 130.464 x 163.080 um).
+That outline is frozen since the first layout that met every target (run 32). The lane macros take 67 um of a row's
+width, and the channels and both strips share the 41 um that is left. With ``seu``'s shares of that width, the
+channels came out 4.96 um wide, with only about 3 um of rows between the macros' halos (run 29). ``seu16`` therefore
+gives each channel 0.17 of the width in place of 0.12 (7.0 um), keeps 4 um at the east end of the rows for the east
+port registers, and moves the control, register file, progress unit and BIST controllers into the spine, which is
+57 um tall, three times ``seu``'s. The east pins stay on the east edge.
+
+At either size the channels hold the lanes' macro address and read data logic, but few of the lanes' other cells
+(8.8% of their named cells in ``seu16``, 9.6% in ``seu``). The aligned-byte registers sit by the rotators at the
+west end of the spine and the comparator copies in the spine beside the run-length scan, where their data come from
+and go to. Holding them in the channels would lengthen the staging read path, the longest in the block.
 
 Clocks, power and budgets
 -------------------------
@@ -420,6 +430,15 @@ limit on every leaf. Release 1.3 holds the clock network to 8.5 mW and the workl
 cells and clock network to release 1.2's 3.32 mW with at least 90% of the core flops without an idle edge, every
 macro path to its 43 ps and no less than release 1.2's +50.1 ps in and +46.3 ps out, and every register, gate and
 macro clock pin to 60 ps of slew at TT.
+
+``seu16``'s tree is built the same way, with one addition. In ``seu`` the staging macros' read clocks come off the
+intake gates' trees, which span the die, while the aligned-byte registers that capture the read data hang on the
+lane gates' short trees, and the tree builder parts the two at the root buffer, so on-chip variation counts on
+nearly all of both paths. In ``seu16`` both intake gates and all 16 lane gates hang on one buffer below the root,
+placed before the tree is built and kept by the tree builder, which then balances that branch like any other. A
+staging macro's read clock and its capture register then share about 136 ps of some 390 ps of insertion at SS
+(35%, against 26% without the branch). The gates themselves cannot be shared. ``seu16``'s power, clock network and
+idle figures are recorded, not held to targets.
 
 The grid uses M1 and M2 rails, M5 and M6 straps including straps over every macro, and M8 and M9 top straps. Signals
 stay on M1 to M7. The macros are taken at 1.2 mW each (256x32) and 0.9 mW each (32x46), 52.8 mW in all. These are
@@ -459,7 +478,8 @@ The length loop is the tightest path. Its cells are SLVT, and the lane mask come
 and a registered flag that the length is under 32, so the wide compare stays out of the loop. Every functional path
 into and out of a macro must keep 43 ps of setup slack with its collar in place. The staging read estimate above
 proved low: placed, the window and the rotator take eight AND-OR stages and about 530 ps across the die, which the
-skew of the aligned-byte registers and a repair margin on every macro path make up (the runs record).
+skew of the aligned-byte registers and a repair margin on every macro path make up (the runs record). At 16 lanes the
+rotators span half the height, and the staging read path is no longer the longest in the block (run 32).
 
 Verification figures
 --------------------
