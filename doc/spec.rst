@@ -474,8 +474,9 @@ Path budgets at the slow corner, against 825 ps (the period less the setup uncer
      - 400 ps available
      -
 
-The length loop is the tightest path. Its cells are SLVT, and the lane mask comes from the low five bits of the length
-and a registered flag that the length is under 32, so the wide compare stays out of the loop. Every functional path
+The length loop is the tightest path. Its cells are SLVT, and the lane mask comes from the low log2(``LANES``) bits of
+the length (five in ``seu``, four in ``seu16``) and a registered flag that the length is under ``LANES``, so the wide
+compare stays out of the loop. Every functional path
 into and out of a macro must keep 43 ps of setup slack with its collar in place. The staging read estimate above
 proved low: placed, the window and the rotator take eight AND-OR stages and about 530 ps across the die, which the
 skew of the aligned-byte registers and a repair margin on every macro path make up (the runs record). At 16 lanes the
