@@ -33,3 +33,20 @@ seu-eco1,setup_slack_ns,0.025544
 seu-eco1,synth_cells,62951
 seu-eco1,timed_endpoints,99840
 seu-eco1,wire_length_um,872557
+seu16,bench_bist_cycles,2567
+seu16,bench_bytes_per_cycle,16
+seu16,bench_result_latency_cycles,8
+seu16,bench_retry_latency_cycles,15
+seu16,cell_area_um2,6828.86
+seu16,core_area_um2,20069.5
+seu16,die_area_um2,21276.1
+seu16,excepted_endpoints,426
+seu16,exceptions,17
+seu16,hold_slack_ns,0.009806
+seu16,max_delays_ns,5.302
+seu16,period_ns,0.851
+seu16,power_mw,46.6469
+seu16,setup_slack_ns,0.018035
+seu16,synth_cells,39599
+seu16,timed_endpoints,63331
+seu16,wire_length_um,446198
