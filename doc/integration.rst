@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (layout run 28, release 1.3). It runs on ``core_clk`` at
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (``seu``, 32 lanes, layout run 28, release 1.3 and 1.4), and
+``seu16``, the same design at 16 lanes, is a block of 130.464 x 163.080 um (layout run 32, release 1.4). It runs on ``core_clk`` at
 851 ps, has an AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2
 return path straight across from its south edge to its north edge. The chip holds eight copies, one in each core.
 These notes give what a copy assumes of the core around it. Release 1.3 builds release 1.2's function from the RTL
@@ -34,6 +35,92 @@ changes. What integration takes in:
 The 34 first-failure flops are placed and clocked like every other register, and the 30 first chains now hold
 412 flops each. The clock tree and its insertion delays are new (see `Clock tree`_), and so are the power figures
 (see `Power`_).
+
+seu16
+-----
+
+``seu16`` is the same design at 16 lanes, a block of its own for a core whose load/store port moves 16 bytes a
+cycle. It has every port of ``seu`` under the same name, with the operand and store buses at half width (*Interface
+of the SEU*, table of the lane count), the same clocks, resets, budgets, register map and test pins, and ``ID``
+0x5E551002. The notes below give what differs. Everything else in this document holds for it as for ``seu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``seu16`` (layout run 32)
+   * - Die, core
+     - 130.464 x 163.080 um (21,276 um2), core 126.414 x 158.760 um
+   * - Views
+     - ``views/seu16.lef``, ``seu16_slow.lib``, ``seu16_fast.lib``, ``seu16_func.sdc``, ``seu16_bist.sdc``,
+       ``seu16_shift.sdc`` and ``seu16_pins.csv``, written by ``make views-commit BLOCK=seu16``. The GDS, netlist
+       and SPEF come from ``make views BLOCK=seu16`` in ``build/views_seu16``.
+   * - Macros
+     - 24 (16 fakeram7_256x32, 8 fakeregfile_32x46)
+   * - Cells
+     - 49,696 placed, 6,829 um2
+
+Pins. The west edge holds 466 pins on M4: lane k's 28 pins in a row as in ``seu``, lanes 0 to 7 from 11.2 to
+53.1 um and lanes 8 to 15 from 110.0 to 151.8 um, with the 18 handshake, stop and last pins in the spine between
+them (54.7 to 108.3 um, in order of their names). The east edge holds the same 781 pins as ``seu``'s in the same
+order, from 2.3 to 160.8 um at about 0.2 um. ``l2r_in`` and ``l2r_out`` span 23.5 to 124.1 um on the south and north
+edges on M5, bit i of ``l2r_out`` straight above bit i of ``l2r_in``.
+
+Clock tree. The tree has 660 buffers and 34 gates on ``core_clk`` and 5 buffers on ``ahb_hclk``. Both intake gates
+and the 16 lane gates hang on one buffer below the root (*SEU specification*, section "Clocks, power and budgets").
+The insertion delays below were measured on run 32 with the extraction of sign-off's layout part in CI (commit
+0dde80f, which rebuilds run 32 byte for byte) by ``make check-clock-tree BLOCK=seu16``, as late rising arrivals
+from the block's clock pin with the 5% derate, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - To the registers, min / max / mean
+     - To the macro clock pins, min / max / mean
+     - Skew, all registers
+     - Skew without the late group
+   * - ``core_clk``, SS
+     - 267.4 / 350.0 / 283.5
+     - 279.0 / 301.9 / 294.2
+     - 82.6
+     - 26.9
+   * - ``core_clk``, TT
+     - 183.7 / 241.0 / 196.7
+     - 194.1 / 211.6 / 204.3
+     - 57.3
+     - 21.5
+   * - ``core_clk``, FF
+     - 136.6 / 180.4 / 148.4
+     - 147.2 / 162.9 / 154.5
+     - 43.9
+     - 21.2
+   * - ``ahb_hclk``, SS
+     - 77.3 / 78.5 / 77.9
+     - no macro
+     - 1.2
+     - 1.2
+   * - ``ahb_hclk``, FF
+     - 38.7 / 39.8 / 39.3
+     - no macro
+     - 1.1
+     - 1.1
+
+The late group is the 288 aligned-byte registers of the lanes (mean 54.2 ps after the other registers at SS). The
+2,652 port registers on ``core_clk`` lie from -12.3 to +11.6 ps of their mean at SS, and sign-off S20 found every
+port register within 13.8 ps of the mean at SS, against 42.55 ps. The worst clock pin slew at TT is 33.3 ps at a
+register, 33.1 ps at a gate and 23.6 ps at a macro.
+
+Power. Sign-off S20 put ``seu16`` at 46.65 mW on the testbench's workload run (mode func, typical corner, 0.7 V):
+29.57 mW in the SRAM macros (the specification's estimates), 8.25 mW in the registers, 4.73 mW in the clock tree and
+4.09 mW in combinational logic. The idle run gives 2.51 mW in the cells and the clock network (0.98 mW of it in the
+clock network) with 7,069 of the 8,098 core flops seeing no clock edge. The grid is fed by 12 VDD and 12 VSS bumps
+on the 40 um pitch, and the static drop is 1.98% on VDD and 1.81% on VSS (S20).
+
+Test. Every flop is on one of 32 chains, as in ``seu``, so the core's test controller drives both blocks through
+the same ports and chain map. From ``make check-chains BLOCK=seu16`` on run 32: chains 0 to 29 hold 262 flops each,
+chain 30 holds 238 and chain 31 the 79 ``ahb_hclk`` flops, 8,177 in all. The BIST map of the 24 macros is in
+*BIST memory map*.
 
 Pins
 ----

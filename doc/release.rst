@@ -4,6 +4,85 @@ Releases
 Each release is named by its commit. A clone of the repository holds every commit, so ``git checkout COMMIT`` and
 ``make signoff`` rebuild a release and sign it off again.
 
+Release 1.4
+-----------
+
+Release 1.4 makes the number of byte lanes, ``LANES``, a parameter of the RTL, the testbench, the reference model
+and the floorplan, pin, grid, clock, scan and check scripts, and builds two blocks from the same sources: ``seu`` at
+32 lanes, which is release 1.3's block exactly, and ``seu16`` at 16 lanes, laid out on its own outline and signed
+off at the same targets (*SEU specification*, section "Size"). No function of ``seu`` changes, and ``seu16`` has
+the same ports, registers and rules at half the width (*Interface of the SEU*).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: ``LANES`` (16 or 32) sizes the ports, the lanes, the staging and lane macros, the clock gates, the length
+  mask and the pointer update, and elaboration stops with a message on any other value (``make lanes-cases``
+  shows it at 24 and 8). ``rtl/seu16.sv`` is a top that holds one ``seu`` with ``LANES`` = 16. ``ID`` reads
+  0x5E551002 in ``seu16`` and 0x5E550002 in ``seu``. Every generate block, instance and register name of release
+  1.3 is kept, so ``seu``'s synthesized netlist is release 1.3's byte for byte.
+- Testbench and model: the testbench left the lock. It takes the lane count and the top from the design description
+  (``SEU_LANES``, ``SEU_TOP``), and its cases scale with the lanes. It keeps every test and check of release 1.3's,
+  and adds the lane sweeps, replays with one and two beats left at the checkpoint, and a core reset while idle,
+  which answer two mutants that had survived at 32 lanes.
+- The project's benches (clock gating, idle power, fault injection, first failure, netlist gating) and checks run
+  for either block with ``BLOCK=seu16``, each in a work folder of its own. The review's gating faults and the
+  first-failure faults are planted for ``seu16`` by its own sign-off configuration.
+- Make: ``BLOCK`` names the top, work folder, outline file, views and sign-off configuration. ``make ci`` and
+  ``make signoff`` take both blocks side by side.
+- Layout scripts: the lane count comes from the operand 1 parity pins, and objects are found by query. ``seu16``
+  takes its own channel share and puts the east strip's logic in the spine, and hangs the intake and lane gates on
+  one branch before the tree (runs 29 to 32).
+- Outline: ``seu16``'s stands in ``flow/outline_seu16.mk``, frozen from run 32, beside ``seu``'s ``flow/outline.mk``.
+- Views: ``views/seu16*`` from run 32. ``seu``'s views are release 1.3's, rebuilt byte for byte.
+- Documents: the specification's sections Size and Floorplan, both sizes in the interface and the BIST map, the
+  review findings DR-29 to DR-32, and ``seu16`` in the integration notes.
+
+What was run
+~~~~~~~~~~~~
+
+- Run 33: ``seu`` from a clean work folder on the parameterized sources gave release 1.3's synthesized netlist
+  (``5a4104dc...``) and run 28's final DEF (``c17ec578...``) byte for byte, and ``make views`` gave release 1.3's
+  views byte for byte. No equivalence proof of the head's RTL against release 1.3's was run, because the netlists
+  are the same. ``make bench-r13`` ran release 1.3's testbench, taken from commit 10c79d0, on the head's ``seu``
+  through sign-off's bench check, and every one of its twelve runs passed.
+- Layout runs 29 to 32 of ``seu16``, each judged at placement and the trial global route with the slow corner's
+  timing, and the routed ones by the flow's reports, the project's checks and sign-off's layout checks in parts.
+  A clean rebuild on the frozen outline gave run 32's DEF byte for byte (``11f0e38d...``).
+- Sign-off S20 of ``seu16`` on run 32, the whole run with ``--record``: ``SIGNOFF PASS seu16: 30 passed; not
+  applicable: frozen, antenna, levels, record``, in 39 minutes, with CI beside it.
+- CI (``.ci/run``) in a fresh clone of commit 0dde80f with an empty ``HOME``: both blocks side by side through
+  detailed routing, the ECO, views, sign-off's function, layout and early parts, the project's checks and their
+  bad cases, every bench at both sizes and equivalence (proved for both), then the lane count check, release 1.3's
+  testbench and the clock picture's bad cases, in 31 minutes beside S20. An earlier attempt on commit cc32a1d
+  failed at once: the parallel make started a block's early sign-off before its placement, which commit 0dde80f
+  fixed.
+- @RELEASE_RUN_RST@
+
+What was not run: sign-off of ``seu`` on the head, beyond the layout part in CI, because its netlist, DEF and
+views are release 1.3's, which S17 and S19 passed; an equivalence proof between the two RTLs, for the same reason;
+lane counts other than 16 and 32 beyond elaboration; an ATPG, as in earlier releases.
+
+Known limits
+~~~~~~~~~~~~
+
+- Every limit of release 1.3 below still holds for ``seu``.
+- ``seu16``'s setup margin is +18.0 ps at SS by sign-off and +9.0 ps by the flow's extraction, on the progress
+  unit's parity prediction, and its hold at FF is +9.8 ps.
+- ``seu16``'s channels hold 8.8% of their lanes' named cells, not their lanes' logic as the plan expected. The
+  aligned-byte registers sit by the rotators and the comparator copies in the spine, and fencing them into the
+  channels was not tried. At 32 lanes the figure is 9.6%.
+- The shared read clock branch gives ``seu16``'s staging read clocks 35% of their insertion in common with their
+  capture registers (26% without it). Three of the eight staging macros have their worst read path into their own
+  collar's fail counters, on the BIST gate, which shares only the root buffer.
+- ``seu16``'s idle figure (2.51 mW, 87.3% of the core flops without an edge) and its power are recorded, not held to
+  targets.
+- Three mutants survive at 16 lanes that no test at the pins can reach (the staging BIST controller's done, intake
+  1's store limit stuck at 1, a store entry's gate held open), and three at 32 lanes (release 1.0's kinds).
+- The fault-injection run names its netlist sites for each lane count, so a layout that renamed those flops would
+  need them found again.
+- The scan chain count stays 32 at 16 lanes, so ``seu16``'s chains are at most 262 flops.
+
 Release 1.3
 -----------
 
