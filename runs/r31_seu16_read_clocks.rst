@@ -122,3 +122,39 @@ sign-off that judge them, and its outline (die 130.464 x 163.080 um) can now be 
 Unchecked: the rest of sign-off, among it DRC, LVS, the equivalence check, power and the drop, and the idle power,
 gating and first-failure runs. The drop above is the flow's analysis of the placed layout, not sign-off's of the
 final one, whose configuration does not yet include ``signoff/seu16.power.toml``.
+
+Freeze and sign-off S20
+-----------------------
+
+The outline of run 32 was then frozen in ``flow/outline_seu16.mk``, and a clean rebuild on it gave run 32's final
+DEF byte for byte (``11f0e38dca95ecb4a8ac662bd659c6fe``). With ``signoff/seu16.power.toml`` in the configuration,
+the whole sign-off with ``--record`` (S20, ``signoff run signoff/seu16.toml -j 8 --record``, 39 minutes, with CI
+beside it) closed the items left open above::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  faults       6 of 6 items passed
+    SIGNOFF PASS seu16: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S20
+   * - Workload power at TT
+     - 46.65 mW (macros 29.57, registers 8.25, clock tree 4.73, logic 4.09)
+   * - Static drop
+     - 1.98% on VDD (13.9 mV), 1.81% on VSS
+   * - Coverage
+     - 98.0% of lines, 97.9% of branches
+   * - Mutants
+     - 28 of 30, 19 of 20 in control
+   * - Equivalence of the routed and synthesized netlists
+     - every output, register and macro input proved
+
+CI in a fresh clone of commit 0dde80f then rebuilt run 32 byte for byte beside ``seu``'s run 28 and ran the
+project's checks and benches on it, with the extraction of its own layout part: the idle run gave 2.51 mW for the
+cells and the clock network with 87.3% of the core flops seeing no edge, and ``make equivalence BLOCK=seu16``
+proved the routed netlist equal to the RTL.
