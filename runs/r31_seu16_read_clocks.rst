@@ -123,6 +123,16 @@ Unchecked: the rest of sign-off, among it DRC, LVS, the equivalence check, power
 gating and first-failure runs. The drop above is the flow's analysis of the placed layout, not sign-off's of the
 final one, whose configuration does not yet include ``signoff/seu16.power.toml``.
 
+.. figure:: ../doc/images/seu16_layout.png
+
+   Run 32, routed (``make picture BLOCK=seu16``): the staging columns on the west, the two lane rows around the
+   spine, which holds the control, register file, progress unit and BIST controllers, and the station strips.
+
+.. figure:: ../doc/images/seu16_clock_tree.png
+
+   Run 32's clock tree (``make clock-picture BLOCK=seu16``): 663 buffers coloured by the gate above them. The lane
+   gates and both intake gates sit on the branch below the root, in the spine near the staging columns.
+
 Freeze and sign-off S20
 -----------------------
 

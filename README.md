@@ -1,25 +1,31 @@
 # kilbirnie-seu
 
-**Release 1.3: ECO 1 in the RTL, and the clock network's power recovered.** Release 1.3 holds release 1.2's
-function, the first-failure registers `ERR_FIRST` and `MCHK_FIRST` and `ID` 0x5E550002, built from the RTL instead
-of an ECO, and lays the block out again on the frozen outline with a clock tree built for power: leaf clusters of
-at most 40 um in place of a slew limit at every sink. The tree holds 1,265 buffers where release 1.2's held 2,149,
-and the clock network takes 7.59 mW of the workload's 84.75 mW where it took 11.31 mW of 88.51 mW. Its figures
-come from layout run 28, which `make` rebuilds byte for byte from commit 10c79d0, from sign-off S17 on that layout
-(with `--record`) and from the project's checks. What changed, what was run and the known limits are in
-`doc/release.rst`, and the layout runs in *Runs 21 to 28: release 1.3, the clock tree built for power*.
+The SEU is the string and translate execution unit of our mainframe core. It runs compare until substring equal,
+translate, translate and test, and search string on operands streamed from the load/store unit one memory line a
+cycle, with byte parity carried end to end, duplicated comparators, parity-predicted pointer updates and retry from a
+checkpoint. The number of byte lanes, `LANES`, is a parameter of the RTL and takes 16 or 32, and the same sources build
+two blocks, each one flat ASAP7 block at 1.175 GHz (851 ps) with its SRAM macros under March C- BIST collars:
 
-**Signed off by S19.** The release run S18, `make signoff` in a fresh clone of commit 10c79d0 with an empty
-environment, rebuilt run 28 byte for byte and passed every check that ended, but the kernel killed its sign-off for
-want of memory after 53 minutes, with S17 and CI beside it. Its sign-off then ran again with the release bars in the
-same clone, on that rebuilt layout, as S19 (`signoff run signoff/seu.toml --release`), and ended in `SIGNOFF PASS
-seu: 30 passed; not applicable: lock, frozen, antenna, levels`, with the record check at 19 of 19, in 101 minutes.
-The clone has no locked files beside it, so lock was not applicable there; S17 in the working checkout passed it.
-The steps that `make signoff` runs after sign-off were not run in that clone; CI ran them on the same commit and
-they passed.
+| Block | Lanes | Bytes a cycle | Macros | Outline (die) | Sign-off configuration |
+|---|---|---|---|---|---|
+| `seu` | 32 | 32 | 48: 32 translate tables (fakeram7_256x32), 16 staging macros (fakeregfile_32x46) | 173.448 x 216.810 um | `signoff/seu.toml` |
+| `seu16` | 16 | 16 | 24: 16 translate tables, 8 staging macros | 130.464 x 163.080 um | `signoff/seu16.toml` |
+
+`seu` is the block of the statement of work, and the chip holds eight copies. `seu16` is a top that holds one `seu`
+with `LANES` = 16, a derivative for a core whose load/store port moves 16 bytes a cycle, laid out on its own outline
+and signed off at the same targets (*SEU specification*, section "Size").
+
+**Release 1.4: the lane count as a parameter, and seu16.** At 32 lanes the parameterized sources build release
+1.3's block exactly: the synthesized netlist and layout run 28's final DEF come out byte for byte (run 33), so
+release 1.3's sign-off stands for `seu`. `seu16` is laid out as run 32 on an outline frozen from its first
+synthesis, and signed off by S20 (`--record`). What changed, what was run and the known limits are in
+`doc/release.rst`, and the layout runs in `runs/` (runs 29 to 33).
+
+@RELEASE_RUN@
 
 | Release | Commit | What it holds | Signed off by |
 |---|---|---|---|
+| 1.4 | @COMMIT14@ | the lane count as a parameter; `seu` unchanged (run 28, rebuilt as run 33), `seu16` (run 32) | @SIGNED14@ |
 | 1.3 | 10c79d0 | ECO 1 in the RTL, the block laid out again with a clock tree built for power (layout run 28) | S19, the release sign-off in S18's fresh clone of 10c79d0 (S18's `make signoff` was killed for want of memory) |
 | 1.2 | 2db85bb | release 1.1 with functional ECO 1, the first-failure registers, made on run 16's routed database (run 20) | S16, `make signoff` in a fresh clone of 7cf4e54 |
 | 1.1 | 0d3d1c7 | idle clock gating, 50 gates (layout run 16) | S14, `make signoff` in a fresh clone of that commit |
@@ -27,73 +33,81 @@ they passed.
 
 A release is rebuilt and signed off again by a checkout of its commit and its own `make signoff`.
 
-The SEU is the string and translate execution unit of our mainframe core. It runs compare until substring equal,
-translate, translate and test, and search string on operands streamed from the load/store unit at 32 bytes a cycle,
-with byte parity carried end to end, duplicated comparators, parity-predicted pointer updates and retry from a
-checkpoint. It is one flat ASAP7 block at 1.175 GHz (851 ps) with 48 SRAM macros: 32 translate-table macros
-(fakeram7_256x32) and 16 staging macros (fakeregfile_32x46), each under a March C- BIST collar. The chip holds eight
-copies.
+![Layout of seu](doc/images/seu_layout.png)
 
-![Layout of the SEU](doc/images/seu_layout.png)
+*`seu`, the routed block of layout run 28 (standard cells grey, wires and grid left out): staging macros in two
+columns on the west, the lane macros in four rows of eight, two rows above the spine and two below, and the
+pass-through station strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
-*The routed block of layout run 28 (standard cells grey, wires and grid left out): staging macros in two columns on
-the west, the lane macros in four rows of eight, two rows above the spine and two below, and the pass-through station
-strips along the north and south edges. Drawn by `make picture` from the final DEF.*
-
-![Clock tree of the SEU](doc/images/seu_clock_tree.png)
+![Clock tree of seu](doc/images/seu_clock_tree.png)
 
 *The clock tree of run 28: each of the 1,268 buffers coloured by the clock gate above it, the gates framed, the
 macros grey. The 32 lane gates sit in the spine with their short trees, and the intake, store, BIST and progress
 groups spread over the die. Drawn by `make clock-picture` from the final DEF.*
 
+![Layout of seu16](doc/images/seu16_layout.png)
+
+*`seu16`, the routed block of layout run 32, drawn the same way: the staging macros in two columns on the west, the
+lane macros in two rows of eight around a spine that holds the control, register file, progress unit and BIST
+controllers, and the station strips along the north and south edges (`make picture BLOCK=seu16`).*
+
+![Clock tree of seu16](doc/images/seu16_clock_tree.png)
+
+*The clock tree of run 32: 663 buffers below 34 gates. The intake gates and the 16 lane gates hang on one branch
+below the root, so the staging macros' read clocks and the registers that capture their data share the tree down
+to it (`make clock-picture BLOCK=seu16`).*
+
 ## Targets and results
 
-Figures of release 1.3 come from sign-off S17 on layout run 28, whose first part wrote the main figures with
-`--record` and whose whole run with `--record` followed, and from the project's own checks on run 28; those of
-release 1.2 from sign-off S15 on run 20 and its checks, as recorded in `runs/`. `runs/signoff.csv` holds the 17
-main figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because the macros have
-typical timing views only.
+`seu`'s figures are release 1.3's, because release 1.4 rebuilds its netlist and layout byte for byte (run 33). They
+come from sign-off S17 on layout run 28 and from the project's own checks on run 28. `seu16`'s come from sign-off
+S20 on layout run 32 (`--record`) and from the project's checks on run 32 with S20's extraction. `runs/signoff.csv`
+holds each block's main figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because
+the macros have typical timing views only.
 
-The targets of release 1.3 (*SEU specification*, section "Clocks, power and budgets"):
+Both blocks are held to every target of the statement of work (*SEU specification*, sections "Size" and "Clocks,
+power and budgets"):
 
-| Figure | Target | Release 1.3 (run 28) | Release 1.2 (run 20) | Release 1.0 (run 10) | Run (release 1.3) |
-|---|---|---|---|---|---|
-| Clock network power, workload, TT | at most 8.5 mW | 7.59 mW | 11.31 mW | 9.84 mW | S17 (power) |
-| Workload power | at most 86.0 mW (goal) | 84.75 mW | 88.51 mW | 94.96 mW | S17 (power, goals) |
-| Idle power, cells and clock network | at most 3.32 mW, at least 90% of core flops without an idle edge | 2.74 mW (clock network 1.07 mW), 11,720 of 12,749 flops (91.9%) without an edge | 3.32 mW, 91.9% | 26.12 mW | idle power run, CI on 10c79d0 |
-| Macro paths | at least 43 ps, and no lower than +50.1 ps into and +46.3 ps out of a macro | +63.8 ps into, +54.7 ps out of a macro | +50.1, +46.3 | +56.8, +55.4 | own check, flow extraction |
-| Clock slew | at most 60 ps at TT at every register, gate and macro clock pin; SS reported | TT: registers 30.5 ps, gates 34.5 ps, macros 24.4 ps; SS: 44.5, 45.8, 34.9 ps | 41.3 ps (one far ECO flop) | 55.6 ps | own clock tree check, sign-off's extraction (CI on 10c79d0) |
-
-Every other target of release 1.2 is held with the same limits:
-
-| Target | Specification | Release 1.3 (run 28) | Release 1.2 (run 20) | Run (release 1.3) |
+| Target | Specification | `seu` (run 28, release 1.3) | `seu16` (run 32) | Run |
 |---|---|---|---|---|
-| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +39.3 ps | +25.5 ps | S17 |
-| Scan shift | 100 MHz | +555.3 ps setup at SS | +569.4 ps | S17 |
-| Hold | SS and FF, 8 ps uncertainty, every mode | +4.7 ps (FF), +13.8 ps (TT), +24.6 ps (SS) | +7.2 ps (FF), +24.3 ps (SS) | S17 |
-| Port registers | within 5% of the period of the mean clock arrival | 15.0 ps at most from the mean in func and bist at SS (13.7 at TT, 13.8 at FF), 0 of 3,574 over | 25.7 ps at most from the mean (SS) | S17 (clocks), own check |
-| Throughput | 32 bytes a cycle sustained | 32 | 32 | S17 (bench) |
-| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 7 | S17 (bench) |
-| March C- over 48 macros | at most 5,000 cycles | 2,567 | 2,567 | S17 (bench) |
-| Scan chains | at most 600 flops each | 32 chains, longest 412 (chains 0 to 29), all 12,828 flops on a chain | longest 445 | own check |
-| SLVT share | at most 35% of cells | 10.5% | 11.3% | own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (12.6 mV), worst rail | 1.79% (VDD), 1.84% (VSS) | S17 |
-| Cells | planned 80,000 (estimate), locked ceiling 160,000 | 62,951 synthesized, 85,544 placed | 62,951 synthesized, 86,104 placed | S17 |
-| Outline | 1.25 aspect, die at most 37,606 um2, frozen, start utilization as frozen | unchanged, 37,605 um2 | unchanged | S17, own check |
-| DRC, LVS, routing | no error beyond a stock block's | 0 router violations; DRC and LVS pass | 0 router violations; DRC and LVS pass | S17 |
-| Coverage | 90% of lines and branches | 97.8% lines, 97.6% branches | 97.8% lines, 97.6% branches | CI's function part on 10c79d0; S17 passed |
-| Mutants | 85% of all, 70% in control (sign-off's bars) | 90% of all and 90% in control; the same five survivors as in release 1.2 | 27 of 30, 18 of 20 | CI's function part on 10c79d0; S17 passed |
-| Equivalence | the final netlist equal to the RTL | proved by `make equivalence`; sign-off's equiv passed, and its rtl check rests 35 of 42,569 compare points on random cycles | proved | S17, `make equivalence` |
-| Checked datapath | every injected fault detected | 5 of 5 on the RTL, 3 of 3 on the routed netlist | 5 of 5 on the RTL, 3 of 3 on the routed netlist | fault-injection run |
-| Four-state reset and scan shift | every control output known after reset, every chain shifts | every chain shifts (3,588 bits compared); 11 control outputs known in all 2,086 samples | passed | own checks |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +39.3 ps | +18.0 ps (+9.0 ps by the flow's extraction) | S17; S20 |
+| Fabric clock | 2.5 ns, 75 ps uncertainty | met | met | S17; S20 |
+| Scan shift | 100 MHz | +555.3 ps setup at SS | +530.7 ps setup at SS | S17; S20 |
+| Hold | SS and FF, 8 ps uncertainty, every mode | +4.7 ps (FF), +13.8 ps (TT), +24.6 ps (SS) | +9.8 ps (FF), +15.9 ps (TT), +26.1 ps (SS) | S17; S20 |
+| Port budgets | west 340 ps, east 380 ps, pass-through 425 ps, AHB 1.1 ns | met | met | S17; S20 |
+| Port registers | within 5% of the period (42.55 ps) of the mean clock arrival | within 15.0 ps at SS | within 13.8 ps at SS | S17; S20 |
+| Macro paths | at least 43 ps into and out of every macro with its collar | +63.8 ps in, +54.7 ps out | +55.7 ps in, +59.2 ps out | own check, flow extraction |
+| BIST | at the core clock; March C- over every macro within 5,000 cycles | 2,567 cycles, 48 macros | 2,567 cycles, 24 macros | S17; S20 (bench) |
+| Throughput | `LANES` bytes a cycle sustained | 32 | 16 | S17; S20 (bench) |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 8 in the workload run | S17; S20 (bench) |
+| Scan chains | every flop on a chain of at most 600 | 32 chains, longest 412, 12,828 flops | 32 chains, longest 262, 8,177 flops | own check |
+| SLVT share | at most 35% of cells | 10.5% | 3.8% | own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (12.6 mV), worst rail | 1.98% (13.9 mV), worst rail | S17; S20 |
+| Clock slew | at most 60 ps at TT at every register, gate and macro clock pin | 30.5 / 34.5 / 24.4 ps | 33.3 / 33.1 / 23.6 ps | own clock tree check, sign-off's extraction |
+| Routing | signals on M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | S17; S20 |
+| DRC, LVS | no error beyond a stock block's | pass | pass | S17; S20 |
+| Outline | 1.25 aspect, core from 63% starting utilization, frozen | 173.448 x 216.810 um, frozen since release 1.0 | 130.464 x 163.080 um, frozen at run 32 | own floorplan check |
+| Cells | locked ceiling 160,000 (`seu`), 76,000 (`seu16`) | 62,951 synthesized, 85,544 placed | 39,623 synthesized, 49,696 placed | S17; S20 |
+| Coverage | 90% of lines and branches | 98.0% lines, 97.9% branches | 98.0% lines, 97.9% branches | CI's function part |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | CI's function part; S20 |
+| Equivalence | the final netlist equal to the RTL | proved (`make equivalence`) | proved (`make equivalence BLOCK=seu16`, CI) | `make equivalence`; S17; S20 |
+| Four-state reset and scan shift | every control output known after reset, every chain shifts | pass | pass | own checks |
 
-The planned size of 80,000 cells was an estimate. The unit is built at 32 byte lanes and synthesizes to about 63,000
-cells, so the planned figure is taken as 63,000. The outline was frozen at RTL freeze: die 173.448 x 216.810 um
-(37,605 um2), core 169.398 x 212.490 um (35,995 um2). Releases 1.1 to 1.3 keep it.
+`seu`'s release 1.3 targets on power and the clock tree still hold, since nothing of it changed:
 
-The SEU is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and sign-off's
-`levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate, because the
-kit's views carry only placeholder power, which `flow/macro_views.py` takes out of sign-off's copies.
+| Figure | Target | `seu` (run 28) | `seu16` (run 32, recorded) | Run |
+|---|---|---|---|---|
+| Workload power, TT | at most 86.0 mW (goal, `seu` only) | 84.75 mW | 46.65 mW | S17; S20 |
+| Clock network power, workload, TT | at most 8.5 mW (`seu` only) | 7.59 mW | 4.73 mW | S17; S20 |
+| Idle power, cells and clock network | at most 3.32 mW, at least 90% of core flops without an idle edge (`seu` only) | 2.74 mW, 91.9% | 2.51 mW (clock network 0.98 mW), 7,069 of 8,098 core flops (87.3%) without an edge | idle power run |
+| Macro paths against release 1.2 | no lower than +50.1 ps in and +46.3 ps out (`seu` only) | +63.8, +54.7 | | own check |
+
+The coverage and mutant figures of `seu` are those of the head's testbench, which keeps every test of release 1.3's
+and adds the lane sweeps (release 1.3's testbench gave 97.8% and 97.6%).
+
+Each block is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and
+sign-off's `levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate,
+because the kit's views carry only placeholder power, which `flow/macro_views.py` takes out of sign-off's copies.
 
 ## Open items and estimates
 
@@ -110,14 +124,27 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
   memory after 53 minutes: a whole run needs the machine to itself or one other run.
 - Sign-off's clock slew judges register clock pins only. The gates' and the macros' clock pins are judged by the
   project's clock tree check at TT.
-- The lane count is not a parameter. The RTL, the testbench, the reference model and the floorplan and pin scripts
-  are written for 32 lanes, and the 16-to-32 range that the statement of work accepts is not carried through them
-  (*SEU specification*, section "Size").
+- The lane count takes 16 and 32 only, the two powers of two in the accepted range. Any other count would need a
+  modulo aligner (*SEU specification*, section "Size"), and elaboration refuses it (`make lanes-cases`).
+- `seu16`'s setup margin is thin: +18.0 ps at SS by sign-off, +9.0 ps by the flow's extraction, on the progress
+  unit's length loop. Its hold at FF is +9.8 ps.
+- `seu16`'s channels hold only 8.8% of their lanes' named cells (run 30). The plan expected the channels to hold the
+  lanes' logic; at either size the aligned-byte registers sit by the rotators and the comparator copies in the
+  spine, which is where their data go, and fencing them into the channels was not tried.
+- Three of `seu16`'s eight staging macros have their worst read path into their own collar's fail counters, whose
+  BIST gate shares only the root buffer with the read clock, so the shared read clock branch does not help those
+  paths (run 32).
+- The netlist names of the fault-injection run's sites are written into the bench for each lane count, and a new
+  layout that renamed those flops would need them found again.
+- Three of the mutants that survive at 16 lanes no test at the pins can reach: the staging BIST controller's done
+  (its 320 cycles always end before the lane group's 2,560), intake 1's store limit stuck at 1 (reached only with
+  store lines queued), and a store entry's gate held open (a free entry is written again by the push that fills it).
 - Slack on paths through an SRAM is an estimate, because the macros have typical timing views only.
 - The SRAM power in the power and drop figures is the specification's estimate, because the macro views carry only
   placeholder power.
-- Five mutants survive the locked testbench in releases 1.1 to 1.3 (S17 listed the same five); two of them are
-  caught by the clock gating testbench, which sign-off does not count at a release (see Verification).
+- Three mutants survive the testbench at 32 lanes, of the same kinds as release 1.0's three (see Verification). The
+  parameterized RTL changed the draw. Of the first draw's five survivors, the registered reset stuck at 0 and the
+  intake's restored flag that more than one beat is left are caught by tests added in release 1.4.
 - The fault-injection run forces its adder and carry network faults on the RTL only, because those nets have
   generated names in the routed netlist, and faults inside the synthesized adders are not simulated at all.
 - Both clocks must run while either reset is asserted (*Integration notes*, section "Clocks and resets").
@@ -130,17 +157,30 @@ kit's views carry only placeholder power, which `flow/macro_views.py` takes out 
 - `doc/interface.rst`: ports, transfers, operation results, errors and registers, as the testbench checks them
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: what the block assumes of the core around it
-- `doc/bist_map.rst`: the BIST memory map for the test team
-- `doc/release.rst`: what releases 1.3, 1.2, 1.1 and 1.0 hold, how each was signed off and its known limits
-- `views/`: the hand-off views that integration reads, written by `make views-commit` from the final layout: the
-  LEF and pin order (the same in every release), and release 1.3's Liberty and SDCs
+- `doc/bist_map.rst`: the BIST memory map of both blocks for the test team
+- `doc/release.rst`: what releases 1.4 to 1.0 hold, how each was signed off and its known limits
+- `views/`: the hand-off views that integration reads, written by `make views-commit` from the final layout of each
+  block: for `seu` the LEF and pin order (the same in every release) and release 1.3's Liberty and SDCs, for `seu16`
+  run 32's
 - `runs/`: the run table and records of the runs that decided something
 - `tools/README.rst`: which tool runs each step, with versions
 
 ## Verification
 
 The testbench (`tb/`) is written from the interface document and checks every result against the reference model
-in `model/`. Its twelve runs take about 5 s in Verilator. It is locked since release 1.0. In release 1.1 five mutants
+in `model/`. Its twelve runs take about 5 s in Verilator. It was locked from release 1.0 to 1.3. Release 1.4 makes
+the testbench and the model take the lane count from the design description (the bench defines `SEU_LANES` and
+`SEU_TOP`), so the same files run against `seu` (`design.json`) and `seu16` (`designs/seu16.json`) without
+overriding a parameter. Its cases scale with the lanes: lengths of `LANES` - 1, `LANES` and `LANES` + 1 from every
+start offset within a line for every operation, runs and terminators across lanes and beats, table loads, replays
+with one and two beats left at the checkpoint and retries to a machine check, both resets alone in mid-traffic and
+an access in the first cycle after each, and BIST over every macro. At 32 lanes it keeps every test and check of
+release 1.3's testbench, and `make bench-r13` shows that: release 1.3's testbench, taken from commit 10c79d0,
+passes all twelve runs on the head's `seu` through sign-off's bench check, and `make bench-r13-case` fails the same
+target with one expectation planted wrong. The clock gating, idle, fault-injection, first-failure and netlist gating
+benches below run at both sizes, with `BLOCK=seu16` for the 16-lane one.
+
+The rest of this section describes the testbench's history at 32 lanes. In release 1.1 five mutants
 survive it (sign-off S8 and S13). Three no test at the pins can catch, as in release 1.0: the fail-count saturation of a
 staging collar (a run gives at most 160 failing reads, below the 255 where it acts), a reload of the intake's offset
 between operations, when nothing reads it, and a commit term that another term already covers. Two are new: the
@@ -188,21 +228,28 @@ The project needs the machine's EDA image: OpenROAD-flow-scripts with the ASAP7 
 KLayout, Verilator, and the synthesis, layout, simulation and equivalence tools named in `tools/`. Sign-off is the
 installed command `signoff`; only its verdict `SIGNOFF PASS` counts as signed off.
 
+Every target below works on one block, `seu` unless `BLOCK=seu16` is given: `make finish BLOCK=seu16` builds
+`seu16` in `build/flow_seu16`, and `signoff run signoff/seu16.toml` judges it. `make ci` and `make signoff` take both
+blocks side by side, each in a make of its own with its log in `build/`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL; 24 minutes in a fresh clone of 10c79d0 |
+| `make ci` | The test command, for both blocks side by side: lock, design, testbench, coverage and mutants through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL; then the lane count check, release 1.3's testbench on the head and the clock picture's bad cases; 31 minutes in a fresh clone of 0dde80f, beside sign-off S20 |
+| `make lanes-cases` | Elaboration of `seu` at 24 and 8 lanes, which must stop with the design's message, and of `seu` and `seu16`, which must pass |
+| `make bench-r13`, `make bench-r13-case` | Release 1.3's testbench from commit 10c79d0 on the head's `seu` through sign-off's bench check, and the same with a wrong expectation, which must fail |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
 | `make flow-tree-report` | The clock tree after the tree stage (`TREE_STAGE=final` for the routed layout) at TT and SS: tree cells, worst clock slew by pin kind, each gate's pin, skew, buffers and spread, and the clock power by the layout tool's default activity |
 | `make eco` | Scripted timing repair on the routed database |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, one SDC per mode and the pin order; each SDC is read back on the netlist, and a warning fails |
 | `make views-commit` | The small views (LEF, Liberty, SDCs, pin order) copied into `views/`, which sign-off holds equal to the rebuilt ones |
-| `make signoff` | A clean rebuild to GDS, the views, the whole sign-off run as a release, then the project's own checks, the fault-injection run, the clock gating tests and faults on the RTL and the netlist, the idle power run and the first-failure tests on the RTL and the routed netlist; `SIGNOFF_FLAGS=--record` writes the record instead of a release |
+| `make signoff` | For each block side by side: a clean rebuild to GDS, the views, the whole sign-off run as a release, then the project's own checks, the fault-injection run, the clock gating tests and faults on the RTL and the netlist, the idle power run and the first-failure tests on the RTL and the routed netlist; `SIGNOFF_FLAGS=--record` writes the record instead of a release |
 | `make checks`, `make checks-cases` | The project's own checks on the layout, and each on the bad input that it must fail |
 | `make fault-inject`, `make fault-inject-case` | The fault-injection run on the RTL and the routed netlist, and the same run failing on a lane whose equality cross-check is cut |
 | `make gating-tests`, `make gating-faults` | The clock gating testbench on the RTL, and each planted gating fault or answered mutant against the tests that must catch it |
 | `make gating-gates-tests`, `make gating-gates-fault` | The clock gating checks on the routed netlist beside the RTL, and the same checks failing on a netlist with a flop moved to another gate's leaf |
 | `make first-failure-tests` | The tests of `ERR_FIRST` and `MCHK_FIRST` on the RTL, or with `FIRST_FAILURE_NETLIST=` on a netlist |
 | `make idle-power`, `make idle-power-cases` | The final netlist through 2,000 idle cycles, its power at TT with sign-off's extraction split by gating group and the flops that saw a clock edge, and the run failing on its bad inputs |
-| `make picture`, `make clock-picture` | The layout picture and the clock tree picture in `doc/images/`, from the final DEF |
+| `make picture`, `make clock-picture`, `make clock-picture-cases` | The layout picture and the clock tree picture of the block in `doc/images/`, from the final DEF, and the clock picture failing on its bad inputs |
+| `make bist-map` | The block's table of macros in `doc/bist_map.rst`, from the final DEF |
 
 `build/` is a scratch folder; make it a link to a cache folder if you like.
