@@ -131,7 +131,8 @@ final one, whose configuration does not yet include ``signoff/seu16.power.toml``
 .. figure:: ../doc/images/seu16_clock_tree.png
 
    Run 32's clock tree (``make clock-picture BLOCK=seu16``): 663 buffers coloured by the gate above them. The lane
-   gates and both intake gates sit on the branch below the root, in the spine near the staging columns.
+   gates and both intake gates hang on the branch below the root, and the lane gates sit in the west half of the
+   spine.
 
 Freeze and sign-off S20
 -----------------------
