@@ -21,8 +21,11 @@ Names
    * - Item
      - Name
    * - Top modules and sign-off levels
-     - ``seu`` (32 lanes), configured by the sign-off configuration ``seu``, and ``seu16``, a top that holds one
-       ``seu`` with ``LANES`` = 16 and nothing else, configured by ``seu16``
+     - ``seu`` (32 lanes), configured by the sign-off configuration ``seu`` with ``design.json``, and ``seu16``, a
+       top that holds one ``seu`` with ``LANES`` = 16 and nothing else, configured by ``seu16`` with
+       ``designs/seu16.json``
+   * - ``ID`` register
+     - 0x5E550002 in ``seu``, 0x5E551002 in ``seu16``
    * - Core clock
      - ``core_clk``, 851 ps
    * - Fabric clock
