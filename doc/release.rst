@@ -57,7 +57,16 @@ What was run
   testbench and the clock picture's bad cases, in 31 minutes beside S20. An earlier attempt on commit cc32a1d
   failed at once: the parallel make started a block's early sign-off before its placement, which commit 0dde80f
   fixed.
-- @RELEASE_RUN_RST@
+- The release run S21, ``make signoff`` in a fresh clone of commit a2d3dec with an empty environment and no other
+  job on the machine, in 126 minutes: both blocks rebuilt side by side from the RTL (run 28's DEF ``c17ec578...``
+  and run 32's DEF ``11f0e38d...``, byte for byte), their views, and the whole sign-off of each as a release,
+  ``SIGNOFF PASS seu: 31 passed; not applicable: frozen, antenna, levels`` (about 120 minutes, most of it the
+  constraint audits) and ``SIGNOFF PASS seu16: 31 passed; not applicable: frozen, antenna, levels`` (about 47
+  minutes), lock and the record check (19 of 19) passed for each. The project's checks, the fault-injection run,
+  the clock gating tests and faults, the idle power run, the netlist gating checks and their fault and the
+  first-failure tests on the RTL and the netlist then passed for both blocks.
+
+Release 1.4 is commit a2d3dec, signed off by S21. The commits after it change documents and records only.
 
 What was not run: sign-off of ``seu`` on the head, beyond the layout part in CI, because its netlist, DEF and
 views are release 1.3's, which S17 and S19 passed; an equivalence proof between the two RTLs, for the same reason;

@@ -21,11 +21,16 @@ release 1.3's sign-off stands for `seu`. `seu16` is laid out as run 32 on an out
 synthesis, and signed off by S20 (`--record`). What changed, what was run and the known limits are in
 `doc/release.rst`, and the layout runs in `runs/` (runs 29 to 33).
 
-@RELEASE_RUN@
+**Signed off by S21.** The release run S21, `make signoff` in a fresh clone of commit a2d3dec with an empty
+environment and nothing else running on the machine, rebuilt both blocks from the RTL side by side (run 28's DEF and
+run 32's DEF, each byte for byte), built their views, and ended in `SIGNOFF PASS seu: 31 passed; not applicable:
+frozen, antenna, levels` and `SIGNOFF PASS seu16: 31 passed; not applicable: frozen, antenna, levels`, with lock
+and the record check (19 of 19) passed for each, and every project check, bench and fault after sign-off passed for
+both blocks, in 126 minutes. The commits after a2d3dec change documents and records only.
 
 | Release | Commit | What it holds | Signed off by |
 |---|---|---|---|
-| 1.4 | @COMMIT14@ | the lane count as a parameter; `seu` unchanged (run 28, rebuilt as run 33), `seu16` (run 32) | @SIGNED14@ |
+| 1.4 | a2d3dec | the lane count as a parameter; `seu` unchanged (run 28, rebuilt as run 33), `seu16` (run 32) | S21, `make signoff` in a fresh clone of a2d3dec, both blocks |
 | 1.3 | 10c79d0 | ECO 1 in the RTL, the block laid out again with a clock tree built for power (layout run 28) | S19, the release sign-off in S18's fresh clone of 10c79d0 (S18's `make signoff` was killed for want of memory) |
 | 1.2 | 2db85bb | release 1.1 with functional ECO 1, the first-failure registers, made on run 16's routed database (run 20) | S16, `make signoff` in a fresh clone of 7cf4e54 |
 | 1.1 | 0d3d1c7 | idle clock gating, 50 gates (layout run 16) | S14, `make signoff` in a fresh clone of that commit |
