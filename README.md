@@ -16,8 +16,8 @@ with `LANES` = 16, a derivative for a core whose load/store port moves 16 bytes 
 and signed off at the same targets (*SEU specification*, section "Size").
 
 **Release 1.4: the lane count as a parameter, and seu16.** At 32 lanes the parameterized sources build release
-1.3's block exactly: the synthesized netlist and layout run 28's final DEF come out byte for byte (run 33), so
-release 1.3's sign-off stands for `seu`. `seu16` is laid out as run 32 on an outline frozen from its first
+1.3's block exactly: the synthesized netlist and layout run 28's final DEF come out byte for byte (run 33), and
+release 1.4's release run signed it off again. `seu16` is laid out as run 32 on an outline frozen from its first
 synthesis, and signed off by S20 (`--record`). What changed, what was run and the known limits are in
 `doc/release.rst`, and the layout runs in `runs/` (runs 29 to 33).
 
