@@ -39,4 +39,5 @@ target with a wrong expectation planted in the copied bench and fails on that ru
 every test and check of release 1.3's and adds the lane sweeps, so its runs at 32 lanes are a superset.
 
 Not run for run 33: sign-off. Its inputs, the netlist and the DEF, are release 1.3's, which sign-off S17 and S19
-passed. CI runs the layout part of sign-off on it again.
+passed. CI runs the layout part of sign-off on it again, and release 1.4's release run S21 rebuilt the same DEF in a
+fresh clone and signed it off as a whole (``SIGNOFF PASS seu: 31 passed``).
