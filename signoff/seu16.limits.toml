@@ -75,3 +75,9 @@ max = 10
 [[goal]]
 figure = "bench_bist_cycles"
 max = 5000
+
+# Outline fixed at RTL freeze: die 130.464 x 163.080 um, from 63% starting
+# utilization at 1.25 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 21277
