@@ -9,7 +9,8 @@ source [file join $constraints_dir seu_clocks.sdc]
 # whose test enable it drives, and leave the registers behind the gates untimed. Free, it lets both inputs
 # of every scan flop be timed, and its own paths into the flops and the gates.
 
-# Collars off, as in functional use
+# BIST mode pin held functional, as in the functional mode. The case stops at the bist_select register and
+# the BIST start request, so the collars are timed on both their paths
 set_case_analysis 0 [get_ports bist_mode]
 
 source [file join $constraints_dir seu_ports.sdc]
