@@ -258,11 +258,12 @@ module seu_ctrl
   assign beats2 = (reads2 && !zero2) || table_load;
   assign length1_smaller = (length1 < length2);
 
+  // a TR or TRT with a table load and L1 = 0 is decided when the last entry has been written
   always_comb begin
     case (op)
       OP_SRST: at_issue = zero2;
       OP_CUSE: at_issue = zero1 || zero2 || (op_char == 8'd0);
-      default: at_issue = zero1;
+      default: at_issue = zero1 && !table_load;
     endcase
   end
 
@@ -561,6 +562,8 @@ module seu_ctrl
       virtual_pending <= 1'b0;
     end else if (setup && at_issue) begin
       virtual_pending <= 1'b1;
+    end else if (table_done && zero1) begin
+      virtual_pending <= 1'b1;
     end else if (replay && outcome_virtual) begin
       virtual_pending <= 1'b1;
     end else if (inject_virtual) begin
@@ -608,7 +611,7 @@ module seu_ctrl
         end
       end
       SETUP: begin
-        if (table_load && !at_issue) begin
+        if (table_load) begin
           state_next = TABLE;
         end else begin
           state_next = RUN;
