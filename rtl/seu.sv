@@ -154,6 +154,7 @@ module seu
   logic              inj_sticky;
   logic [3:0]        inj_check;
   logic [15:0]       inj_beat;
+  logic              inj_sample;
   logic              inj_fired;
   logic              err_valid;
   logic [3:0]        err_check;
@@ -225,6 +226,7 @@ module seu
     .inj_sticky(inj_sticky),
     .inj_check(inj_check),
     .inj_beat(inj_beat),
+    .inj_sample(inj_sample),
     .inj_fired(inj_fired),
     .err_valid(err_valid),
     .err_check(err_check),
@@ -385,6 +387,7 @@ module seu
     .inj_sticky(inj_sticky),
     .inj_check(inj_check),
     .inj_beat(inj_beat),
+    .inj_sample(inj_sample),
     .inj_fired(inj_fired),
     .err_valid(err_valid),
     .err_check(err_check),

@@ -46,6 +46,7 @@ module seu_ctrl
   input  logic                 inj_sticky,
   input  logic [3:0]           inj_check,
   input  logic [15:0]          inj_beat,
+  output logic                 inj_sample,
   output logic                 inj_fired,
   output logic                 err_valid,
   output logic [3:0]           err_check,
@@ -739,6 +740,9 @@ module seu_ctrl
       mchk_tag <= 8'd0;
     end
   end
+
+  // ERR_INJ is taken at every edge that the issue registers take
+  assign inj_sample = issue_open;
 
   // a one-shot injection is used once
   assign inj_fired = !inject_sticky && inject_active &&

@@ -29,6 +29,7 @@ module seu_regs #(
   output logic                         inj_sticky,
   output logic [3:0]                   inj_check,
   output logic [15:0]                  inj_beat,
+  input  logic                         inj_sample,
   input  logic                         inj_fired,
   input  logic                         err_valid,
   input  logic [3:0]                   err_check,
@@ -130,7 +131,21 @@ module seu_regs #(
     end
   end
 
-  // ERR_INJ, a write wins over the one-shot clear
+  // ERR_INJ written since the running operation took it. The flag is on the free clock, because the issue
+  // edge that takes the register can come while the register clock is gated.
+  logic inj_written;
+  always_ff @(posedge free_clk) begin
+    if (!core_rst_n) begin
+      inj_written <= 1'b0;
+    end else if (write_err_inj) begin
+      inj_written <= 1'b1;
+    end else if (inj_sample) begin
+      inj_written <= 1'b0;
+    end
+  end
+
+  // ERR_INJ. The one-shot clear leaves a value written after the running operation took the register, so
+  // that value acts from the next operation. A write wins over the clear.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       inj_arm <= 1'b0;
@@ -142,7 +157,7 @@ module seu_regs #(
       inj_sticky <= reg_wdata[1];
       inj_check <= reg_wdata[7:4];
       inj_beat <= reg_wdata[23:8];
-    end else if (inj_fired && !inj_sticky) begin
+    end else if (inj_fired && !inj_written) begin
       inj_arm <= 1'b0;
     end
   end
