@@ -341,6 +341,12 @@ before the result leaves, and every store line at the head of the store queue. A
 check (check 6) for a step of ``LANES`` bytes and the result field check (check 7) for a deciding update. During a table load
 it checks each broadcast entry.
 
+The parity of the issued fields is checked with them. A bad bit of ``iss_par`` fails check 6 on every beat that steps
+the fields and check 7 on a deciding beat that steps none, such as that of an operation decided at its issue, so the
+operation ends on a machine check with the fields as issued. For CUSE and SRST this holds for bit 32 as well, which covers ``iss_char``. TR and
+TRT ignore ``iss_char`` and its parity bit. For example, an SRST with a bad bit 32 and L2 of more than ``LANES`` fails
+check 6 on its first beat eight times, whether or not the terminator is found.
+
 A failed check on an operand beat drops that beat and every younger beat, restores the state after the last committed
 beat, and replays from the staging ring. A replay's result has a latency of at most 10 counted from the replay's first
 ring read, which is at most 3 cycles after the failing check, so a result after k replays has a latency of at most 10 + 8k from its deciding beat. The eighth failure of the same beat ends the operation:

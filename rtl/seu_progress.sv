@@ -318,6 +318,15 @@ module seu_progress
     decided_carry_error <= |decided_carry_error_next;
   end
 
+  // Parity of the issued character, which fails the same checks as a bad issued field. The lanes, the scan and
+  // the control read this same character register, so the one flag covers every use of it.
+  logic character_error;
+  always_ff @(posedge clk) begin
+    if (op_start) begin
+      character_error <= (is_cuse || is_srst) && (odd_parity(character) != character_parity);
+    end
+  end
+
   // checks at edge 6
   logic       update_error;
   logic       result_error;
@@ -326,11 +335,11 @@ module seu_progress
   logic [7:0] failing;
 
   always_comb begin
-    update_error = work_carry_error;
+    update_error = work_carry_error || character_error;
     for (int f = 0; f < FIELDS; f++) begin
       update_error = update_error || (field_parity(work[f]) != work_parity[f]);
     end
-    result_error = (~^stage_fbyte) || decided_carry_error;
+    result_error = (~^stage_fbyte) || decided_carry_error || character_error;
     for (int f = 0; f < FIELDS - 1; f++) begin
       result_error = result_error || (field_parity(decided[f]) != decided_parity[f]);
     end
