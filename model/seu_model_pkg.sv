@@ -148,6 +148,7 @@ package seu_model_pkg;
   class seu_expect;
     seu_result_t result;
     bit          decided_at_issue;
+    bit          decided_at_load;
     longint      decide_pos1;
     longint      decide_pos2;
     int          fail_beat;
@@ -266,7 +267,8 @@ package seu_model_pkg;
       return tab_known[c][b] && tab_good[c][b];
     endfunction
 
-    function seu_expect execute(seu_issue_t op, seu_sticky_t sticky);
+    // par_error holds the iss_par bits that were inverted at the issue
+    function seu_expect execute(seu_issue_t op, seu_sticky_t sticky, logic [32:0] par_error = '0);
       seu_expect x;
       logic [1:0] c;
       longint l1;
@@ -278,6 +280,7 @@ package seu_model_pkg;
       bit found;
       bit sticky_on;
       int stop_beat;
+      bit bad_field;
 
       x = new();
       c = context_index(op.ctx);
@@ -388,9 +391,10 @@ package seu_model_pkg;
             x.result.op1_len = 64'd0;
             x.decide_pos1 = l1 - 1;
           end
-          x.decided_at_issue = (l1 == 0);
+          x.decided_at_issue = (l1 == 0) && !op.tload;
+          x.decided_at_load = (l1 == 0) && op.tload;
           decide_beat = beat_at(x.decide_pos1);
-          if (!x.decided_at_issue) begin
+          if (l1 > 0) begin
             if (bad_beat >= 0 && bad_beat <= decide_beat && (stop_beat < 0 || bad_beat < stop_beat)) begin
               x.fail_beat = bad_beat;
               x.fail_check = CHK_TABLE_PAR;
@@ -420,8 +424,9 @@ package seu_model_pkg;
           x.result.op1_addr = op.op1_addr + op.op1_len;
           x.result.op1_len = 64'd0;
           x.decide_pos1 = l1 - 1;
-          x.decided_at_issue = (l1 == 0);
-          if (!x.decided_at_issue) begin
+          x.decided_at_issue = (l1 == 0) && !op.tload;
+          x.decided_at_load = (l1 == 0) && op.tload;
+          if (l1 > 0) begin
             if (bad_beat >= 0 && (stop_beat < 0 || bad_beat < stop_beat)) begin
               x.fail_beat = bad_beat;
               x.fail_check = CHK_TABLE_PAR;
@@ -475,11 +480,24 @@ package seu_model_pkg;
         end
       endcase
 
+      // A bad parity bit of an issued field fails check 6 on the first beat (a deciding first beat fails 7 as
+      // well and logs the lower), or check 7 for an operation decided at its issue. Every retry fails alike, so
+      // the operation ends on a machine check at beat 0. TR and TRT do not use iss_char and ignore its bit.
+      bad_field = (par_error[31:0] != '0) || (par_error[32] && (op.op == OP_CUSE || op.op == OP_SRST));
+      if (bad_field && !(x.fail_beat == 0 && x.fail_check < CHK_UPDATE)) begin
+        x.fail_beat = 0;
+        x.fail_check = x.decided_at_issue ? CHK_RESULT : CHK_UPDATE;
+      end
+
       if (x.fail_beat >= 0) begin
         apply_machine_check(x, op);
       end
       x.result.par = field_parity(x.result.op1_addr, x.result.op1_len, x.result.op2_addr,
                                   x.result.op2_len, x.result.fbyte);
+      // Fields returned as issued keep their issued parity
+      if (x.fail_beat == 0) begin
+        x.result.par[31:0] ^= par_error[31:0];
+      end
       return x;
     endfunction
 

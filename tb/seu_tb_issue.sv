@@ -64,7 +64,7 @@ package seu_tb_issue_pkg;
         end
         cur.issued = 1'b1;
         cur.issue_cycle = cycle;
-        cur.x = model.execute(cur.iss, cur.sticky);
+        cur.x = model.execute(cur.iss, cur.sticky, cur.bad_iss_par);
         cur = null;
         drive.valid = 1'b0;
       end
@@ -89,7 +89,7 @@ package seu_tb_issue_pkg;
       drive.valid = 1'b1;
       drive.iss = cur.iss;
       drive.par = field_parity(cur.iss.op1_addr, cur.iss.op1_len, cur.iss.op2_addr, cur.iss.op2_len,
-                               cur.iss.char_byte);
+                               cur.iss.char_byte) ^ cur.bad_iss_par;
     endfunction
   endclass
 
@@ -102,6 +102,13 @@ package seu_tb_issue_pkg;
       missing = 1'b0;
       if (o.x.decided_at_issue) begin
         return o.issue_cycle;
+      end
+      if (o.x.decided_at_load) begin
+        if (o.beat_cycle[1].size() < o.beats(1)) begin
+          missing = 1'b1;
+          return -1;
+        end
+        return o.beat_cycle[1][$];
       end
       d = -1;
       if (o.x.decide_pos1 >= 0 && op_reads_op1(o.iss.op)) begin
@@ -157,6 +164,7 @@ package seu_tb_issue_pkg;
       if (o != null) begin
         o.result_seen = 1'b1;
         o.result_cycle = cycle;
+        o.got = got;
         o.results++;
         results_checked++;
         if (got.mchk === 1'b1) begin
@@ -184,10 +192,12 @@ package seu_tb_issue_pkg;
               $display("cycle %0d: %s cc %0d deciding beat at %0d, latency %0d, a1 %h l1 %0d a2 %h l2 %0d", cycle, o.name(), got.cc, d,
                        latency, o.iss.op1_addr[15:0], o.iss.op1_len, o.iss.op2_addr[15:0], o.iss.op2_len);
             end
-            if (latency > bound) begin
+            // A load with L1 = 0 is decided by its last entry's write, which the pins do not show, so the
+            // test that issues one bounds its latency itself
+            if (latency > bound && !o.x.decided_at_load) begin
               fail($sformatf("%s: result latency %0d cycles, bound %0d", o.name(), latency, bound));
             end
-            if (o.replays == 0 && latency > worst_latency) begin
+            if (o.replays == 0 && latency > worst_latency && !o.x.decided_at_load) begin
               worst_latency = latency;
             end
             if (o.replays == 1 && latency > worst_retry_latency) begin

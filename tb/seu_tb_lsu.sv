@@ -227,6 +227,10 @@ package seu_tb_lsu_pkg;
           held_index[p] = o.beat_cycle[p].size();
           hold[p] = o.gap[p].exists(int'(held_index[p])) ? o.gap[p][int'(held_index[p])] : 0;
         end
+        if (o.stop_seen && o.stop_hold[p] > 0) begin
+          hold[p] = o.stop_hold[p];
+          o.stop_hold[p] = 0;
+        end
         if (hold[p] > 0) begin
           hold[p]--;
           continue;

@@ -158,6 +158,8 @@ package seu_tb_pkg;
     int          store_fail_line;  // line that fails at the queue head, or -1
     int          gap[2][int];      // extra idle cycles before a beat, by port and beat
     lanes_t      bad_par[2][int];  // lanes whose parity bit is inverted, by port and beat
+    logic [32:0] bad_iss_par;      // iss_par bits inverted at the issue
+    int          stop_hold[2];     // idle cycles before the beat that a stop makes last, by port
 
     bit          issued;
     longint      issue_cycle;
@@ -168,6 +170,7 @@ package seu_tb_pkg;
     longint      stop_cycle;
     bit          result_seen;
     longint      result_cycle;
+    seu_result_t got;
     int          results;
     bit          store_done;
     longint      store_done_cycle;
@@ -177,6 +180,7 @@ package seu_tb_pkg;
     bit          abandoned;
 
     function new();
+      bad_iss_par = '0;
       store_fail_line = -1;
       issue_cycle = -1;
       result_cycle = -1;
