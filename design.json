@@ -74,9 +74,7 @@
       "+test=stop",
       "+test=store",
       "+test=inject",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=regs",
+      "+test=reset_core,reset_ahb,regs",
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2"

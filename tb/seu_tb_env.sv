@@ -394,10 +394,6 @@ package seu_tb_env_pkg;
       if (open_ops() > 0) begin
         fail("operations left open at the end");
       end
-      if (worst_latency >= 0) begin
-        $display("FIGURE result_latency_cycles %0d", worst_latency);
-      end
-      finish_run();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1493,25 +1489,42 @@ package seu_tb_env_pkg;
       finish_test();
     endtask
 
-    task run(string name);
+    task run_one(string name);
       start_up();
       case (name)
-        "workload":   test_workload();
-        "ops":        test_ops();
-        "tload":      test_tload();
-        "stop":       test_stop();
-        "store":      test_store();
-        "inject":     test_inject();
-        "reset_core": test_reset_core();
-        "reset_ahb":  test_reset_ahb();
-        "regs":       test_regs();
-        "bist":       test_bist();
-        "random":     test_random();
+        "workload":     test_workload();
+        "ops":          test_ops();
+        "tload":        test_tload();
+        "stop":         test_stop();
+        "store":        test_store();
+        "inject":       test_inject();
+        "reset_core":   test_reset_core();
+        "reset_ahb":    test_reset_ahb();
+        "regs":         test_regs();
+        "bist":         test_bist();
+        "random":       test_random();
         default: begin
           fail($sformatf("unknown test %s", name));
           finish_run();
         end
       endcase
+    endtask
+
+    // The tests named in +test, separated by commas, run in turn, each from a reset. Sign-off takes at most
+    // twelve runs, so some runs hold several tests.
+    task run(string names);
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          run_one(names.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      if (worst_latency >= 0) begin
+        $display("FIGURE result_latency_cycles %0d", worst_latency);
+      end
+      finish_run();
     endtask
 
   endclass
