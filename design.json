@@ -77,7 +77,9 @@
       "+test=reset_core,reset_ahb,regs",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=empty_load,masked,drain",
+      "+test=rate,inject_write,char_parity"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1489,6 +1489,395 @@ package seu_tb_env_pkg;
       finish_test();
     endtask
 
+    // Table load with L1 = 0. The last entry's write is not seen at the pins, so the latency is bounded by the
+    // same load with L1 = 1, whose first operand 1 beat cannot be taken before that write.
+    task empty_load_case(logic [1:0] op, logic [1:0] ctx, logic [63:0] t, longint first_beat);
+      seu_tb_op o;
+      longint loaded;
+      longint table_end;
+
+      o = new_op(op, rand64(), 64'd0, t, 64'd256, 8'(rand32()), ctx, 1'b1);
+      submit(o);
+      wait_done();
+      loaded = o.result_cycle - 1;
+      if (o.stop_seen) begin
+        fail($sformatf("%s: ls_op_stop at edge %0d, %0d cycles after the issue of a table load with L1 = 0", o.name(),
+                       o.stop_cycle, o.stop_cycle - o.issue_cycle));
+      end
+      if (o.beat_cycle[1].size() != o.beats(1)) begin
+        fail($sformatf("%s: %0d of the table's %0d beats taken", o.name(), o.beat_cycle[1].size(), o.beats(1)));
+      end else begin
+        table_end = o.beat_cycle[1][$];
+        if (loaded <= table_end || loaded < o.issue_cycle + 512) begin
+          fail($sformatf("%s: result loaded at edge %0d, %0d cycles after the issue, before the last entry was written (last table beat at %0d)",
+                         o.name(), loaded, loaded - o.issue_cycle, table_end));
+        end
+        if (op == OP_TR && o.store_done_cycle <= table_end) begin
+          fail($sformatf("%s: closing store beat taken at edge %0d, before the table's last beat at %0d", o.name(),
+                         o.store_done_cycle, table_end));
+        end
+      end
+      if (loaded > o.issue_cycle + first_beat - 1 + max_latency) begin
+        fail($sformatf("%s: result loaded %0d cycles after the issue, and the load with L1 = 1 took its operand 1 beat after %0d",
+                       o.name(), loaded - o.issue_cycle, first_beat));
+      end
+      $display("%s: result %0d cycles after the issue, operand 1 beat of the load with L1 = 1 after %0d", o.name(),
+               loaded - o.issue_cycle, first_beat);
+    endtask
+
+    // Every entry of the context in every lane: line i holds byte i + k in lane k
+    task translate_all(logic [1:0] ctx);
+      seu_tb_op check;
+      logic [63:0] a;
+      a = alloc(256 * LANES, 0);
+      for (int i = 0; i < 256; i++) begin
+        for (int k = 0; k < LANES; k++) begin
+          model.write_byte(a + 64'(i * LANES + k), 8'(i + k));
+        end
+      end
+      submit(new_op(OP_TR, a, 64'(256 * LANES), rand64(), rand64(), 8'(rand32()), ctx, 1'b0));
+      check = new_op(OP_TRT, alloc(300, 7), 64'd300, rand64(), rand64(), 8'(rand32()), ctx, 1'b0);
+      fill_random(check.iss.op1_addr, 300);
+      submit(check);
+      wait_done();
+    endtask
+
+    // A new table whose every entry differs from the context's present one
+    task changed_table(logic [1:0] ctx, logic [63:0] t);
+      logic [1:0] c;
+      c = context_index(ctx);
+      for (int e = 0; e < 256; e++) begin
+        model.write_byte(t + 64'(e), model.tab[c][e] ^ 8'(range(1, 255)));
+      end
+    endtask
+
+    task test_empty_load();
+      logic [63:0] t;
+      seu_tb_op o;
+      longint first_beat;
+      load_all_tables();
+      prefetch = 1'b0;
+
+      // Context 0 loaded again with the same table, at the offset of the loads below
+      make_table(0, t, 4);
+      o = table_load_op(OP_TRT, 2'd0, t, 0, 1);
+      submit(o);
+      wait_done();
+      first_beat = o.beat_cycle[0][0] - o.issue_cycle;
+
+      t = 64'h0000_0000_43C0_0004;
+      changed_table(2'd1, t);
+      empty_load_case(OP_TRT, 2'd1, t, first_beat);
+      t = alloc(256, 4);
+      changed_table(2'd2, t);
+      empty_load_case(OP_TR, 2'd3, t, first_beat);
+
+      // Later translates of both contexts use the new tables
+      translate_all(2'd1);
+      translate_all(2'd2);
+      finish_test();
+    endtask
+
+    // CUSE whose deciding beat completes one operand while the other's next raw beat is held back. The held
+    // operand starts at lane offset 3 and the other at LANES - 4, so aligned beat 3 is first launched with 4
+    // valid lanes, and the run ends in lanes that the held operand's raw beat 3 and the other's raw beat 4 fill.
+    task masked_case(int held, longint run_end);
+      seu_tb_op o;
+      longint len;
+      longint loaded;
+      int other;
+      other = 1 - held;
+      len = 4 * LANES + 19;
+      if (held == 0) begin
+        o = cuse_op(3, len, LANES - 4, len, 16, 20, run_end - 15, 16);
+      end else begin
+        o = cuse_op(LANES - 4, len, 3, len, 16, 20, run_end - 15, 16);
+      end
+      o.gap[held][3] = 5;
+      o.gap[held][4] = 40;
+      o.gap[other][0] = 2;
+      for (int b = 1; b < 6; b++) begin
+        o.gap[other][b] = 3;
+      end
+      submit(o);
+      wait_done();
+      loaded = o.result_cycle - 1;
+      if (o.beat_cycle[held].size() > 4 && o.beat_cycle[held][4] < loaded) begin
+        fail($sformatf("%s: result loaded at edge %0d, after operand %0d's held raw beat 4 at %0d (operand %0d's raw beat 4 at %0d)",
+                       o.name(), loaded, held + 1, o.beat_cycle[held][4], other + 1, o.beat_cycle[other][4]));
+      end
+    endtask
+
+    task test_masked();
+      prefetch = 1'b0;
+      for (int held = 0; held < 2; held++) begin
+        masked_case(held, 3 * LANES + 4);
+        masked_case(held, 3 * LANES + LANES / 2);
+        masked_case(held, 4 * LANES - 4);
+      end
+      finish_test();
+    endtask
+
+    // Streams of the plan that have not taken their last beat
+    function int open_streams(int port);
+      int n;
+      n = 0;
+      foreach (plan[i]) begin
+        if (!plan[i].abandoned && plan[i].beats(port) > 0 && !plan[i].ended[port]) begin
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
+    function int stopped_streams(int port);
+      int n;
+      n = 0;
+      foreach (plan[i]) begin
+        if (!plan[i].abandoned && plan[i].stop_seen && plan[i].beats(port) > 0 && !plan[i].ended[port]) begin
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
+    // Operations decided before their streams end, each of whose last beat is held back by stop_hold cycles,
+    // and then, when follow is set, an operation of the same port
+    task drain_case(int port, int stops, bit follow);
+      seu_tb_op o;
+      longint start;
+      int most;
+      int stop_hold;
+      stop_hold = 100;
+
+      // On operand 2 the first is a search decided by its first beat
+      for (int i = 0; i < stops; i++) begin
+        if (port == 1 && i == 0) begin
+          o = srst_op(0, range(LANES + 1, 6 * LANES), range(0, LANES - 1));
+        end else if (port == 0) begin
+          o = cuse_op(range(0, LANES - 1), range(LANES + 1, 6 * LANES), range(0, LANES - 1), 0, range(1, 8), 30, -1, 0);
+        end else begin
+          o = cuse_op(range(0, LANES - 1), 0, range(0, LANES - 1), range(LANES + 1, 6 * LANES), range(1, 8), 30, -1, 0);
+        end
+        // The gap lets the stop come while no beat waits, so the hold falls on the beat that it makes last
+        o.gap[port][1] = 30;
+        o.stop_hold[port] = stop_hold;
+        submit(o);
+      end
+      if (follow) begin
+        if (port == 0) begin
+          submit(trt_op(2'd1, range(0, LANES - 1), 94, -1));
+        end else begin
+          submit(srst_op(range(0, LANES - 1), 94, -1));
+        end
+      end
+
+      start = cycle;
+      most = 0;
+      while (open_ops() > 0 || open_streams(port) > 0) begin
+        tick(1);
+        if (stopped_streams(port) > most) begin
+          most = stopped_streams(port);
+        end
+        if (cycle - start > stops * (stop_hold + 60)) begin
+          fail($sformatf("operand %0d: %0d operations and %0d streams still open %0d cycles after %0d stops, with up to %0d stopped streams open at once",
+                         port + 1, open_ops(), open_streams(port), cycle - start, stops, most));
+          foreach (plan[i]) begin
+            if (plan[i].beats(port) > 0 && !plan[i].ended[port]) begin
+              $display("  open: %s issued %0b result %0b stop %0b beats taken %0d of %0d", plan[i].name(),
+                       plan[i].issued, plan[i].result_seen, plan[i].stop_seen, plan[i].beat_cycle[port].size(),
+                       plan[i].beats(port));
+            end
+          end
+          finish_run();
+        end
+      end
+      $display("operand %0d: %0d stops%s, at most %0d streams stopped and open at once, drained in %0d cycles",
+               port + 1, stops, follow ? " and an operation after them" : "", most, cycle - start);
+      tick(10);
+    endtask
+
+    task test_drain();
+      load_all_tables();
+      for (int port = 0; port < 2; port++) begin
+        drain_case(port, 4, 1'b1);
+        drain_case(port, 4, 1'b0);
+        drain_case(port, 7, 1'b1);
+        drain_case(port, 5, 1'b0);
+      end
+
+      // The unit must still work afterwards
+      submit(trt_op(2'd1, 3, 200, 150));
+      submit(srst_op(9, 200, 120));
+      finish_test();
+    endtask
+
+    // Streams valid every cycle and the store port always ready: each stream takes a beat every cycle
+    task rate_case(seu_tb_op o);
+      submit(o);
+      wait_done();
+      for (int p = 0; p < 2; p++) begin
+        if (o.beats(p) == 0) begin
+          continue;
+        end
+        if (o.beat_cycle[p].size() != o.beats(p)) begin
+          fail($sformatf("%s: %0d of operand %0d's %0d beats taken", o.name(), o.beat_cycle[p].size(), p + 1,
+                         o.beats(p)));
+          continue;
+        end
+        for (int i = 1; i < o.beat_cycle[p].size(); i++) begin
+          if (o.beat_cycle[p][i] != o.beat_cycle[p][i - 1] + 1) begin
+            fail($sformatf("%s: operand %0d (offset %0d) took no beat at edges %0d to %0d, between its beats %0d and %0d of %0d",
+                           o.name(), p + 1, line_offset(o.stream_addr(p)), o.beat_cycle[p][i - 1] + 1,
+                           o.beat_cycle[p][i] - 1, i - 1, i, o.beats(p)));
+            break;
+          end
+        end
+      end
+    endtask
+
+    task test_rate();
+      int pairs[11][2] = '{'{0, 8}, '{0, 16}, '{0, 24}, '{8, 0}, '{16, 0}, '{24, 0}, '{0, 0}, '{5, 19}, '{13, 13},
+                           '{31, 3}, '{20, 7}};
+      longint len;
+      load_all_tables();
+      prefetch = 1'b0;
+      len = 128 * LANES;
+      foreach (pairs[i]) begin
+        rate_case(cuse_op(scaled(pairs[i][0]), len, scaled(pairs[i][1]), len, 255, 50, -1, 0));
+      end
+      rate_case(tr_op(2'd0, 0, len));
+      rate_case(tr_op(2'd0, scaled(13), len));
+      rate_case(trt_op(2'd1, 0, len, -1));
+      rate_case(trt_op(2'd1, scaled(21), len, -1));
+      rate_case(srst_op(0, len, -1));
+      rate_case(srst_op(scaled(9), len, -1));
+      finish_test();
+    endtask
+
+    // ERR_INJ written while an operation runs: the operation keeps the injection sampled at its issue, and the
+    // new value stays for the next one
+    task test_inject_write();
+      seu_tb_op o;
+      logic [31:0] first;
+      logic [31:0] second;
+      first = err_inj(1'b1, 1'b0, CHK_TERM, 9);
+      second = err_inj(1'b1, 1'b0, CHK_EQUAL, 2);
+      reg_write(REG_ERR_LOG, 32'h0);
+      reg_write(REG_ERR_INJ, first);
+
+      // Terminator in aligned beat 10, operand 2 beats every 6 cycles
+      o = srst_op(0, 12 * LANES, 10 * LANES + 5);
+      for (int b = 0; b < 12; b++) begin
+        o.gap[1][b] = 5;
+      end
+      o.replays = 1;
+      submit(o);
+      while (!o.issued) begin
+        tick(1);
+      end
+      reg_write(REG_ERR_INJ, second);
+      if (o.beat_cycle[1].size() > 9) begin
+        fail($sformatf("%s: the ERR_INJ write came back after beat 9 had been taken", o.name()));
+      end
+      wait_done();
+      reg_expect(REG_ERR_LOG, err_log_value(CHK_TERM, 9, 1), 32'hFFFF_FFFF, "ERR_LOG after the search");
+      reg_expect(REG_ERR_INJ, second, 32'hFFFF_FFFF, "ERR_INJ written during the search, read after it");
+
+      reg_write(REG_ERR_LOG, 32'h0);
+      o = cuse_op(0, 300, 7, 300, 12, 30, 200, 12);
+      o.replays = 1;
+      submit(o);
+      wait_done();
+      reg_expect(REG_ERR_LOG, err_log_value(CHK_EQUAL, 2, 1), 32'hFFFF_FFFF, "ERR_LOG after the next operation");
+      reg_expect(REG_ERR_INJ, second & ~32'h1, 32'hFFFF_FFFF, "ERR_INJ after the next operation");
+      finish_test();
+    endtask
+
+    // One operation with a bad iss_par bit; returns ERR_LOG and MCHK_LOG after it
+    task bad_parity_run(seu_tb_op o, int bit_index, output logic [31:0] err_log, output logic [31:0] mchk_log);
+      logic [31:0] want;
+      reg_write(REG_ERR_LOG, 32'h0);
+      reg_write(REG_MCHK_LOG, 32'h0);
+      o.bad_iss_par = 33'h1 << bit_index;
+      submit(o);
+      wait_done();
+      reg_read(REG_ERR_LOG, err_log);
+      reg_read(REG_MCHK_LOG, mchk_log);
+      if (o.x.mchk()) begin
+        want = err_log_value(o.x.fail_check, 0, 8);
+        if (err_log !== want) begin
+          fail($sformatf("%s with iss_par[%0d] inverted: ERR_LOG %08h, want %08h", o.name(), bit_index, err_log,
+                         want));
+        end
+        want = {1'b1, 3'b000, 4'(o.x.fail_check), 16'h0000, o.iss.tag};
+        if ((mchk_log & 32'h8F00_00FF) !== want) begin
+          fail($sformatf("%s with iss_par[%0d] inverted: MCHK_LOG %08h, want %08h", o.name(), bit_index, mchk_log,
+                         want));
+        end
+      end else if (err_log[31] !== 1'b0 || mchk_log[31] !== 1'b0) begin
+        fail($sformatf("%s with iss_par[%0d] inverted: ERR_LOG %08h, MCHK_LOG %08h, want neither valid", o.name(),
+                       bit_index, err_log, mchk_log));
+      end
+    endtask
+
+    // The operation with iss_par[32] inverted, then the same with a bit of an address field's parity inverted:
+    // both must end alike
+    task char_parity_case(seu_tb_op o, int field_bit);
+      seu_tb_op twin;
+      logic [31:0] err_log[2];
+      logic [31:0] mchk_log[2];
+      seu_result_t got[2];
+      twin = new_op(o.iss.op, o.iss.op1_addr, o.iss.op1_len, o.iss.op2_addr, o.iss.op2_len, o.iss.char_byte,
+                    o.iss.ctx, o.iss.tload);
+      bad_parity_run(o, 32, err_log[0], mchk_log[0]);
+      bad_parity_run(twin, field_bit, err_log[1], mchk_log[1]);
+      got[0] = o.got;
+      got[1] = twin.got;
+      got[0].tag = 8'h00;
+      got[1].tag = 8'h00;
+      got[0].par[32] = 1'b0;
+      got[1].par[32] = 1'b0;
+      got[0].par[field_bit] = 1'b0;
+      got[1].par[field_bit] = 1'b0;
+      if (got[0] !== got[1] || err_log[0] !== err_log[1] || mchk_log[0][31:8] !== mchk_log[1][31:8]) begin
+        fail($sformatf("%s with iss_par[32] inverted ends unlike %s with iss_par[%0d] inverted", o.name(),
+                       twin.name(), field_bit));
+        $display("  cc %0d/%0d, mchk %0d/%0d, ERR_LOG %08h/%08h, MCHK_LOG %08h/%08h", o.got.cc, twin.got.cc,
+                 o.got.mchk, twin.got.mchk, err_log[0], err_log[1], mchk_log[0], mchk_log[1]);
+      end
+    endtask
+
+    task test_char_parity();
+      load_all_tables();
+
+      // Searches: no terminator, terminator in a later beat and in the first
+      char_parity_case(srst_op(5, 200, -1), 16);
+      char_parity_case(srst_op(0, 200, 3 * LANES + 7), 24);
+      char_parity_case(srst_op(11, 200, 2), 16);
+
+      // Comparisons with S from 1 to 9, with and without a run
+      for (int s = 1; s <= 9; s++) begin
+        char_parity_case(cuse_op(range(0, LANES - 1), 300, range(0, LANES - 1), 300, s, 30,
+                                 (s % 2 == 1) ? longint'(range(LANES, 200)) : -1, s), (s % 2 == 1) ? 0 : 16);
+      end
+
+      // Decided at the issue
+      char_parity_case(cuse_op(3, 100, 9, 100, 0, 30, -1, 0), 0);
+      char_parity_case(cuse_op(3, 0, 9, 50, 5, 30, -1, 0), 16);
+      char_parity_case(srst_op(7, 0, -1), 16);
+
+      // TR and TRT ignore iss_char and its parity bit
+      begin
+        logic [31:0] err_log;
+        logic [31:0] mchk_log;
+        bad_parity_run(trt_op(2'd1, 6, 200, 120), 32, err_log, mchk_log);
+        bad_parity_run(tr_op(2'd0, 13, 200), 32, err_log, mchk_log);
+        bad_parity_run(trt_op(2'd2, 0, 0, -1), 32, err_log, mchk_log);
+      end
+      finish_test();
+    endtask
+
     task run_one(string name);
       start_up();
       case (name)
@@ -1503,6 +1892,12 @@ package seu_tb_env_pkg;
         "regs":         test_regs();
         "bist":         test_bist();
         "random":       test_random();
+        "empty_load":   test_empty_load();
+        "masked":       test_masked();
+        "drain":        test_drain();
+        "rate":         test_rate();
+        "inject_write": test_inject_write();
+        "char_parity":  test_char_parity();
         default: begin
           fail($sformatf("unknown test %s", name));
           finish_run();

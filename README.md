@@ -175,8 +175,8 @@ because the kit's views carry only placeholder power, which `flow/macro_views.py
 The testbench (`tb/`) is written from the interface document and checks every result against the reference model
 in `model/`. Its twelve runs, the most that sign-off takes, last about 5 s in Verilator. A run may name several
 tests (`+test=reset_core,reset_ahb,regs`), which run in turn, each from a reset. It was locked from release 1.0 to
-1.3. Release 1.4 makes the testbench and the model take the lane count from the design description (the bench defines `SEU_LANES` and
-`SEU_TOP`), so the same files run against `seu` (`design.json`) and `seu16` (`designs/seu16.json`) without
+1.3. Release 1.4 makes the testbench and the model take the lane count from the design description (the bench
+defines `SEU_LANES` and `SEU_TOP`), so the same files run against `seu` (`design.json`) and `seu16` (`designs/seu16.json`) without
 overriding a parameter. Its cases scale with the lanes: lengths of `LANES` - 1, `LANES` and `LANES` + 1 from every
 start offset within a line for every operation, runs and terminators across lanes and beats, table loads, replays
 with one and two beats left at the checkpoint and retries to a machine check, both resets alone in mid-traffic and
