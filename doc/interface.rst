@@ -70,7 +70,7 @@ of ones. Bit i of a ``_par`` bus covers byte i of its data bus. Multi-byte field
 
 A transfer on a valid/ready port takes place at a rising edge at which both are high. While valid is high and ready is
 low, the sender holds its data, except for ``ls_opN_last`` (see `Stream stop`_). Outputs whose valid is low are 0,
-and their parity bits are 0 too.
+and their parity bits are 0 too, from the fourth edge of the first core reset after power-up on.
 
 Clocks and resets
 -----------------
@@ -101,13 +101,13 @@ While ``core_rst_n`` is low, every ready output of the core domain (``iss_ready`
 operation in progress, its streams, its queued store lines, the register file and any BIST run are abandoned. An AHB
 transfer during a core reset gets an ERROR response. The core reset reaches the AHB side through a synchronizer, so a
 transfer up to 4 ``ahb_hclk`` cycles after ``core_rst_n`` rises may still get ERROR; later ones get OKAY. The first cycle after ``core_rst_n`` rises may already carry a
-transfer: the ready outputs can be high from the first edge that samples ``core_rst_n`` high, and ``iss_ready`` is
-high at the next edge at the latest.
+transfer: ``iss_ready`` is loaded high at the first edge that samples ``core_rst_n`` high, unless ``bist_mode`` is 1.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. An AHB reset leaves the core domain, its
 registers and its operations alone. A register access that was open when the AHB reset came is finished or dropped on
 the core side. Until that has happened, the slave answers every new transfer with ERROR, and with OKAY afterwards; the
-delay is at most 12 ``ahb_hclk`` cycles after ``ahb_hresetn`` rises.
+delay is at most 12 ``ahb_hclk`` cycles after ``ahb_hresetn`` rises. When no access was open, new transfers after the
+release get OKAY.
 
 Neither reset affects the pass-through bus.
 
@@ -147,7 +147,9 @@ Issue port
    * - ``iss_par``
      - 33
      - Bits 0-7 cover ``iss_op1_addr``, 8-15 ``iss_op1_len``, 16-23 ``iss_op2_addr``, 24-31 ``iss_op2_len``, bit 32
-       ``iss_char``.
+       ``iss_char``. A bad parity bit of an address or length fails check 6 (check 7 for an operation decided at its
+       issue) on every try, also for a field that the operation only returns, and the operation ends on a machine
+       check with the fields as issued. A bad bit 32 does the same for CUSE and SRST. TR and TRT ignore it.
 
 One operation runs at a time, in issue order. ``iss_ready`` is low from the edge that takes an operation until that
 operation has finished: for CUSE, TRT and SRST, until its result has left; for TR, until its final store beat has been
@@ -188,7 +190,8 @@ Every other stream ends with exactly one beat that has ``last`` set.
 The streams that an operation reads are: operand 1 for CUSE, TR and TRT; operand 2 for CUSE and SRST, and for TR and
 TRT with ``iss_tload`` (the 256-byte table). A stream's beats follow the beats of the previous operation's stream on
 the same port. The load/store unit may start an operation's beats before the issue transfer; the unit holds them off
-until the operation is issued.
+until the operation is issued. The load/store unit must not start beats of lines that an unfinished TR stores
+before that TR's ``ls_st_last`` beat has been taken.
 
 ``ls_opN_ready`` keeps at most two beats taken and not yet used, so a stream that is never empty and never stalled
 moves one beat a cycle. With ``iss_tload``, ``ls_op1_ready`` stays low until the last table entry has been written.
@@ -197,7 +200,9 @@ Stream stop
 -----------
 
 When an operation is decided before the unit has taken the ``last`` beat of each of its streams, the unit raises
-``ls_op_stop`` for one cycle with ``ls_op_stop_tag`` equal to the operation's ``iss_tag``. For each stream of that
+``ls_op_stop`` for one cycle with ``ls_op_stop_tag`` equal to the operation's ``iss_tag``. ``ls_op_stop`` is loaded at
+the edge that loads the operation's result, or, for an operation decided at its issue, at the edge after the issue
+transfer. For each stream of that
 operation that has not yet transferred its ``last`` beat, the load/store unit marks the next beat of that operation
 that it transfers as ``last``; a beat that is already waiting may have ``last`` raised. It ignores the stop on streams
 of the operation that have ended or that have no beats. The unit drops every beat of the operation up to and including
@@ -208,8 +213,7 @@ Cases that meet on one resource:
 - A stop in the same cycle as the transfer of a stream's own ``last`` beat: the stream has ended, and the stop is
   ignored on it.
 - An operation whose operand has length 0 sends no beat on that stream and gets no stop on it.
-- An operation decided with no operand beat (see `Operations`_) raises the stop in the cycle after its issue when one
-  of its streams has beats.
+- An operation decided with no operand beat (see `Operations`_) raises the stop when one of its streams has beats.
 - Back-to-back operations: the next operation's beats follow the dropped ``last`` beat and are taken for it.
 
 Operations
@@ -339,20 +343,21 @@ looked-up table byte, and each duplicated comparator against its copy. It checks
 against its predicted parity and the carries that the update used against a second carry network, every result field
 before the result leaves, and every store line at the head of the store queue. A carry mismatch fails the update
 check (check 6) for a step of ``LANES`` bytes and the result field check (check 7) for a deciding update. During a table load
-it checks each broadcast entry.
-
-The parity of the issued fields is checked with them. A bad bit of ``iss_par`` fails check 6 on every beat that steps
-the fields and check 7 on a deciding beat that steps none, such as that of an operation decided at its issue, so the
-operation ends on a machine check with the fields as issued. For CUSE and SRST this holds for bit 32 as well, which covers ``iss_char``. TR and
-TRT ignore ``iss_char`` and its parity bit. For example, an SRST with a bad bit 32 and L2 of more than ``LANES`` fails
-check 6 on its first beat eight times, whether or not the terminator is found.
+it checks each broadcast entry. Operand bytes after the deciding byte are either ignored or checked like any other,
+so a bad one there gives the decided result or a machine check. A beat dropped after the decision is neither checked
+nor logged. CUSE checks only positions below L.
 
 A failed check on an operand beat drops that beat and every younger beat, restores the state after the last committed
 beat, and replays from the staging ring. A replay's result has a latency of at most 10 counted from the replay's first
 ring read, which is at most 3 cycles after the failing check, so a result after k replays has a latency of at most 10 + 8k from its deciding beat. The eighth failure of the same beat ends the operation:
 its result has ``res_mchk`` = 1 and cc 0, the address and length fields as after the last committed beat, and
-``res_fbyte`` = 0. A failed table entry is written again, with the same limit of seven retries for each entry. A
-failure of a result field check counts as a failure of the deciding beat.
+``res_fbyte`` = 0. A machine-check result is loaded at most 10 + 8 x 7 = 66 cycles after the operand beat that
+completes the failing aligned beat, and a store machine-check result at the edge after the one that takes the closing
+beat. A machine check during a table load is loaded at most 8 ``LANES`` + 46 cycles (302 at 32 lanes, 174 at 16)
+after the operand 2 beat that holds the failing entry, because that beat can be taken while the entries of the beats
+before it are still being written. A failed table entry is written again, with the same limit of seven retries for each entry. A
+failure of a result field check counts as a failure of the deciding beat. A beat that fails several checks counts as
+one failure, logged with the lowest check number.
 
 A store line that fails its check at the queue head cannot be replayed. The line and every later line of the same
 operation are discarded, the next store beat is the operation's closing beat with ``ls_st_last`` and no byte enables,
@@ -362,7 +367,9 @@ while a TR is still running, the TR's own result leaves first and the machine-ch
 Every failure is recorded in ``ERR_LOG``, and every machine check in ``MCHK_LOG``.
 
 When the operation ends on a machine check, the unit stops its streams as for a decided operation, and a TR sends its
-closing store beat with ``ls_st_last`` and no byte enables after its committed lines.
+closing store beat with ``ls_st_last`` and no byte enables after its committed lines. Bytes of committed beats in
+a line that the failing beat would have completed are not stored. A machine check during a table load returns every
+field as issued, and the entries before the failing one stay loaded.
 
 Test ports
 ----------
@@ -380,6 +387,8 @@ Test ports
      - 1
      - The pin is registered. A run starts two edges after the edge that first samples it high after it was
        low, when ``bist_mode`` is 1 and no run is going. A start written to ``BIST_CTRL`` also takes two edges.
+       A rising edge sampled while ``core_rst_n`` is low is lost, so after a reset the pin must be seen low before it
+       is raised.
    * - ``bist_done``
      - 1
      - High from the end of a run until the next start or core reset.
@@ -402,7 +411,9 @@ lane macro and every staging macro tested at once, and leaves every word at 0. `
 Pass-through
 ------------
 
-``l2r_out`` equals ``l2r_in`` delayed by exactly two ``core_clk`` cycles, in every mode and through both resets.
+``l2r_out`` equals ``l2r_in`` delayed by exactly two ``core_clk`` cycles while ``scan_en`` is low, in every mode and
+through both resets. While ``scan_en`` is high, ``l2r_out`` carries chain data (the RTL, before scan insertion, still
+passes ``l2r_in``).
 
 AHB-Lite port
 -------------
@@ -410,13 +421,13 @@ AHB-Lite port
 ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``,
 ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, on ``ahb_hclk``. Every transfer (NONSEQ or SEQ) is carried to the
 register file on ``core_clk`` and back, with wait states, so each takes several ``ahb_hclk`` cycles. Accesses are 32
-bits wide on word addresses; any other ``ahb_hsize`` or a misaligned address gets the two-cycle ERROR response, as does
-every transfer during a core reset. Addresses with no register read 0 and ignore writes.
+bits wide on word addresses; any other ``ahb_hsize`` or a misaligned address gets the two-cycle ERROR response and has no effect, as
+does every transfer during a core reset. Addresses with no register read 0 and ignore writes.
 
 Registers
 ~~~~~~~~~
 
-Every register field is 0 after a core reset, except ``ID``.
+Every register field is 0 after a core reset, except ``ID``. Bits that no field names read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +488,8 @@ Every register field is 0 after a core reset, except ``ID``.
      - Fail record of macro m (lane macros first, then staging): bit 31 ``FAIL``, bits [23:16] ``COUNT`` of failing
        reads saturating at 255, bits [7:0] first failing word.
 
-Check numbers for ``CHECK``, and what ``BEAT`` counts:
+Check numbers for ``CHECK``, and what ``BEAT`` counts. ``BEAT`` is the beat number modulo 65,536, in ``ERR_INJ`` and in
+the logs:
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +529,7 @@ Check numbers for ``CHECK``, and what ``BEAT`` counts:
      - table entries, from 0
 
 An injected failure acts only where the check itself looks: in a lane inside the operand, on an operation that uses
-that check. The register is sampled when an operation is issued, so a write during an operation acts from the next
+that check. An injection of check 6 acts on every beat that updates the fields, the deciding beat included. The register is sampled when an operation is issued, so a write during an operation acts from the next
 one. A write that clears ``ERR_LOG`` or ``MCHK_LOG`` in the same cycle as a new failure leaves the new failure logged.
 A read of a log or fail record in the cycle of an update returns either value; the order is free.
 
