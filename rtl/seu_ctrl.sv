@@ -397,6 +397,8 @@ module seu_ctrl
   logic               launch_any;
   logic               full_now;
   logic               partial_now;
+  logic               narrow1;
+  logic               narrow2;
   logic [LANE_BITS:0] lanes1_now;
   logic [LANE_BITS:0] lanes2_now;
   logic [LANE_BITS:0] lanes_now;
@@ -440,8 +442,12 @@ module seu_ctrl
 
   assign launch_full1 = full_now && reads1;
   assign launch_full2 = (full_now && reads2) || table_launch;
-  assign launch_partial1 = partial_now && !full_now && reads1;
-  assign launch_partial2 = partial_now && !full_now && reads2;
+  // A masked launch counts as used only in a stream whose own lanes set the beat's width. The other stream can
+  // then launch a wider masked beat once the narrower one's next raw beat is in, since it may hold the match.
+  assign narrow1 = can_partial1 && !(reads2 && can_partial2 && (open2_offset > open1_offset));
+  assign narrow2 = can_partial2 && !(reads1 && can_partial1 && (open1_offset > open2_offset));
+  assign launch_partial1 = partial_now && !full_now && reads1 && narrow1;
+  assign launch_partial2 = partial_now && !full_now && reads2 && narrow2;
   // during a table load the lanes keep the table beat and the entry address
   assign hold_op1 = (state == TABLE);
   assign hold_op2 = (state == TABLE) && entry_beat_ready;
