@@ -92,7 +92,9 @@ module seu_intake #(
   logic        arriving;
   logic        above_32;
   logic        need_next;
+  logic        enter;
   logic        fill;
+  logic        refill;
   logic        consume;
   logic [5:0]  target;
   logic [5:0]  written_end;
@@ -157,20 +159,25 @@ module seu_intake #(
   always_comb begin
     can_full = 1'b0;
     can_partial = 1'b0;
-    fill = 1'b0;
+    enter = 1'b0;
     if (active && beats_left) begin
       if (held_valid) begin
         can_full = !need_next || arriving;
         can_partial = need_next && !arriving && !partial_done;
       end else begin
         can_full = arriving && !need_next;
-        fill = arriving && need_next;
+        enter = arriving;
       end
     end
   end
 
-  assign load_held = fill || (launch_full && held_valid && need_next);
-  assign consume = fill || (launch_full && (!held_valid || need_next));
+  // An aligned beat that does not launch at once waits in the held register instead of the ring, so that it
+  // can launch in the next cycle beside the other operand's first unaligned beat. A ring read would bring it
+  // back a cycle too late. While held, each launch takes the arriving beat in its place.
+  assign fill = enter && (need_next || !launch_full);
+  assign refill = launch_full && held_valid && arriving && (need_next || above_32);
+  assign load_held = fill || refill;
+  assign consume = enter || refill;
 
   // ring read for the beat wanted at the next edge, once it has been written
   assign target = consume ? (want_pointer + 6'd1) : want_pointer;
@@ -182,7 +189,7 @@ module seu_intake #(
   always_comb begin
     if (open || finish || restart) begin
       held_next = 1'b0;
-    end else if (fill) begin
+    end else if (fill || refill) begin
       held_next = 1'b1;
     end else if (launch_full && !need_next) begin
       held_next = 1'b0;
