@@ -289,6 +289,7 @@ module seu
   logic                 beat_spans1;
   logic                 stream_open1;
   logic                 last_taken1;
+  logic                 drop_full1;
 
   logic                 open2;
   logic [LANE_BITS-1:0] open2_offset;
@@ -306,6 +307,7 @@ module seu
   logic                 beat_spans2;
   logic                 stream_open2;
   logic                 last_taken2;
+  logic                 drop_full2;
 
   logic               hold_op1;
   logic               hold_op2;
@@ -423,6 +425,7 @@ module seu
     .beat_spans1(beat_spans1),
     .stream_open1(stream_open1),
     .last_taken1(last_taken1),
+    .drop_full1(drop_full1),
     .open2(open2),
     .open2_offset(open2_offset),
     .open2_length(open2_length),
@@ -437,6 +440,7 @@ module seu
     .partial_lanes2(partial_lanes2),
     .stream_open2(stream_open2),
     .last_taken2(last_taken2),
+    .drop_full2(drop_full2),
     .hold_op1(hold_op1),
     .hold_op2(hold_op2),
     .load_table_address(load_table_address),
@@ -540,6 +544,7 @@ module seu
     .beat_spans(beat_spans1),
     .stream_open(stream_open1),
     .last_taken(last_taken1),
+    .drop_full(drop_full1),
     .ring_write(ring_write1),
     .ring_write_address(ring_write_address1),
     .ring_read(ring_read1),
@@ -584,6 +589,7 @@ module seu
     .beat_spans(beat_spans2),
     .stream_open(stream_open2),
     .last_taken(last_taken2),
+    .drop_full(drop_full2),
     .ring_write(ring_write2),
     .ring_write_address(ring_write_address2),
     .ring_read(ring_read2),

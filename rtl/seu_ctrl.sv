@@ -88,6 +88,7 @@ module seu_ctrl
   input  logic                 beat_spans1,
   input  logic                 stream_open1,
   input  logic                 last_taken1,
+  input  logic                 drop_full1,
 
   // intake of operand 2
   output logic                 open2,
@@ -104,6 +105,7 @@ module seu_ctrl
   input  logic [LANE_BITS:0]   partial_lanes2,
   input  logic                 stream_open2,
   input  logic                 last_taken2,
+  input  logic                 drop_full2,
 
   // lanes
   output logic                 hold_op1,
@@ -658,6 +660,11 @@ module seu_ctrl
     end
   end
 
+  // Each intake counts at most three stopped streams whose last beat is still to be dropped. The issue port
+  // stays closed while either count is full, so that no further stop can be added before one drains.
+  logic drops_full;
+  assign drops_full = drop_full1 || drop_full2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup <= 1'b0;
@@ -665,8 +672,8 @@ module seu_ctrl
       issue_open <= 1'b0;
     end else begin
       setup <= (state_next == SETUP);
-      iss_ready <= (state_next == IDLE) && !bist_mode;
-      issue_open <= (state_next == IDLE) && !bist_mode;
+      iss_ready <= (state_next == IDLE) && !bist_mode && !drops_full;
+      issue_open <= (state_next == IDLE) && !bist_mode && !drops_full;
     end
   end
 

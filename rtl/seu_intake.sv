@@ -45,6 +45,7 @@ module seu_intake #(
   output logic                   beat_spans,
   output logic                   stream_open,
   output logic                   last_taken,
+  output logic                   drop_full,
 
   // staging ring
   output logic                   ring_write,
@@ -373,5 +374,8 @@ module seu_intake #(
                 held_valid;
 
   assign stream_open = open_flag;
+
+  // the count of stopped streams to drop is full, and the control issues nothing until one has drained
+  assign drop_full = (drop_count == 2'd3);
 
 endmodule
