@@ -350,13 +350,16 @@ module seu_intake #(
   assign waiting_next = take_pointer - want_pointer_step;
   assign waiting_ok = keep ? (waiting_next == 6'd0) : (waiting_next <= 6'd1);
 
+  // a full count is also kept as a flag of its own, which closes the issue port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_flag <= 1'b0;
       drop_count <= 2'd0;
+      drop_full <= 1'b0;
     end else begin
       open_flag <= open_next;
       drop_count <= drop_next;
+      drop_full <= (drop_next == 2'd3);
     end
   end
 
@@ -374,8 +377,5 @@ module seu_intake #(
                 held_valid;
 
   assign stream_open = open_flag;
-
-  // the count of stopped streams to drop is full, and the control issues nothing until one has drained
-  assign drop_full = (drop_count == 2'd3);
 
 endmodule
