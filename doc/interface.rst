@@ -211,6 +211,8 @@ Cases that meet on one resource:
 - An operation decided with no operand beat (see `Operations`_) raises the stop in the cycle after its issue when one
   of its streams has beats.
 - Back-to-back operations: the next operation's beats follow the dropped ``last`` beat and are taken for it.
+- Several stops on one port: up to three stopped streams of a port may wait for their ``last`` beat. While three wait
+  on either port, ``iss_ready`` stays low, and it rises again once the oldest of them has sent its ``last`` beat.
 
 Operations
 ----------

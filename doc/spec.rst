@@ -303,10 +303,13 @@ commits, and ``iss_ready`` stays low until its closing store beat has been taken
 
 The window needs the next raw beat to fill the upper lanes of an unaligned operand. If that beat has not arrived, the
 aligned beat goes on with a lane-valid mask, and a match among its valid lanes decides the operation. Otherwise the
-beat is not committed, and it is formed again from the ring once the next raw beat is in. The window reads the ring
-whenever it holds an older beat than the input register, which happens after a replay, a table load or a full store
-queue. ``ls_opN_ready`` keeps the beats taken but not yet launched to at most two, so a beat waits at most two cycles in
-the intake.
+beat is not committed, and it is formed again from the ring once the next raw beat is in. In a CUSE the mask is the
+narrower of the two operands' masks, and the operand with the wider mask can still send its own masked beat once the
+other operand's next raw beat is in. An aligned beat that cannot launch in the cycle it arrives, for example beside the
+first beat of an unaligned CUSE operand, waits in the window's register for the older raw beat and launches from there
+in the next cycle. The window reads the ring whenever it holds an older beat than the input register, which happens
+after a replay, a table load or a full store queue. ``ls_opN_ready`` keeps the beats taken but not yet in the window to
+at most two, so a beat waits at most two cycles in the intake.
 
 The store queue has 9 entries. A beat completes at most one memory line, except the operation's last beat, which can
 complete two. The intake launches a beat only while the queue has room for one line for every beat in flight, plus a
