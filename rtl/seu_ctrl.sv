@@ -89,6 +89,7 @@ module seu_ctrl
   input  logic                 beat_spans1,
   input  logic                 stream_open1,
   input  logic                 last_taken1,
+  input  logic                 drop_full1,
 
   // intake of operand 2
   output logic                 open2,
@@ -105,6 +106,7 @@ module seu_ctrl
   input  logic [LANE_BITS:0]   partial_lanes2,
   input  logic                 stream_open2,
   input  logic                 last_taken2,
+  input  logic                 drop_full2,
 
   // lanes
   output logic                 hold_op1,
@@ -399,6 +401,8 @@ module seu_ctrl
   logic               launch_any;
   logic               full_now;
   logic               partial_now;
+  logic               narrow1;
+  logic               narrow2;
   logic [LANE_BITS:0] lanes1_now;
   logic [LANE_BITS:0] lanes2_now;
   logic [LANE_BITS:0] lanes_now;
@@ -442,8 +446,12 @@ module seu_ctrl
 
   assign launch_full1 = full_now && reads1;
   assign launch_full2 = (full_now && reads2) || table_launch;
-  assign launch_partial1 = partial_now && !full_now && reads1;
-  assign launch_partial2 = partial_now && !full_now && reads2;
+  // A masked launch counts as used only in a stream whose own lanes set the beat's width. The other stream can
+  // then launch a wider masked beat once the narrower one's next raw beat is in, since it may hold the match.
+  assign narrow1 = can_partial1 && !(reads2 && can_partial2 && (open2_offset > open1_offset));
+  assign narrow2 = can_partial2 && !(reads1 && can_partial1 && (open1_offset > open2_offset));
+  assign launch_partial1 = partial_now && !full_now && reads1 && narrow1;
+  assign launch_partial2 = partial_now && !full_now && reads2 && narrow2;
   // during a table load the lanes keep the table beat and the entry address
   assign hold_op1 = (state == TABLE);
   assign hold_op2 = (state == TABLE) && entry_beat_ready;
@@ -656,6 +664,11 @@ module seu_ctrl
     end
   end
 
+  // Each intake counts at most three stopped streams whose last beat is still to be dropped. The issue port
+  // stays closed while either count is full, so that no further stop can be added before one drains.
+  logic drops_full;
+  assign drops_full = drop_full1 || drop_full2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup <= 1'b0;
@@ -663,8 +676,8 @@ module seu_ctrl
       issue_open <= 1'b0;
     end else begin
       setup <= (state_next == SETUP);
-      iss_ready <= (state_next == IDLE) && !bist_mode;
-      issue_open <= (state_next == IDLE) && !bist_mode;
+      iss_ready <= (state_next == IDLE) && !bist_mode && !drops_full;
+      issue_open <= (state_next == IDLE) && !bist_mode && !drops_full;
     end
   end
 
