@@ -153,7 +153,9 @@ Issue port
 
 One operation runs at a time, in issue order. ``iss_ready`` is low from the edge that takes an operation until that
 operation has finished: for CUSE, TRT and SRST, until its result has left; for TR, until its final store beat has been
-taken and any store machine check has left. It may then rise at the next edge.
+taken and any store machine check has left. ``iss_ready`` is loaded high at the edge after the last of these: the
+edge that loads the result, the edge that takes the ``ls_st_last`` beat, and the edge that loads a store
+machine-check result. It stays low longer while three stopped streams wait on one port (`Stream stop`_).
 
 Operand streams
 ---------------
@@ -217,6 +219,7 @@ Cases that meet on one resource:
 - Back-to-back operations: the next operation's beats follow the dropped ``last`` beat and are taken for it.
 - Several stops on one port: up to three stopped streams of a port may wait for their ``last`` beat. While three wait
   on either port, ``iss_ready`` stays low, and it rises again once the oldest of them has sent its ``last`` beat.
+  The load/store unit must send those ``last`` beats without waiting for ``iss_ready``.
 
 Operations
 ----------
