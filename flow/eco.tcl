@@ -60,11 +60,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 # The clock tree stays as built.
+# The macro margin stays set through hold repair too, or a hold buffer in front of a macro input can take the
+# setup slack that the margin keeps for it.
 source $::env(MACRO_MARGIN_TCL)
 macro_margin_set $::env(MACRO_MARGIN_ECO_PS)
 repair_timing_helper -setup -skip_last_gasp
-macro_margin_clear
 repair_timing_helper -hold -skip_last_gasp
+macro_margin_clear
 
 # Hold misses that the repair left get a buffer of their own in front of the load.
 set patches 0
