@@ -1,0 +1,59 @@
+Runs 34 and 35: both blocks laid out again with the function mends
+====================================================================
+
+Release 1.5 mends six faults of the RTL, found by directed cases after release 1.4:
+
+- a TR or TRT with a table load and L1 = 0 was taken as decided at its issue, so it stopped the table stream and
+  left the context unloaded;
+- a CUSE whose masked beat was limited by one operand's lanes marked both operands' masked launch as used, and the
+  result then waited for a raw beat that it did not need (latency 37 where 10 is the bound);
+- a fourth stopped stream still to drain on one port wrapped the 2-bit drop count, and the next operation took a
+  dropped ``last`` beat as its own;
+- a CUSE with exactly one operand aligned lost three cycles after its first beats, because the aligned beat that
+  could not launch went to the ring;
+- an ``ERR_INJ`` write during an operation was cleared when that operation's one-shot injection fired;
+- a bad ``iss_par[32]`` went unchecked unless an SRST found its terminator.
+
+The mends are small. The drop count holds the issue port closed while it is full, through a registered flag
+(decoding the flag from the count moved synthesis of ``seu`` to 64,814 cells, so it became a register). The aligned
+beat that cannot launch waits in the window's held register. The character's parity is a registered flag that
+fails the same checks as a bad issued field. The register file keeps a flag of a write since the running operation
+took ``ERR_INJ``. Each fault has a testbench run that fails on release 1.4's RTL at both lane counts
+(``empty_load``, ``masked``, ``drain``, ``rate``, ``inject_write``, ``char_parity``).
+
+Because the netlist changes, ``seu`` no longer rebuilds release 1.3's layout, and both blocks were laid out again
+on their frozen outlines with the flow's eight threads (``make finish``, ``make eco``, ``make views``). Nothing in
+the floorplan, clock tree or repair settings changed.
+
+.. list-table:: Flow's figures after the ECO, slow corner for setup, hold at the flow's worst corner
+   :header-rows: 1
+
+   * - Figure
+     - ``seu`` run 28
+     - ``seu`` run 34
+     - ``seu16`` run 32
+     - ``seu16`` run 35
+   * - Synthesized cells
+     - 62,951
+     - 63,208
+     - 39,623
+     - 39,703
+   * - Setup WNS (ps)
+     - +32.6
+     - +23.4
+     - +9.0
+     - +7.7
+   * - Hold WNS (ps)
+     - +9.6
+     - +8.6
+     - +10.2
+     - +9.1
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+The final report's cell types give 11,546 um2 of standard cells besides fill (taps included) and 12,870 um2 of
+macros in run 34, and 7,030 and 6,435 um2 in run 35. The final DEFs are ``2a89d854...`` (``seu``) and ``7abefd36...`` (``seu16``). The outlines, pins, macro places and
+the BIST map are unchanged.
