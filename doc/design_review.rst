@@ -312,7 +312,8 @@ plan text that had fallen behind the specification, not on the design as specifi
      - minor (stale plan text)
      - None in the design, which has had 9 entries and 50 gates since release 1.1. The tables name the 18 other
        gates and the 9 entries.
-     - ``seu``'s synthesized netlist compared byte for byte with release 1.3's
+     - The netlist gating check, which traces every flop of the routed netlist to one of the 50 gates (``make
+       gating-gates-tests``)
    * - DR-31
      - Shared scripts that size the core from each synthesis at 63% would widen ``seu``'s core by about 0.4 um
        (release 1.3 has more cells than release 1.0), so every row, pin and macro moves, run 28's layout can no longer
@@ -320,7 +321,8 @@ plan text that had fallen behind the specification, not on the design as specifi
      - serious
      - Each block's outline stands in a file of its own once frozen. The area rule sizes ``seu16`` only before its
        freeze.
-     - ``seu``'s final DEF compared by hash with run 28's; the floorplan check of each block against its own outline
+     - The floorplan check of each block against its own outline; each block's final DEF from a clean rebuild
+       compared by hash with its layout run's
    * - DR-32
      - ``seu16`` read as outside the statement of work, which asks for one flat block at full size and rules out
        parameter sweeps and reduced stand-ins, and a second signed-off cell lengthens CI and ``make signoff``.
@@ -328,4 +330,4 @@ plan text that had fallen behind the specification, not on the design as specifi
      - The statement names the lane count as the sizing parameter with 16 to 32 accepted, so ``seu16`` is a build of
        the same design within its range. ``seu`` stays the block that the statement signs off, at full size, and
        ``seu16`` is released beside it, not as a stand-in or a comparison. CI runs the two flows side by side.
-     - CI's time on a fresh clone (README); SIGNOFF PASS of ``seu`` at every target of release 1.3
+     - CI's time on a fresh clone (README); SIGNOFF PASS of ``seu`` at every target

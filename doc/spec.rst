@@ -195,8 +195,7 @@ address is its low log2(``LANES``) bits, and the aligner, the length mask and th
 bit-select form. A value such as 24 would need a modulo aligner and a divider in the pointer update, and is not
 offered.
 
-Two blocks are built from the same sources. ``seu`` is the block at 32 lanes, and at that size the sources build
-release 1.3's netlist exactly. ``seu16`` is a top of its own that holds one ``seu`` with ``LANES`` = 16, because
+Two blocks are built from the same sources. ``seu`` is the block at 32 lanes. ``seu16`` is a top of its own that holds one ``seu`` with ``LANES`` = 16, because
 sign-off's testbench takes the top as it stands and may not override a parameter, and because integration can then
 hold both cells in one library. Each block has its own sign-off configuration (``seu`` and ``seu16``), design
 description, outline, layout and views.

@@ -40,7 +40,7 @@ the floorplan, clock tree or repair settings changed.
      - 39,703
    * - Setup WNS (ps)
      - +32.6
-     - +23.4
+     - +19.6
      - +9.0
      - +7.7
    * - Hold WNS (ps)
@@ -54,6 +54,33 @@ the floorplan, clock tree or repair settings changed.
      - 0
      - 0
 
+The first ECO of run 34 cleared the 57 ps macro margin before its hold repair, as every earlier run's had. The
+hold repair then put a 48 ps buffer (``hold28476``, BUFx2) in front of staging macro 15's read enable, on a path from
+the control's state register, and CI's macro path check read that path at +39.6 ps, under the 43 ps that the
+specification asks for. The ECO now keeps the margin set through hold repair, so a hold buffer on a macro input
+can only use the slack above it. Rerun on the same routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``seu`` after the ECO
+     - Margin cleared before hold repair
+     - Margin kept
+   * - Worst path into a macro (own check, flow extraction)
+     - +39.6 ps, macro 15 ``ren_in``
+     - +63.8 ps, macro 4 ``ren_in``
+   * - Worst path out of a macro
+     - +49.9 ps
+     - +52.7 ps
+   * - Setup WNS, flow extraction
+     - +23.4 ps
+     - +19.6 ps
+   * - Hold WNS, flow extraction
+     - +8.6 ps
+     - +8.6 ps
+
+``seu16``'s ECO left the same DEF either way.
+
 The final report's cell types give 11,546 um2 of standard cells besides fill (taps included) and 12,870 um2 of
-macros in run 34, and 7,030 and 6,435 um2 in run 35. The final DEFs are ``2a89d854...`` (``seu``) and ``7abefd36...`` (``seu16``). The outlines, pins, macro places and
+macros in run 34, and 7,030 and 6,435 um2 in run 35. The final DEFs are ``a6bea42a...`` (``seu``) and ``7abefd36...`` (``seu16``). The outlines, pins, macro places and
 the BIST map are unchanged.
