@@ -1,40 +1,47 @@
 Integration notes
 =================
 
-The SEU is one flat ASAP7 block of 173.448 x 216.810 um (``seu``, 32 lanes, layout run 28, release 1.3 and 1.4), and
-``seu16``, the same design at 16 lanes, is a block of 130.464 x 163.080 um (layout run 32, release 1.4). It runs on ``core_clk`` at
-851 ps, has an AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through bus of the L2
-return path straight across from its south edge to its north edge. The chip holds eight copies, one in each core.
-These notes give what a copy assumes of the core around it. Release 1.3 builds release 1.2's function from the RTL
-and lays the block out again with a new clock tree (*Runs 21 to 28: release 1.3, the clock tree built for power*).
-The outline and the pins are the same in every release. Ports, transfers and registers are defined in *Interface of
-the SEU*, and the floorplan in *SEU specification*, section "Floorplan".
+The SEU is one flat ASAP7 block of 173.448 x 216.810 um (``seu``, 32 lanes, layout run 34, release 1.5), and
+``seu16``, the same design at 16 lanes, is a block of 130.464 x 163.080 um (layout run 35, release 1.5). It runs on
+``core_clk`` at 851 ps, has an AHB-Lite register port on ``ahb_hclk`` at 2.5 ns, and carries a 300-bit pass-through
+bus of the L2 return path straight across from its south edge to its north edge. The chip holds eight copies, one in
+each core. These notes give what a copy assumes of the core around it. The outline and the pins are the same in
+every release. Ports, transfers and registers are defined in *Interface of the SEU*, and the floorplan in *SEU
+specification*, section "Floorplan".
 
-Release 1.3
+Release 1.5
 -----------
 
-Release 1.3 has release 1.2's registers, ``ID`` 0x5E550002 included, and no port, pin, budget, clock or reset
-changes. What integration takes in:
+Release 1.5 mends six faults of the function and lays both blocks out again on their frozen outlines (*Runs 34 and
+35: both blocks laid out again with the function mends*). It has release 1.4's ports, pins, budgets, clocks,
+resets, registers and ``ID``. Two rules touch the load/store unit:
+
+- While three stopped streams wait for their ``last`` beat on one operand port, ``iss_ready`` stays low. The
+  load/store unit must send those ``last`` beats without waiting for ``iss_ready``, or the two units deadlock.
+- A TR or TRT with ``iss_tload`` and L1 = 0 takes the whole table on operand 2 and gets no stream stop, and a TR then
+  sends its one closing store beat after the last entry has been written.
+
+A bad ``iss_par[32]`` now ends a CUSE or SRST on a machine check, as a bad bit of an issued field does. What
+integration takes in:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.3
+     - Release 1.5
    * - LEF abstract and pin order
-     - Unchanged: ``views/seu.lef`` and ``views/seu_pins.csv``, rebuilt from run 28 byte for byte.
+     - Unchanged: ``views/seu.lef``, ``views/seu_pins.csv`` and ``seu16``'s, rebuilt byte for byte.
    * - Liberty, slow and fast
-     - New: ``views/seu_slow.lib`` and ``views/seu_fast.lib``, from run 28. The clock tree is shorter, so the arcs
-       that count a register's clock move with the insertion delays below.
+     - New: ``views/seu_slow.lib``, ``views/seu_fast.lib`` from run 34 and ``seu16``'s from run 35. The arcs that count
+       a register's clock move with the insertion delays below.
    * - SDC of each mode
-     - New: ``views/seu_func.sdc``, ``seu_bist.sdc`` and ``seu_shift.sdc``. The budgets are the same, and each
-       budget's reference register is chosen again from run 28's mean arrival (350.9 ps at SS, 184.7 ps at FF).
+     - New: ``views/seu_func.sdc``, ``seu_bist.sdc`` and ``seu_shift.sdc`` and ``seu16``'s. The budgets are the same,
+       and each budget's reference register is chosen again from run 34's mean arrival (356.9 ps at SS, 192.0 ps at
+       FF).
    * - GDS, netlist and SPEF
      - ``make views`` writes them into ``build/views``.
 
-The 34 first-failure flops are placed and clocked like every other register, and the 30 first chains now hold
-412 flops each. The clock tree and its insertion delays are new (see `Clock tree`_), and so are the power figures
-(see `Power`_).
+The clock tree and its insertion delays are new (see `Clock tree`_), and so are the power figures (see `Power`_).
 
 seu16
 -----
@@ -48,7 +55,7 @@ of the SEU*, table of the lane count), the same clocks, resets, budgets, registe
    :header-rows: 1
 
    * - Item
-     - ``seu16`` (layout run 32)
+     - ``seu16`` (layout run 35)
    * - Die, core
      - 130.464 x 163.080 um (21,276 um2), core 126.414 x 158.760 um
    * - Views
@@ -58,7 +65,7 @@ of the SEU*, table of the lane count), the same clocks, resets, budgets, registe
    * - Macros
      - 24 (16 fakeram7_256x32, 8 fakeregfile_32x46)
    * - Cells
-     - 49,696 placed, 6,829 um2
+     - 39,679 synthesized, 50,044 after routing, 7,030 um2 besides fill
 
 Pins. The west edge holds 466 pins on M4: lane k's 28 pins in a row as in ``seu``, lanes 0 to 7 from 11.2 to
 53.1 um and lanes 8 to 15 from 110.0 to 151.8 um, with the 18 handshake, stop and last pins in the spine between
@@ -66,10 +73,10 @@ them (54.7 to 108.3 um, in order of their names). The east edge holds the same 7
 order, from 2.3 to 160.8 um at about 0.2 um. ``l2r_in`` and ``l2r_out`` span 23.5 to 124.1 um on the south and north
 edges on M5, bit i of ``l2r_out`` straight above bit i of ``l2r_in``.
 
-Clock tree. The tree has 660 buffers and 34 gates on ``core_clk`` and 5 buffers on ``ahb_hclk``. Both intake gates
+Clock tree. The tree has 627 buffers and 34 gates on ``core_clk`` and 4 buffers on ``ahb_hclk``. Both intake gates
 and the 16 lane gates hang on one buffer below the root (*SEU specification*, section "Clocks, power and budgets").
-The insertion delays below were measured on run 32 with the extraction of sign-off's layout part in CI (commit
-0dde80f, which rebuilds run 32 byte for byte) by ``make check-clock-tree BLOCK=seu16``, as late rising arrivals
+The insertion delays below were measured on run 35 with the extraction of sign-off's layout part in CI (commit
+e0efaf5, which builds run 35) by ``make check-clock-tree BLOCK=seu16``, as late rising arrivals
 from the block's clock pin with the 5% derate, in ps:
 
 .. list-table::
@@ -81,45 +88,45 @@ from the block's clock pin with the 5% derate, in ps:
      - Skew, all registers
      - Skew without the late group
    * - ``core_clk``, SS
-     - 267.4 / 350.0 / 283.5
-     - 279.0 / 301.9 / 294.2
-     - 82.6
-     - 26.9
+     - 265.8 / 355.1 / 283.9
+     - 278.1 / 301.4 / 295.3
+     - 89.3
+     - 31.1
    * - ``core_clk``, TT
-     - 183.7 / 241.0 / 196.7
-     - 194.1 / 211.6 / 204.3
-     - 57.3
-     - 21.5
+     - 183.7 / 245.9 / 197.5
+     - 195.5 / 213.8 / 207.0
+     - 62.2
+     - 25.9
    * - ``core_clk``, FF
-     - 136.6 / 180.4 / 148.4
-     - 147.2 / 162.9 / 154.5
-     - 43.9
-     - 21.2
+     - 137.4 / 184.3 / 149.1
+     - 149.3 / 164.7 / 157.6
+     - 46.8
+     - 26.9
    * - ``ahb_hclk``, SS
-     - 77.3 / 78.5 / 77.9
+     - 80.3 / 82.7 / 81.2
      - no macro
-     - 1.2
-     - 1.2
+     - 2.4
+     - 2.4
    * - ``ahb_hclk``, FF
-     - 38.7 / 39.8 / 39.3
+     - 40.1 / 43.0 / 41.3
      - no macro
-     - 1.1
-     - 1.1
+     - 2.8
+     - 2.8
 
-The late group is the 288 aligned-byte registers of the lanes (mean 54.2 ps after the other registers at SS). The
-2,652 port registers on ``core_clk`` lie from -12.3 to +11.6 ps of their mean at SS, and sign-off S20 found every
-port register within 13.8 ps of the mean at SS, against 42.55 ps. The worst clock pin slew at TT is 33.3 ps at a
-register, 33.1 ps at a gate and 23.6 ps at a macro.
+The late group is the 288 aligned-byte registers of the lanes (mean 52.9 ps after the other registers at SS). The
+2,655 port registers on ``core_clk`` lie from -12.1 to +12.5 ps of their mean at SS, and sign-off S22 found every
+port register within 13.3 ps of the mean at SS, against 42.55 ps. The worst clock pin slew at TT is 32.7 ps at a
+register, 32.9 ps at a gate and 24.3 ps at a macro.
 
-Power. Sign-off S20 put ``seu16`` at 46.65 mW on the testbench's workload run (mode func, typical corner, 0.7 V):
-29.57 mW in the SRAM macros (the specification's estimates), 8.25 mW in the registers, 4.73 mW in the clock tree and
-4.09 mW in combinational logic. The idle run gives 2.51 mW in the cells and the clock network (0.98 mW of it in the
-clock network) with 7,069 of the 8,098 core flops seeing no clock edge. The grid is fed by 12 VDD and 12 VSS bumps
-on the 40 um pitch, and the static drop is 1.98% on VDD and 1.81% on VSS (S20).
+Power. Sign-off S22 put ``seu16`` at 46.66 mW on the testbench's workload run (mode func, typical corner, 0.7 V):
+29.57 mW in the SRAM macros (the specification's estimates), 8.26 mW in the registers, 4.74 mW in the clock tree and
+4.10 mW in combinational logic. The idle run in CI on e0efaf5 gives 2.50 mW in the cells and the clock network
+(0.97 mW of it in the clock network) with 7,072 of the 8,102 core flops seeing no clock edge. The grid is fed by 12
+VDD and 12 VSS bumps on the 40 um pitch, and the static drop is 1.99% on VDD and 1.80% on VSS (S22).
 
 Test. Every flop is on one of 32 chains, as in ``seu``, so the core's test controller drives both blocks through
-the same ports and chain map. From ``make check-chains BLOCK=seu16`` on run 32: chains 0 to 29 hold 262 flops each,
-chain 30 holds 238 and chain 31 the 79 ``ahb_hclk`` flops, 8,177 in all. The BIST map of the 24 macros is in
+the same ports and chain map. From ``make check-chains BLOCK=seu16`` on run 35: chains 0 to 29 hold 262 flops each,
+chain 30 holds 242 and chain 31 the 79 ``ahb_hclk`` flops, 8,181 in all. The BIST map of the 24 macros is in
 *BIST memory map*.
 
 Pins
@@ -325,9 +332,8 @@ Each clock enters on one pin and is buffered inside the block, so the core's tre
 Since release 1.1 the ``core_clk`` tree holds 50 integrated clock gates (*SEU specification*, section "Clock
 gating"). Each gate stands at the centre of the registers that it clocks, the tree builder builds a tree below each
 gate, and it balances the gated branches against the free ones, so the insertion delays below count from the clock
-pin through the gates. The table gives them as measured on layout run 28 with the extraction of sign-off's layout
-part in CI (commit 10c79d0, which rebuilds run 28 byte for byte) by the project's clock tree check (``make
-check-clock-tree``, record *Runs 21 to 28: release 1.3, the clock tree built for power*). The figures are late
+pin through the gates. The table gives them as measured on layout run 34 with the extraction of sign-off's layout
+part in CI (commit e0efaf5, which builds run 34) by the project's clock tree check (``make check-clock-tree``). The figures are late
 rising arrivals with the constraints' 5% derate, counted from the block's clock pin, so the delay of the core's
 driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints) is not included. Times are in ps.
 
@@ -340,46 +346,45 @@ driver into that pin (a BUFx4_ASAP7_75t_R into 5 fF in the constraints) is not i
      - Skew, all registers
      - Skew without the late group
    * - ``core_clk``, SS
-     - 322.9 / 407.2 / 341.7
-     - 336.1 / 359.3 / 347.2
-     - 84.2
-     - 36.5
+     - 350.5 / 435.9 / 370.4
+     - 362.5 / 386.2 / 377.6
+     - 85.4
+     - 34.4
    * - ``core_clk``, TT
-     - 223.4 / 283.2 / 238.5
-     - 233.7 / 251.9 / 242.8
-     - 59.7
-     - 33.7
+     - 246.2 / 313.7 / 262.6
+     - 255.9 / 281.5 / 267.7
+     - 67.5
+     - 29.6
    * - ``core_clk``, FF
-     - 164.0 / 213.3 / 180.5
-     - 176.3 / 192.8 / 184.1
-     - 49.3
-     - 35.3
+     - 184.3 / 243.7 / 201.4
+     - 195.9 / 221.3 / 205.5
+     - 59.4
+     - 31.4
    * - ``ahb_hclk``, SS
-     - 47.2 / 48.9 / 48.1
+     - 81.2 / 83.2 / 82.2
      - no macro
-     - 1.6
-     - 1.6
+     - 2.0
+     - 2.0
    * - ``ahb_hclk``, FF
-     - 22.3 / 24.5 / 23.6
+     - 42.9 / 45.1 / 44.0
      - no macro
-     - 2.2
-     - 2.2
+     - 2.3
+     - 2.3
 
-Release 1.3's tree is about 60 ps shorter at SS than release 1.1's (mean 341.7 against 399.9), because its leaves
-are clusters of at most 40 um instead of leaves held to 30 ps of slew. The late group is the 576 aligned-byte
-registers of the lanes, which the tree clocks later on purpose (on average 51.5 ps after the other registers at SS
-and 23.7 ps at FF) for the staging macros' read paths (*SEU specification*, section "Clocks, power and budgets").
+The tree's leaves are clusters of at most 40 um, not leaves held to a sharp slew at every sink. The late group is
+the 576 aligned-byte registers of the lanes, which the tree clocks later on purpose (on average 44.5 ps after the
+other registers at SS and 21.6 ps at FF) for the staging macros' read paths (*SEU specification*, section "Clocks, power and budgets").
 They sit behind the lane gates, and the delay is built below each gate. The group holds no port register.
-``core_clk`` has 1,265 buffers and 50 gates, ``ahb_hclk`` 3 buffers, and neither has an inverter. The gates' clock
-pins are reached 100.9 to 225.5 ps after the clock pin at SS. At TT the worst clock pin slew is 30.5 ps at a
-register, 34.5 ps at a gate and 24.4 ps at a macro, against 60 ps, and at SS 44.5, 45.8 and 34.9 ps.
+``core_clk`` has 1,199 buffers and 50 gates, ``ahb_hclk`` 6 buffers, and neither has an inverter. The gates' clock
+pins are reached 139.3 to 262.8 ps after the clock pin at SS. At TT the worst clock pin slew is 31.7 ps at a
+register, 50.1 ps at a gate (lane 24's) and 23.9 ps at a macro, against 60 ps, and at SS 45.2, 59.5 and 34.5 ps.
 
 The port registers lie within 5% of the period of the mean clock arrival, so the core can balance its tree to the
-block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,575 port registers lie from -13.6 to
-+17.8 ps of their mean, against the specification's 42 ps, and the 2,634 of them behind gates average 8.3 ps after
-the 941 free ones. Sign-off S17, which counts from the mean arrival of the port registers (350.3 ps at SS, 244.3 ps
-at TT, 185.1 ps at FF), found every port register within 15.0 ps of it at SS, 13.7 ps at TT and 13.8 ps at FF,
-against its bar of 42.55 ps, and the worst register clock slew at TT 30.6 ps, against 60 ps. The gates add nothing
+block's clock pin with the insertion delay above. On ``core_clk`` at SS the 3,582 port registers lie from -15.0 to
++16.3 ps of their mean, against the specification's 42 ps, and the 2,635 of them behind gates average 4.3 ps after
+the 947 free ones. Sign-off S22, which counts from the mean arrival of the port registers (358.9 ps at SS, 253.7 ps
+at TT, 194.5 ps at FF), found every port register within 15.7 ps of it at SS, 12.5 ps at TT and 11.9 ps at FF,
+against its bar of 42.55 ps, and the worst register clock slew at TT 31.8 ps, against 60 ps. The gates add nothing
 that the core must time: their enables are timed inside the block, and ``scan_en`` reaches their test enables
 through the block's own scan enable tree.
 
@@ -433,16 +438,16 @@ data.
 Power
 -----
 
-Sign-off run S17 put the block at 84.7 mW on the testbench's workload run (3,386 ns in mode func, typical corner,
-0.7 V), against release 1.2's 88.5 mW (S15) and release 1.0's 95.0 mW (S5). Activity came from a simulation
-without cell delays, so glitch power is not included.
+Sign-off's layout part in CI (commit e0efaf5, run 34) put the block at 84.9 mW on the testbench's workload run
+(3,386 ns in mode func, typical corner, 0.7 V), against release 1.3's 84.7 mW (S17) and release 1.0's 95.0 mW (S5).
+Activity came from a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
+     - Release 1.5 (run 34)
      - Release 1.3 (S17)
-     - Release 1.1 (S8)
      - Release 1.0 (S5)
    * - SRAM macros
      - 59.1 mW
@@ -453,34 +458,34 @@ without cell delays, so glitch power is not included.
      - 11.4 mW
      - 19.2 mW
    * - Clock tree
+     - 8.0 mW
      - 7.6 mW
-     - 11.3 mW
      - 9.8 mW
    * - Combinational logic
+     - 6.4 mW
      - 6.6 mW
-     - 6.7 mW
      - 6.8 mW
    * - Total
+     - 84.9 mW
      - 84.7 mW
-     - 88.4 mW
      - 95.0 mW
 
-The gates close groups during the workload, which takes 7.8 mW off the registers against release 1.0. Release 1.3's
-tree has 1,265 buffers where release 1.1's had 2,149, because its leaves are bounded in size rather than held to a
-sharp edge at every sink, and it takes 3.7 mW less than release 1.1's and 2.2 mW less than release 1.0's.
+The gates close groups during the workload, which takes 7.8 mW off the registers against release 1.0. The tree's
+leaves are bounded in size rather than held to a sharp edge at every sink, and run 34's tree, with 1,199 buffers,
+takes 8.0 mW against the specification's 8.5 mW.
 
-Idle, the cells and the clock network take 2.74 mW (clock network 1.07 mW), against release 1.2's 3.32 mW and
-release 1.0's 26.12 mW, and 11,720 of the 12,749 ``core_clk`` flops (91.9%) see no clock edge (the project's idle
-power run: 2,000 idle cycles from reset at TT with the extraction of sign-off's layout part, ``make idle-power``,
-in CI on commit 10c79d0). What still runs idle is the free group (the pass-through stations, the issue port's
-capture registers, the handshake outputs and the synchronizers), the ``ahb_hclk`` domain, and the tree up to the
-gates. The macros' share is apart: 6.2 mW in the views, nearly all leakage, or 52.8 mW with the specification's
-estimate, which assumes them active.
+Idle, the cells and the clock network take 2.76 mW (clock network 1.12 mW), against the specification's 3.32 mW,
+and 11,723 of the 12,753 ``core_clk`` flops (91.9%) see no clock edge (the project's idle power run: 2,000 idle
+cycles from reset at TT with the extraction of sign-off's layout part, ``make idle-power``, in CI on commit
+e0efaf5). What still runs idle is the free group (the pass-through stations, the issue port's capture registers,
+the handshake outputs, the synchronizers and the flag of an ``ERR_INJ`` write), the ``ahb_hclk`` domain, and the
+tree up to the gates. The macros' share is apart: 6.2 mW in the views, nearly all leakage, or 52.8 mW with the
+specification's estimate, which assumes them active.
 
 The SRAM models carry no power of their own, so 52.8 mW of the macros' 59.1 mW is the specification's estimate of
 1.2 mW for each 256x32 macro and 0.9 mW for each 32x46 macro. The other 6.3 mW comes from the kit's macro views,
 nearly all of it leakage, and their power figures are placeholders. The whole macro share, and the drop that follows
-from it, therefore rests on estimates. Leakage makes up 6.3 mW of S17's total, and 6.2 mW of that is the macros'.
+from it, therefore rests on estimates. Leakage makes up 6.3 mW of run 34's total, and 6.2 mW of that is the macros'.
 
 The grid has rails on M1 and M2 and pairs of VDD and VSS straps above, the M5 straps also picking up the macros' M4
 supply pins. Pitch is from one strap of a net to the next of the same net.
@@ -523,8 +528,8 @@ die. Each bump's 16 um pad feeds the M9 strap of its net under the pad's centre,
 analysis holds the supply ideal. The M9 pitch is a fifth of the bump pitch, so that a strap of the right net runs
 under every bump.
 
-S12 found a static drop of 1.79% (12.5 mV) on VDD and 1.84% (12.9 mV) on VSS on layout run 16 (S5: 1.45% and 1.93%
-on run 10), against the specification's limit of 3% (21 mV) on each rail. These figures cover the block's grid from
+S22 found a static drop of 1.46% (10.2 mV) on VDD and 1.78% (12.5 mV) on VSS on layout run 34 (S12: 1.79% and 1.84%
+on run 16), against the specification's limit of 3% (21 mV) on each rail. These figures cover the block's grid from
 the M9 feed points down. Any drop between the supply and those points, in the bumps, the package or the core's own
 grid, is not included, and the core's analysis must add it to the block's.
 
@@ -533,7 +538,7 @@ Test
 
 Every flop is on one of 32 scan chains, stitched by location after global placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` high selects shift on every chain. The lengths below come from
-``make check-chains`` on the routed netlist of layout run 28, 12,828 flops in all. Every chain has an odd number of
+``make check-chains`` on the routed netlist of layout run 34, 12,832 flops in all. Every chain has an odd number of
 inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
 
 .. list-table::
@@ -547,7 +552,7 @@ inversions from ``scan_in`` to ``scan_out``, so a pattern comes out inverted.
      - 412
    * - 30
      - ``core_clk``
-     - 389
+     - 393
    * - 31
      - ``ahb_hclk``
      - 79, every ``ahb_hclk`` flop

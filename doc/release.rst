@@ -4,6 +4,91 @@ Releases
 Each release is named by its commit. A clone of the repository holds every commit, so ``git checkout COMMIT`` and
 ``make signoff`` rebuild a release and sign it off again.
 
+Release 1.5
+-----------
+
+Release 1.5 mends six faults of the RTL at both lane counts and lays both blocks out again on their frozen outlines:
+``seu`` as layout run 34 and ``seu16`` as run 35 (*Runs 34 and 35: both blocks laid out again with the function
+mends*). Ports, pins, registers, ``ID`` and the outlines are release 1.4's. ``seu`` no longer builds release 1.3's
+netlist.
+
+What changed
+~~~~~~~~~~~~
+
+- A TR or TRT with ``iss_tload`` and L1 = 0 loads the table and is decided when the last entry has been written. It
+  raised a stream stop at its issue and left the context unloaded.
+- A CUSE result never waits for a raw beat that it does not need. A masked beat now counts as used only in the
+  stream whose own lanes limited it, so the other operand can still send its own masked beat.
+- Any number of stopped streams waiting for their ``last`` beat is handled. While three wait on one port,
+  ``iss_ready`` stays low. A fourth stop used to wrap the drop count, and the next operation then took a dropped
+  beat as its own.
+- A CUSE with exactly one operand aligned moves a beat of each stream every cycle. An aligned beat that cannot launch
+  waits in the window's held register instead of the ring, which cost three cycles.
+- An ``ERR_INJ`` write during an operation acts from the next operation. The running operation's one-shot injection
+  cleared it.
+- The parity of ``iss_char`` is checked for CUSE and SRST as that of the issued fields (check 6, or 7 for an
+  operation decided at its issue). It was checked only when an SRST found its terminator.
+- Testbench: the runs ``empty_load``, ``masked``, ``drain``, ``rate``, ``inject_write`` and ``char_parity``, one for
+  each fault, each failing on release 1.4's RTL at both lane counts. Sign-off takes twelve runs at most, so a run
+  may now name several tests. The reference model decides a table load with L1 = 0 at its last entry and takes bad
+  issue parity bits.
+- ECO: the 57 ps macro margin stays set through hold repair. Cleared before it, as in every earlier release, it let
+  a hold buffer take run 34's path into staging macro 15's read enable to +39.6 ps.
+- Constraints: the comments on the ``bist_mode`` case say what it holds (the pin reaches only the ``bist_select``
+  register and the BIST start, so both collar paths are timed in every mode). Timing does not change.
+- Limits: ``seu16``'s frozen die area, 21,277 um2, is a goal of its sign-off, as ``seu``'s is.
+- Documents: *Interface of the SEU* states what it left open or stated wrongly (the issue port, resets, stream stop,
+  parity, errors and retry, registers, test ports and the pass-through), and *SEU specification*, section
+  "Pipeline", the masked CUSE beat and the aligned beat held in the window.
+
+What was run
+~~~~~~~~~~~~
+
+- The six new testbench runs on release 1.4's RTL, each failing there at 32 and 16 lanes, and on the mended RTL,
+  where every run at both lane counts passes through sign-off's bench check.
+- Layout runs 34 and 35 from clean work folders, judged by the flow's reports and then by CI. The first CI attempt
+  (commit 1d76043) failed on the project's macro path check, +39.6 ps into staging macro 15's read enable, which
+  the ECO change above answers (*Runs 34 and 35*).
+- CI (``.ci/run``) in a fresh clone of commit e0efaf5 with an empty ``HOME``, nothing else running: both blocks
+  side by side through the flow, the ECO, views, sign-off's function, layout and early parts, the project's checks
+  and their bad cases, every bench at both sizes and equivalence (proved for both), then the lane count check,
+  release 1.3's testbench on the head's ``seu`` (every run passes) and the clock picture's bad cases, in 34
+  minutes.
+- The table load's machine-check bound in *Interface of the SEU* comes from a sweep outside the testbench: every
+  one of the 256 entries failing eight times, at table offsets 0, 1, 2, 7, 13 and ``LANES`` - 1, with operand 2
+  valid every cycle, at both lane counts. The worst was 302 cycles at 32 lanes and 174 at 16, each with the
+  failing entry one short of the top lane of its aligned beat at offset 1. The sweep is not part of the testbench.
+
+- The release run S22, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit dd94f00 with an empty
+  environment and no other job on the machine, in 124 minutes: both blocks rebuilt side by side from the RTL (run
+  34's DEF ``a6bea42a...`` and run 35's DEF ``7abefd36...``, byte for byte), their views, and the whole sign-off
+  of each, ``SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, record`` and ``SIGNOFF PASS
+  seu16: 30 passed; not applicable: frozen, antenna, levels, record``, lock passed for each. The main figures
+  moved with the new layouts, so the run wrote the record (``runs/signoff.csv``) instead of comparing with it. The
+  project's checks, the fault-injection run, the clock gating tests and faults, the idle power run, the netlist
+  gating checks and their fault and the first-failure tests on the RTL and the netlist then passed for both blocks.
+
+Release 1.5 is commit dd94f00, signed off by S22. The commits after it change documents and records only.
+
+What was not run: an equivalence proof between release 1.4's RTL and the head's, since the function changes; a
+release run that compares the new record, which only a later release run can do; lane counts other than 16 and 32
+beyond elaboration; an ATPG.
+
+Known limits
+~~~~~~~~~~~~
+
+- Setup at SS is +26.3 ps for ``seu`` (release 1.3: +39.3) and +13.1 ps for ``seu16`` (release 1.4: +18.0), by
+  S22. By the flow's extraction ``seu16`` has +7.7 ps.
+- Hold at FF is +8.6 ps at both sizes.
+- Lane 24's clock gate in ``seu`` has a clock pin slew of 50.1 ps at TT against 60 ps.
+- The table load's machine-check bound in *Interface of the SEU* rests on a sweep, not a proof, and no testbench run
+  checks it.
+- A load/store unit that waits for ``iss_ready`` before it sends a stopped stream's ``last`` beat deadlocks against
+  this release once three stops wait on one port (*Interface of the SEU*, section "Stream stop").
+- Every limit of release 1.4 on channels, the shared read clock branch, ``seu16``'s idle share (87.3% of core flops
+  without an edge), the surviving mutants (the same three at each size), the fault-injection sites and the scan
+  chain count still holds.
+
 Release 1.4
 -----------
 

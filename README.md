@@ -15,21 +15,24 @@ two blocks, each one flat ASAP7 block at 1.175 GHz (851 ps) with its SRAM macros
 with `LANES` = 16, a derivative for a core whose load/store port moves 16 bytes a cycle, laid out on its own outline
 and signed off at the same targets (*SEU specification*, section "Size").
 
-**Release 1.4: the lane count as a parameter, and seu16.** At 32 lanes the parameterized sources build release
-1.3's block exactly: the synthesized netlist and layout run 28's final DEF come out byte for byte (run 33), and
-release 1.4's release run signed it off again. `seu16` is laid out as run 32 on an outline frozen from its first
-synthesis, and signed off by S20 (`--record`). What changed, what was run and the known limits are in
-`doc/release.rst`, and the layout runs in `runs/` (runs 29 to 33).
+**Release 1.5: six function mends, both blocks laid out again.** A TR or TRT with a table load and L1 = 0 now loads
+the table, a CUSE result no longer waits for a beat that it does not need, any number of stopped streams is drained,
+a CUSE with one operand aligned moves a beat a cycle, an `ERR_INJ` write during an operation acts from the next one,
+and the parity of `iss_char` is checked. Each has a testbench run that fails on release 1.4's RTL. `seu` is laid out
+again as run 34 and `seu16` as run 35, on their frozen outlines, so `seu` no longer builds release 1.3's netlist.
+What changed, what was run and the known limits are in `doc/release.rst`, and the layout runs in `runs/`.
 
-**Signed off by S21.** The release run S21, `make signoff` in a fresh clone of commit a2d3dec with an empty
-environment and nothing else running on the machine, rebuilt both blocks from the RTL side by side (run 28's DEF and
-run 32's DEF, each byte for byte), built their views, and ended in `SIGNOFF PASS seu: 31 passed; not applicable:
-frozen, antenna, levels` and `SIGNOFF PASS seu16: 31 passed; not applicable: frozen, antenna, levels`, with lock
-and the record check (19 of 19) passed for each, and every project check, bench and fault after sign-off passed for
-both blocks, in 126 minutes. The commits after a2d3dec change documents and records only.
+**Signed off by S22.** The release run S22, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit dd94f00
+with an empty environment and nothing else running on the machine, rebuilt both blocks from the RTL side by side
+(run 34's DEF `a6bea42a...` and run 35's DEF `7abefd36...`, each byte for byte), built their views, and ended in
+`SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, record` and `SIGNOFF PASS seu16: 30 passed;
+not applicable: frozen, antenna, levels, record`, with lock passed for each, and every project check, bench and
+fault after sign-off passed for both blocks, in 124 minutes. The main figures moved, so the run wrote the record
+(`runs/signoff.csv`) instead of comparing with it. The commits after dd94f00 change documents and records only.
 
 | Release | Commit | What it holds | Signed off by |
 |---|---|---|---|
+| 1.5 | dd94f00 | six function mends; `seu` laid out again (run 34), `seu16` (run 35) | S22, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of dd94f00, both blocks |
 | 1.4 | a2d3dec | the lane count as a parameter; `seu` unchanged (run 28, rebuilt as run 33), `seu16` (run 32) | S21, `make signoff` in a fresh clone of a2d3dec, both blocks |
 | 1.3 | 10c79d0 | ECO 1 in the RTL, the block laid out again with a clock tree built for power (layout run 28) | S19, the release sign-off in S18's fresh clone of 10c79d0 (S18's `make signoff` was killed for want of memory) |
 | 1.2 | 2db85bb | release 1.1 with functional ECO 1, the first-failure registers, made on run 16's routed database (run 20) | S16, `make signoff` in a fresh clone of 7cf4e54 |
@@ -40,75 +43,74 @@ A release is rebuilt and signed off again by a checkout of its commit and its ow
 
 ![Layout of seu](doc/images/seu_layout.png)
 
-*`seu`, the routed block of layout run 28 (standard cells grey, wires and grid left out): staging macros in two
+*`seu`, the routed block of layout run 34 (standard cells grey, wires and grid left out): staging macros in two
 columns on the west, the lane macros in four rows of eight, two rows above the spine and two below, and the
 pass-through station strips along the north and south edges. Drawn by `make picture` from the final DEF.*
 
 ![Clock tree of seu](doc/images/seu_clock_tree.png)
 
-*The clock tree of run 28: each of the 1,268 buffers coloured by the clock gate above it, the gates framed, the
+*The clock tree of run 34: each of the 1,187 buffers and inverters coloured by the clock gate above it, the gates framed, the
 macros grey. The 32 lane gates sit in the spine with their short trees, and the intake, store, BIST and progress
 groups spread over the die. Drawn by `make clock-picture` from the final DEF.*
 
 ![Layout of seu16](doc/images/seu16_layout.png)
 
-*`seu16`, the routed block of layout run 32, drawn the same way: the staging macros in two columns on the west, the
+*`seu16`, the routed block of layout run 35, drawn the same way: the staging macros in two columns on the west, the
 lane macros in two rows of eight around a spine that holds the control, register file, progress unit and BIST
 controllers, and the station strips along the north and south edges (`make picture BLOCK=seu16`).*
 
 ![Clock tree of seu16](doc/images/seu16_clock_tree.png)
 
-*The clock tree of run 32: 663 buffers below 34 gates. The intake gates and the 16 lane gates hang on one branch
+*The clock tree of run 35: 607 buffers and inverters below 34 gates. The intake gates and the 16 lane gates hang on one branch
 below the root, so the staging macros' read clocks and the registers that capture their data share the tree down
 to it (`make clock-picture BLOCK=seu16`).*
 
 ## Targets and results
 
-`seu`'s figures are release 1.3's, because release 1.4 rebuilds its netlist and layout byte for byte (run 33). They
-come from sign-off S17 on layout run 28 and from the project's own checks on run 28. `seu16`'s come from sign-off
-S20 on layout run 32 (`--record`) and from the project's checks on run 32 with S20's extraction. `runs/signoff.csv`
-holds each block's main figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because
+The figures come from sign-off S22 on layout runs 34 (`seu`) and 35 (`seu16`), and from the project's own checks on
+those runs in CI on commit e0efaf5, which builds the same DEFs, with the extraction of sign-off's layout part there.
+`runs/signoff.csv` holds each block's main figures, as the command wrote them. Slack on paths through an SRAM is an estimate, because
 the macros have typical timing views only.
 
 Both blocks are held to every target of the statement of work (*SEU specification*, sections "Size" and "Clocks,
 power and budgets"):
 
-| Target | Specification | `seu` (run 28, release 1.3) | `seu16` (run 32) | Run |
+| Target | Specification | `seu` (run 34) | `seu16` (run 35) | Run |
 |---|---|---|---|---|
-| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +39.3 ps | +18.0 ps (+9.0 ps by the flow's extraction) | S17; S20 |
-| Fabric clock | 2.5 ns, 75 ps uncertainty | met | met | S17; S20 |
-| Scan shift | 100 MHz | +555.3 ps setup at SS | +530.7 ps setup at SS | S17; S20 |
-| Hold | SS and FF, 8 ps uncertainty, every mode | +4.7 ps (FF), +13.8 ps (TT), +24.6 ps (SS) | +9.8 ps (FF), +15.9 ps (TT), +26.1 ps (SS) | S17; S20 |
-| Port budgets | west 340 ps, east 380 ps, pass-through 425 ps, AHB 1.1 ns | met | met | S17; S20 |
-| Port registers | within 5% of the period (42.55 ps) of the mean clock arrival | within 15.0 ps at SS | within 13.8 ps at SS | S17; S20 |
-| Macro paths | at least 43 ps into and out of every macro with its collar | +63.8 ps in, +54.7 ps out | +55.7 ps in, +59.2 ps out | own check, flow extraction |
-| BIST | at the core clock; March C- over every macro within 5,000 cycles | 2,567 cycles, 48 macros | 2,567 cycles, 24 macros | S17; S20 (bench) |
-| Throughput | `LANES` bytes a cycle sustained | 32 | 16 | S17; S20 (bench) |
-| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 8 in the workload run | S17; S20 (bench) |
-| Scan chains | every flop on a chain of at most 600 | 32 chains, longest 412, 12,828 flops | 32 chains, longest 262, 8,177 flops | own check |
-| SLVT share | at most 35% of cells | 10.5% | 3.8% | own check |
-| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.79% (12.6 mV), worst rail | 1.98% (13.9 mV), worst rail | S17; S20 |
-| Clock slew | at most 60 ps at TT at every register, gate and macro clock pin | 30.5 / 34.5 / 24.4 ps | 33.3 / 33.1 / 23.6 ps | own clock tree check, sign-off's extraction |
-| Routing | signals on M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | S17; S20 |
-| DRC, LVS | no error beyond a stock block's | pass | pass | S17; S20 |
-| Outline | 1.25 aspect, core from 63% starting utilization, frozen | 173.448 x 216.810 um, frozen since release 1.0 | 130.464 x 163.080 um, frozen at run 32 | own floorplan check |
-| Cells | locked ceiling 160,000 (`seu`), 76,000 (`seu16`) | 62,951 synthesized, 85,544 placed | 39,623 synthesized, 49,696 placed | S17; S20 |
-| Coverage | 90% of lines and branches | 98.0% lines, 97.9% branches | 98.0% lines, 97.9% branches | CI's function part |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | CI's function part; S20 |
-| Equivalence | the final netlist equal to the RTL | proved (`make equivalence`) | proved (`make equivalence BLOCK=seu16`, CI) | `make equivalence`; S17; S20 |
+| Core clock, func and bist | 851 ps (1.175 GHz), setup at SS 0.63 V 100 C with 5% OCV, 26 ps uncertainty | +26.3 ps (+19.6 ps by the flow's extraction) | +13.1 ps (+7.7 ps by the flow's extraction) | S22 |
+| Fabric clock | 2.5 ns, 75 ps uncertainty | met | met | S22 |
+| Scan shift | 100 MHz | +486.8 ps setup at SS | +531.1 ps setup at SS | S22 |
+| Hold | SS and FF, 8 ps uncertainty, every mode | +8.6 ps (FF), +16.2 ps (TT), +27.2 ps (SS) | +8.6 ps (FF), +15.8 ps (TT), +19.8 ps (SS) | S22 |
+| Port budgets | west 340 ps, east 380 ps, pass-through 425 ps, AHB 1.1 ns | met | met | S22 |
+| Port registers | within 5% of the period (42.55 ps) of the mean clock arrival | within 15.7 ps at SS | within 13.3 ps at SS | S22 |
+| Macro paths | at least 43 ps into and out of every macro with its collar | +63.8 ps in, +52.7 ps out | +54.0 ps in, +53.8 ps out | own check, flow extraction |
+| BIST | at the core clock; March C- over every macro within 5,000 cycles | 2,567 cycles, 48 macros | 2,567 cycles, 24 macros | S22 (bench) |
+| Throughput | `LANES` bytes a cycle sustained | 32 | 16 | S22 (bench) |
+| Result latency | at most 10 cycles from the deciding beat | 7 in the workload run | 7 in the workload run | S22 (bench) |
+| Scan chains | every flop on a chain of at most 600 | 32 chains, longest 412, 12,832 flops | 32 chains, longest 262, 8,181 flops | own check |
+| SLVT share | at most 35% of cells | 8.1% | 3.7% | own check |
+| Static IR drop | at most 3% per rail, macros at 1.2 and 0.9 mW | 1.78% (12.5 mV, VSS), worst rail | 1.99% (13.9 mV, VDD), worst rail | S22 |
+| Clock slew | at most 60 ps at TT at every register, gate and macro clock pin | 31.7 / 50.1 / 23.9 ps | 32.7 / 32.9 / 24.3 ps | own clock tree check, sign-off's extraction |
+| Routing | signals on M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | S22 |
+| DRC, LVS | no error beyond a stock block's | pass | pass | S22 |
+| Outline | 1.25 aspect, core from 63% starting utilization, frozen; die area a goal of sign-off | 173.448 x 216.810 um, frozen since release 1.0; 37,605 um2 against at most 37,606 | 130.464 x 163.080 um, frozen at run 32; 21,276 um2 against at most 21,277 | own floorplan check; S22 (goals) |
+| Cells | locked ceiling 160,000 (`seu`), 76,000 (`seu16`) | 63,160 synthesized, 83,542 after routing | 39,679 synthesized, 50,044 after routing | S22; own SLVT check |
+| Coverage | 90% of lines and branches | 98.2% lines, 98.2% branches | 98.2% lines, 98.2% branches | S22 |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 18 of 20 | 28 of 30, 19 of 20 | S22 |
+| Equivalence | the final netlist equal to the RTL | proved (`make equivalence`, CI) | proved (`make equivalence BLOCK=seu16`, CI) | CI; S22 |
 | Four-state reset and scan shift | every control output known after reset, every chain shifts | pass | pass | own checks |
 
-`seu`'s release 1.3 targets on power and the clock tree still hold, since nothing of it changed:
+`seu`'s targets on power and the clock tree from release 1.3 still hold:
 
-| Figure | Target | `seu` (run 28) | `seu16` (run 32, recorded) | Run |
+| Figure | Target | `seu` (run 34) | `seu16` (run 35, recorded) | Run |
 |---|---|---|---|---|
-| Workload power, TT | at most 86.0 mW (goal, `seu` only) | 84.75 mW | 46.65 mW | S17; S20 |
-| Clock network power, workload, TT | at most 8.5 mW (`seu` only) | 7.59 mW | 4.73 mW | S17; S20 |
-| Idle power, cells and clock network | at most 3.32 mW, at least 90% of core flops without an idle edge (`seu` only) | 2.74 mW, 91.9% | 2.51 mW (clock network 0.98 mW), 7,069 of 8,098 core flops (87.3%) without an edge | idle power run |
-| Macro paths against release 1.2 | no lower than +50.1 ps in and +46.3 ps out (`seu` only) | +63.8, +54.7 | | own check |
+| Workload power, TT | at most 86.0 mW (goal, `seu` only) | 84.94 mW | 46.66 mW | S22 |
+| Clock network power, workload, TT | at most 8.5 mW (`seu` only) | 8.00 mW | 4.74 mW | S22 |
+| Idle power, cells and clock network | at most 3.32 mW, at least 90% of core flops without an idle edge (`seu` only) | 2.76 mW, 11,723 of 12,753 (91.9%) | 2.50 mW (clock network 0.97 mW), 7,072 of 8,102 core flops (87.3%) without an edge | idle power run, CI |
+| Macro paths against release 1.2 | no lower than +50.1 ps in and +46.3 ps out (`seu` only) | +63.8, +52.7 | | own check |
 
-The coverage and mutant figures of `seu` are those of the head's testbench, which keeps every test of release 1.3's
-and adds the lane sweeps (release 1.3's testbench gave 97.8% and 97.6%).
+The coverage and mutant figures are those of the head's testbench, which keeps every test of release 1.3's and adds
+the lane sweeps and the six runs of release 1.5's mends (release 1.3's testbench gave 97.8% and 97.6%).
 
 Each block is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply, and
 sign-off's `levels` check has nothing to judge. The SRAM power in the IR analysis is the specification's estimate,
@@ -116,11 +118,10 @@ because the kit's views carry only placeholder power, which `flow/macro_views.py
 
 ## Open items and estimates
 
-- Hold at the fast corner is +4.7 ps against release 1.2's +7.2 ps. Its worst paths run from the L2 return inputs
-  into the first pass-through station, whose clock arrives about 25 ps after the mean that the input budgets count
-  from. The ECO holds paths from inputs to 11 ps in its own view because sign-off read them up to 7.3 ps shorter
-  (*Runs 21 to 28*, section "Hold at the input ports"), which is a margin set from one run's gap and not a cure of
-  the gap.
+- Hold at the fast corner is +8.6 ps at both sizes (S22), on scan paths between neighbouring registers of a
+  pass-through station (`seu`) and of the progress unit (`seu16`). The ECO holds paths from inputs to 11 ps in its
+  own view because sign-off read them up to 7.3 ps shorter in release 1.3 (*Runs 21 to 28*, section "Hold at the
+  input ports"), which is a margin set from one run's gap and not a cure of the gap.
 - The clock gating checks on the netlist (`make gating-gates-tests`) tell the 32 lane gates, the control gate and
   the scan gate apart only by name, because they share one enable. They leave `scan_out` and the 48 macro clock pins
   unchecked, and they run one seed of a shortened copy of the gating bench's traffic.
@@ -131,14 +132,23 @@ because the kit's views carry only placeholder power, which `flow/macro_views.py
   project's clock tree check at TT.
 - The lane count takes 16 and 32 only, the two powers of two in the accepted range. Any other count would need a
   modulo aligner (*SEU specification*, section "Size"), and elaboration refuses it (`make lanes-cases`).
-- `seu16`'s setup margin is thin: +18.0 ps at SS by sign-off, +9.0 ps by the flow's extraction, on the progress
-  unit's length loop. Its hold at FF is +9.8 ps.
-- `seu16`'s channels hold only 8.8% of their lanes' named cells (run 30). The plan expected the channels to hold the
+- `seu16`'s setup margin is thin: +13.1 ps at SS by sign-off (S22), on a path from `core_rst_n` within its input
+  budget, and +7.7 ps by the flow's extraction. `seu`'s fell from +39.3 to +26.3 ps with the mends, on an operand 1
+  input path.
+- Lane 24's clock gate in `seu` has the worst gate clock pin slew, 50.1 ps at TT (59.5 ps at SS), against the 60 ps
+  limit at TT (own clock tree check on run 34).
+- The bound on a machine check during a table load in *Interface of the SEU* (8 `LANES` + 46 cycles) is the worst
+  of a sweep of every entry at six table offsets with a stream that never stalls, not a proof, and no testbench
+  run checks it.
+- The `drain` run accepts a block that holds `iss_ready` at three waiting stops and does not require four to be
+  open at once, and the `masked` run rebuilds the faulty case's beat edges, so a block with other ready timing
+  might not meet the masked beat there (it must still meet the 10-cycle bound).
+- `seu16`'s channels hold only 8.8% of their lanes' named cells (run 30, not measured again). The plan expected the channels to hold the
   lanes' logic; at either size the aligned-byte registers sit by the rotators and the comparator copies in the
   spine, which is where their data go, and fencing them into the channels was not tried.
 - Three of `seu16`'s eight staging macros have their worst read path into their own collar's fail counters, whose
   BIST gate shares only the root buffer with the read clock, so the shared read clock branch does not help those
-  paths (run 32).
+  paths (run 32, not measured again on run 35).
 - The netlist names of the fault-injection run's sites are written into the bench for each lane count, and a new
   layout that renamed those flops would need them found again.
 - Three of the mutants that survive at 16 lanes no test at the pins can reach: the staging BIST controller's done
@@ -163,10 +173,10 @@ because the kit's views carry only placeholder power, which `flow/macro_views.py
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: what the block assumes of the core around it
 - `doc/bist_map.rst`: the BIST memory map of both blocks for the test team
-- `doc/release.rst`: what releases 1.4 to 1.0 hold, how each was signed off and its known limits
+- `doc/release.rst`: what releases 1.5 to 1.0 hold, how each was signed off and its known limits
 - `views/`: the hand-off views that integration reads, written by `make views-commit` from the final layout of each
-  block: for `seu` the LEF and pin order (the same in every release) and release 1.3's Liberty and SDCs, for `seu16`
-  run 32's
+  block: for `seu` the LEF and pin order (the same in every release) and run 34's Liberty and SDCs, for `seu16`
+  run 35's
 - `runs/`: the run table and records of the runs that decided something
 - `tools/README.rst`: which tool runs each step, with versions
 
@@ -180,9 +190,11 @@ defines `SEU_LANES` and `SEU_TOP`), so the same files run against `seu` (`design
 overriding a parameter. Its cases scale with the lanes: lengths of `LANES` - 1, `LANES` and `LANES` + 1 from every
 start offset within a line for every operation, runs and terminators across lanes and beats, table loads, replays
 with one and two beats left at the checkpoint and retries to a machine check, both resets alone in mid-traffic and
-an access in the first cycle after each, and BIST over every macro. At 32 lanes it keeps every test and check of
+an access in the first cycle after each, and BIST over every macro. Release 1.5 adds a test for each fault that it mends (`empty_load`,
+`masked`, `drain`, `rate`, `inject_write`, `char_parity`, run in two of the twelve runs), each failing on release 1.4's
+RTL at both lane counts. At 32 lanes it keeps every test and check of
 release 1.3's testbench, and `make bench-r13` shows that: release 1.3's testbench, taken from commit 10c79d0,
-passes all twelve runs on the head's `seu` through sign-off's bench check, and `make bench-r13-case` fails the same
+passes all twelve runs on the head's mended `seu` through sign-off's bench check (CI on e0efaf5), and `make bench-r13-case` fails the same
 target with one expectation planted wrong. The clock gating, idle, fault-injection, first-failure and netlist gating
 benches below run at both sizes, with `BLOCK=seu16` for the 16-lane one.
 
@@ -240,7 +252,7 @@ blocks side by side, each in a make of its own with its log in `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both blocks side by side: lock, design, testbench, coverage and mutants through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL; then the lane count check, release 1.3's testbench on the head and the clock picture's bad cases; 31 minutes in a fresh clone of 0dde80f, beside sign-off S20 |
+| `make ci` | The test command, for both blocks side by side: lock, design, testbench, coverage and mutants through sign-off, flow at full size to GDS with the ECO, the views, sign-off of the layout in parts (timing, power and the committed views among them) and early sign-off of the placed design, the project's own checks and their bad cases, the fault-injection run, the clock gating tests on the RTL and the routed netlist, the first-failure tests on the RTL and the routed netlist, the idle power run, and equivalence of the routed netlist and the RTL; then the lane count check, release 1.3's testbench on the head and the clock picture's bad cases; 34 minutes in a fresh clone of e0efaf5 with nothing else running |
 | `make lanes-cases` | Elaboration of `seu` at 24 and 8 lanes, which must stop with the design's message, and of `seu` and `seu16`, which must pass |
 | `make bench-r13`, `make bench-r13-case` | Release 1.3's testbench from commit 10c79d0 on the head's `seu` through sign-off's bench check, and the same with a wrong expectation, which must fail |
 | `make synth`, `make floorplan` ... `make finish` | Synthesis and the layout stages; a stage is redone when the content of its inputs changes |
