@@ -84,3 +84,25 @@ can only use the slack above it. Rerun on the same routed database:
 The final report's cell types give 11,546 um2 of standard cells besides fill (taps included) and 12,870 um2 of
 macros in run 34, and 7,030 and 6,435 um2 in run 35. The final DEFs are ``a6bea42a...`` (``seu``) and ``7abefd36...`` (``seu16``). The outlines, pins, macro places and
 the BIST map are unchanged.
+
+Sign-off
+--------
+
+CI on commit e0efaf5 passed in 34 minutes with both blocks. The release run S22 (``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of dd94f00) rebuilt both DEFs byte for byte and ended, in 124 minutes::
+
+    PASS  slack        54 of 54 items passed
+    slack setup/func/SS | 0.026346 ns (at least 0), ls_op1_valid to u_intake1.input_beat[235]$_DFFE_PP_/D
+    slack hold/func/FF | 0.008636 ns (at least 0), u_station2.q[285]$_DFF_P_/QN to u_station2.q[284]$_DFF_P_/SI
+    goals die_area_um2 | 37605 (at most 37606)
+    goals power_mw | 84.936 (at most 86)
+    SIGNOFF PASS seu: 30 passed; not applicable: frozen, antenna, levels, record
+
+    slack setup/func/SS | 0.013132 ns (at least 0), core_rst_n to u_seu.u_ctrl.mchk_check[1]$_SDFF_PP0_/D
+    slack hold/func/FF | 0.00855 ns (at least 0), u_seu.u_progress.work_parity[2][6]$_DFFE_PP_/QN to u_seu.u_progress.work_parity[2][5]$_DFFE_PP_/SI
+    goals die_area_um2 | 21276 (at most 21277)
+    SIGNOFF PASS seu16: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup fell against the last release (``seu`` +39.3 to +26.3 ps, ``seu16`` +18.0 to +13.1 ps) and hold at FF rose
+(``seu`` +4.7 to +8.6 ps). The worst setup paths are now input paths within their budgets, not the progress unit's
+loop. Not run here: a release run that compares with the new record.

@@ -304,8 +304,8 @@ Records of the runs that decided something are beside this table.
      - r33_seu_rebuilt
    * - 34
      - route, ECO, GDS from the mended RTL; ECO rerun with the macro margin kept through hold repair; CI on
-       e0efaf5
-     - +26.3 (func, bist, CI's layout part); +19.6 (flow extraction)
+       e0efaf5; release run S22 with ``--record``, PASS
+     - +26.3 (func, bist, S22); +19.6 (flow extraction)
      - 0
      - +8.6 (FF); +8.6 (flow extraction)
      - 49 edges at global route
@@ -313,8 +313,8 @@ Records of the runs that decided something are beside this table.
      - 11,546 cells + 12,870 macros
      - r34_function_mends
    * - 35 (seu16)
-     - route, ECO, GDS from the mended RTL; CI on e0efaf5
-     - +13.1 (func, bist, CI's layout part); +7.7 (flow extraction)
+     - route, ECO, GDS from the mended RTL; CI on e0efaf5; release run S22 with ``--record``, PASS
+     - +13.1 (func, bist, S22); +7.7 (flow extraction)
      - 0
      - +8.6 (FF); +9.1 (flow extraction)
      - 1 edge at global route
