@@ -104,5 +104,5 @@ SIGNOFF_FLAGS=--record`` in a fresh clone of dd94f00) rebuilt both DEFs byte for
     SIGNOFF PASS seu16: 30 passed; not applicable: frozen, antenna, levels, record
 
 Setup fell against the last release (``seu`` +39.3 to +26.3 ps, ``seu16`` +18.0 to +13.1 ps) and hold at FF rose
-(``seu`` +4.7 to +8.6 ps). The worst setup paths are now input paths within their budgets, not the progress unit's
-loop. Not run here: a release run that compares with the new record.
+(``seu`` +4.7 to +8.6 ps). The worst setup paths of both blocks are now paths from input ports, within their
+budgets. Not run here: a release run that compares with the new record.
